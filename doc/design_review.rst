@@ -1,0 +1,161 @@
+sector_cache design review
+==========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked
+concrete cases through it by hand and reported each fault with its failing case. The plan was then fixed, and the
+specification carries every fix below. Serious faults give wrong data, lost requests or a missed target. Minor faults
+leave no margin or make a figure wrong.
+
+The last column names the test or run that is to show each fix, and says nothing of its result. Bench runs are named
+as in the testbench (workload, random, collisions, errors, window, inflight, resets, registers, parity, lookups). The
+other checks are the placed timing report, the clock schedule report, the scan shift simulation and the
+first-synthesis count.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A band member read twice is XORed in twice and drops out of P and Q with no error.
+     - serious
+     - Accumulated vector of 256 bits. A member whose bit is set is stored but not accumulated again.
+     - parity
+   * - R2
+     - The window-move sweep had the lowest port priority while ingress ran, so it erased a failed notice and data
+       sectors of the new window.
+     - serious
+     - No sweep at a window move, since every lookup compares the entry's track. The sweep runs only after a core
+       reset, with all ports not ready.
+     - window
+   * - R3
+     - An eviction's blind masked clear hit a newer entry at the same index, after a window move or for a re-read
+       whose old copy stayed pinned.
+     - serious
+     - Evictions write nothing to the directory. Slot control is the record of slot contents and every hit confirms
+       owner and state.
+     - window, collisions
+   * - R4
+     - A re-read that took its own old slot could be pinned by a lookup in the same cycle and sent as a hit of mixed
+       old and new words.
+     - serious
+     - Only a VALID slot with the requested owner is pinned. A FILLING slot answers pending.
+     - collisions, pipeline model
+   * - R5
+     - A flush and clear of P and Q stalled member sectors, giving 514 to 528 cycles a sector against 512.5.
+     - serious
+     - Snapshot pass in lockstep with the first member of the new band. No clear pass.
+     - workload, parity
+   * - R6
+     - The cancel pass read the whole slot after a short member, folding in the previous owner's words, and a long
+       member wrapped the word address.
+     - serious
+     - Beats past 512 are dropped and only the accumulated words are cancelled.
+     - errors
+   * - R7
+     - Lookups were lost when the directory port was taken, and a replayed decision pinned a slot twice.
+     - serious
+     - Stage-1 hold, a request ready that counts requests in flight, and a response buffer that takes each pin once.
+     - lookups
+   * - R8
+     - Root muxes that followed ``scan_en`` switched both trees between asynchronous clocks at every capture.
+     - serious
+     - The muxes follow ``test_mode``, which is static for a session. Capture is one scan_clk pulse and is not a
+       timed mode.
+     - scan shift simulation
+   * - R9
+     - A short core reset during an APB write let the core run the write after reset while firmware got an error and
+       retried.
+     - minor
+     - After its reset the core takes a request only once it has seen the request line low.
+     - resets
+   * - R10
+     - The cycle-2 lookup logic after the directory output needed about 2.5 ns of the 2.6 ns left.
+     - minor
+     - Owner compare moved to cycle 1, so cycle 2 selects by the 2-bit slot number. Pin and victim registers join
+       loop_capture.
+     - placed timing report
+   * - R11
+     - The pending rule was a cycle early for the pipeline as drawn.
+     - minor
+     - Exact cycles stated in the specification and used by the models and the bench.
+     - collisions
+   * - R12
+     - Offsets of 0.30 ns left landing windows of 105 ps at slow and 46 ps at fast.
+     - minor
+     - Planned offsets of 0.25 ns.
+     - clock schedule report
+   * - R13
+     - The two-port SRAM access was understated (6.56 to 6.86 ns at slow with load).
+     - minor
+     - Read budget recomputed, about 0.7 ns balanced and 1.2 ns scheduled.
+     - placed timing report
+   * - R14
+     - The unit estimates add to about 18,000 cells, and INFLIGHT_DEPTH cannot bring them to 30,000.
+     - minor
+     - The depth is set from the real count and the planned size corrected. Nothing is padded or cut.
+     - first-synthesis count
+
+Second reading of the plan
+--------------------------
+
+These cases were found in a second reading of the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - An old-band member whose retry completes after the switch is missing from the old band's P and Q, which have
+       already left.
+     - serious
+     - The switch is deferred while an old-band retry is outstanding. Next-band sectors meanwhile are recorded but not
+       accumulated, counted and signalled for a re-read.
+     - parity
+   * - S2
+     - After a return to an earlier track, entries and slots from the first visit still matched and were served as
+       hits.
+     - serious
+     - Window flags, cleared at every move and set by every directory write. A clear flag answers miss.
+     - window
+   * - S3
+     - A re-read that completed while the old copy was being sent freed that slot, which ingress could then refill
+       under the hit.
+     - serious
+     - STALE state. The old slot is neither hittable nor a victim until its pins are released.
+     - parity, collisions
+   * - S4
+     - A member that arrived during a firmware flush was accumulated into words that the flush then zeroed, or read
+       them before.
+     - serious
+     - Member starts wait while a flush or snapshot pass is pending or running.
+     - parity
+   * - S5
+     - P and Q sectors carried the parity of the members' CRC fields, so they failed the CRC check when read back.
+     - serious
+     - Format egress puts the CRC of the P or Q sector's own bytes in word 511.
+     - parity
+   * - S6
+     - In capture both trees run on scan_clk, so the bridge's crossing paths become same-clock paths whose hold no
+       mode checked.
+     - serious
+     - The shift constraints leave ``scan_en`` free, so these paths get hold checks under scan_clk at both corners.
+     - placed timing report
+
+Protocol models
+---------------
+
+   **Placeholder:** one row for each counterexample of the two Murphi models, with its fix and the bench case that
+   replays it, filled in from the model runs.

@@ -1,0 +1,81 @@
+sector_cache integration notes
+==============================
+
+``sector_cache`` is delivered as one flat hard block with its GDS, LEF, Liberty views for the slow and fast corners,
+netlist, SPEF and the constraints of both modes (func and shift). The hand-off also lists each scheduled clock group
+with its planned and achieved latency at both corners, and the share of cell area taken by hold buffers. The ports
+and registers are specified in the interface specification. The figures behind these notes are derived in the
+specification.
+
+Clocks
+------
+
+* clk_core comes from the SoC clock generator and pclk from the firmware processor's peripheral bus. The two are
+  asynchronous, and the block crosses between them only inside its APB bridge.
+* scan_clk comes from the test controller and is used only when ``test_mode`` is 1.
+* The port budgets count from the mean clock arrival at the block's registers. The chip closes its own paths to the
+  block with the Liberty view, which includes the block's insertion delay.
+
+Port budgets
+------------
+
+The chip must meet the outside share of each budget in the specification, section Ports. Every port is timed with a
+driver of ``sg13g2_buf_2`` and a load of 15 fF, and a longer wire or a weaker driver at the chip must be buffered
+there. The scan ports have the shift budgets of the specification, section Scan ports in shift mode.
+
+Rules for the neighbours
+------------------------
+
+* The decoder keeps at most INFLIGHT_DEPTH - 1 retries outstanding. Beyond that the
+  decoder port stalls for good.
+* The decoder sends a notice as one beat with ``dec_last`` high, and holds ``dec_tag`` and ``dec_status`` for every
+  beat of a transfer.
+* The firmware processor synchronizes ``apb_irq`` into its own clock domain, because it comes from a clk_core
+  register.
+* The buffer manager and the formatter discard a transfer that ends without its last word. This happens only when
+  ``rst_core_n`` is asserted during the transfer.
+
+Resets
+------
+
+Both resets are asserted asynchronously and can be released at any time, since the block synchronizes each in its own
+domain. A reset of one domain alone is allowed. After ``rst_core_n`` the decoder and lookup ports stay not ready for
+the directory sweep, and firmware waits for ``init_done`` and then writes the window, the band and the
+interrupt enables again. After ``presetn`` alone the core keeps running with its configuration, and firmware reads
+back any register whose write may have been abandoned.
+
+Test
+----
+
+* ``test_mode`` changes only while clk_core, pclk and scan_clk are stopped, and stays constant for a test session.
+  With it at 1 both of the block's clock trees run on scan_clk.
+* There are eight balanced chains, from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` also drives the test enable of
+  every clock gate.
+* Capture is one scan_clk pulse with ``scan_en`` low and is not timed at speed.
+* Both resets are applied after a test session before functional use.
+
+Physical
+--------
+
+   **Placeholder, from the first synthesis:** die ____ by ____ um.
+
+* Pins are on Metal3 on the west (``dec_``) and east (``bm_``, ``lkp_``) edges and on Metal4 on the south (``fmt_``)
+  and north (``apb_``, clocks, resets, test and scan) edges.
+* Inside the block, signals use Metal1 to Metal5 and the grid uses Metal5 and TopMetal1. TopMetal2 is free for the
+  chip over the whole block.
+* The supply pins are the block's TopMetal1 straps. The block is fed where the chip's TopMetal2 straps cross them, at
+  the strap positions assumed in the specification, section Power grid. A chip grid with other strap positions
+  requires the block's drop to be checked again.
+* The block keeps its static drop within 3% per rail from those feed points. The chip's own drop up to the feed points
+  adds to it, so the chip's share at the block is its limit for the rail less the block's 3%.
+
+Firmware
+--------
+
+* A flush needs a current band. Before the first band switch after a core reset, the P and Q memories hold no valid
+  data and a flush is refused.
+* Sectors reported by member_deferred are read again after the switch, so that they join the new band's parity.
+* A window move clears the in-flight entries of the old track. A member of the current band that still has a retry
+  outstanding is then missing from the P and Q that leave at the next switch, so firmware moves the window only once
+  those retries are complete, or treats that band's parity as incomplete.
+* P and Q sectors carry their own CRC. A member rebuilt from them has to have its CRC computed again.
