@@ -1,0 +1,449 @@
+# RESULTS
+set passed 0
+set failed 0
+
+proc verdict {name ok detail} {
+    if {$ok} {
+        incr ::passed
+        puts "PASS $name: $detail"
+    } else {
+        incr ::failed
+        puts "FAIL $name: $detail"
+    }
+}
+
+proc microns {value} { expr {double($value) / $::dbu} }
+
+proc finish {} {
+    puts "floorplan: $::passed passed, $::failed failed"
+    exit [expr {$::failed > 0 || $::passed == 0}]
+}
+
+# INPUTS
+# Anything that cannot be read ends the run as a failure, so a missing layout never passes.
+foreach name {FLOORPLAN_SETTINGS FLOORPLAN_DEF} {
+    if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+        verdict input 0 "$name is not set or names no readable file"
+        finish
+    }
+}
+if {[catch {
+    source $::env(FLOORPLAN_SETTINGS)
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $sram_lefs { read_lef $lef }
+    read_def $::env(FLOORPLAN_DEF)
+} message]} {
+    verdict input 0 "cannot read the settings, LEF or DEF: $message"
+    finish
+}
+set block [ord::get_db_block]
+if {$block eq "NULL" || $block eq ""} {
+    verdict input 0 "$::env(FLOORPLAN_DEF) holds no design"
+    finish
+}
+set dbu [$block getDbUnitsPerMicron]
+verdict input 1 "[file tail $::env(FLOORPLAN_DEF)], [llength [$block getInsts]] instances"
+
+# SETTINGS
+verdict settings_utilization [expr {abs($target_utilization - 0.53) < 1e-6}] "target_utilization $target_utilization (target 0.53)"
+verdict settings_aspect [expr {abs($aspect_ratio - 1.4) < 1e-6}] "aspect_ratio $aspect_ratio (target 1.4)"
+lassign [split $signal_layers -] low_layer high_layer
+verdict settings_layers [expr {$high_layer eq "Metal5" && $low_layer in {Metal1 Metal2}}] "signal_layers $signal_layers (Metal1 to Metal5 at most)"
+verdict settings_chains [expr {$scan_chain_count == 8}] "scan_chain_count $scan_chain_count (target 8)"
+
+# OUTLINE AND UTILIZATION
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [$core xMax]
+set core_y1 [$core yMax]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+set aspect [expr {$core_width / $core_height}]
+verdict outline_aspect [expr {abs($aspect - 1.4) <= 0.02}] [format "core %.1f x %.1f um, width/height %.3f (1.4 +/- 0.02)" $core_width $core_height $aspect]
+
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+set unplaced {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} { lappend unplaced [$inst getName] }
+}
+verdict placed [expr {[llength $unplaced] == 0}] "[llength $unplaced] unplaced instances [lrange $unplaced 0 4]"
+
+# The core is sized for 53% of the synthesized cells and macros. Scan flops and placement repair
+# may add up to 9 points before the clock tree, and a core under 52% is oversized.
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+verdict utilization [expr {$utilization >= $target_utilization - 0.01 && $utilization <= $target_utilization + 0.09}] \
+    [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2; allowed 52%% to 62%%)" [expr {100 * $utilization}] $cell_area $macro_area]
+
+# MACROS
+set core_middle_x [expr {($core_x0 + $core_x1) / 2}]
+set core_middle_y [expr {($core_y0 + $core_y1) / 2}]
+set halo [expr {round($macro_halo * $dbu)}]
+set bank_masters [dict create slot $slot_master parity $parity_master directory $directory_master]
+foreach kind {slot parity directory} { set bank($kind) {} }
+foreach inst $macros {
+    dict for {kind master} $bank_masters {
+        if {[[$inst getMaster] getName] eq $master} { lappend bank($kind) $inst }
+    }
+}
+verdict macro_count [expr {[llength $bank(slot)] == 4 && [llength $bank(parity)] == 4 && [llength $bank(directory)] == 1 && [llength $macros] == 9}] \
+    "[llength $bank(slot)] slot, [llength $bank(parity)] parity, [llength $bank(directory)] directory, [llength $macros] macros in all"
+
+# Two-by-two bank: rows by y, columns by x. Pins lie on the macro's lower edge in R0, so R0 faces
+# south and MX faces north.
+proc bank_shape {kind members} {
+    if {[llength $members] != 4} { return [list 0 "$kind bank has [llength $members] macros"] }
+    set rows [lsort -integer -unique [lmap inst $members { [$inst getBBox] yMin }]]
+    set columns [lsort -integer -unique [lmap inst $members { [$inst getBBox] xMin }]]
+    if {[llength $rows] != 2 || [llength $columns] != 2} { return [list 0 "$kind bank is not two by two"] }
+    set lower {}
+    set upper {}
+    foreach inst $members {
+        if {[[$inst getBBox] yMin] == [lindex $rows 0]} { lappend lower $inst } else { lappend upper $inst }
+    }
+    set upper_orients [lsort -unique [lmap inst $upper { $inst getOrient }]]
+    set lower_orients [lsort -unique [lmap inst $lower { $inst getOrient }]]
+    set channel [expr {[[[lindex $upper 0] getBBox] yMin] - [[[lindex $lower 0] getBBox] yMax]}]
+    set west [lindex [lsort -integer [lmap inst $members { [$inst getBBox] xMax }]] 0]
+    set east [lindex $columns 1]
+    return [list 1 $upper_orients $lower_orients $channel $west $east $lower $upper]
+}
+
+set upper_row(slot) {u_slot0 u_slot1}
+set upper_row(parity) {u_p_high u_q_high}
+foreach kind {slot parity} {
+    set shape [bank_shape $kind $bank($kind)]
+    if {![lindex $shape 0]} {
+        verdict ${kind}_bank 0 [lindex $shape 1]
+        continue
+    }
+    lassign $shape - upper_orients lower_orients channel west east lower upper
+    if {$kind eq "slot"} {
+        set reach [expr {$core_y1 - [lindex [lsort -integer [lmap inst $upper { [$inst getBBox] yMax }]] 0]}]
+        set edge north
+    } else {
+        set reach [expr {[lindex [lsort -integer -decreasing [lmap inst $lower { [$inst getBBox] yMin }]] 0] - $core_y0}]
+        set edge south
+    }
+    set bank_top($kind) [lindex [lsort -integer [lmap inst $upper { [$inst getBBox] yMax }]] end]
+    set bank_bottom($kind) [lindex [lsort -integer [lmap inst $lower { [$inst getBBox] yMin }]] 0]
+    set upper_names [lsort [lmap inst $upper { regsub {^.*\.(u_[a-z_0-9]+)\.u_macro$} [$inst getName] {\1} }]]
+    set ok [expr {$upper_orients eq "R0" && $lower_orients eq "MX" && $upper_names eq $upper_row($kind)}]
+    verdict ${kind}_orientation $ok "upper row $upper_names $upper_orients, lower row $lower_orients (upper row $upper_row($kind) R0 over MX, pins into the channel)"
+    verdict ${kind}_edge [expr {$reach >= 0 && $reach <= $halo}] [format "%.1f um from the %s core edge (at most %.1f)" [microns $reach] $edge $macro_halo]
+    # Rows snap the channel and the gap by up to a row, so 5% of the setting is allowed.
+    verdict ${kind}_channel [expr {abs([microns $channel] - $bank_channel) <= 0.05 * $bank_channel}] [format "channel %.1f um (setting %.1f +/- 5%%)" [microns $channel] $bank_channel]
+    set gap [expr {$east - $west}]
+    verdict ${kind}_gap [expr {abs([microns $gap] - $column_gap) <= 0.05 * $column_gap}] [format "column gap %.1f um (setting %.1f +/- 5%%)" [microns $gap] $column_gap]
+
+    # The slot bank's gap takes the clock entry at the middle of the north edge. The parity bank
+    # stands at the west end, so format egress gets the south-east corner.
+    if {$kind eq "slot"} {
+        verdict slot_centre [expr {$west < $core_middle_x && $east > $core_middle_x}] [format "gap from %.1f to %.1f um, core middle at %.1f" [microns $west] [microns $east] [microns $core_middle_x]]
+    } else {
+        set west_edge [lindex [lsort -integer [lmap inst $bank(parity) { [$inst getBBox] xMin }]] 0]
+        verdict parity_west [expr {$west_edge - $core_x0 <= $halo}] [format "%.1f um from the west core edge (at most %.1f)" [microns [expr {$west_edge - $core_x0}]] $macro_halo]
+    }
+}
+
+if {[llength $bank(directory)] == 1 && [info exists bank_bottom(slot)] && [info exists bank_top(parity)]} {
+    set directory [lindex $bank(directory) 0]
+    set box [$directory getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set east_third [expr {$core_x1 - ($core_x1 - $core_x0) / 3}]
+    set between [expr {[$box yMax] <= $bank_bottom(slot) - $halo && [$box yMin] >= $bank_top(parity) + $halo}]
+    verdict directory_place [expr {$centre_x >= $east_third && $between && [$box yMin] >= $core_middle_y - ([$box yMax] - [$box yMin])}] \
+        [format "at x %.1f, y %.1f to %.1f um (east third, middle band under the slot bank)" [microns $centre_x] [microns [$box yMin]] [microns [$box yMax]]]
+    verdict directory_orientation [expr {[$directory getOrient] eq "R0"}] "[$directory getOrient] (R0, pins facing south)"
+} else {
+    verdict directory_place 0 "the directory or a bank is missing"
+}
+
+# KEEP-OUTS
+# A standard cell may not come nearer to a macro than the halo of the settings.
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keepout [$macro getBBox]
+        if {[$box xMax] > [$keepout xMin] - $halo && [$box xMin] < [$keepout xMax] + $halo &&
+            [$box yMax] > [$keepout yMin] - $halo && [$box yMin] < [$keepout yMax] + $halo} {
+            lappend intruders "[$inst getName] at [$macro getName]"
+            break
+        }
+    }
+}
+verdict keepout [expr {[llength $intruders] == 0}] "[llength $intruders] cells inside a $macro_halo um halo [lrange $intruders 0 2]"
+
+set crowded {}
+foreach first $macros {
+    foreach second $macros {
+        if {[string compare [$first getName] [$second getName]] >= 0} continue
+        set a [$first getBBox]
+        set b [$second getBBox]
+        set apart_x [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+        set apart_y [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+        if {max($apart_x, $apart_y) < 2 * $halo} { lappend crowded "[$first getName] [$second getName]" }
+    }
+}
+verdict macro_spacing [expr {[llength $crowded] == 0}] "[llength $crowded] macro pairs closer than two halos [lrange $crowded 0 1]"
+
+# PINS
+proc pin_side {bterm} {
+    set die [$::block getDieArea]
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set distance [dict create west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+                south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+            set nearest [lindex [lsort -stride 2 -index 1 -integer $distance] 0]
+            return [list $nearest $x [[$box getTechLayer] getName]]
+        }
+    }
+    return {none 0 none}
+}
+
+set north_ports {clk_core pclk scan_clk rst_core_n presetn test_mode scan_en scan_in* scan_out* apb_*}
+set side_rules [list dec_* west bm_* east lkp_* east fmt_* south]
+foreach pattern $north_ports { lappend side_rules $pattern north }
+set misplaced {}
+set wrong_layer {}
+set clock_x {}
+set signal_count 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr signal_count
+    set name [$bterm getName]
+    lassign [pin_side $bterm] side x layer
+    set expected none
+    foreach {pattern edge} $side_rules {
+        if {[string match $pattern $name]} { set expected $edge; break }
+    }
+    if {$side ne $expected} { lappend misplaced "$name $side (expected $expected)" }
+    if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} { lappend wrong_layer "$name $layer" }
+    if {$name in {clk_core pclk scan_clk}} { lappend clock_x $x }
+}
+verdict pin_sides [expr {[llength $misplaced] == 0 && $signal_count > 0}] "$signal_count signal pins, [llength $misplaced] on the wrong edge [lrange $misplaced 0 3]"
+verdict pin_layers [expr {[llength $wrong_layer] == 0}] "[llength $wrong_layer] signal pins off Metal1 to Metal5 [lrange $wrong_layer 0 3]"
+
+# The clock roots enter through the gap between the slot bank's columns.
+set die [$block getDieArea]
+set third [expr {([$die xMax] - [$die xMin]) / 3}]
+set centred [expr {[llength $clock_x] == 3}]
+foreach x $clock_x {
+    if {$x < [$die xMin] + $third || $x > [$die xMax] - $third} { set centred 0 }
+}
+verdict clock_pins $centred "clk_core, pclk and scan_clk in the middle third of the north edge"
+
+# SUPPLY
+set supply_pins {}
+set supply_ok [expr {[llength [$block getBTerms]] > 0}]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            lappend supply_pins "[$bterm getName]:$layer"
+            if {$layer ne "TopMetal1"} { set supply_ok 0 }
+        }
+    }
+}
+set supply_nets [lsort -unique [lmap entry $supply_pins { lindex [split $entry :] 0 }]]
+verdict supply_pins [expr {$supply_ok && [llength $supply_nets] >= 2}] "[llength $supply_pins] supply pins on [lsort -unique [lmap entry $supply_pins { lindex [split $entry :] 1 }]] (TopMetal1 only, both nets)"
+
+set grid_layers {}
+set grid_faults {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} continue
+            set layer [[$wire getTechLayer] getName]
+            dict incr grid_layers $layer
+            set along_x [expr {[$wire getDX] > [$wire getDY]}]
+            if {$layer eq "TopMetal2"} { lappend grid_faults "TopMetal2 in [$net getName]" }
+            if {$layer eq "TopMetal1" && $along_x} { lappend grid_faults "horizontal TopMetal1 in [$net getName]" }
+            if {$layer eq "Metal5" && !$along_x} { lappend grid_faults "vertical Metal5 in [$net getName]" }
+        }
+    }
+}
+set has_straps [expr {[dict exists $grid_layers TopMetal1] && [dict exists $grid_layers Metal5] && [dict exists $grid_layers Metal1]}]
+verdict grid_layers [expr {$has_straps && [llength $grid_faults] == 0}] \
+    "shapes by layer {$grid_layers}, [llength $grid_faults] faults [lrange [lsort -unique $grid_faults] 0 2]"
+
+# SCAN CHAINS
+set scan_masters [dict values $scan_flop_map]
+set plain_masters [dict keys $scan_flop_map]
+
+# Cells that pass one signal on: buffers, inverters and delay cells that repair may put in a chain.
+proc passes_through {master} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        switch [$mterm getIoType] {
+            INPUT { incr inputs }
+            OUTPUT { incr outputs }
+        }
+    }
+    expr {$inputs == 1 && $outputs == 1}
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+# The chain elements reached from a net: {kind instance-or-port lockups}.
+proc chain_successors {net} {
+    set found {}
+    set queue [list [list $net {}]]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net lockups
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $lockups] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {[$master getName] in $::scan_masters && $pin eq "SCD"} {
+                lappend found [list flop $inst $lockups]
+            } elseif {[$master getName] eq $::lockup_cell && $pin eq "D"} {
+                lappend queue [list [output_net $inst] [concat $lockups [list $inst]]]
+            } elseif {[passes_through $master]} {
+                lappend queue [list [output_net $inst] $lockups]
+            }
+        }
+    }
+    return $found
+}
+
+# The instance or port at the head of a flop's clock: buffers and clock gates are passed.
+proc clock_root {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return none }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq "NULL"} {
+            foreach bterm [$net getBTerms] { return "port [$bterm getName]" }
+            return none
+        }
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[passes_through $master]} {
+            foreach candidate [$source getITerms] {
+                if {[$candidate isInputSignal]} { set iterm $candidate }
+            }
+        } elseif {[$source findITerm GCLK] ne "NULL" && [$source findITerm CLK] ne "NULL"} {
+            set iterm [$source findITerm CLK]
+        } else {
+            return [$source getName]
+        }
+    }
+    return none
+}
+
+set scan_flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name in $scan_masters} { lappend scan_flops $inst }
+    if {$name in $plain_masters} { lappend plain_flops $inst }
+}
+verdict full_scan [expr {[llength $plain_flops] == 0 && [llength $scan_flops] > 0}] \
+    "[llength $scan_flops] scan flops, [llength $plain_flops] left without scan [lrange [lmap inst $plain_flops { $inst getName }] 0 2]"
+
+set root_of {}
+foreach inst $scan_flops { dict set root_of [$inst getName] [clock_root $inst] }
+set root_count {}
+dict for {name root} $root_of { dict incr root_count $root }
+set core_root [lindex [lsort -stride 2 -index 1 -integer -decreasing $root_count] 0]
+
+set chain_lengths {}
+set chain_faults {}
+set on_chain {}
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    if {$port eq "NULL"} {
+        lappend chain_faults "no port scan_in\[$index\]"
+        continue
+    }
+    set step [chain_successors [$port getNet]]
+    set length 0
+    set previous ""
+    while 1 {
+        if {[llength $step] != 1} {
+            lappend chain_faults "chain $index splits or stops after $length flops ([llength $step] successors)"
+            break
+        }
+        lassign [lindex $step 0] kind target lockups
+        if {$kind eq "port"} {
+            if {$target ne "scan_out\[$index\]"} { lappend chain_faults "chain $index ends at $target" }
+            if {$previous ne "" && [dict get $root_of [$previous getName]] ne $core_root} {
+                lappend chain_faults "chain $index ends off the clk_core tree at [$previous getName]"
+            }
+            break
+        }
+        set name [$target getName]
+        if {[dict exists $on_chain $name]} {
+            lappend chain_faults "$name is reached twice"
+            break
+        }
+        dict set on_chain $name $index
+        incr length
+        if {$previous eq "" && [dict get $root_of $name] ne $core_root} {
+            lappend chain_faults "chain $index starts off the clk_core tree at $name"
+        }
+        if {$previous ne ""} {
+            set changes_tree [expr {[dict get $root_of [$previous getName]] ne [dict get $root_of $name]}]
+            if {$changes_tree && [llength $lockups] == 0} {
+                lappend chain_faults "chain $index passes from [$previous getName] to $name between trees without a lockup latch"
+            }
+            if {[string match *stage1_q* [$previous getName]] && ![string match [string map {stage1_q stage2_q} [$previous getName]] $name]} {
+                lappend chain_faults "chain $index leaves synchronizer stage [$previous getName] for $name"
+            }
+        }
+        set previous $target
+        set step [chain_successors [output_net $target]]
+    }
+    lappend chain_lengths $length
+}
+set missing [expr {[llength $scan_flops] - [dict size $on_chain]}]
+verdict chains [expr {[llength $chain_faults] == 0 && $missing == 0 && [llength $chain_lengths] == $scan_chain_count}] \
+    "[llength $chain_lengths] chains traced, $missing scan flops on none, [llength $chain_faults] faults [lrange $chain_faults 0 2]"
+
+# Balanced means equal lengths within one flop.
+if {[llength $chain_lengths]} {
+    set longest [tcl::mathfunc::max {*}$chain_lengths]
+    set shortest [tcl::mathfunc::min {*}$chain_lengths]
+    verdict chain_balance [expr {$longest - $shortest <= 1 && $shortest > 0}] "lengths $chain_lengths (equal within one flop)"
+} else {
+    verdict chain_balance 0 "no chain traced"
+}
+
+finish

@@ -1,0 +1,73 @@
+# SIGN-OFF
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CORES ?= $(THREADS)
+SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
+
+# Mutants join the landing checks once the bench passes, coverage at RTL freeze.
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: signoff-bench early floorplan-check floorplan-selftest
+
+signoff-bench:
+	$(SIGNOFF_RUN) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/bench
+
+early:
+	@test -f $(PLACED_DEF) || { echo "early: no placed design at $(PLACED_DEF)"; exit 1; }
+	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# FLOORPLAN AND SCAN TARGETS
+FLOORPLAN_CHECK = openroad -threads $(THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+floorplan-check:
+	FLOORPLAN_SETTINGS=flow/settings.tcl FLOORPLAN_DEF=$(PLACED_DEF) $(FLOORPLAN_CHECK)
+
+# Each bad case must end in failure and name every check listed for it.
+define floorplan_case
+	@mkdir -p $(SIGNOFF_OUT)
+	@log=$(SIGNOFF_OUT)/$(basename $(notdir $2))_$(basename $(notdir $1)).log; \
+	if FLOORPLAN_SETTINGS=$1 FLOORPLAN_DEF=$2 $(FLOORPLAN_CHECK) > $$log 2>&1; then \
+		echo "floorplan check passed $2 with $1"; exit 1; fi; \
+	for name in $3; do \
+		grep -q "^FAIL $$name:" $$log || { echo "floorplan check missed $$name on $2 with $1, see $$log"; exit 1; }; \
+	done; \
+	echo "floorplan check caught $(words $3) faults with $(notdir $1) on $(notdir $2)"
+endef
+
+floorplan-selftest:
+	$(call floorplan_case,flow/settings.tcl,tests/cases/floorplan_bad.def,\
+		utilization slot_orientation directory_place keepout pin_sides supply_pins grid_layers full_scan chains)
+	$(call floorplan_case,tests/cases/floorplan_settings_bad.tcl,tests/cases/floorplan_bad.def,\
+		settings_utilization settings_layers settings_chains)
+
+# LANDING CHECKS
+# A step whose layout could not be placed is counted as failed without running it.
+CI_STEPS ?= signoff-bench place equiv early floorplan-check floorplan-selftest
+CI_NEEDS_PLACE := equiv early floorplan-check
+
+ci:
+	@passed=0; failed=0; placed=1; \
+	for step in $(CI_STEPS); do \
+		if [ $$placed -eq 0 ] && echo " $(CI_NEEDS_PLACE) " | grep -q " $$step "; then \
+			echo "ci: $$step not run, placement failed"; failed=$$((failed + 1)); continue; fi; \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); \
+		else \
+			echo "ci: $$step FAILED"; failed=$$((failed + 1)); \
+			if [ $$step = place ]; then placed=0; fi; \
+		fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# WHOLE RUN
+# Every check on the routed layout, then the project's own scripts. Both run even if one fails.
+SIGNOFF_SCRIPTS ?= floorplan-check
+
+signoff: gds
+	@status=0; \
+	$(SIGNOFF_RUN) || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) || status=1; \
+	exit $$status
