@@ -1,0 +1,46 @@
+# TOOLS
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+SIM_FOUR_STATE = $(SIM) sim
+SIM_VERILATOR = $(SIM) verilate
+
+# HOOKS
+FLOW_HOOKS := $(CURDIR)/tools/hooks
+TOOL_FILES := $(wildcard tools/hooks/*.tcl)
+
+# SYNTHESIS
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
+
+# EQUIVALENCE
+# The reference is the RTL in word-level cells, without the scan outputs that
+# the layout drives and the RTL ties low. The checker refuses paths through a
+# link and inputs in its working folder, so it runs in the real folder with
+# its inputs one level below.
+EQUIV_TEMPLATE := tools/equiv/job.yaml
+EQUIV_WORK = $(EQUIV_DIR)/run
+EQUIV_LIBS = $(KIT_SLOW_LIBS)
+
+define EQUIV_RECIPE
+	rm -rf $(EQUIV_WORK) $@
+	mkdir -p $(EQUIV_WORK)/in
+	$(call run_logged,$(SYNTH) ref --top $(DESIGN) --threads $(THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
+		$(addprefix -G ,$(SYNTH_PARAMETERS)) --remove-port scan_out --findings $(EQUIV_WORK)/in/findings.txt \
+		-o $(EQUIV_WORK)/in/ref.v $(SYNTH_SOURCES),$(EQUIV_DIR)/reference.log)
+	$(PYTHON) tools/equiv/drop_ports.py scan_out < $(PLACE_DIR)/$(DESIGN).v > $(EQUIV_WORK)/in/net.v
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_WORK)/in/hints
+	sed -e 's|@TOP@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' \
+		-e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' $(EQUIV_TEMPLATE) > $(EQUIV_WORK)/job.yaml
+	cd $$(realpath $(EQUIV_WORK)) && $(EQUIV) --config job.yaml > ../equiv.log 2>&1 \
+		|| { tail -n 30 ../equiv.log; echo "equivalence not proved, see $(EQUIV_DIR)/equiv.log"; exit 1; }
+	tail -n 5 $(EQUIV_DIR)/equiv.log | tee $@
+endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
