@@ -1,0 +1,88 @@
+# KIT
+set design sector_cache
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set slow_corner slow_1p08V_125C
+set fast_corner fast_1p32V_m40C
+set sram_fast_corner fast_1p32V_m55C
+
+set slot_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set directory_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set parity_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_masters [list $slot_master $directory_master $parity_master]
+
+# SRAM views come from the PDK. The platform's copies of the single-port
+# views state the output load limit in farads under a picofarad unit, a limit
+# that no wire meets.
+set sram_lefs [lmap master $sram_masters { string cat $sram_dir/lef/$master.lef }]
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_$slow_corner.lib]
+foreach master $sram_masters { lappend slow_libs $sram_dir/lib/${master}_$slow_corner.lib }
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_$fast_corner.lib]
+foreach master $sram_masters { lappend fast_libs $sram_dir/lib/${master}_$sram_fast_corner.lib }
+
+set rc_script $platform_dir/setRC.tcl
+set site CoreSite
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# SYNTHESIS
+set clock_gate_cell sg13g2_slgcp_1
+set synth_dont_use {
+    sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2
+    sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*
+    sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}
+
+# FLOORPLAN
+set target_utilization 0.53
+set aspect_ratio 1.4
+set core_margin 10.0
+set macro_halo 20.0
+set bank_channel 120.0
+# Vertical wires cannot cross an SRAM, so the gap between the bank columns
+# carries the channel's traffic. At 100 um it overflowed by 5,900 tracks.
+set column_gap 280.0
+set signal_layers Metal2-Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+
+# SCAN
+set scan_chain_count 8
+set scan_flop_map {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set lockup_cell sg13g2_dllrq_1
+
+# POWER GRID
+set rail_width 0.44
+set top1_width 4.0
+set top1_pitch 90.0
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# PLACEMENT
+set pnr_dont_use {
+    sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp
+    sg13g2_ebufn_* sg13g2_einvn_*
+}
+set place_density 0.62
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# HOOKS
+# A stage sources the tool's own settings for a step when the make include
+# names a hook folder holding a script of that name.
+proc run_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} { return }
+    set script $::env(FLOW_HOOKS)/$name.tcl
+    if {[file exists $script]} { uplevel #0 [list source $script] }
+}
