@@ -13,6 +13,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include flow/backend.mk
 -include signoff/signoff.mk
 
 clean:
