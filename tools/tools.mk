@@ -44,3 +44,12 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# PROJECT CHECKS
+# Delay-free cell models written from Liberty, for the netlist simulations of
+# the scan chains and the four-state run. The clock gate gets no model here.
+cell_models = $(SYNTH) models --threads $(THREADS) $(addprefix --lib ,$1) -o $2
+
+# Four-state run of a check bench: top, then sources and plusargs.
+sim_check = $(SIM_FOUR_STATE) --threads $(THREADS) --build-threads $(THREADS) --seed 1 \
+	--timescale 1ns/1ps -DFUNCTIONAL --top $1 $2
