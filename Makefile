@@ -14,6 +14,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include flow/flow.mk
 -include flow/backend.mk
+-include scripts/checks.mk
 -include signoff/signoff.mk
 
 clean:

@@ -43,7 +43,7 @@ floorplan-selftest:
 
 # LANDING CHECKS
 # A step whose layout could not be placed is counted as failed without running it.
-CI_STEPS ?= signoff-bench place equiv early floorplan-check floorplan-selftest
+CI_STEPS ?= signoff-bench place equiv early floorplan-check floorplan-selftest checks-selftest
 CI_NEEDS_PLACE := equiv early floorplan-check
 
 ci:
@@ -64,7 +64,7 @@ ci:
 
 # WHOLE RUN
 # Every check on the routed layout, then the project's own scripts. Both run even if one fails.
-SIGNOFF_SCRIPTS ?= floorplan-check
+SIGNOFF_SCRIPTS ?= floorplan-check scan-shift four-state clock-schedule hold-share outline
 
 signoff: gds
 	@status=0; \
