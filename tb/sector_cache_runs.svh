@@ -1,0 +1,1175 @@
+  // SLOT QUERIES
+  function automatic int free_slots();
+    int count;
+    count = 0;
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      if (model.slots[slot].state == SLOT_FREE) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic logic [15:0] oldest_cached();
+    int best;
+    best = -1;
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      if (model.slots[slot].state == SLOT_VALID
+          && (best < 0 || model.slots[slot].fill_cycle < model.slots[best].fill_cycle)) begin
+        best = slot;
+      end
+    end
+    return (best < 0) ? 16'hFFFF : model.slots[best].owner;
+  endfunction
+
+  function automatic bit pins_clear();
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      if (model.slots[slot].pins != 0 || model.slots[slot].state == SLOT_STALE) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Fill the slots until the next sector start has to evict a copy that a lookup would still hit.
+  task automatic fill_free_slots(logic [7:0] track, inout int next_index);
+    decoder_item item;
+    wait_drained();
+    while (free_slots() != 0 || !model.tag_hittable(oldest_cached())) begin
+      item = send({track, next_index[7:0]});
+      next_index++;
+      wait_drained();
+    end
+  endtask
+
+  task automatic rewrite(logic [15:0] tag);
+    apb_write(REG_COMMAND, {tag, 12'd0, COMMAND_REWRITE});
+  endtask
+
+  // WORKLOAD
+  // Fourteen sectors back to back across two band switches, with a sustained hit stream and a sustained
+  // rewrite stream in the first band. The hit and rewrite of one sector never overlap on its slot, so
+  // neither stream waits for the other's lock.
+  task automatic run_workload();
+    decoder_item items [14];
+    logic [15:0] tags [14];
+    int errors_before;
+    real ingress_rate;
+    real hit_rate;
+    real format_rate;
+    int burst;
+    int switches_before;
+    int hit_first;
+    int hit_count;
+    errors_before = total_errors();
+    apb_write(REG_IRQ_ENABLE, 32'h000000FF);
+    set_window(8'd5);
+    set_band(8'd0, 8'd63);
+    run_cycles(4);
+    $display("FIGURE workload_start_ns %0d", $rtoi($realtime));
+    switches_before = model.switch_total;
+
+    for (int sector = 0; sector < 14; sector++) begin
+      if (sector < 6) begin
+        tags[sector] = {8'd5, 8'(sector)};
+      end else if (sector < 10) begin
+        tags[sector] = {8'd5, 8'(64 + sector - 6)};
+      end else begin
+        tags[sector] = {8'd5, 8'(128 + sector - 10)};
+      end
+      items[sector] = send(tags[sector]);
+    end
+
+    fork
+      begin : bands
+        while (items[0].first_cycle < 0 || model.band_first != 8'd0 || !model.band_valid) begin
+          run_cycles(1);
+        end
+        set_band(8'd64, 8'd127);
+        while (model.band_first != 8'd64) begin
+          run_cycles(1);
+        end
+        set_band(8'd128, 8'd191);
+      end
+      begin : hits
+        for (int sector = 0; sector < 4; sector++) begin
+          wait_cached(tags[sector], 4000);
+          void'(lookup(tags[sector]));
+        end
+      end
+      begin : rewrites
+        for (int sector = 0; sector < 3; sector++) begin
+          while (hits_received <= sector) begin
+            run_cycles(1);
+          end
+          if (sector == 0) begin
+            run_cycles(256);
+          end
+          rewrite(tags[sector]);
+          apb_check(REG_COMMAND_RESULT);
+        end
+      end
+    join
+
+    wait_decoder(items[13], 9000);
+    wait_drained();
+
+    // hits queued back to back, so that the hit stream is never short of work
+    hit_first = hit_spans.size();
+    hit_count = 0;
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      if (model.tag_hittable(model.slots[slot].owner)) begin
+        void'(lookup(model.slots[slot].owner, cycle + 2));
+        hit_count++;
+      end
+    end
+    wait_drained();
+    $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
+
+    ingress_rate = real'(items[13].last_cycle - items[0].first_cycle + 1) / 14.0;
+    hit_rate = span_rate(hit_spans, hit_first, hit_count);
+    format_rate = best_burst_rate(format_spans, burst);
+    $display("FIGURE ingress_cycles_per_sector %0.2f", ingress_rate);
+    $display("FIGURE hit_cycles_per_sector %0.2f", hit_rate);
+    $display("FIGURE format_cycles_per_sector %0.2f", format_rate);
+    $display("FIGURE lookup_first_word_cycles %0d", worst_first_word);
+    $display("BENCH workload: %0d band switches, %0d hits, %0d formatter transfers (longest burst %0d), %0d decoder stall cycles",
+             model.switch_total - switches_before, hits_received, formats_received, burst, decoder_stall_cycles);
+    if (ingress_rate > 512.5 || ingress_rate < 512.0) begin
+      bench_fail($sformatf("ingress_cycles_per_sector %0.2f, limit 512.5", ingress_rate));
+    end
+    if (hit_count < 3 || hit_rate > 512.5 || hit_rate < 512.0) begin
+      bench_fail($sformatf("hit_cycles_per_sector %0.2f, limit 512.5", hit_rate));
+    end
+    if (format_rate > 512.5 || format_rate < 512.0 || burst < 2) begin
+      bench_fail($sformatf("format_cycles_per_sector %0.2f over %0d transfers, limit 512.5", format_rate, burst));
+    end
+    if (worst_first_word < 0 || worst_first_word > 8) begin
+      bench_fail($sformatf("lookup_first_word_cycles %0d, limit 8", worst_first_word));
+    end
+    report_check("R5 snapshot_no_stall", errors_before,
+                 model.switch_total - switches_before == 3 && formats_received == 7 && ingress_rate <= 512.5);
+  endtask
+
+  // RANDOM TRAFFIC
+  logic [15:0] random_sent [$];
+  bit random_generating;
+
+  function automatic logic [15:0] random_known_tag();
+    if (random_sent.size() == 0) begin
+      return {8'd3, 8'($urandom % 48)};
+    end
+    return random_sent[$urandom % random_sent.size()];
+  endfunction
+
+  function automatic bit index_open(logic [7:0] index);
+    if (model.receiving != null && model.receiving.tag[7:0] == index) begin
+      return 1;
+    end
+    foreach (model.waiting[position]) begin
+      if (model.waiting[position].tag[7:0] == index) begin
+        return 1;
+      end
+    end
+    foreach (model.unfinished[position]) begin
+      if (model.unfinished[position].tag[7:0] == index) begin
+        return 1;
+      end
+    end
+    foreach (decoder_queue[position]) begin
+      if (decoder_queue[position].tag[7:0] == index) begin
+        return 1;
+      end
+    end
+    if (decoder_current != null && decoder_current.tag[7:0] == index) begin
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // A rewrite is safe to decide at any cycle of the APB transfer when its copy is not among the next
+  // victims and no transfer of its index is open or queued.
+  function automatic bit rewrite_safe(logic [15:0] tag);
+    int slot;
+    int candidates [3];
+    slot = model.cached_slot(tag);
+    if (slot < 0 || index_open(tag[7:0]) || model.tag_uncertain(tag)) begin
+      return 0;
+    end
+    model.choose_candidates(candidates);
+    foreach (candidates[position]) begin
+      if (candidates[position] == slot) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic run_random();
+    int errors_before;
+    int transfers;
+    errors_before = total_errors();
+    apb_write(REG_IRQ_ENABLE, 32'h000000FF);
+    set_window(8'd3);
+    set_band(8'd4, 8'd40);
+    bm_ready_percent = 70;
+    fmt_ready_percent = 70;
+    rsp_ready_percent = 70;
+    decoder_gap_percent = 8;
+    transfers = 0;
+    random_generating = 1'b1;
+
+    fork
+      begin : decoder_traffic
+        int pick;
+        logic [15:0] tag;
+        decoder_item item;
+        while (transfers < 30) begin
+          while (decoder_queue.size() > 1) begin
+            run_cycles(1);
+          end
+          pick = $urandom % 100;
+          if (random_sent.size() != 0 && pick < 25) begin
+            tag = random_known_tag();
+          end else begin
+            tag = {8'd3, 8'($urandom % 48)};
+          end
+          if (pick < 62) begin
+            item = send(tag, chance(20) ? DECODE_RETRIED : DECODE_GOOD, 512, 1'b0, $urandom % 6);
+          end else if (pick < 68) begin
+            item = send(tag, DECODE_GOOD, 512, 1'b1, $urandom % 6);
+          end else if (pick < 71) begin
+            item = send(tag, DECODE_GOOD, 100 + $urandom % 400, 1'b0, $urandom % 6);
+          end else if (pick < 73) begin
+            item = send(tag, DECODE_GOOD, 513 + $urandom % 4, 1'b0, $urandom % 6);
+          end else if (pick < 85) begin
+            item = send(tag, DECODE_RETRY_PENDING, 1, 1'b0, $urandom % 6);
+          end else if (pick < 93) begin
+            item = send(tag, DECODE_FAILED, 1, 1'b0, $urandom % 6);
+          end else begin
+            item = send({8'd9, tag[7:0]}, DECODE_GOOD, 20 + $urandom % 40, 1'b0, $urandom % 6);
+          end
+          if (tag[15:8] == 8'd3) begin
+            random_sent.push_back(tag);
+          end
+          transfers++;
+        end
+        while (decoder_queue.size() != 0 || decoder_current != null) begin
+          run_cycles(1);
+        end
+        random_generating = 1'b0;
+      end
+      begin : lookup_traffic
+        logic [15:0] tag;
+        while (random_generating) begin
+          if (lookup_queue.size() == 0 && model.hits.size() < 3 && chance(12)) begin
+            tag = chance(90) ? random_known_tag() : {8'd3, 8'(48 + $urandom % 8)};
+            if (!model.tag_uncertain(tag)) begin
+              void'(lookup(tag));
+            end
+          end
+          run_cycles(1);
+        end
+      end
+      begin : firmware
+        logic [15:0] tag;
+        int action;
+        while (random_generating) begin
+          run_cycles(150 + $urandom % 300);
+          if (!random_generating) begin
+            break;
+          end
+          action = $urandom % 6;
+          tag = random_known_tag();
+          case (action)
+            0: begin
+              if (rewrite_safe(tag) && model.formats.size() < 2) begin
+                rewrite(tag);
+                apb_check(REG_COMMAND_RESULT);
+              end
+            end
+            1: begin
+              if (!index_open(tag[7:0]) && !model.tag_pending(tag)) begin
+                dir_check(tag[7:0]);
+              end
+            end
+            2: apb_check(REG_BAND_CURRENT);
+            3: apb_write(REG_IRQ_PENDING, $urandom & 32'h7F);
+            4: apb_check(REG_WINDOW);
+            default: apb_check(REG_ID);
+          endcase
+        end
+      end
+    join
+
+    bm_ready_percent = 100;
+    fmt_ready_percent = 100;
+    rsp_ready_percent = 100;
+    decoder_gap_percent = 0;
+    wait_drained(12000);
+    run_cycles(40);
+    apb_check(REG_COUNT_SECTORS_GOOD);
+    apb_check(REG_COUNT_CRC_ERRORS);
+    apb_check(REG_COUNT_LENGTH_ERRORS);
+    apb_check(REG_COUNT_OTHER_TRACK);
+    apb_check(REG_COUNT_LOOKUPS);
+    apb_check(REG_COUNT_HITS);
+    apb_check(REG_IRQ_PENDING);
+    for (int register_index = 0; register_index < 8; register_index++) begin
+      apb_check(REG_ACCUMULATED + 12'(4 * register_index));
+    end
+    check_irq();
+    if (model.band_valid) begin
+      flush_parity();
+      wait_drained();
+    end
+    $display("BENCH random: %0d transfers, %0d lookups, %0d flips, %0d start waits", transfers, lookups_answered,
+             model.flips, model.start_waits);
+    report_check("random_traffic", errors_before, transfers == 30);
+  endtask
+
+  // COLLISIONS
+  // The sector start takes effect in s = a+2. A lookup accepted in cycle c reads the directory in r = c+1.
+  task automatic reread_trial(int offset, inout int pending_seen, inout int hits_seen);
+    logic [15:0] tag;
+    decoder_item item;
+    lookup_item probe;
+    int start;
+    tag = oldest_cached();
+    start = cycle + 6;
+    item = send(tag);
+    item.start_at = start;
+    probe = lookup(tag, start + 1 + offset);
+    wait_drained();
+    if (probe.status == OUTCOME_PENDING) begin
+      pending_seen++;
+    end
+    if (probe.status == OUTCOME_HIT) begin
+      hits_seen++;
+    end
+    $display("BENCH collisions: re-read of %h (a = %0d), lookup at r = s %s %0d (request %0d) answered %0d", tag,
+             item.first_cycle, (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset, probe.accept_cycle, probe.status);
+  endtask
+
+  task automatic update_sweep(logic [15:0] tag, logic [1:0] status, int beats, bit corrupt, int ahead, int behind);
+    decoder_item item;
+    int start;
+    int last;
+    start = cycle + 10;
+    item = send(tag, status, beats, corrupt);
+    item.start_at = start;
+    for (int offset = -ahead; offset <= behind; offset++) begin
+      void'(lookup(tag, start + offset));
+    end
+    if (beats > 1) begin
+      last = start + beats - 1;
+      for (int offset = -ahead; offset <= behind; offset++) begin
+        void'(lookup(tag, last + offset));
+      end
+    end
+    wait_drained();
+  endtask
+
+  task automatic run_collisions();
+    int errors_before;
+    int next_index;
+    int pending_seen;
+    int hits_seen;
+    int waits_before;
+    logic [15:0] victim;
+    decoder_item item;
+    int start;
+    logic [31:0] result;
+    int queued_seen;
+    int missed_seen;
+    set_window(8'd9);
+    next_index = 32;
+
+    // lookups every cycle around updates of the same sector
+    errors_before = total_errors();
+    update_sweep({8'd9, 8'd10}, DECODE_GOOD, 512, 1'b0, 4, 8);
+    update_sweep({8'd9, 8'd11}, DECODE_FAILED, 1, 1'b0, 2, 8);
+    update_sweep({8'd9, 8'd12}, DECODE_GOOD, 512, 1'b1, 3, 7);
+    update_sweep({8'd9, 8'd13}, DECODE_RETRY_PENDING, 1, 1'b0, 2, 6);
+    update_sweep({8'd9, 8'd13}, DECODE_RETRIED, 512, 1'b0, 3, 7);
+    update_sweep({8'd9, 8'd10}, DECODE_GOOD, 300, 1'b0, 3, 7);
+    report_check("collisions update_visibility", errors_before, lookups_answered > 100);
+
+    // R4: re-read of the oldest copy with one lookup at a set offset from its start
+    errors_before = total_errors();
+    pending_seen = 0;
+    hits_seen = 0;
+    waits_before = model.pin_waits;
+    for (int offset = -2; offset <= 2; offset++) begin
+      fill_free_slots(8'd9, next_index);
+      reread_trial(offset, pending_seen, hits_seen);
+    end
+    fill_free_slots(8'd9, next_index);
+    victim = oldest_cached();
+    start = cycle + 8;
+    item = send(victim);
+    item.start_at = start;
+    for (int offset = -1; offset <= 4; offset++) begin
+      void'(lookup(victim, start + offset));
+    end
+    wait_drained(9000);
+    $display("BENCH collisions: %0d pending, %0d hits at the start, %0d starts held by a pin",
+             pending_seen, hits_seen, model.pin_waits - waits_before);
+    report_check("R4 filling_slot_not_hit", errors_before,
+                 pending_seen >= 3 && hits_seen >= 2 && model.pin_waits - waits_before >= 2);
+
+    // rewrite against the eviction of its copy
+    errors_before = total_errors();
+    queued_seen = 0;
+    missed_seen = 0;
+    for (int lead = 40; lead >= 0; lead -= 10) begin
+      fill_free_slots(8'd9, next_index);
+      victim = oldest_cached();
+      start = cycle + 60;
+      item = send({8'd9, next_index[7:0]});
+      next_index++;
+      item.start_at = start;
+      while (cycle < start - lead) begin
+        run_cycles(1);
+      end
+      rewrite(victim);
+      apb_read(REG_COMMAND_RESULT, result);
+      model.rewrite_outcome(victim, result[2], cycle);
+      if (result[2]) begin
+        queued_seen++;
+      end else begin
+        missed_seen++;
+      end
+      wait_drained();
+      $display("BENCH collisions: rewrite of %h issued %0d cycles before the start: %s", victim, lead,
+               result[2] ? "queued" : "miss");
+    end
+    report_check("collisions rewrite_against_eviction", errors_before, queued_seen + missed_seen == 5);
+  endtask
+
+  // ERRORS
+  task automatic flush_and_wait();
+    flush_parity();
+    wait_drained();
+  endtask
+
+  task automatic run_errors();
+    int errors_before;
+    int cancels_before;
+    decoder_item item;
+    set_window(8'd4);
+    set_band(8'd10, 8'd40);
+    apb_write(REG_IRQ_ENABLE, 32'h00000003);
+
+    // CRC error of a member, then a member straight behind it
+    errors_before = total_errors();
+    cancels_before = model.cancel_total;
+    item = send({8'd4, 8'd10});
+    item = send({8'd4, 8'd11});
+    item = send({8'd4, 8'd12}, DECODE_GOOD, 512, 1'b1);
+    item = send({8'd4, 8'd13});
+    wait_drained();
+    flush_and_wait();
+    dir_check(8'd12);
+    dir_check(8'd13);
+    report_check("crc_error_cancel", errors_before, model.cancel_total - cancels_before == 1 && formats_received == 2);
+
+    // R6: member ending at beat 300 in a slot that held another sector
+    errors_before = total_errors();
+    item = send({8'd4, 8'd14});
+    item = send({8'd4, 8'd15}, DECODE_GOOD, 300);
+    wait_drained();
+    flush_and_wait();
+    dir_check(8'd15);
+    report_check("R6 short_member_cancel", errors_before, formats_received == 4 && model.directory[15][25:16] == 300);
+
+    // R6: member running to beat 514
+    errors_before = total_errors();
+    item = send({8'd4, 8'd16});
+    item = send({8'd4, 8'd17}, DECODE_GOOD, 514);
+    wait_drained();
+    flush_and_wait();
+    dir_check(8'd17);
+    report_check("R6 long_member_cancel", errors_before, formats_received == 6 && model.directory[17][25:16] == 514);
+
+    // errors outside the band, and a switching member that ends bad
+    errors_before = total_errors();
+    item = send({8'd4, 8'd200}, DECODE_GOOD, 512, 1'b1);
+    item = send({8'd4, 8'd201}, DECODE_GOOD, 77);
+    wait_drained();
+    check_irq();
+    set_band(8'd50, 8'd60);
+    item = send({8'd4, 8'd50}, DECODE_GOOD, 512, 1'b1);
+    item = send({8'd4, 8'd51});
+    wait_drained();
+    flush_and_wait();
+    dir_check(8'd200);
+    dir_check(8'd201);
+    dir_check(8'd50);
+    apb_check(REG_COUNT_CRC_ERRORS);
+    apb_check(REG_COUNT_LENGTH_ERRORS);
+    apb_check(REG_COUNT_SECTORS_GOOD);
+    apb_check(REG_IRQ_PENDING);
+    check_irq();
+    report_check("bad_switching_member", errors_before, formats_received == 10);
+  endtask
+
+  // WINDOW
+  task automatic run_window();
+    int errors_before;
+    decoder_item item;
+    lookup_item probe;
+    int failed_answers;
+    set_window(8'd6);
+    item = send({8'd6, 8'd101});
+    wait_drained();
+
+    // R3: the eviction of 6:101 must leave 7:101 recorded
+    errors_before = total_errors();
+    set_window(8'd7);
+    for (int index = 101; index <= 104; index++) begin
+      item = send({8'd7, 8'(index)});
+    end
+    wait_drained();
+    probe = lookup({8'd7, 8'd101});
+    void'(lookup({8'd6, 8'd101}));
+    wait_drained();
+    dir_check(8'd101);
+    report_check("R3 eviction_keeps_new_entry", errors_before,
+                 probe.status == OUTCOME_HIT && model.directory[101][3] && model.directory[101][14:7] == 8'd7);
+
+    // track skew: late sectors and a retry of the old track after the move
+    errors_before = total_errors();
+    item = send({8'd7, 8'd120}, DECODE_RETRY_PENDING);
+    wait_drained();
+    set_window(8'd8);
+    item = send({8'd7, 8'd105}, DECODE_GOOD, 64);
+    item = send({8'd7, 8'd120}, DECODE_RETRIED, 40);
+    wait_drained();
+    void'(lookup({8'd7, 8'd120}));
+    void'(lookup({8'd7, 8'd105}));
+    wait_drained();
+    apb_check(REG_COUNT_OTHER_TRACK);
+    report_check("window_move_with_retry", errors_before, model.count_other == 2);
+
+    // R2: failed notice and data sectors straight after a move, a lookup in every cycle
+    errors_before = total_errors();
+    set_window(8'd8);
+    item = send({8'd8, 8'd40}, DECODE_FAILED);
+    item = send({8'd8, 8'd41});
+    item = send({8'd8, 8'd42});
+    lookup_tags.delete();
+    lookup_tags.push_back({8'd8, 8'd40});
+    lookup_every_cycle = 1'b1;
+    wait_decoder(item);
+    run_cycles(300);
+    lookup_every_cycle = 1'b0;
+    wait_drained();
+    failed_answers = 0;
+    foreach (lookup_log[position]) begin
+      if (lookup_log[position].tag == {8'd8, 8'd40} && lookup_log[position].status == OUTCOME_FAILED) begin
+        failed_answers++;
+      end
+    end
+    void'(lookup({8'd8, 8'd41}));
+    void'(lookup({8'd8, 8'd42}));
+    wait_drained();
+    dir_check(8'd40);
+    report_check("R2 no_sweep_at_move", errors_before, failed_answers > 1000 && hits_received >= 3);
+
+    // return to an earlier track
+    errors_before = total_errors();
+    set_window(8'd7);
+    for (int index = 101; index <= 104; index++) begin
+      void'(lookup({8'd7, 8'(index)}));
+    end
+    wait_drained();
+    item = send({8'd7, 8'd103});
+    wait_drained();
+    probe = lookup({8'd7, 8'd103});
+    void'(lookup({8'd7, 8'd104}));
+    wait_drained();
+    report_check("case2 earlier_track", errors_before, probe.status == OUTCOME_HIT);
+  endtask
+
+  // IN-FLIGHT TABLE
+  task automatic run_inflight();
+    int errors_before;
+    decoder_item item;
+    decoder_item blocked;
+    lookup_item probe;
+    int stalls_before;
+    int accepted_before;
+    set_window(8'd2);
+
+    // INFLIGHT_DEPTH - 1 retries outstanding
+    errors_before = total_errors();
+    for (int index = 0; index < INFLIGHT_DEPTH - 1; index++) begin
+      item = send({8'd2, 8'(index)}, DECODE_RETRY_PENDING);
+    end
+    wait_drained();
+    for (int index = 0; index < INFLIGHT_DEPTH - 1; index += 9) begin
+      void'(lookup({8'd2, 8'(index)}));
+    end
+    wait_drained();
+
+    // new sectors still take the kept entry, back to back
+    stalls_before = decoder_stall_cycles;
+    for (int index = 100; index < 103; index++) begin
+      item = send({8'd2, 8'(index)});
+    end
+    wait_drained();
+    if (decoder_stall_cycles != stalls_before) begin
+      bench_fail($sformatf("%0d stall cycles for sectors beside 63 retries", decoder_stall_cycles - stalls_before));
+    end
+
+    // retries completing, and the notices refilled
+    item = send({8'd2, 8'd5}, DECODE_RETRIED);
+    item = send({8'd2, 8'd6}, DECODE_FAILED);
+    item = send({8'd2, 8'd7}, DECODE_RETRIED, 512, 1'b1);
+    wait_drained();
+    for (int index = 4; index < 9; index++) begin
+      void'(lookup({8'd2, 8'(index)}));
+    end
+    wait_drained();
+    item = send({8'd2, 8'd5}, DECODE_RETRY_PENDING);
+    item = send({8'd2, 8'd6}, DECODE_RETRY_PENDING);
+    item = send({8'd2, 8'd7}, DECODE_RETRY_PENDING);
+    wait_drained();
+    report_check("inflight retries_complete", errors_before, model.inflight.size() == INFLIGHT_DEPTH - 1);
+
+    // one notice more stalls the port for good
+    errors_before = total_errors();
+    accepted_before = ingress_sectors;
+    item = send({8'd2, 8'd70}, DECODE_RETRY_PENDING);
+    blocked = send({8'd2, 8'd71});
+    run_cycles(300);
+    probe = lookup({8'd2, 8'd1});
+    run_cycles(20);
+    if (blocked.first_cycle >= 0 && blocked.done) begin
+      bench_fail("a sector passed behind a notice with no entry to take");
+    end
+    if (!probe.answered || probe.status != OUTCOME_PENDING) begin
+      bench_fail("lookup port not served while ingress is stalled");
+    end
+    report_check("inflight full_table_stall", errors_before, ingress_sectors - accepted_before <= 1 && probe.answered);
+
+    // only a core reset ends it
+    core_reset(4);
+    wait_core_ready();
+    probe = lookup({8'd2, 8'd1});
+    wait_drained();
+    if (probe.status != OUTCOME_MISS) begin
+      bench_fail("in-flight entries survived a core reset");
+    end
+  endtask
+
+  // RESETS
+  logic [63:0] frozen_bm_tdata;
+  logic [63:0] frozen_fmt_data;
+  logic [8:0] frozen_controls;
+  logic [31:0] frozen_prdata;
+
+  task automatic stop_clocks();
+    core_clock_enable = 1'b0;
+    apb_clock_enable = 1'b0;
+    scan_clock_enable = 1'b0;
+    #(apb_period_ns * 2);
+  endtask
+
+  task automatic start_clocks();
+    core_clock_enable = 1'b1;
+    apb_clock_enable = 1'b1;
+  endtask
+
+  task automatic check_frozen(int count);
+    repeat (count) begin
+      @(negedge clk_core);
+      if (bm_tdata !== frozen_bm_tdata || fmt_data !== frozen_fmt_data || apb_prdata !== frozen_prdata
+          || {dec_ready, lkp_req_ready, bm_tvalid, lkp_rsp_valid, fmt_valid, apb_pready, apb_pslverr, apb_irq, bm_tlast}
+             !== frozen_controls) begin
+        bench_fail($sformatf("outputs moved on clk_core or pclk in test mode (scan_en %b)", scan_en));
+        break;
+      end
+    end
+  endtask
+
+  task automatic r9_trial(int pclk_delay, inout int clean);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    fork
+      apb_transfer(1'b1, REG_IRQ_ENABLE, 32'h000000FF, data, error, aborted, 400);
+      begin
+        repeat (pclk_delay) @(negedge pclk);
+        core_reset(3);
+      end
+    join
+    wait_core_ready();
+    apb_read(REG_IRQ_ENABLE, data);
+    run_cycles(60);
+    apb_read(REG_IRQ_ENABLE, data);
+    if (data == 32'd0) begin
+      clean++;
+    end else begin
+      bench_fail($sformatf("IRQ_ENABLE 0x%08h after a core reset during its write (delay %0d pclk, pslverr %0d)",
+                           data, pclk_delay, error));
+    end
+  endtask
+
+  task automatic run_resets();
+    int errors_before;
+    decoder_item item;
+    decoder_item follower;
+    lookup_item probe;
+    lookup_item first_probe;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int clean;
+
+    // core reset alone in mid-traffic
+    errors_before = total_errors();
+    set_window(8'd2);
+    item = send({8'd2, 8'd1});
+    item = send({8'd2, 8'd2});
+    wait_drained();
+    bm_ready_percent = 30;
+    fmt_ready_percent = 30;
+    void'(lookup({8'd2, 8'd1}));
+    rewrite({8'd2, 8'd2});
+    item = send({8'd2, 8'd3});
+    run_cycles(200);
+    core_reset(6);
+    bm_ready_percent = 100;
+    fmt_ready_percent = 100;
+    follower = send({8'd2, 8'd4});
+    first_probe = lookup({8'd2, 8'd1});
+    apb_check(REG_STATUS);
+    wait_core_ready();
+    run_cycles(2);
+    if (follower.first_cycle != core_ready_cycle || first_probe.accept_cycle != core_ready_cycle) begin
+      bench_fail($sformatf("first access after the sweep not taken in cycle %0d (beat %0d, lookup %0d)",
+                           core_ready_cycle, follower.first_cycle, first_probe.accept_cycle));
+    end
+    $display("FIGURE core_reset_ready_cycles %0d", core_ready_cycle - core_release_cycle);
+    wait_drained();
+    apb_check(REG_WINDOW);
+    apb_check(REG_IRQ_PENDING);
+    apb_check(REG_IRQ_ENABLE);
+    report_check("core_reset_alone", errors_before, first_probe.status == OUTCOME_MISS);
+
+    // pclk reset alone in mid-traffic
+    errors_before = total_errors();
+    set_window(8'd2);
+    apb_write(REG_IRQ_ENABLE, 32'h00000010);
+    item = send({8'd2, 8'd5});
+    item = send({8'd2, 8'd6});
+    run_cycles(100);
+    fork
+      apb_transfer(1'b1, REG_IRQ_ENABLE, 32'h00000055, data, error, aborted, 400);
+      begin
+        repeat (3) @(negedge pclk);
+        presetn = 1'b0;
+        apb_in_reset = 1'b1;
+        repeat (3) begin
+          @(negedge pclk);
+          if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'd0) begin
+            bench_fail("APB outputs not 0 during the pclk reset");
+          end
+        end
+        @(posedge pclk);
+        #1;
+        presetn = 1'b1;
+        apb_in_reset = 1'b0;
+      end
+    join
+    apb_transfer(1'b0, REG_IRQ_ENABLE, 32'd0, data, error, aborted, 60);
+    if (aborted || error || (data != 32'h55 && data != 32'h10)) begin
+      bench_fail($sformatf("first APB read after the pclk reset: 0x%08h, error %0d", data, error));
+    end
+    model.irq_enable = data;
+    apb_check(REG_ID);
+    wait_drained();
+    void'(lookup({8'd2, 8'd6}));
+    wait_drained();
+    report_check("pclk_reset_alone", errors_before, hits_received >= 1);
+
+    // R9: a core reset of three cycles during an APB write
+    errors_before = total_errors();
+    clean = 0;
+    for (int delay = 1; delay <= 4; delay++) begin
+      r9_trial(delay, clean);
+    end
+    report_check("R9 short_core_reset", errors_before, clean == 4);
+
+    // R8: in test mode the trees run on scan_clk alone, whatever scan_en does
+    errors_before = total_errors();
+    set_window(8'd2);
+    item = send({8'd2, 8'd9});
+    wait_drained();
+    probe = lookup({8'd2, 8'd9});
+    run_cycles(1);
+    stop_clocks();
+    engine_enable = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    frozen_bm_tdata = bm_tdata;
+    frozen_fmt_data = fmt_data;
+    frozen_prdata = apb_prdata;
+    frozen_controls = {dec_ready, lkp_req_ready, bm_tvalid, lkp_rsp_valid, fmt_valid, apb_pready, apb_pslverr, apb_irq, bm_tlast};
+    start_clocks();
+    check_frozen(20);
+    scan_en = 1'b1;
+    check_frozen(20);
+    stop_clocks();
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    engine_enable = 1'b1;
+    start_clocks();
+    wait_drained();
+    report_check("R8 capture_on_scan_clk", errors_before, probe.status == OUTCOME_HIT && probe.first_word_cycle >= 0);
+  endtask
+
+  // REGISTERS
+  task automatic run_registers();
+    int errors_before;
+    decoder_item item;
+    lookup_item probe;
+    logic [11:0] unused [6];
+    logic [31:0] data;
+
+    // reset values and identification
+    errors_before = total_errors();
+    apb_check(REG_ID);
+    apb_check(REG_ID | 12'h003);
+    apb_check(REG_STATUS);
+    apb_check(REG_WINDOW);
+    apb_check(REG_BAND_NEXT);
+    apb_check(REG_BAND_CURRENT);
+    apb_check(REG_COMMAND_RESULT);
+    apb_check(REG_DIR_INDEX);
+    apb_check(REG_DIR_DATA_LOW);
+    apb_check(REG_DIR_DATA_HIGH);
+    apb_check(REG_DIR_MASK_LOW);
+    apb_check(REG_DIR_MASK_HIGH);
+    apb_check(REG_IRQ_PENDING);
+    apb_check(REG_IRQ_ENABLE);
+    for (logic [11:0] offset = REG_COUNT_SECTORS_GOOD; offset <= REG_COUNT_DEFERRED; offset += 4) begin
+      apb_check(offset);
+    end
+    for (int register_index = 0; register_index < 8; register_index++) begin
+      apb_check(REG_ACCUMULATED + 12'(4 * register_index));
+    end
+    unused = '{12'h01C, 12'h038, 12'h048, 12'h06C, 12'h0A0, 12'hFFC};
+    foreach (unused[position]) begin
+      apb_write(unused[position], 32'hFFFFFFFF);
+      apb_check(unused[position]);
+    end
+    report_check("registers reset_values", errors_before, 1'b1);
+
+    // read-write registers, unused bits and read-only registers
+    errors_before = total_errors();
+    apb_write(REG_DIR_INDEX, 32'hFFFFFF5A);
+    apb_check(REG_DIR_INDEX);
+    apb_write(REG_DIR_DATA_LOW, 32'hA5A55A5A);
+    apb_write(REG_DIR_DATA_HIGH, 32'hFFFF1234);
+    apb_check(REG_DIR_DATA_LOW);
+    apb_check(REG_DIR_DATA_HIGH);
+    apb_write(REG_DIR_MASK_LOW, 32'h0F0F0F0F);
+    apb_write(REG_DIR_MASK_HIGH, 32'hFFFF00FF);
+    apb_check(REG_DIR_MASK_LOW);
+    apb_check(REG_DIR_MASK_HIGH);
+    apb_write(REG_IRQ_ENABLE, 32'hFFFFFFFF);
+    apb_check(REG_IRQ_ENABLE);
+    check_irq();
+    apb_write(REG_IRQ_PENDING, 32'h00000080);
+    apb_check(REG_IRQ_PENDING);
+    run_cycles(4);
+    check_irq();
+    apb_write(REG_ID, 32'h0);
+    apb_write(REG_STATUS, 32'hFFFFFFFF);
+    apb_write(REG_BAND_CURRENT, 32'hFFFFFFFF);
+    apb_write(REG_COUNT_SECTORS_GOOD, 32'hFFFF);
+    apb_write(REG_ACCUMULATED, 32'hFFFFFFFF);
+    apb_check(REG_ID);
+    apb_check(REG_BAND_CURRENT);
+    apb_check(REG_COUNT_SECTORS_GOOD);
+    apb_check(REG_ACCUMULATED);
+    apb_check(REG_STATUS);
+    report_check("registers read_write", errors_before, 1'b1);
+
+    // errors on BAND_NEXT and COMMAND
+    errors_before = total_errors();
+    apb_write(REG_COMMAND, {16'd0, 12'd0, COMMAND_FLUSH}, 1'b1);
+    apb_write(REG_COMMAND, 32'h00000000, 1'b1);
+    apb_write(REG_COMMAND, 32'h00000003, 1'b1);
+    apb_write(REG_COMMAND, 32'h0000000F, 1'b1);
+    apb_write(REG_BAND_NEXT, {16'd0, 8'd9, 8'd10}, 1'b1);
+    apb_write(REG_BAND_NEXT, {16'd0, 8'd255, 8'd0}, 1'b1);
+    apb_check(REG_BAND_NEXT);
+    apb_check(REG_STATUS);
+    apb_write(REG_BAND_NEXT, {16'd0, 8'd254, 8'd0});
+    apb_check(REG_BAND_NEXT);
+    apb_check(REG_STATUS);
+    apb_write(REG_BAND_NEXT, {16'd0, 8'd30, 8'd20});
+    apb_check(REG_BAND_NEXT);
+    rewrite({8'd0, 8'd77});
+    apb_check(REG_COMMAND_RESULT);
+    report_check("registers errors", errors_before, 1'b1);
+
+    // window, band and counters with traffic
+    errors_before = total_errors();
+    apb_write(REG_IRQ_PENDING, 32'hFF);
+    set_window(8'd12);
+    apb_check(REG_WINDOW);
+    set_band(8'd20, 8'd30);
+    item = send({8'd12, 8'd20});
+    item = send({8'd12, 8'd21}, DECODE_GOOD, 512, 1'b1);
+    run_cycles(700);
+    // nothing queued behind the open sector, so the move has one boundary to take
+    set_window(8'd13);
+    apb_read(REG_STATUS, data);
+    if (data[1] !== 1'b1 || data[7] !== 1'b1) begin
+      bench_fail($sformatf("STATUS 0x%08h while a move waits behind an open sector", data));
+    end
+    wait_drained();
+    apb_check(REG_WINDOW);
+    apb_check(REG_BAND_NEXT);
+    set_window(8'd12);
+    set_band(8'd20, 8'd30);
+    item = send({8'd12, 8'd90}, DECODE_FAILED);
+    item = send({8'd12, 8'd22});
+    item = send({8'd12, 8'd23});
+    item = send({8'd12, 8'd24});
+    wait_drained();
+    void'(lookup({8'd12, 8'd24}));
+    void'(lookup({8'd12, 8'd23}));
+    void'(lookup({8'd12, 8'd90}));
+    wait_drained();
+    rewrite({8'd12, 8'd24});
+    apb_check(REG_COMMAND_RESULT);
+    wait_drained();
+    run_cycles(20);
+    for (logic [11:0] offset = REG_COUNT_SECTORS_GOOD; offset <= REG_COUNT_DEFERRED; offset += 4) begin
+      apb_check(offset);
+    end
+    apb_check(REG_STATUS);
+    apb_check(REG_WINDOW);
+    apb_check(REG_BAND_CURRENT);
+    apb_check(REG_BAND_NEXT);
+    apb_check(REG_IRQ_PENDING);
+    apb_check(REG_ACCUMULATED);
+    check_irq();
+    apb_write(REG_IRQ_PENDING, 32'h00000010);
+    apb_check(REG_IRQ_PENDING);
+    apb_write(REG_IRQ_ENABLE, 32'h00000000);
+    run_cycles(4);
+    check_irq();
+    report_check("registers traffic", errors_before, 1'b1);
+
+    // directory indirect access
+    errors_before = total_errors();
+    dir_check(8'd23);
+    dir_check(8'd21);
+    dir_check(8'd90);
+    dir_write(8'd60, model.make_entry(1, ENTRY_FAILED, 0, 0, 0, 8'd12, 0, 0), {48{1'b1}});
+    dir_check(8'd60);
+    dir_write(8'd61, model.make_entry(1, ENTRY_DECODED, 1, 0, 0, 8'd12, 0, 512), {48{1'b1}});
+    dir_write(8'd24, 48'h0000_0000_0004, 48'h0000_0000_0006);
+    dir_write(8'd62, 48'hFFFF_FFFF_FFFF, 48'hAAAA_AAAA_AAAA);
+    dir_check(8'd24);
+    dir_check(8'd62);
+    apb_check(REG_DIR_DATA_HIGH);
+    probe = lookup({8'd12, 8'd60});
+    void'(lookup({8'd12, 8'd61}));
+    void'(lookup({8'd12, 8'd24}));
+    void'(lookup({8'd12, 8'd62}));
+    wait_drained();
+    apb_write(REG_DIR_INDEX, 32'd63);
+    apb_write(REG_DIR_ACCESS, 32'd3);
+    dir_check(8'd63);
+    report_check("registers directory", errors_before, probe.status == OUTCOME_FAILED);
+
+    // APB against lookups on the directory port
+    errors_before = total_errors();
+    lookup_tags.delete();
+    lookup_tags.push_back({8'd12, 8'd23});
+    lookup_tags.push_back({8'd12, 8'd60});
+    lookup_tags.push_back({8'd12, 8'd99});
+    lookup_tags.push_back({8'd12, 8'd61});
+    bm_ready_percent = 100;
+    lookup_every_cycle = 1'b1;
+    for (int access = 0; access < 6; access++) begin
+      dir_check(8'(200 + access));
+      dir_write(8'(210 + access), 48'h0000_0000_0001, {48{1'b1}});
+    end
+    lookup_every_cycle = 1'b0;
+    wait_drained();
+    run_cycles(20);
+    apb_check(REG_COUNT_LOOKUPS);
+    apb_check(REG_COUNT_HITS);
+    report_check("registers apb_against_lookups", errors_before, 1'b1);
+  endtask
+
+  // PARITY
+  task automatic run_parity();
+    int errors_before;
+    int deferred_before;
+    int formats_before;
+    decoder_item item;
+    lookup_item probe;
+    lookup_item second;
+    sector_image parity_image;
+    set_window(8'd5);
+    set_band(8'd10, 8'd20);
+
+    // R1: a member read twice, back to back and later, and a retry of an accumulated member
+    errors_before = total_errors();
+    item = send({8'd5, 8'd10});
+    item = send({8'd5, 8'd11});
+    item = send({8'd5, 8'd11});
+    item = send({8'd5, 8'd12});
+    wait_drained();
+    item = send({8'd5, 8'd12});
+    item = send({8'd5, 8'd13});
+    wait_drained();
+    item = send({8'd5, 8'd13}, DECODE_RETRY_PENDING);
+    item = send({8'd5, 8'd13}, DECODE_RETRIED);
+    wait_drained();
+    apb_check(REG_ACCUMULATED);
+    dir_check(8'd11);
+    dir_check(8'd13);
+
+    // case 1: a retry of the band is outstanding when the next band's first sector arrives
+    deferred_before = model.deferred_total;
+    item = send({8'd5, 8'd14}, DECODE_RETRY_PENDING);
+    wait_drained();
+    set_band(8'd30, 8'd40);
+    item = send({8'd5, 8'd30});
+    wait_drained();
+    dir_check(8'd30);
+    apb_check(REG_COUNT_DEFERRED);
+    formats_before = formats_received;
+    // the retry completes and the next band's sector follows straight behind it
+    item = send({8'd5, 8'd14}, DECODE_RETRIED);
+    item = send({8'd5, 8'd31});
+    wait_drained();
+    report_check("R1 member_twice", errors_before, formats_received == formats_before + 2);
+    report_check("case1 deferred_member", errors_before, model.deferred_total - deferred_before == 1 && model.band_first == 30);
+    item = send({8'd5, 8'd30});
+    wait_drained();
+    apb_check(REG_ACCUMULATED + 12'd0);
+    apb_check(REG_BAND_CURRENT);
+
+    // case 4: a member arrives while a flush runs
+    errors_before = total_errors();
+    formats_before = formats_received;
+    flush_parity();
+    item = send({8'd5, 8'd200});
+    item = send({8'd5, 8'd32});
+    wait_drained();
+    flush_and_wait();
+    report_check("case4 member_during_flush", errors_before, formats_received == formats_before + 4);
+
+    // case 5: P and Q as they left read back through ingress
+    errors_before = total_errors();
+    parity_image = last_format_image[KIND_P].copy();
+    item = send({8'd5, 8'd210}, DECODE_GOOD, 512, 1'b0, 0, parity_image);
+    parity_image = last_format_image[KIND_Q].copy();
+    item = send({8'd5, 8'd211}, DECODE_GOOD, 512, 1'b0, 0, parity_image);
+    wait_drained();
+    probe = lookup({8'd5, 8'd210});
+    void'(lookup({8'd5, 8'd211}));
+    wait_drained();
+    dir_check(8'd210);
+    apb_check(REG_COUNT_CRC_ERRORS);
+    report_check("case5 parity_crc_readback", errors_before,
+                 probe.status == OUTCOME_HIT && model.directory[210][2:1] == ENTRY_DECODED);
+
+    // case 3: a re-read ends while the older copy is being sent
+    errors_before = total_errors();
+    item = send({8'd5, 8'd220});
+    wait_drained();
+    bm_ready_percent = 0;
+    probe = lookup({8'd5, 8'd220});
+    run_cycles(20);
+    item = send({8'd5, 8'd220});
+    wait_decoder(item);
+    run_cycles(8);
+    second = lookup({8'd5, 8'd220});
+    run_cycles(20);
+    item = send({8'd5, 8'd221});
+    item = send({8'd5, 8'd222});
+    run_cycles(40);
+    bm_ready_percent = 100;
+    wait_drained();
+    item = send({8'd5, 8'd223});
+    wait_drained();
+    dir_check(8'd223);
+    report_check("case3 stale_pinned_slot", errors_before,
+                 probe.status == OUTCOME_HIT && second.status == OUTCOME_HIT && model.stale_total >= 1);
+  endtask
+
+  // LOOKUPS
+  task automatic run_lookups();
+    int errors_before;
+    decoder_item item;
+    lookup_item probes [4];
+    bit all_hit;
+    set_window(8'd1);
+    errors_before = total_errors();
+    rsp_ready_percent = 50;
+    bm_ready_percent = 80;
+    // hits are limited, so that the port is not held by a full hit queue for the whole run
+    lookup_tags.delete();
+    for (int index = 0; index < 6; index++) begin
+      lookup_tags.push_back({8'd1, 8'(index)});
+      lookup_tags.push_back({8'd2, 8'(index)});
+      lookup_tags.push_back({8'd1, 8'd50});
+    end
+    lookup_hit_limit = 1'b1;
+    lookup_every_cycle = 1'b1;
+    for (int index = 0; index < 6; index++) begin
+      item = send({8'd1, 8'(index)});
+    end
+    item = send({8'd1, 8'd50}, DECODE_FAILED);
+    fork
+      begin
+        for (int access = 0; access < 12; access++) begin
+          dir_check(8'(200 + access));
+          apb_check(REG_STATUS);
+        end
+      end
+    join
+    wait_decoder(item, 8000);
+    run_cycles(300);
+    lookup_every_cycle = 1'b0;
+    lookup_hit_limit = 1'b0;
+    rsp_ready_percent = 100;
+    bm_ready_percent = 100;
+    wait_drained(8000);
+    run_cycles(20);
+    if (lookups_answered != lookups_accepted) begin
+      bench_fail($sformatf("%0d lookups accepted, %0d answered", lookups_accepted, lookups_answered));
+    end
+    apb_check(REG_COUNT_LOOKUPS);
+    apb_check(REG_COUNT_HITS);
+
+    // every pin released: four new sectors must all stay hittable
+    for (int index = 10; index < 15; index++) begin
+      item = send({8'd1, 8'(index)});
+    end
+    wait_drained();
+    for (int index = 11; index < 15; index++) begin
+      probes[index-11] = lookup({8'd1, 8'(index)});
+    end
+    wait_drained();
+    all_hit = 1'b1;
+    foreach (probes[position]) begin
+      all_hit &= probes[position].status == OUTCOME_HIT;
+    end
+    $display("BENCH lookups: %0d lookups accepted and answered once, %0d hits", lookups_answered, hits_received);
+    report_check("R7 lookups_answered_once", errors_before,
+                 lookups_answered == lookups_accepted && lookups_accepted > 1000 && all_hit && pins_clear());
+  endtask
