@@ -5,7 +5,7 @@ export FLOW_HOME PDK_ROOT
 
 SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
 SDC_HELPER_DIR ?= /opt/signoff
-INFLIGHT_DEPTH ?= 64
+INFLIGHT_DEPTH ?= 82
 SYNTH_PARAMETERS = INFLIGHT_DEPTH=$(INFLIGHT_DEPTH)
 
 RTL_PACKAGES = $(wildcard rtl/*_pkg.sv)

@@ -6,7 +6,7 @@ package reference_model_pkg;
   localparam int SECTOR_WORDS = 512;
   localparam int SLOT_COUNT = 4;
   localparam int INDEX_COUNT = 256;
-  localparam int INFLIGHT_DEPTH = 64;
+  localparam int INFLIGHT_DEPTH = 82;
   localparam int FORMAT_QUEUE = 4;
 
   // FIXED CYCLES

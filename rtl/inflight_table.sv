@@ -1,6 +1,6 @@
 // In-flight table of retry-pending and receiving sectors of the current track.
 module inflight_table #(
-  parameter int INFLIGHT_DEPTH = 64,
+  parameter int INFLIGHT_DEPTH = 82,
   localparam int ENTRY_BITS = $clog2(INFLIGHT_DEPTH)
 ) (
   input  logic                  clk,

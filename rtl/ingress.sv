@@ -2,7 +2,7 @@
 module ingress
   import sector_cache_pkg::*;
 #(
-  parameter int INFLIGHT_DEPTH = 64,
+  parameter int INFLIGHT_DEPTH = 82,
   localparam int ENTRY_BITS = $clog2(INFLIGHT_DEPTH)
 ) (
   input  logic                          clk,

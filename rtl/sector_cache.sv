@@ -2,7 +2,7 @@
 module sector_cache
   import sector_cache_pkg::*;
 #(
-  parameter int INFLIGHT_DEPTH = 64
+  parameter int INFLIGHT_DEPTH = 82
 ) (
   input  logic        clk_core,
   input  logic        pclk,

@@ -13,3 +13,11 @@ no_setup_repair,place,-1.565,-1260.311,,1398,,600325,place_repair_and_edges.rst
 setup_repair,place,0.117,0.000,,1670,,597923,place_repair_and_edges.rst
 parity_halo_in,place,0.259,0.000,,471,,598487,place_repair_and_edges.rst
 edges_halo_in,place,0.324,0.000,,154,,599739,place_repair_and_edges.rst
+cts_direct,cts,0.295,0.000,0.101,,,633837,cts_schedule.rst
+cts_subtree_leaf,cts,0.420,0.000,0.100,,,631992,cts_schedule.rst
+cts_subtree,cts,0.868,0.000,0.100,,,615269,cts_schedule.rst
+route_first,final,0.858,0.000,0.094,877,0,617921,route_trim.rst
+route_balanced,route,0.953,0.000,0.069,859,0,616858,route_trim.rst
+final_balanced,final,0.850,0.000,0.101,859,0,617705,route_trim.rst
+final_one_subtree,final,0.490,0.000,0.111,451,0,625123,route_trim.rst
+final_bank_subtrees,final,0.596,0.000,0.104,493,0,621918,route_trim.rst

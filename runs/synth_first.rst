@@ -5,15 +5,11 @@ The first synthesis of the whole RTL, with ``INFLIGHT_DEPTH`` at 64, gave
 29,655 cells, of which 9 are the SRAM macros and 5,112 are registers. The
 standard cells take 488,960 um2 and the macros 1,273,860 um2.
 
-::
+The synthesis log's own lines for this run (cell count, the latest path and
+the clock-gating note) are kept with the tool notes in the tools folder.
 
-    Note: [FLOW-040] 29655 cells, 5112 of them registers, area 1762819.6; the clock of
-    8.47 ns is missed by 0.03 ns, by an estimate of the layout
-    Note: [FLOW-046] the latest path runs from u_directory.u_sram.u_macro/A_DOUT[4]
-    to u_slot_control.victim_q[2]$_DFF_PP0_/D
-    Note: [SEQ-011] module sector_cache: no clock gates: no enable can be taken
-
-The count lies close to the planned 30,000 cells, so the depth stays at 64.
+The count lies close to the planned 30,000 cells. The depth was then set to
+come nearest 30,000 once the RTL had settled (see the sizing record).
 The RTL was still changing during these runs, and later syntheses gave 27,366
 to 27,575 cells with 5,113 to 5,177 registers.
 
