@@ -53,3 +53,16 @@ cell_models = $(SYNTH) models --threads $(THREADS) $(addprefix --lib ,$1) -o $2
 # Four-state run of a check bench: top, then sources and plusargs.
 sim_check = $(SIM_FOUR_STATE) --threads $(THREADS) --build-threads $(THREADS) --seed 1 \
 	--timescale 1ns/1ps -DFUNCTIONAL --top $1 $2
+
+# TESTBENCH
+# The bench is compiled once in two-state form and also run in four states,
+# so that an unknown on an output shows in the second run.
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+SIM_INCLUDE = -I
+SIM_LIBRARY = -v
+SIM_BENCH_BUILD = $(SIM_VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	--x-initial unique --x-assign unique -DFUNCTIONAL -j $(SIM_THREADS) --top-module $(SIM_TOP) -Mdir $(SIM_OUT)
+SIM_BENCH_PLUSARGS = +verilator+seed+$(SIM_SEED)
+SIM_BENCH_FOUR_STATE = $(SIM_FOUR_STATE) --timescale 1ns/1ps -DFUNCTIONAL --threads $(SIM_THREADS) \
+	--seed $(SIM_SEED) --top $(SIM_TOP)
