@@ -8,8 +8,8 @@ leave no margin or make a figure wrong.
 
 The last column names the test or run that is to show each fix, and says nothing of its result. Bench runs are named
 as in the testbench (workload, random, collisions, errors, window, inflight, resets, registers, parity, lookups). The
-other checks are the placed timing report, the clock schedule report, the scan shift simulation and the
-first-synthesis count.
+other checks are the placed timing report, the clock schedule report, the scan shift simulation, the first-synthesis
+count and the two protocol models.
 
 First review
 ------------
@@ -46,7 +46,8 @@ First review
      - A re-read that took its own old slot could be pinned by a lookup in the same cycle and sent as a hit of mixed
        old and new words.
      - serious
-     - Only a VALID slot with the requested owner is pinned. A FILLING slot answers pending.
+     - Only a VALID slot with the requested owner is pinned. A FILLING slot answers miss (see C4), and pending comes
+       from the in-flight table.
      - collisions, pipeline model
    * - R5
      - A flush and clear of P and Q stalled member sectors, giving 514 to 528 cycles a sector against 512.5.
@@ -157,5 +158,49 @@ These cases were found in a second reading of the fixed plan.
 Protocol models
 ---------------
 
-   **Placeholder:** one row for each counterexample of the two Murphi models, with its fix and the bench case that
-   replays it, filled in from the model runs.
+The two Murphi models found these cases in the rules as first written. Each fix is in the specification, and each
+failing case is replayed at the ports by the bench run named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - After a window move the old band stayed open. A sector of the new track whose index lay in it was folded into
+       the old band's P and Q, and a move to the same track cleared the accumulated vector, so a member read again was
+       accumulated twice.
+     - serious
+     - A window move closes the current band. The accumulated vector is kept until the next switch, and the deferral
+       counts only retries of an open band.
+     - window, messages model
+   * - C2
+     - Three rewrites held behind a low ``fmt_ready`` left one place in the format queue, and a flush then found no
+       room for its P and Q.
+     - serious
+     - A pass with a snapshot reserves two places of the format queue at its start, and a rewrite takes only an
+       unreserved place.
+     - parity, messages model
+   * - C3
+     - A window move right after a last beat cleared the in-flight entry of the sector in its end stage. Lookups
+       answered miss before the update, and the freed entry could be allocated and released at the same edge.
+     - serious
+     - The move waits until ingress is idle and the last update has been written.
+     - window, pipeline model
+   * - C4
+     - A lookup of T0 whose cycle 1 fell in the cycle in which another sector claimed T0's slot answered pending for a
+       sector that nobody was receiving.
+     - minor
+     - A FILLING slot answers miss. Pending comes only from the in-flight table.
+     - collisions, pipeline model
+   * - C5
+     - A re-read right behind its own sector, or behind a failed notice of its tag, took over the entry that the
+       earlier end stage then released. Lookups answered hit on the old copy or failed while the new copy arrived.
+     - serious
+     - A data sector takes over only a retry entry of its own tag, and otherwise allocates a free entry, where the
+       allocation wins over a release at the same edge.
+     - collisions, pipeline model

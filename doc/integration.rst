@@ -26,8 +26,14 @@ there. The scan ports have the shift budgets of the specification, section Scan 
 Rules for the neighbours
 ------------------------
 
-* The decoder keeps at most INFLIGHT_DEPTH - 1 retries outstanding. Beyond that the
-  decoder port stalls for good.
+* The decoder keeps at most INFLIGHT_DEPTH - 1 retries outstanding, 81 at the delivered depth of 82. Beyond that
+  the decoder port stalls for good.
+* The decoder sends no message of a new track, notices included, until firmware has moved the window to it and
+  seen window_move_pending clear. Messages of any other track are dropped and only counted, so a retry noticed
+  before the move would not be pending after it.
+* A pending window move takes effect only once ingress is idle, which needs three cycles in which the decoder
+  delivers no beat after the last beat of a transfer. A decoder that streams sectors back to back without such a gap
+  holds the move off.
 * The decoder sends a notice as one beat with ``dec_last`` high, and holds ``dec_tag`` and ``dec_status`` for every
   beat of a transfer.
 * The firmware processor synchronizes ``apb_irq`` into its own clock domain, because it comes from a clk_core
@@ -57,7 +63,9 @@ Test
 Physical
 --------
 
-   **Placeholder, from the first synthesis:** die ____ by ____ um.
+The delivered layout has a die of 2174.40 by 1561.14 um, with the core 10.08 um in from the east and west edges and
+11.34 um from the north and south edges. The core is sized from the netlist at every run, and the netlist at
+INFLIGHT_DEPTH 82 gives a die of about 2185 by 1569 um, which the chip plan should allow for.
 
 * Pins are on Metal3 on the west (``dec_``) and east (``bm_``, ``lkp_``) edges and on Metal4 on the south (``fmt_``)
   and north (``apb_``, clocks, resets, test and scan) edges.
@@ -78,4 +86,7 @@ Firmware
 * A window move clears the in-flight entries of the old track. A member of the current band that still has a retry
   outstanding is then missing from the P and Q that leave at the next switch, so firmware moves the window only once
   those retries are complete, or treats that band's parity as incomplete.
+* A window move closes the current band, also a move to the same track. BAND_CURRENT still shows it, and ACCUMULATED
+  still records its members, until the switch that sends its P and Q. Firmware keeps its own record that the band
+  is closed. A flush of a closed band is allowed and sends its P and Q.
 * P and Q sectors carry their own CRC. A member rebuilt from them has to have its CRC computed again.

@@ -245,8 +245,8 @@ A data sector (status 0 or 1) is 512 beats with ``dec_last`` on the 512th. A not
 ``dec_valid`` low may occur anywhere. Ingress accepts one beat per cycle, also across back-to-back sectors, unless a
 stall of the specification's ordering rules applies.
 
-A transfer whose track differs from the window's is accepted and dropped. Every other transfer has one of the
-outcomes below. Counters are 16 bits and wrap.
+A transfer whose track differs from the window's, a notice included, is accepted, dropped and counted. Every other
+transfer has one of the outcomes below. Counters are 16 bits and wrap.
 
 .. list-table::
    :header-rows: 1
@@ -291,10 +291,10 @@ outcomes below. Counters are 16 bits and wrap.
 
 A sector with both a length and a CRC error counts as a length error only.
 
-The decoder keeps at most INFLIGHT_DEPTH - 1 retries outstanding (63 at a depth of 64). A retry notice for a tag
-that has no entry is accepted only while two entries are free, so with 63 retries outstanding and no sector open, the
-next notice stalls ``dec_ready`` until a retry completes. Since completions arrive on the same port, a decoder that
-exceeds the limit stalls the port for good.
+The decoder keeps at most INFLIGHT_DEPTH - 1 retries outstanding (81 at the default depth of 82). A retry notice for a
+tag that has no entry is accepted only while two entries are free, so with 81 retries outstanding and no sector open,
+the next notice stalls ``dec_ready`` until a retry completes. Since completions arrive on the same port, a decoder
+that exceeds the limit stalls the port for good.
 
 Lookup port
 -----------
@@ -312,7 +312,7 @@ be unique. The status means:
      - A good copy is held. Its 512 words follow on the hit stream.
    * - 1 miss
      - Nothing usable is held. This covers a sector not recorded since the last window move, another track, a copy
-       that was evicted, and an entry without a slot.
+       that was evicted, an entry without a slot, and a slot that another sector has just taken.
    * - 2 pending
      - The sector has a retry outstanding or is being received.
    * - 3 failed
@@ -320,10 +320,11 @@ be unique. The status means:
 
 The exact rule, with the cycles around an update, is in the section Where requests meet.
 
-``lkp_req_ready`` is low during reset and the sweep, whenever the response buffer or the hit queue could not take the
-requests already accepted, and for one cycle to let in a rewrite that has waited 16 cycles. No accepted request is
-ever dropped. ``lkp_rsp_ready`` and ``bm_tready`` may fall in any cycle and are independent of each other, so a hit's
-words can start before its response has been taken.
+``lkp_req_ready`` is low during reset and the sweep, whenever the response buffer (four places) or the hit queue (four
+places) could not take the requests already accepted, and while a rewrite that has waited 16 cycles enters. That
+normally takes one cycle, and lasts while the format queue is full. No accepted request is ever dropped.
+``lkp_rsp_ready`` and ``bm_tready`` may fall in any cycle and are independent of each other, so a hit's words can
+start before its response has been taken.
 
 An uncontended hit has its response valid in cycle 3 and its first word on ``bm_tdata`` in cycle 7 after the request
 transfer. Uncontended means an empty response buffer and hit queue, no hold of the directory read, no other reader on
@@ -382,7 +383,8 @@ writes to read-only registers. Unused bits read 0. All registers live in the cor
      - WINDOW
      - RW
      - 0
-     - 7:0 track. A write moves the window (every write, the same track included). A read returns the current track.
+     - 7:0 track. A write moves the window (every write, the same track included). A read returns the current
+       track, which changes when the move takes effect.
    * - 0x00C
      - BAND_NEXT
      - RW
@@ -392,7 +394,7 @@ writes to read-only registers. Unused bits read 0. All registers live in the cor
      - BAND_CURRENT
      - RO
      - 0
-     - 7:0 first, 15:8 last, 31 valid
+     - 7:0 first, 15:8 last, 31 valid. After a window move the band shown is closed until the next switch.
    * - 0x014
      - COMMAND
      - WO
@@ -485,17 +487,18 @@ writes to read-only registers. Unused bits read 0. All registers live in the cor
      - ACCUMULATED0 to 7
      - RO
      - 0
-     - register n holds accumulated bits 32n+31 to 32n
+     - register n holds accumulated bits 32n+31 to 32n. Cleared at a band switch and at a flush, kept at a
+       window move.
 
 Notes on the registers:
 
 * An event in the same cycle as a write of 1 to its IRQ_PENDING bit leaves the bit set. format_done is set at the last
   word of every formatter transfer and init_done at the end of the sweep.
-* A WINDOW write while a move is pending replaces the pending track. The move takes effect at the next sector
-  boundary, and window_move_pending clears then.
-* A rewrite waits for a place in the format queue and then enters the lookup pipeline. After 16 cycles of waiting
-  for a cycle without a lookup request, it holds ``lkp_req_ready`` low for one cycle. It is done when it has hit
-  (queued and pinned) or missed. A flush is done when P and Q are queued.
+* A WINDOW write while a move is pending replaces the pending track. The move takes effect once ingress is idle, as
+  the specification states under Bands and the window, and window_move_pending clears then.
+* A rewrite waits for a place in the format queue that no pass has reserved, and then enters the lookup pipeline in a
+  cycle without a lookup request. It is done when it has hit (queued and pinned) or missed. A flush is done when its
+  pass has ended and P and Q wait for the formatter.
 * A rewrite hits under the rules of a lookup hit, with two differences. It does not consult the in-flight table, so it
   sends the copy that is VALID at its decision, and anything that is not a hit is a miss.
 * An APB write at an index sets its window flag. An entry written by APB still hits only when slot control holds a
@@ -527,11 +530,11 @@ Resets at the ports
      - 0 with the error
      - 0
 
-After a core reset, ``dec_ready`` and ``lkp_req_ready`` rise in the first cycle after the sweep, at most 264 clk_core
-cycles after ``rst_core_n`` rises, and ``init_done`` is set in that cycle. A beat or a lookup in that cycle is served
-normally. Every lookup then misses until sectors arrive, and the window, bands and interrupt enables must be written
-again. From the sixth pclk cycle after ``rst_core_n`` rises, APB transfers are served normally. Earlier ones may still
-end with the error, and the order is free.
+After a core reset, ``init_done`` is set in the first cycle after the sweep, and ``dec_ready`` and ``lkp_req_ready``
+rise in the next cycle, at most 264 clk_core cycles after ``rst_core_n`` rises. A beat or a lookup in that cycle is
+served normally. Every lookup then misses until sectors arrive, and the window, bands and interrupt enables must be
+written again. From the sixth pclk cycle after ``rst_core_n`` rises, APB transfers are served normally. Earlier ones
+may still end with the error, and the order is free.
 
 After a pclk reset, a transfer that starts in the first pclk cycle after ``presetn`` rises is served normally, with a
 longer wait while the core finishes any access it had started. A write that was abandoned by the reset may or may not
@@ -559,14 +562,15 @@ A start that waits moves s on by the cycles it waited.
    * - r <= s-1
      - As before the sector. An older good copy answers hit and is pinned.
    * - r = s
-     - Pending if the sector took the slot of the older copy, otherwise as before the sector.
+     - Miss if the sector took the slot of the older copy, otherwise as before the sector.
    * - s+1 <= r <= L+2
      - Pending
    * - r >= L+4
      - As after the sector: hit on the new copy if good, failed if bad.
 
 r never equals L+3, the cycle of the update, because that cycle is held. For a retry notice the entry is visible from
-r = s+1 in the same way, and it lasts until the sector or a failed notice completes. A failed notice answers failed
+r = s+1 in the same way, and it lasts until the sector or a failed notice completes. A slot that is being filled never
+answers pending by itself, which is why r = s can answer miss. A failed notice answers failed
 from r = L+4. While an APB directory access waits, it can take the port ahead of any lookup or ingress update and
 delay it by one cycle, and the bench allows for that.
 
@@ -575,9 +579,14 @@ Re-read of a cached sector
 
 Lookups follow the table above. Until the re-read ends, the older copy answers hit unless the re-read took its slot.
 When the re-read ends good, the older copy's slot is freed, or made STALE if pinned, and hits from then on return the
-new copy. When it ends bad, the entry records the error and the older copy can no longer be reached. It leaves by
-eviction. A band member whose accumulated bit is set is stored and recorded with band_member 1 but not accumulated
-again.
+new copy. When it ends bad, the entry records the error, lookups answer failed and the older copy can no longer be
+reached. Its slot leaves by eviction, or is freed when a later copy ends good. A band member whose accumulated bit is
+set is stored and recorded with band_member 1 but not accumulated again.
+
+A re-read may follow its own sector directly, with its first beat in L+1. It takes an in-flight entry of its own,
+so every lookup from r = s+1 of the first copy to r = L+2 of the second answers pending, with no gap between the two,
+also when APB moves the first update to L+4. From r = L+4 of the second copy, hits return the second copy. The same
+holds for a data sector right behind a failed notice of its tag.
 
 Pin against victim choice
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -585,6 +594,10 @@ Pin against victim choice
 A FREE slot is always chosen before a VALID one, so this case needs all four slots in use. The victim is chosen in
 a+1 and claimed in s. If a hit pins it at the end of a+1 or in s, the pin wins. The hit returns the intact older
 sector and the new sector's start waits one cycle for a fresh victim, which also moves s on by one.
+
+The start also waits one cycle, with no pin taken, when the lookup deciding in s has a window flag set, no pending
+entry, the window's track and the owner of the VALID victim slot, but an entry that no longer names that slot. This
+follows a failed re-read of that tag or an APB write of its entry.
 
 Rewrite against eviction
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -614,8 +627,8 @@ Band switch against a member
 * Writing BAND_NEXT switches nothing by itself. A member in progress completes into the current band.
 * The switch takes effect at the start of the first sector of the window's track whose index lies in the next band.
   A sector whose index lies in both bands counts for the next band.
-* The switching member waits while a cancel pass of the old band is pending or running, so the old P and Q leave
-  complete.
+* The switching member waits while a cancel pass of the old band is pending or running, and while an earlier pass
+  is running, so the old P and Q leave complete.
 * If the switching member ends bad, the old band has already left intact and the cancel pass returns the new band's P
   and Q to zero.
 * After a window move no sector is a member until the switch, because the current band belongs to the old track.
@@ -631,25 +644,53 @@ last such retry has completed, and firmware then reads the deferred sectors agai
 Snapshot against a busy formatter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A snapshot does not wait for the formatter. Its P and Q slots stay QUEUED while ``fmt_ready`` is low, and ingress
-carries on with the other slots. A second switch or a flush waits until three slots (two for a flush) can be taken
-and the format queue has two free places. Nothing is dropped and the formatter receives transfers in queue order.
+A snapshot does not wait for the formatter once it has started. It starts only when two places of the format queue
+are free and not reserved, and it reserves them. Its P and Q slots stay QUEUED while ``fmt_ready`` is low, and ingress
+carries on with the other slots. A rewrite command that finds only reserved places waits, with command_busy set, so a
+further COMMAND write gets ``apb_pslverr``. A second switch or a flush waits until three slots (two for a flush) can
+be taken and the format queue has two unreserved places. Nothing is dropped and the formatter receives transfers in
+queue order.
+
+For example, with ``fmt_ready`` low, three rewrites of a cached sector are queued and then a flush is written. The
+flush waits, with snapshot_busy set, until one rewrite has left, and the formatter then receives rewrite, rewrite,
+rewrite, P and Q in that order.
 
 Member during a snapshot
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A member that starts while a flush or a snapshot pass is pending or running waits, with ``dec_ready`` low, until the
-pass has ended. Sectors that are not members go on during a flush. The member is then accumulated onto the zeros
-written behind the pass.
+A member that starts while a flush is pending or running waits, with ``dec_ready`` low, until the pass has ended,
+and is then accumulated onto the zeros written behind it. After a band switch, the next member waits only while the
+pass still writes zeros after a short switching member. Once the switching member has supplied word 511, the next
+member starts without a bubble. A new switching member waits until the pass has ended. Sectors that are not members
+go on during any pass.
 
 Window move with retries outstanding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The move waits for a sector boundary. It clears the in-flight entries of other tracks, so a lookup of such a sector
-answers miss. When the decoder later delivers it, or a notice for it, the transfer is dropped and counted as another
-track. A member of the old band with a retry outstanding is therefore missing from the P and Q that leave at the next
-switch. A transfer that starts while the move is pending is judged against the old or the new track, depending on
-which side of the boundary it falls, and the order is free.
+The move waits until ingress is idle. A move to another track clears the in-flight entries, so a lookup of such a
+sector answers miss. When the decoder later delivers it, or a notice for it, the transfer is dropped and counted as
+another track. A member of the old band with a retry outstanding is therefore missing from the P and Q that leave at
+the next switch. A transfer whose first beat is accepted before the cycle of the move is judged against the old track,
+and one accepted in that cycle or later against the new track. Seen from APB the cycle of the move is not known in
+advance, so the order is free.
+
+Window move at the end of a sector
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A move written while a sector is being received waits for its update. After a last beat in L with no beat accepted in
+L+1 to L+3, the move takes effect at the end of L+4. Lookups of that sector answer pending up to r = L+2 and see the
+new entry at r = L+4. From r = L+5 every index answers miss, because the move has cleared the window flags.
+
+Band closed by a window move
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a move, sectors of the new track are stored and recorded with band_member 0 and are not accumulated until the
+switch, even where their index lies in the old band. ACCUMULATED keeps the bits of the closed band until that switch.
+For example, with BAND_NEXT {0, 1}, a good sector {0, 0} switches the band and is accumulated. WINDOW is then written
+with 1 and BAND_NEXT with {0, 0}. A good sector {1, 1} is recorded with band_member 0, and ACCUMULATED0 bit 0 stays 1.
+A good sector {1, 0} then switches the band, and the P and Q with ``fmt_tag`` {0, 0} hold sector {0, 0} alone.
+ACCUMULATED is cleared at that switch, and bit 0 is set again when {1, 0} ends good as the first member of the new
+band.
 
 Return to an earlier track
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -36,7 +36,7 @@ Units
      - INFLIGHT_DEPTH entries in flops
    * - slot control
      - ``u_slot_control``
-     - State, owner tag, pin count and fill age of each slot, victim choice, snapshot slots
+     - State, owner tag, pin count and fill age of each slot, victim choice, snapshot slots, format queue count
      - flops
    * - slot bank
      - ``u_slot_bank``
@@ -77,8 +77,21 @@ Units
 
 SRAMs, clock gates, clock muxes and synchronizers are used only through wrapper modules. The SRAM wrappers tie the
 BIST inputs inactive and A_DLY and B_DLY to 1, as the datasheet asks. Only the directory wrapper brings the bit mask
-out, and the slot and parity wrappers tie it to all ones. Every register group with an enable is clock-gated by
-``sg13g2_slgcp_1`` with ``scan_en`` on its test input.
+out, and the slot and parity wrappers tie it to all ones.
+
+Register groups with an enable are to be clock-gated by ``sg13g2_slgcp_1`` through the ``clock_gate`` wrapper, with
+``scan_en`` on its test input. As built, the RTL gates six groups, and synthesis adds no gates of its own because every
+register sits behind a root clock mux:
+
+* the index of each in-flight entry (one gate per entry),
+* the owner tag of each slot (four gates),
+* the directory access registers DIR_INDEX, DIR_DATA and DIR_MASK,
+* the accumulated vector,
+* the window flags,
+* the 256 snapshot copy flops of the parity engine (``u_parity/u_snapshot_gate``).
+
+That is INFLIGHT_DEPTH + 8 gates, 90 at the default depth. Each gate is open while the core is in reset, so that
+DIR_MASK and the other gated registers take their reset values from the clock in a simulator whose reset starts low.
 
 Data formats
 ------------
@@ -247,32 +260,38 @@ of a transfer is accepted and L the cycle of its last beat. A notice has a = L.
    * - Cycle
      - Ingress
    * - a
-     - Beat accepted and captured in the input register or the skid buffer.
+     - Beat accepted.
    * - a+1
-     - Framing: beat count, first and last flags, CRC register update, track compared with the window, band checks.
-       The first beat's tag is searched in the in-flight table and slot control registers a victim candidate.
+     - The beat is in the input register or the skid buffer. Its index is searched in the in-flight table, and slot
+       control registers its victim candidates from the slot states at the start of the cycle.
    * - a+2
-     - Sector start. The in-flight entry is allocated or reused, the victim is claimed (FILLING, owner set), and the
-       member, candidate and deferral decisions are taken. A band switch and its snapshot pass start here. All of
-       this takes effect at the end of a+2.
+     - The beat is in the decision register. Track and band checks, beat count and CRC update. Sector start: the
+       in-flight entry is allocated or taken over, the victim is claimed (FILLING, owner set), and the member,
+       candidate and deferral decisions are taken. A band switch and its pass start here. All of this takes effect
+       at the end of a+2.
    * - a+3 on
-     - Each beat goes to the slot port register at its word address and, for a member, to the parity operand register
-       with the multiply by g^k.
-   * - L+1
-     - The last beat is framed. The CRC register holds its final value and the length is known.
+     - Each beat goes to the slot write register at its word address and, for a member, to the parity beat register,
+       which the parity engine multiplies by g^k.
    * - L+2
-     - The result (good, CRC error, length error) and the entry data are registered.
+     - The last beat is in the decision register. The result (good, CRC error, length error) and the entry data
+       enter the end stage.
    * - L+3
-     - The directory write is presented. At the end of L+3 the in-flight entry is released, the slot changes state,
-       the accumulated bit is set for a good member, and the window flag of the index is set.
+     - The directory write is presented. At the end of L+3 the in-flight entry is released, the slot changes state
+       and the accumulated bit is set for a good member. The window flag of the index is set one cycle later and
+       forwarded, so a lookup that reads the directory in L+4 sees it.
 
 The sector start waits in a+2 while any stall listed under Ordering rules applies, and every cycle of waiting moves
 the start and all that follows by one cycle. A retry-pending notice takes an in-flight entry at its start and writes
 nothing else, and a second notice for a tag that has an entry changes nothing. A failed notice writes the directory in
-L+3 and releases the tag's retry entry, if there is one.
+L+3 (which is a+3) and releases the tag's retry entry at the end of that cycle, if there is one.
+
+The end stage has two places. An update that APB displaces from the directory port waits one cycle with its release
+and slot change, and the next transfer still ends behind it without lowering ``dec_ready``.
 
 Back-to-back sectors run without a bubble. In a+2 of a sector that follows another directly, the previous sector is
-in its L+3, and an allocation may reuse the entry released in the same cycle.
+in its L+3, and an allocation may take the entry released in the same cycle. A sector of the same index starting in
+that cycle sees the accumulated bit that is being set through a forward, so a member read twice back to back is
+accumulated once.
 
 Beats past the 512th are dropped, neither written nor accumulated, and the sector ends with a length error. A
 transfer whose track differs from the window's is accepted at full rate and dropped. It takes no entry and no slot,
@@ -281,11 +300,16 @@ writes nothing and is counted.
 In-flight table
 ~~~~~~~~~~~~~~~
 
-Each of the INFLIGHT_DEPTH entries holds valid, the tag and its kind (retry or receiving). Ingress and the lookup unit
-search it by the full tag, each into a register. Allocation takes the lowest free entry. A retry notice for a tag
-without an entry takes one only while at least two are free, so one entry always remains for the sector being
-received. A data sector whose tag has a retry entry reuses it and turns it into a receiving entry. At a window move
-every entry of another track is cleared.
+Each of the INFLIGHT_DEPTH entries holds valid, the index and its kind (retry or receiving). Every entry belongs to
+the window's track, because transfers of other tracks are dropped. The lookup unit searches it by the full tag and
+ingress by the index, each into a register. Allocation takes the lowest free entry, and an entry released in the same
+cycle counts as free. Where one entry is released and allocated at the same edge, the allocation wins. A retry notice
+for a tag without an entry takes one only while at least two are free, so one entry always remains for the sector
+being received.
+
+A data sector takes over only a retry entry of its own tag and turns it into a receiving entry. It never takes over a
+receiving entry, which the end stage of an earlier copy will release. Otherwise it allocates a free entry, so a
+re-read right behind its own sector has an entry of its own. A window move to another track clears every entry.
 
 Slot control
 ~~~~~~~~~~~~
@@ -302,8 +326,8 @@ count and a fill age.
    * - FREE
      - Empty. Leaves when claimed by a sector start or a snapshot.
    * - FILLING
-     - Being written by ingress. Goes to VALID on a good end, to FREE on a bad end, or to CANCEL if the sector was
-       accumulated.
+     - Being written by ingress. Never hittable. Goes to VALID on a good end, to FREE on a bad end, or to CANCEL if
+       the sector was accumulated.
    * - VALID
      - Holds a good sector of its owner. Hittable and, with a pin count of 0, a victim.
    * - STALE
@@ -317,13 +341,24 @@ count and a fill age.
      - P or Q waiting for or being sent to the formatter. Goes to FREE when its last word has been transferred.
 
 The victim of a sector start is the lowest-numbered FREE slot, or else the VALID slot with a pin count of 0 that was
-filled longest ago. Slot control chooses it in a+1 and the claim in a+2 checks it again. If a pin was taken on it at
-the end of a+1, or is taken in a+2, the pin wins, and the sector start waits one cycle and takes a fresh victim.
+filled longest ago. Slot control registers the candidates in a+1 from the slot states at the start of that cycle, and
+the claim in a+2 checks them again. If a pin was taken on the victim at the end of a+1, or may be taken in a+2, the
+pin wins. The sector start then waits exactly one cycle, and the fresh candidate leaves out those slots.
+
+Whether the deciding lookup pins in a+2 follows from the directory output, which cannot reach ingress in the same
+cycle. The claim check therefore uses the lookup's registered stage-2 fields instead: window flag set, no in-flight
+match (or a rewrite), the tag's track equal to the window's, and an owner match on a VALID slot. This equals the real
+pin except when the entry no longer names that slot, after a failed re-read or an APB write. The start then waits one
+cycle although no pin is taken.
+
 Evictions write nothing to the directory, because a blind masked write could hit a newer entry at the same index.
 
 When tag T ends good in slot s, s becomes VALID with owner T. Any other VALID slot with owner T goes to FREE if its
-pin count is 0 and to STALE otherwise. A slot has at most one reader at a time, and the slot bank grants a lock in the
-order cancel pass, format egress, hit egress. A slot is never written and read at once.
+pin count is 0 and to STALE otherwise. When a re-read of T ends with an error, the older VALID copy stays where it is.
+Lookups then answer failed from the directory, and the old slot can be evicted or freed by a later good copy. A slot
+has at most one reader at a time, and the slot bank grants a lock in the order cancel pass, format egress, hit egress.
+A slot is never written and read at once. The pin count has 4 bits and reaches at most 8 (four hits and four
+rewrites).
 
 Tag directory
 ~~~~~~~~~~~~~
@@ -337,16 +372,18 @@ The single port serves, in falling priority:
 #. APB in any other cycle.
 
 APB therefore gets the port within 16 cycles of asking, once the sweep has ended. A rewrite command enters the lookup
-pipeline in a cycle in which no request is accepted. Once a rewrite has waited 16 cycles, ``lkp_req_ready`` is held
-low for one cycle to let it in, because lookups in every cycle would otherwise keep it out for good.
+pipeline in a cycle in which no request is accepted, so it ranks below lookups. Once a rewrite has waited 16 cycles in
+which the format queue had a free place, ``lkp_req_ready`` is held low until the rewrite has entered, because lookups
+in every cycle would otherwise keep it out for good. This normally takes one cycle, and longer only if the format
+queue fills meanwhile.
 
 There is no bypass. A write presented in cycle t is seen by a read presented in cycle t+1 because the macro updates
 its array at the clock edge. An ingress update displaced by APB goes one cycle later, and its release and slot
 change go with it.
 
-The window flags are 256 flops, one per index. A window move clears them all, and every directory write at an index,
-from ingress or APB, sets its flag. A lookup or rewrite of an index whose flag is clear answers miss. No sweep is
-needed at a window move, since every lookup compares the entry's track and flag.
+The window flags are 256 flops, one per index. Every window move clears them all, a move to the same track included,
+and every directory write at an index, from ingress or APB, sets its flag. A lookup or rewrite of an index whose flag
+is clear answers miss. No sweep is needed at a window move, since every lookup compares the entry's track and flag.
 
 Lookup unit
 ~~~~~~~~~~~
@@ -358,7 +395,7 @@ Lookup unit
    * - Cycle
      - Lookup
    * - 0
-     - Request transfer, captured at the east edge.
+     - Request transfer. The request enters stage 1, or the one-place request buffer while stage 1 is held.
    * - 1
      - The directory read is presented, the in-flight table is searched, the tag is compared with the four slot owners
        and the window flag is read, all into registers and so at the same instant. When the port goes to an ingress
@@ -380,12 +417,21 @@ The decision takes the first rule that applies:
 #. a clear window flag, an invalid entry or another track answers miss,
 #. status failed or CRC error answers failed,
 #. a good status with slot_valid, the owner match of the entry's slot and that slot VALID answers hit,
-#. a good status with slot_valid and the owner match, but the slot FILLING, answers pending,
-#. anything else answers miss.
+#. anything else answers miss, a FILLING slot included.
 
-``lkp_req_ready`` counts the requests already in cycles 0 to 2 against the free places in the response buffer and
-the hit queue, so no request is dropped. Because the pin is taken once, at the decision, ``lkp_rsp_ready`` can fall
-in any cycle without a pin being counted twice.
+Pending comes only from the in-flight table. A FILLING slot with a matching owner in cycle 1 may have been given to
+another tag at the edge that ends cycle 1, and the table entry of a sector being received is written at that same
+edge, so every lookup that should see the sector as pending finds its entry.
+
+A rewrite takes the same decision with two differences. It skips the in-flight table, so it sends the copy that is
+VALID at its decision, and anything that is not a hit is a miss.
+
+The lookup port holds a request buffer of two places (stage 1 and the buffer in front of it), a response buffer of
+four and a hit queue of four. ``lkp_req_ready`` is a register computed from the occupancy of the next cycle. Every
+accepted request holds a response place until its response has been taken, and a hit queue place until it is decided
+a miss or its hit has been unpinned. A decision therefore always finds its places, and a held cycle 1 never drops a
+request. Because the pin is taken once, at the decision, ``lkp_rsp_ready`` can fall in any cycle without a pin being
+counted twice.
 
 Parity engine
 ~~~~~~~~~~~~~
@@ -413,6 +459,14 @@ runs on with zero words, so it always covers all 512 words. A flush pass is the 
 on its own. When the old band was empty (after a core reset) the switching member writes P and Q directly and no
 snapshot is taken.
 
+A beat given to the engine in cycle s is read on port A in s+1, summed at the end of s+2 and written on port B in
+s+3, and its snapshot word is written to the slot in s+4. The pass ends one cycle after the snapshot write of word
+511. Its two slots then turn QUEUED, and P and Q are pushed to the format queue, P first.
+
+A pass with a snapshot reserves two places of the format queue when it starts and uses them for its P and Q. A
+rewrite takes only a place that is free and not reserved, otherwise it waits. So the P and Q of a pass always find
+their places, even when ``fmt_ready`` is held low for the whole pass.
+
 A cancel pass follows an accumulated member that ended with a CRC or length error. Once the accumulate pipeline and
 any snapshot pass are empty, it reads the accumulated words (0 up to the smaller of the beat count and 512, less one)
 from the member's slot and accumulates them again with the same k, which removes the member from P and Q. The slot is
@@ -423,9 +477,16 @@ Hit and format egress
 
 Both read a slot under its lock. A read issued in cycle t (``read_valid``) returns its word in cycle t+3, after the
 slot port register, the macro and the read register. Each egress issues a read only when its output FIFO has a place
-for the word, so ``bm_tready`` and ``fmt_ready`` can fall in any cycle. Hit egress serves its queue of four hits in
-order, and unpins at the transfer of word 511. Format egress serves its queue of four transfers in order. For P and Q
-it computes the CRC of bytes 0 to 4091 as the words pass and replaces the upper half of word 511.
+for the word, so ``bm_tready`` and ``fmt_ready`` can fall in any cycle.
+
+Hit egress serves its queue of four hits in order. A hit pushed in cycle p reads word 0 in p, so word 0 is on
+``bm_tdata`` in p+4, and word 0 of the next hit follows word 511 with no gap. The unpin is a register pulse in the
+cycle after the transfer of word 511. The output FIFO has five places.
+
+Format egress serves its queue of four transfers in order. A transfer pushed in cycle p reads word 0 in p+1 and has
+it on ``fmt_data`` in p+6, one stage later than hit egress because of the CRC register. For P and Q it computes the
+CRC of bytes 0 to 4091 as the words pass and replaces the upper half of word 511. A P or Q slot is freed and a rewrite
+unpinned in the cycle after the transfer of word 511. The output FIFO has six places.
 
 APB bridge
 ~~~~~~~~~~
@@ -436,11 +497,21 @@ data and error in core registers and raises ``ack_q``. The pclk side synchronize
 transfer from the held registers and lowers the request, and the core lowers the acknowledge once it sees the request
 low.
 
-The pclk side also synchronizes the core's own synchronized reset. While it sees the core in reset, it ends a waiting
-transfer with ``apb_pslverr``, answers new ones the same way and raises no request. After a core reset the core side
-takes a request only once it has seen the request line low. After a pclk reset the pclk side raises a new request
-only once it sees the acknowledge low. Without these two rules a request could be taken twice, or wait for an
-acknowledge that never comes.
+The core side takes a request two or three clk_core cycles after ``request_q`` rises and passes it to the control
+registers as a one-cycle pulse, with address and data copied into core registers at that edge. The pclk side reads
+the held read data and error directly, since they are stable from before ``ack_q`` rises.
+
+The pclk side also synchronizes a core-ready indication (``core_ready_q``). While it sees the core in reset, it ends a
+waiting transfer with ``apb_pslverr``, answers new ones the same way and raises no request. After a core reset the core
+side takes a request only once it has seen the request line low, which is three clk_core cycles after its reset ends
+because the request synchronizer resets to one. After a pclk reset the pclk side raises a new request only once it
+sees the acknowledge low. If the request falls while the core is carrying out an access, the core finishes it and does
+not acknowledge it, so a later request is never answered with the old data. Without these rules a request could be
+taken twice, or wait for an acknowledge that never comes.
+
+``held_read_data_q`` and ``held_error_q`` have no reset. A core reset right after the acknowledge must not change the
+response that the pclk side is taking, and with a reset a zeroed read was returned as OKAY. Every other flop of the
+block is reset.
 
 Ordering rules
 --------------
@@ -465,48 +536,68 @@ The outcomes that follow at the lookup port are listed in the interface specific
 Stalls
 ~~~~~~
 
-Ingress lowers ``dec_ready`` in these cases, and otherwise accepts a beat in every cycle:
+Ingress holds a beat in its decision register, and so lowers ``dec_ready`` once its skid buffer fills, in these
+cases. Otherwise it accepts a beat in every cycle.
 
-* during a core reset and the sweep after it,
-* at a sector start with no slot FREE or evictable,
-* at a transfer that needs an in-flight entry when none may be taken,
-* at a member start while a cancel pass or a snapshot or flush pass is running or pending,
-* at a band switch until three slots can be taken (one when the old band is empty) and, for a snapshot, the format
-  queue has two free places,
-* for one cycle when a pin takes the chosen victim,
-* for one cycle when APB displaces an ingress update.
+* During a core reset and the sweep after it.
+* At a sector start with no slot FREE or evictable.
+* At a transfer that needs an in-flight entry when none may be taken.
+* At a member start while a cancel pass is pending or running, or a flush is pending.
+* At a plain member start while a pass still generates words of its own. These are the zero words after a short
+  switching member, and every word of a flush. Once a switching member has supplied word 511, the next member starts
+  without a bubble.
+* At a band switch while the previous pass is still running, and until three slots can be taken (one when the old
+  band is empty) and, for a snapshot, the format queue has two free places that are not reserved.
+* For one cycle when a pin takes the chosen victim, as described under Slot control.
+* At a last beat while both places of the end stage are taken.
 
-The lookup port stalls when the response buffer or the hit queue has no place for a request in flight, and cycle 1 is
-held when the directory port goes to an ingress update or to APB after its wait. The egress units stall on their
+The lookup port stalls when the response buffer or the hit queue has no place for a request in flight, and while a
+rewrite that has waited 16 cycles enters. Cycle 1 is held when the directory port goes to an ingress update or to APB
+after its wait. The egress units stall on their
 stream's ready and, for one slot, on another reader's lock.
 
 The parity engine needs no stall of its own. A member never revisits a word, the snapshot pass reads word w before the
-new value of w is written, and the cancel pass starts only when the accumulate pipeline is empty. No read therefore
-meets a pending write of the same word, and port A never reads the word that port B writes in the same cycle.
+new value of w is written, member beats and the words that a pass generates never meet, and the cancel pass starts
+only when the accumulate pipeline and any pass are empty. No read therefore meets a pending write of the same word,
+and port A never reads the word that port B writes in the same cycle.
 
 Bands and the window
 ~~~~~~~~~~~~~~~~~~~~
 
-A band belongs to the track that was the window's when it became current. Firmware names the next band, and the
-switch takes effect at the start of the first candidate, a data sector of the window's track whose index lies in the
-next band. While a next band is named, this test comes before the member test. A member is a data sector of the
-current band's track whose index lies in the band and whose accumulated bit is clear. The accumulated vector has one
-bit per index, set when a member ends good and cleared at every switch and window move, so a member read twice is
+A band belongs to the track that was the window's when it became current, and it is open until the next window move.
+Firmware names the next band, and the switch takes effect at the start of the first candidate, a data sector of the
+window's track whose index lies in the next band. While a next band is named, this test comes before the member test,
+so a sector whose index lies in both bands switches the band. A member is a data sector of an open band's track whose
+index lies in the band and whose accumulated bit is clear. The accumulated vector has one bit per index. A bit is set
+when a member ends good, and the whole vector is cleared at every switch and every flush, so a member read twice is
 accumulated once.
 
 The switch is deferred while an old-band member has a retry outstanding, that is while the in-flight table holds a
-retry entry of the band's track with an index in the current band. A candidate that starts meanwhile is stored and
-recorded with band_member 0, not accumulated, counted and signalled, and firmware reads it again after the switch.
+retry entry with an index in the open current band. A candidate that starts meanwhile is stored and recorded with
+band_member 0, not accumulated, counted and signalled, and firmware reads it again after the switch.
 
-A window move waits for a sector boundary in ingress and then, in one cycle, sets the new track, clears the
-accumulated vector, the window flags and the in-flight entries of other tracks, and writes nothing to the directory.
-If no next band is named and a band is current, the move names the same indices on the new track as the next band,
-so the old band's P and Q leave by the snapshot at the first member on the new track. After a move no sector is a
-member until the switch, because the current band's track is no longer the window's.
+Every WINDOW write is a move, also to the same track, and a write while a move is pending replaces its track. The
+move waits until ingress is idle: no beat in the input register, the skid buffer or the decision register, no sector
+open and no update waiting in the end stage. It then takes effect at the end of that cycle. After a transfer whose last
+beat is accepted in L, with no beat accepted in L+1 to L+3, this is the end of L+4, one cycle after its update has
+been written. A move written during back-to-back traffic waits for the first such gap. At the move, in one cycle:
 
-A flush waits until ingress has no sector open, the accumulate pipeline is empty, two slots can be taken and the
-format queue has two free places. It copies P and Q into the two slots, writes zeros behind and clears the
-accumulated vector, and the current band stays as it is.
+* the track is set,
+* the current band is closed, so no sector is a member until the next switch,
+* the window flags are cleared,
+* the in-flight entries are cleared if the track changes,
+* if no next band is named and a band is current, the same indices on the new track become the next band.
+
+Nothing is written to the directory, and the accumulated vector is kept. It still records what the closed band's P
+and Q hold, and it is cleared at the switch that sends them. The old band's P and Q thus leave by the snapshot at the
+first candidate on the new track. Without the closing, a sector of the new track would be folded into the old band's
+P and Q.
+
+A flush waits until no sector is open, the accumulate pipeline and any pass are empty, two slots can be taken and the
+format queue has two free places that are not reserved. Members stall while it is pending, but other sectors do not,
+so under steady traffic of non-members it waits for a gap between sectors. It copies P and Q into the two slots,
+writes zeros behind and clears the accumulated vector, and the current band stays as it is. A flush with no current
+band is refused.
 
 Clocks, modes and resets
 ------------------------
@@ -549,12 +640,18 @@ one new case in capture is hold between the two trees, which now share a clock. 
 ``scan_en`` free, so those paths get hold checks under scan_clk at both corners there.
 
 Full scan uses eight chains of equal length, within one flop. A chain stays on one tree, or crosses to the other
-only through a lockup latch (``sg13g2_dllrq_1``), and never ends on a synchronizer's first stage.
+only through a lockup latch (``sg13g2_dllrq_1``), and never ends on a synchronizer's first stage. Every first stage
+stands right before its own second stage in its chain, so it feeds no other flop.
+
+As built from the 28,170-cell netlist, chain 0 holds 648 flops and the other seven 647 each. Chain 0 also carries the
+pclk flops between two lockup latches (``scan_lockup_0`` and ``scan_lockup_1``), and every chain starts and ends on a
+clk_core flop.
 
 Reset of the clk_core domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_core_n`` clears every core-domain register at once and is released through a two-flop synchronizer. All
+``rst_core_n`` clears every core-domain register at once, except the two held response registers of the APB bridge,
+and is released through a two-flop synchronizer. All
 core-domain state returns to its reset value: window track 0, no current or next band, accumulated vector and window
 flags clear, in-flight table empty, every slot FREE, queues empty, counters and interrupt bits 0, directory masks all
 ones. The SRAM contents are not cleared. The directory is rewritten by the sweep, and the parity memories need no
@@ -565,9 +662,11 @@ of the core is low, so partial hit and format transfers are abandoned. The pclk 
 with ``apb_pslverr``. After its reset the core side takes a request only once it has seen the request line low, so a
 transfer that was answered with an error is never carried out late.
 
-The sweep writes zero to the 256 entries in 256 cycles. In the first cycle after it, ``init_done`` is set and
-``dec_ready`` and ``lkp_req_ready`` can be high, and a beat or a lookup in that cycle is served normally. Register
-accesses work during the sweep, and a directory access waits for its end.
+The sweep starts when the synchronized reset is released and writes zero to the 256 entries in 256 cycles. In the
+first cycle after it ``init_done`` is set, and ``dec_ready`` and ``lkp_req_ready`` rise one cycle later, since both are
+registers. That is about 258 cycles after ``rst_core_n`` rises, depending on its phase to clk_core, and a beat or a
+lookup in the first ready cycle is served normally. Register accesses work during the sweep, and a directory access
+waits for its end.
 
 Reset of the pclk domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -762,94 +861,157 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is sized from the first synthesis so that cells and macros fill 53% of it, with a width 1.4 times its
-height. The macros take 1.274 mm²: four slots of 784.48 by 191.34 um, four parity macros of 685.49 by 219.77 um and
-the directory of 596.48 by 118.78 um.
+The core is sized from the synthesized netlist so that cells and macros fill 53% of it, with a width 1.4 times its
+height. The height is rounded up to whole rows (3.78 um) and the width to whole sites (0.48 um). The die adds 10 um on
+each side, rounded up to whole sites and rows (10.08 um east and west, 11.34 um north and south). The macros take
+1.274 mm²: four slots of 784.48 by 191.34 um, four parity macros of 685.49 by 219.77 um and the directory of 596.48 by
+118.78 um.
 
-   **Placeholder, from the first synthesis:** cell area ____ mm², core ____ by ____ um, die ____ by ____ um.
+.. list-table::
+   :header-rows: 1
 
-With an estimated 0.54 mm² of cells the core would be about 2,190 by 1,565 um. The macro stack needs
-about 1,060 um of the height (slot bank 503 um with its channel, parity bank 560 um with its channel), which leaves
-about 500 um for the middle band.
+   * - Item
+     - Layout as built (28,170 cells)
+     - INFLIGHT_DEPTH 82 (29,989 cells)
+   * - standard cells
+     - 0.475 mm²
+     - 0.499 mm²
+   * - cells and macros at 53%
+     - 3.300 mm²
+     - 3.346 mm²
+   * - core
+     - 2154.24 by 1538.46 um
+     - 2164.80 by 1546.02 um
+   * - die
+     - 2174.40 by 1561.14 um
+     - 2184.96 by 1568.70 um
+   * - utilization at sizing
+     - 52.8%
+     - 53.0%
+
+The layout of the first column was built from a netlist of the RTL before the depth was set, and its placement
+reached 56.5% with scan flops, repair and hold buffers. The second column uses the synthesis area of the 29,989-cell
+netlist, and the next run of the flow sizes the core from it in the same way.
+
+The stack of macros sets the height. The slot bank needs 502.7 um (two rows and a 120 um channel) and the parity bank
+559.5 um. With a halo of 20 um around every macro, the middle band as built runs from y = 587.5 to 1027.1 um, 439.5 um
+tall, and holds the directory with room for the lookup unit below it. The slot bank sets the least width. Its two
+columns and the 280 um gap take 1,849 um, so with a halo at each end the core must be at least 1,889 um wide, and the
+floorplan script stops on a narrower core. As built, 152.6 um remain at each end of the slot bank.
 
 Macros
 ~~~~~~
 
 SRAM signal pins all lie on the lower long edge of the macro, on Metal2, so each macro faces its pins into a channel
-of logic.
+of logic. Positions are the lower-left corners in die coordinates of the layout as built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 14 36
+   :widths: 20 24 14 42
 
-   * - Macros
-     - Place
+   * - Macro
+     - Position (um)
      - Orientation
-     - Pins face
-   * - slot upper row (``u_slot0`` west, ``u_slot1`` east)
-     - against the north edge
+     - Place
+   * - ``u_slot0``
+     - 162.72, 1357.02
      - R0
-     - south, into the slot channel
-   * - slot lower row (``u_slot2`` west, ``u_slot3`` east)
-     - below the slot channel
+     - slot upper row, west, against the north edge
+   * - ``u_slot1``
+     - 1226.88, 1357.02
+     - R0
+     - slot upper row, east
+   * - ``u_slot2``
+     - 162.72, 1047.06
      - MX
-     - north, into the slot channel
-   * - parity lower row (``u_p_low`` west, ``u_p_high`` east)
-     - against the south edge
+     - slot lower row, west
+   * - ``u_slot3``
+     - 1226.88, 1047.06
      - MX
-     - north, into the parity channel
-   * - parity upper row (``u_q_low`` west, ``u_q_high`` east)
-     - above the parity channel
+     - slot lower row, east
+   * - ``u_p_low``
+     - 29.76, 11.34
+     - MX
+     - parity lower row, west, against the south edge
+   * - ``u_p_high``
+     - 29.76, 347.76
      - R0
-     - south, into the parity channel
-   * - directory (``u_directory``)
-     - east end of the middle band, under the slot bank
+     - parity upper row, west
+   * - ``u_q_low``
+     - 995.52, 11.34
+     - MX
+     - parity lower row, east
+   * - ``u_q_high``
+     - 995.52, 347.76
      - R0
-     - south, to the lookup unit
+     - parity upper row, east
+   * - ``u_directory``
+     - 1547.52, 884.52
+     - R0
+     - east end of the middle band, two halos under the slot bank
 
-Both banks are centred on their edge with a gap of 200 um between the columns, and every macro has a halo of 20 um.
-The clock, reset, test and scan pins enter the slot bank's gap at the middle of the north edge. On the estimated
-outline the slot bank leaves about 210 um at each end, and the APB bridge and control registers take the north-west
-end beside the ``apb_`` pins. The parity bank leaves about 310 um at each end, and format egress takes the south-east
-corner beside the ``fmt_`` pins.
+The upper rows face their pins south and the lower rows north, into a shared channel of about 120 um in each bank
+(118.6 um and 116.7 um after snapping to rows). The slot bank is centred on the north edge. The parity bank stands in
+the south-west corner, P in the west column and Q in the east, each with its low half in the lower row, so each
+column's channel holds one whole sum register. This leaves the south-east corner, 483 um wide, to format egress beside
+the ``fmt_`` pins. The parity bank and the directory stand one halo in from the west and east core edges, so that
+wires from the far end of the parity channel and from the cells above the directory have a corridor past the macro.
+
+Both banks have a gap of 280 um between their columns. Vertical wires cannot cross an SRAM, because the macros block
+Metal1 to Metal4 and Metal5 runs horizontally. Everything between a bank channel and the middle band therefore passes
+the gap or the ends of the channel, and in the slot bank the clock, reset, test and scan pins enter through the gap as
+well. In the first placements the global route overflowed by 5,921 tracks with a gap of 100 um, by 3,034 with 200 um
+and by 400 with 280 um (record: Column gap of the SRAM banks). A bank channel of 160 um raised the overflow and was not
+kept.
 
 The middle band holds ingress at its west end beside the ``dec_`` pins, the in-flight table and slot control in the
-middle, and the lookup unit and hit egress at the east end. The snapshot pass moves 128 bits a cycle from the parity
-channel up to the slot channel, and rewrite and snapshot data come back down to format egress. Both cross the middle
-band with a pipeline register midway.
-
-The two bank channels start at 120 um and are widened where the congestion map of the first placement asks for it.
+middle, and the lookup unit and hit egress at the east end. The APB bridge and the control registers take the
+north-west end beside the ``apb_`` pins. The snapshot data are captured beside the parity macros
+(``captured_p_q``, ``captured_q_q``) and registered once more (``snapshot_p_q``, ``snapshot_q_q``) on their way up
+to the slot channel.
 
 Pins
 ~~~~
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 56 24 10
 
    * - Edge
      - Ports
+     - Span (um)
      - Layer
    * - west
      - ``dec_*``, along the middle band
+     - y 587.5 to 1027.1
      - Metal3
    * - east
-     - ``bm_*``, ``lkp_*``, along the middle band below the directory
+     - ``bm_*``, ``lkp_*``, from the parity bank's upper row to the directory
+     - y 347.8 to 864.5
      - Metal3
    * - south
      - ``fmt_*``, east of the parity bank
+     - x 1701.0 to 2154.3
      - Metal4
    * - north
-     - ``apb_*`` west of the slot bank, clocks, resets, ``test_mode`` and ``scan_*`` in its gap
+     - ``apb_*``, west of the slot bank
+     - x 20.1 to 142.7
+     - Metal4
+   * - north
+     - clocks, resets, ``test_mode`` and ``scan_*``, in the slot bank's gap
+     - x 967.2 to 1206.9
      - Metal4
 
-Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
+Signals route on Metal2 to Metal5 and the cells use Metal1. The routing tracks of Metal1 to Metal5 follow the cells'
+own grid, 0.48 um across and 0.42 um up. TopMetal1 tracks are 2.28 um apart and TopMetal2 tracks 4.0 um, and
+TopMetal2 belongs to the chip.
 
 Power grid
 ~~~~~~~~~~
 
 * Metal1 rails (0.44 um) follow the rows.
-* TopMetal1 vertical straps, 4 um wide, one VDD and one VSS in every 90 um, carry the block's supply pins and take
-  the rails through via stacks.
+* TopMetal1 vertical straps, 4 um wide, one VDD and one VSS in every 90 um, carry the block's supply
+  pins and take the rails through via stacks.
 * Over each SRAM, Metal5 horizontal straps, 2 um wide with each net every 20 um, cross the macro's supply pins on
   Metal4 and join TopMetal1. The VDD! pins reach only the periphery strip on the pin side (the lowest 39 um of a
   single-port and 47 um of a two-port macro), and at this pitch each net crosses that strip at least once. VDDARRAY!
@@ -860,8 +1022,8 @@ net's rails beneath them, and the rails reach TopMetal1 directly.
 
 We assume the chip's TopMetal2 straps run east to west above the block, VDD at y = 100 + 200m um and VSS at
 y = 200 + 200m um from the die's south edge. The block is fed where these would cross its TopMetal1 straps of the same
-net, so each net has a feed point every 90 um along x and every 200 um along y, about 190 points per net on the
-estimated outline. The sign-off IR analysis feeds the block at these points.
+net, so each net has a feed point every 90 um along x and every 200 um along y. On the outline as built that is about
+190 points for VDD and 170 for VSS. The sign-off IR analysis feeds the block at these points.
 
 The static drop limit is 3% per rail, 36 mV at the typical 1.2 V, counted from the feed points. The chip's own grid
 drop up to the feed points comes on top. The SRAMs alone draw about 63 mW in a sustained workload, taken from the
@@ -871,50 +1033,162 @@ carries well under 1 mA. The power figure of the workload run replaces this esti
 Sizing
 ------
 
+Before the RTL existed we estimated about 18,000 cells by unit, with the in-flight table at 64 entries the largest at
+about 5,000, and INFLIGHT_DEPTH at 96 adding about 2,500. The requirements' 30,000 cells looked high. The rule was
+that the first synthesis counts the real figure, INFLIGHT_DEPTH is set within 48 to 96 to the value whose count comes
+nearest 30,000, and nothing is padded or cut.
+
+The first synthesis of the complete RTL, at a depth of 64, gave 29,655 cells including the nine macros, with 5,112
+registers and 0.489 mm² of standard cells. Counts are from the synthesis step of the flow at the slow corner.
+
 .. list-table::
    :header-rows: 1
 
-   * - Unit
+   * - Unit at depth 64
      - Estimate (cells)
-   * - in-flight table at 64 entries
+     - First synthesis (cells)
+   * - in-flight table
      - 5,000
+     - 5,791
+   * - parity engine, with its 4 macros
+     - 2,500
+     - 4,087
    * - ingress with the CRC
      - 2,500
-   * - parity engine
-     - 2,500
-   * - hit egress
-     - 1,500
+     - 3,926
+   * - slot bank, with its 4 macros
+     - none
+     - 3,534
    * - format egress
      - 1,500
-   * - control registers
+     - 3,157
+   * - hit egress
      - 1,500
-   * - tag directory
-     - 1,000
-   * - slot control
-     - 1,000
-   * - lookup unit and APB bridge
-     - 1,000
-   * - total
-     - about 18,000
+     - 1,843
+   * - APB bridge
+     - 1,000 with the lookup unit
+     - 541
 
-INFLIGHT_DEPTH at 96 adds about 2,500 cells, so the requirements' 30,000 is likely high. The first synthesis counts
-the real figure at 64 entries. INFLIGHT_DEPTH is then set, within 48 to 96, to the value whose count comes nearest
-30,000 cells. If the count is still far off, the planned size is corrected here and the core is sized again from the
-real count. Nothing is padded or cut to reach a size.
+Most units came out larger than estimated, format egress, the parity engine and ingress by the widest margin, and the
+slot bank had no estimate of its own. As the RTL settled, the count at depth 64 fell to between 27,400 and 28,400
+cells, and we then synthesized the RTL that passed every bench run at several depths:
 
-   **Placeholder, first-synthesis count:** ____ cells at INFLIGHT_DEPTH 64, INFLIGHT_DEPTH set to ____, giving ____
-   cells.
+.. list-table::
+   :header-rows: 1
+
+   * - INFLIGHT_DEPTH
+     - Cells
+   * - 64
+     - 28,343
+   * - 80
+     - 29,336
+   * - 82
+     - 29,989
+   * - 84
+     - 30,281
+   * - 86
+     - 29,909
+   * - 88
+     - 30,461
+
+The count does not grow evenly with the depth, because the search and allocation trees are rebuilt at each size.
+INFLIGHT_DEPTH is set to 82, 11 cells from 30,000, with 5,360 registers and 0.499 mm² of standard cells. The planned
+size of about 30,000 cells therefore stands, and the outline follows from it as derived under Floorplan. With 82
+entries the decoder may keep up to 81 retries outstanding.
 
 Protocol models
 ---------------
 
-The ordering protocol is checked in two Murphi models before its RTL is written. One covers the messages (retry
-notices, good and bad sectors, failed notices, re-reads, lookups, evictions, band switches, window moves) with two
-tags, two slots and two in-flight entries. The other follows the directory, in-flight table, slot control and lookup
-pipeline cycle by cycle, with the stage hold and the response buffer, and uses exactly the stalls and bypasses of the
-section on ordering rules.
+The ordering protocol is checked in two Murphi models, run by ``make model`` outside CI. The message model follows the
+protocol one message at a time (retry notices, data sector starts and ends, failed notices, lookups, the ends of hit
+and formatter transfers, APB writes of the window, the next band, a flush and a rewrite, window moves, and the ends of
+passes), and a message that the state does not expect is an error. The pipeline model is clocked, one rule for each
+clk_core edge, and holds the directory, window flags, in-flight table, slot control, request buffer, decision
+registers, response buffer and hit queue, with only the stalls and bypasses of the section on ordering rules. Both
+check ownership of pinned slots, the data a hit sends, the order of responses and deadlock. The message model also
+checks that each snapshot holds every good member of its band exactly once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 16 16 16
+
+   * - Model
+     - Size
+     - States
+     - Rules fired
+     - Time
+   * - messages
+     - 2 tracks of 2 indices, 3 slots, 2 in-flight entries, hit queue of 1, format queue of 3, 4 decoder messages
+       (owed retries on top), 3 firmware writes and 2 lookups a run
+     - 8,092,269
+     - 56,421,202
+     - 121 s
+   * - pipeline
+     - 2 tracks of 2 indices, 2 slots, 2 in-flight entries, request buffer of 2, response buffer of 2, hit queue of 2,
+       3 decoder messages, 3 lookups, 1 APB slot and 1 window write a run
+     - 3,894,476
+     - 27,218,056
+     - 190 s
+
+Both pass. The figures are from one run of Rumur 2025.02.02 with four threads, which took 5 min 27 s for the two
+models, each within the five-minute limit. Three slots is the smallest count at which a band switch can take its
+member slot and two snapshot slots, which is why the message model has three. Each model was also run with one rule
+removed or altered, 6 variants of the message model and 12 of the pipeline model. Seventeen failed on the expected
+check. The eighteenth allowed a data sector to take over a receiving entry while the end-stage exclusion stayed, which
+makes it equivalent to the model, and it ran to the time limit.
+
+Rules the models forced
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Five counterexamples of earlier versions changed the rules, and the sections above state each fix.
+
+* C1. A window move closes the current band and keeps the accumulated vector until the next switch. Otherwise a
+  sector of the new track was folded into the old band's P and Q, and a move to the same track let a member be
+  accumulated twice.
+* C2. A pass with a snapshot reserves two places of the format queue at its start, and a rewrite takes only an
+  unreserved place. Otherwise three rewrites held behind a low ``fmt_ready`` left the pass one place for P and Q.
+* C3. A window move waits until ingress is idle and the last update has been written. Otherwise it cleared the
+  in-flight entry of a sector in its end stage, and the freed entry could be taken and released at the same edge.
+* C4. A FILLING slot answers miss, and pending comes only from the in-flight table. Otherwise a lookup of a sector
+  whose slot had just been taken by another tag answered pending for a sector that nobody was receiving.
+* C5. A data sector takes over only a retry entry of its own tag, never the receiving entry of an earlier copy.
+  Otherwise a re-read right behind its own sector, or behind a failed notice, lost its entry to the earlier release.
+
+Writing the models also forced these decisions:
+
+* The lookup input has a request buffer of two places in front of cycle 1, and ``lkp_req_ready`` is computed from
+  the occupancy of the next cycle, counting buffered responses.
+* The directory port serves the APB access that has waited 15 cycles, then the ingress update, the lookup, the
+  rewrite and APB, in that order. A lookup read is never granted in a cycle of a write.
+* A pin wins over a victim choice at the same edge.
+* A band candidate is tested before the member rule.
+* A failed notice writes the directory and releases the tag's retry entry in L+3, like a data sector.
+* A data sector that ends with an error leaves an older good copy in its slot. Lookups answer failed, and the slot
+  stays evictable until a later good copy frees it.
+* Retry and failed notices of a track other than the window's are dropped. A retry noticed before its track's window
+  move is therefore not pending after the move and not protected by the deferral, so firmware must move the window
+  before the decoder sends any message of the new track. This is an integration rule.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-   **Placeholder:** filled in from the model runs, with each decision that writing the models forced.
+The message model leaves out:
+
+* beat timing, beat counts and data, so a CRC error and a length error are one outcome and the cancel pass is one
+  event,
+* fill age, so any unpinned VALID slot may be the victim,
+* the one-reader lock of a slot, APB directory writes, counters and interrupts,
+* more than one rewrite in the format queue at a time.
+
+The pipeline model leaves out:
+
+* the parity engine, band membership and snapshots, so a member stall appears only as a wait for a slot or an entry
+  at the sector start (a variant with a free stall input at the start ran past five minutes and was dropped),
+* rewrite reads of the directory and APB directory writes,
+* lookups of tags outside the current window,
+* sectors shorter than four beats and decoder messages closer than three cycles apart,
+* fill age, so the victim is the lowest FREE slot, else the lowest VALID slot without a pin,
+* hit egress timing, so a hit transfer ends at any later cycle.
+
+Neither model checks that a miss was necessary. The testbench compares every answer with the reference model and
+checks that.
