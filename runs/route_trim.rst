@@ -81,6 +81,8 @@ finish  +0.596     0          +0.104     852 (1.45)                   0        l
 Setup is at slow with 5% derates and hold at fast, on placement estimates
 up to cts and on extracted wires in the route and finish rows. Hold in shift
 mode is +0.099 ns at fast after the finish stage, from -0.025 ns before it.
+On this layout all eight ``signoff`` groups named above pass, with setup
+slack +0.377 ns and hold slack +0.069 ns on its own extraction.
 
 The SRAM pins meet the plan (-0.35 to -0.32 ns at slow, -0.15 to -0.13 ns at
 fast). Two loop_capture registers, ``u_parity.p_sum_q[50]`` and
