@@ -4,6 +4,7 @@ module apb_bridge (
   input  logic        prst_n,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -78,32 +79,59 @@ module apb_bridge (
   assign start = access & core_ready_synced & ~ack_synced;
   assign finish = request_q & (ack_synced | ~core_ready_synced);
 
+  // The held registers open on the APB inputs themselves, which arrive early in the 20 ns cycle.
+  logic held_clk;
+  logic response_clk;
+
+  clock_gate u_held_gate (
+    .clk        (pclk),
+    .enable     (!prst_n || start),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  clock_gate u_response_gate (
+    .clk        (pclk),
+    .enable     (!prst_n || finish),
+    .test_enable(scan_en),
+    .gated_clk  (response_clk)
+  );
+
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       request_q <= 1'b0;
-      held_write_q <= 1'b0;
-      held_address_q <= '0;
-      held_write_data_q <= '0;
       apb_pready_q <= 1'b0;
-      apb_pslverr_q <= 1'b0;
-      apb_prdata_q <= '0;
     end else begin
       apb_pready_q <= finish;
       if (start) begin
         request_q <= 1'b1;
-        held_write_q <= apb_pwrite;
-        held_address_q <= apb_paddr;
-        held_write_data_q <= apb_pwdata;
       end else if (finish) begin
         request_q <= 1'b0;
       end
+    end
+  end
 
-      // A transfer still waiting when the core is reset ends with an error. A new transfer
-      // waits until the core side is out of reset and has seen the request line low.
-      if (finish) begin
-        apb_pslverr_q <= ~core_ready_synced | held_error_q;
-        apb_prdata_q <= core_ready_synced ? held_read_data_q : '0;
-      end
+  always_ff @(posedge held_clk or negedge prst_n) begin
+    if (!prst_n) begin
+      held_write_q <= 1'b0;
+      held_address_q <= '0;
+      held_write_data_q <= '0;
+    end else begin
+      held_write_q <= apb_pwrite;
+      held_address_q <= apb_paddr;
+      held_write_data_q <= apb_pwdata;
+    end
+  end
+
+  // A transfer still waiting when the core is reset ends with an error. A new transfer
+  // waits until the core side is out of reset and has seen the request line low.
+  always_ff @(posedge response_clk or negedge prst_n) begin
+    if (!prst_n) begin
+      apb_pslverr_q <= 1'b0;
+      apb_prdata_q <= '0;
+    end else begin
+      apb_pslverr_q <= ~core_ready_synced | held_error_q;
+      apb_prdata_q <= core_ready_synced ? held_read_data_q : '0;
     end
   end
 
@@ -116,6 +144,31 @@ module apb_bridge (
   // answered with an error on the pclk side is never carried out late
   assign take = core_ready_q & ~busy_q & ~ack_q & request_synced;
 
+  logic take_clk;
+  logic answer_clk;
+  logic answer;
+
+  assign answer = busy_q & reg_done;
+
+  clock_gate u_take_gate (
+    .clk        (clk),
+    .enable     (!rst_n || take),
+    .test_enable(scan_en),
+    .gated_clk  (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_write_q <= 1'b0;
+      reg_address_q <= '0;
+      reg_write_data_q <= '0;
+    end else begin
+      reg_write_q <= held_write_q;
+      reg_address_q <= held_address_q;
+      reg_write_data_q <= held_write_data_q;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ready_q <= 1'b0;
@@ -123,9 +176,6 @@ module apb_bridge (
       abandoned_q <= 1'b0;
       ack_q <= 1'b0;
       reg_request_q <= 1'b0;
-      reg_write_q <= 1'b0;
-      reg_address_q <= '0;
-      reg_write_data_q <= '0;
     end else begin
       if (!request_synced) begin
         core_ready_q <= 1'b1;
@@ -134,9 +184,6 @@ module apb_bridge (
       reg_request_q <= take;
       if (take) begin
         busy_q <= 1'b1;
-        reg_write_q <= held_write_q;
-        reg_address_q <= held_address_q;
-        reg_write_data_q <= held_write_data_q;
       end
 
       // A pclk reset drops the request line while an access runs. The access is finished
@@ -145,7 +192,7 @@ module apb_bridge (
         abandoned_q <= 1'b1;
       end
 
-      if (busy_q && reg_done) begin
+      if (answer) begin
         busy_q <= 1'b0;
         abandoned_q <= 1'b0;
         ack_q <= request_synced & ~abandoned_q;
@@ -157,11 +204,17 @@ module apb_bridge (
 
   // The response is held without a reset. A core reset can come after the pclk side has
   // seen ack but before it takes the response, and the response must still be the real one.
-  always_ff @(posedge clk) begin
-    if (busy_q && reg_done) begin
-      held_read_data_q <= reg_read_data;
-      held_error_q <= reg_error;
-    end
+  // Its gate therefore stays closed during a core reset.
+  clock_gate u_answer_gate (
+    .clk        (clk),
+    .enable     (answer),
+    .test_enable(scan_en),
+    .gated_clk  (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    held_read_data_q <= reg_read_data;
+    held_error_q <= reg_error;
   end
 
   assign reg_request = reg_request_q;

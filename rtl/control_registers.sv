@@ -161,13 +161,33 @@ module control_registers
 
   assign directory_start = write_request && (word_address == REG_DIR_ACCESS) && (reg_write_data[1:0] != 2'b00);
 
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (!rst_n || reg_request || (access_q != ACCESS_IDLE)),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data_q <= '0;
+    end else if (access_q == ACCESS_IDLE) begin
+      if (!directory_start && reg_request) begin
+        read_data_q <= reg_write ? 32'd0 : read_value;
+      end
+    end else if ((access_q == ACCESS_CAPTURE) || (directory_grant && access_write_q)) begin
+      read_data_q <= '0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_q <= ACCESS_IDLE;
       access_write_q <= 1'b0;
       done_q <= 1'b0;
       error_q <= 1'b0;
-      read_data_q <= '0;
     end else begin
       done_q <= 1'b0;
       case (access_q)
@@ -178,7 +198,6 @@ module control_registers
           end else if (reg_request) begin
             done_q <= 1'b1;
             error_q <= access_error;
-            read_data_q <= reg_write ? 32'd0 : read_value;
           end
         end
         ACCESS_DIRECTORY: begin
@@ -187,7 +206,6 @@ module control_registers
               access_q <= ACCESS_IDLE;
               done_q <= 1'b1;
               error_q <= 1'b0;
-              read_data_q <= '0;
             end else begin
               access_q <= ACCESS_CAPTURE;
             end
@@ -197,7 +215,6 @@ module control_registers
           access_q <= ACCESS_IDLE;
           done_q <= 1'b1;
           error_q <= 1'b0;
-          read_data_q <= '0;
         end
       endcase
     end
@@ -252,14 +269,33 @@ module control_registers
   assign irq_events[IRQ_MEMBER_DEFERRED] = event_deferred;
   assign irq_events[IRQ_INIT_DONE] = init_done && !init_done_q;
 
+  logic irq_write;
+  logic irq_clk;
+
+  assign irq_write = write_request && ((word_address == REG_IRQ_PENDING) || (word_address == REG_IRQ_ENABLE));
+
+  clock_gate u_irq_gate (
+    .clk        (clk),
+    .enable     (!rst_n || irq_write || (irq_events != 8'd0)),
+    .test_enable(scan_en),
+    .gated_clk  (irq_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      irq_pending_q <= '0;
-      irq_enable_q <= '0;
       init_done_q <= 1'b0;
       irq_q <= 1'b0;
     end else begin
       init_done_q <= init_done;
+      irq_q <= |(irq_pending_q & irq_enable_q);
+    end
+  end
+
+  always_ff @(posedge irq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_pending_q <= '0;
+      irq_enable_q <= '0;
+    end else begin
       if (write_request && (word_address == REG_IRQ_PENDING)) begin
         irq_pending_q <= (irq_pending_q & ~reg_write_data[7:0]) | irq_events;
       end else begin
@@ -268,7 +304,6 @@ module control_registers
       if (write_request && (word_address == REG_IRQ_ENABLE)) begin
         irq_enable_q <= reg_write_data[7:0];
       end
-      irq_q <= |(irq_pending_q & irq_enable_q);
     end
   end
 
@@ -283,7 +318,17 @@ module control_registers
   logic [15:0] count_hits_q;
   logic [15:0] count_deferred_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (!rst_n || event_good || event_crc_error || event_length_error || event_other_track || event_lookup
+                 || event_hit || event_deferred),
+    .test_enable(scan_en),
+    .gated_clk  (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_good_q <= '0;
       count_crc_q <= '0;

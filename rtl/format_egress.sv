@@ -2,6 +2,7 @@
 module format_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push_valid,
   input  logic [1:0]  push_kind,
   input  logic [1:0]  push_slot,
@@ -67,15 +68,23 @@ module format_egress (
   assign retire = out_valid & fmt_ready & out_data[64];
   assign push_index = count_q - {2'b00, retire};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The queue clock opens for a push or for a last word on the port, whatever its ready.
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk        (clk),
+    .enable     (!rst_n || push_valid || (out_valid && out_data[64])),
+    .test_enable(scan_en),
+    .gated_clk  (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         kind_q[i] <= '0;
         slot_q[i] <= '0;
         tag_q[i] <= '0;
       end
-      count_q <= '0;
-      read_index_q <= '0;
     end else begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (push_valid && push_index == 3'(i)) begin
@@ -88,6 +97,14 @@ module format_egress (
           tag_q[i] <= tag_q[i+1];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_q <= '0;
+      read_index_q <= '0;
+    end else begin
       count_q <= push_index + {2'b00, push_valid};
       read_index_q <= read_index_q - {2'b00, retire} + {2'b00, advance};
     end
@@ -103,15 +120,28 @@ module format_egress (
   assign advance = read_valid & read_last;
   assign lock_release = advance;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (!rst_n || read_pending),
+    .test_enable(scan_en),
+    .gated_clk  (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_word_q <= '0;
+    end else if (read_valid) begin
+      read_word_q <= read_word_q + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       last_pipe_q <= '0;
       parity_pipe_q <= '0;
     end else begin
-      if (read_valid) begin
-        read_word_q <= read_word_q + 9'd1;
-      end
       last_pipe_q <= {last_pipe_q[1:0], advance};
       parity_pipe_q <= {parity_pipe_q[1:0], kind_q[read_index_q[1:0]] != 2'd0};
     end
@@ -120,23 +150,48 @@ module format_egress (
   // CRC OF PARITY SECTORS
   // The register runs over every transfer and restarts after word 511, but only P and Q
   // sectors have their stored upper half of word 511 replaced by the CRC of bytes 0..4091
+  logic data_clk;
+  logic crc_clk;
+
+  clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (!rst_n || read_data_valid),
+    .test_enable(scan_en),
+    .gated_clk  (data_clk)
+  );
+
+  clock_gate u_crc_gate (
+    .clk        (clk),
+    .enable     (!rst_n || word_valid_q),
+    .test_enable(scan_en),
+    .gated_clk  (crc_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid_q <= 1'b0;
+    end else begin
+      word_valid_q <= read_data_valid;
+    end
+  end
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
       word_last_q <= 1'b0;
       word_parity_q <= 1'b0;
       word_data_q <= '0;
+    end else begin
+      word_last_q <= last_pipe_q[2];
+      word_parity_q <= parity_pipe_q[2];
+      word_data_q <= read_data;
+    end
+  end
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
+    if (!rst_n) begin
       crc_q <= 32'hFFFFFFFF;
     end else begin
-      word_valid_q <= read_data_valid;
-      if (read_data_valid) begin
-        word_last_q <= last_pipe_q[2];
-        word_parity_q <= parity_pipe_q[2];
-        word_data_q <= read_data;
-      end
-      if (word_valid_q) begin
-        crc_q <= word_last_q ? 32'hFFFFFFFF : crc_word;
-      end
+      crc_q <= word_last_q ? 32'hFFFFFFFF : crc_word;
     end
   end
 
@@ -163,6 +218,7 @@ module format_egress (
   ) u_fifo (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .reserve       (read_valid),
     .reserve_ready (reserve_ready),
     .push_valid    (word_valid_q),

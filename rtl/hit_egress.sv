@@ -2,6 +2,7 @@
 module hit_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hit_push,
   input  logic [1:0]  hit_slot,
   input  logic [15:0] hit_tag,
@@ -56,15 +57,23 @@ module hit_egress (
   assign retire = out_valid & bm_tready & out_data[64];
   assign push_index = count_q - {2'b00, retire};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The queue clock opens for a push or for a last word on the port, whatever its ready.
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk        (clk),
+    .enable     (!rst_n || hit_push || (out_valid && out_data[64])),
+    .test_enable(scan_en),
+    .gated_clk  (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         slot_q[i] <= '0;
         tag_q[i] <= '0;
         id_q[i] <= '0;
       end
-      count_q <= '0;
-      read_index_q <= '0;
     end else begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (hit_push && push_index == 3'(i)) begin
@@ -77,6 +86,14 @@ module hit_egress (
           id_q[i] <= id_q[i+1];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_q <= '0;
+      read_index_q <= '0;
+    end else begin
       count_q <= push_index + {2'b00, hit_push};
       read_index_q <= read_index_q - {2'b00, retire} + {2'b00, advance};
     end
@@ -93,14 +110,27 @@ module hit_egress (
   assign advance = read_valid & read_last;
   assign lock_release = advance;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (!rst_n || read_pending),
+    .test_enable(scan_en),
+    .gated_clk  (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_word_q <= '0;
+    end else if (read_valid) begin
+      read_word_q <= read_word_q + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       last_pipe_q <= '0;
     end else begin
-      if (read_valid) begin
-        read_word_q <= read_word_q + 9'd1;
-      end
       last_pipe_q <= {last_pipe_q[1:0], advance};
     end
   end
@@ -112,6 +142,7 @@ module hit_egress (
   ) u_fifo (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .reserve       (read_valid),
     .reserve_ready (reserve_ready),
     .push_valid    (read_data_valid),

@@ -31,7 +31,7 @@ module ingress
   output logic                          window_move_pending,
   output logic                          window_move,
   output logic                          band_current_valid,
-  output logic                          band_current_owned,   // current band belongs to the window's track
+  output logic                          band_current_open,    // no window move since the switch
   output logic [7:0]                    band_current_first,
   output logic [7:0]                    band_current_last,
   output logic                          band_next_valid,
@@ -177,9 +177,27 @@ module ingress
   assign skid_push = in_valid_q && ((skid_count_q != 2'd0) || !d_load);
   assign skid_count_next = skid_count_q - 2'(skid_pop) + 2'(skid_push);
 
+  // The skid and decision data share a clock that opens whenever a beat is waiting, before the fire
+  // decision is known.
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (!rst_n || in_valid_q || (skid_count_q != 2'd0)),
+    .test_enable(scan_en),
+    .gated_clk  (beat_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_count_q <= '0;
+    end else begin
+      skid_count_q <= skid_count_next;
+    end
+  end
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int i = 0; i < 2; i++) begin
         skid_data_q[i] <= '0;
         skid_last_q[i] <= 1'b0;
@@ -187,7 +205,6 @@ module ingress
         skid_status_q[i] <= '0;
       end
     end else begin
-      skid_count_q <= skid_count_next;
       if (skid_pop) begin
         skid_data_q[0] <= skid_data_q[1];
         skid_last_q[0] <= skid_last_q[1];
@@ -222,13 +239,21 @@ module ingress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d_valid_q <= 1'b0;
+    end else if (d_load) begin
+      d_valid_q <= 1'b1;
+    end else if (d_fire) begin
+      d_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
       d_data_q <= '0;
       d_last_q <= 1'b0;
       d_tag_q <= '0;
       d_status_q <= '0;
     end else begin
       if (d_load) begin
-        d_valid_q <= 1'b1;
         if (skid_count_q != 2'd0) begin
           d_data_q <= skid_data_q[0];
           d_last_q <= skid_last_q[0];
@@ -240,8 +265,6 @@ module ingress
           d_tag_q <= in_tag_q;
           d_status_q <= in_status_q;
         end
-      end else if (d_fire) begin
-        d_valid_q <= 1'b0;
       end
     end
   end
@@ -254,6 +277,7 @@ module ingress
   logic [7:0]                   band_current_first_q;
   logic [7:0]                   band_current_last_q;
   logic [7:0]                   band_track_q;
+  logic                         band_open_q;
   logic                         band_next_valid_q;
   logic [7:0]                   band_next_first_q;
   logic [7:0]                   band_next_last_q;
@@ -346,8 +370,8 @@ module ingress
   assign first = !open_q;
   assign other_track = (d_tag_q[15:8] != track_q);
   assign notice = d_status_q[1];
-  assign band_current_owned = band_current_valid_q && (band_track_q == track_q);
-  assign in_current = band_current_owned && (index >= band_current_first_q) && (index <= band_current_last_q);
+  assign band_current_open = band_current_valid_q && band_open_q;
+  assign in_current = band_current_open && (index >= band_current_first_q) && (index <= band_current_last_q);
   assign in_next = band_next_valid_q && (index >= band_next_first_q) && (index <= band_next_last_q);
   assign already = accumulated_q[index] || (accumulate_set_q && (accumulate_index_q == index));
   assign deferred = in_next && found_outstanding_q;
@@ -537,7 +561,16 @@ module ingress
   assign snapshot_tag = {band_track_q, band_current_first_q};
 
   // SECTOR CONTEXT UPDATE
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic context_clk;
+
+  clock_gate u_context_gate (
+    .clk        (clk),
+    .enable     (!rst_n || d_valid_q),
+    .test_enable(scan_en),
+    .gated_clk  (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       open_q <= 1'b0;
       drop_q <= 1'b0;
@@ -578,7 +611,17 @@ module ingress
   end
 
   // WINDOW AND BAND UPDATE
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A band switch can only come with a first beat in the decision register.
+  logic band_clk;
+
+  clock_gate u_band_gate (
+    .clk        (clk),
+    .enable     (!rst_n || window_write || band_next_write || move_pending_q || (d_valid_q && !open_q)),
+    .test_enable(scan_en),
+    .gated_clk  (band_clk)
+  );
+
+  always_ff @(posedge band_clk or negedge rst_n) begin
     if (!rst_n) begin
       track_q <= '0;
       move_pending_q <= 1'b0;
@@ -587,6 +630,7 @@ module ingress
       band_current_first_q <= '0;
       band_current_last_q <= '0;
       band_track_q <= '0;
+      band_open_q <= 1'b0;
       band_next_valid_q <= 1'b0;
       band_next_first_q <= '0;
       band_next_last_q <= '0;
@@ -596,11 +640,13 @@ module ingress
         band_current_first_q <= band_next_first_q;
         band_current_last_q <= band_next_last_q;
         band_track_q <= track_q;
+        band_open_q <= 1'b1;
         band_next_valid_q <= 1'b0;
       end
       if (move_apply) begin
         track_q <= move_track_q;
         move_pending_q <= 1'b0;
+        band_open_q <= 1'b0;
         if (!band_next_valid_q && band_current_valid_q) begin
           band_next_valid_q <= 1'b1;
           band_next_first_q <= band_current_first_q;
@@ -635,7 +681,7 @@ module ingress
   logic accumulated_clear;
   logic accumulated_clk;
 
-  assign accumulated_clear = move_apply || flush_start || (data_start && switching);
+  assign accumulated_clear = flush_start || (data_start && switching);
 
   clock_gate u_accumulated_gate (
     .clk        (clk),
@@ -675,7 +721,17 @@ module ingress
     end_new.tag = end_tag;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // With both places empty and no beat waiting, the head is not reloaded.
+  logic end_clk;
+
+  clock_gate u_end_gate (
+    .clk        (clk),
+    .enable     (!rst_n || end_head_valid_q || end_next_valid_q || d_valid_q),
+    .test_enable(scan_en),
+    .gated_clk  (end_clk)
+  );
+
+  always_ff @(posedge end_clk or negedge rst_n) begin
     if (!rst_n) begin
       end_head_q <= '0;
       end_next_q <= '0;
@@ -827,11 +883,17 @@ module ingress
   assign cancel_go = cancel_ready_q && !cancel_active_q && parity_empty && !beat_valid && !parity_snapshot_busy
                      && !snapshot_active_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic cancel_clk;
+
+  clock_gate u_cancel_gate (
+    .clk        (clk),
+    .enable     (!rst_n || d_valid_q || end_head_valid_q),
+    .test_enable(scan_en),
+    .gated_clk  (cancel_clk)
+  );
+
+  always_ff @(posedge cancel_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cancel_pending_q <= 1'b0;
-      cancel_ready_q <= 1'b0;
-      cancel_active_q <= 1'b0;
       cancel_beats_q <= '0;
       cancel_coefficient_q <= '0;
       cancel_slot_q <= '0;
@@ -840,6 +902,18 @@ module ingress
         cancel_beats_q <= beat_kept ? count_after : 10'(SECTOR_WORDS);
         cancel_coefficient_q <= cur_coefficient;
       end
+      if (complete && complete_cancel) begin
+        cancel_slot_q <= complete_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cancel_pending_q <= 1'b0;
+      cancel_ready_q <= 1'b0;
+      cancel_active_q <= 1'b0;
+    end else begin
       if (data_end && cur_member && !good) begin
         cancel_pending_q <= 1'b1;
       end else if (cancel_done) begin
@@ -847,7 +921,6 @@ module ingress
       end
       if (complete && complete_cancel) begin
         cancel_ready_q <= 1'b1;
-        cancel_slot_q <= complete_slot;
       end else if (cancel_go) begin
         cancel_ready_q <= 1'b0;
       end

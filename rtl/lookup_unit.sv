@@ -4,6 +4,7 @@ module lookup_unit
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   init_done,
   input  logic [7:0]             track,
 
@@ -42,7 +43,6 @@ module lookup_unit
   output logic                   decide_may_pin,
   output logic [3:0]             decide_owner_match,
   input  logic [3:0]             slot_valid,
-  input  logic [3:0]             slot_filling,
   output logic                   pin,
   output logic [1:0]             pin_slot,
 
@@ -95,37 +95,67 @@ module lookup_unit
   assign stage1_free = !stage1_valid_q || stage1_advance;
   assign rewrite_enter = rewrite_pending_q && stage1_free && !skid_valid_q && !accept && format_space;
 
+  // The request clocks open on the ready register rather than on the request valid port.
+  logic skid_clk;
+  logic stage1_clk;
+
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (!rst_n || ready_q),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  clock_gate u_stage1_gate (
+    .clk        (clk),
+    .enable     (!rst_n || ready_q || skid_valid_q || rewrite_pending_q),
+    .test_enable(scan_en),
+    .gated_clk  (stage1_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid_q <= 1'b0;
-      skid_tag_q <= '0;
-      skid_id_q <= '0;
       stage1_valid_q <= 1'b0;
       stage1_rewrite_q <= 1'b0;
-      stage1_tag_q <= '0;
-      stage1_id_q <= '0;
     end else begin
       if (stage1_free) begin
         stage1_valid_q <= skid_valid_q || accept || rewrite_enter;
         stage1_rewrite_q <= rewrite_enter;
-        if (skid_valid_q) begin
-          stage1_tag_q <= skid_tag_q;
-          stage1_id_q <= skid_id_q;
-        end else if (accept) begin
-          stage1_tag_q <= lkp_req_tag;
-          stage1_id_q <= lkp_req_id;
-        end else if (rewrite_enter) begin
-          stage1_tag_q <= rewrite_tag;
-          stage1_id_q <= '0;
-        end
       end
       if (accept && (!stage1_free || skid_valid_q)) begin
         skid_valid_q <= 1'b1;
-        skid_tag_q <= lkp_req_tag;
-        skid_id_q <= lkp_req_id;
       end else if (stage1_free) begin
         skid_valid_q <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_tag_q <= '0;
+      stage1_id_q <= '0;
+    end else if (stage1_free) begin
+      if (skid_valid_q) begin
+        stage1_tag_q <= skid_tag_q;
+        stage1_id_q <= skid_id_q;
+      end else if (accept) begin
+        stage1_tag_q <= lkp_req_tag;
+        stage1_id_q <= lkp_req_id;
+      end else if (rewrite_enter) begin
+        stage1_tag_q <= rewrite_tag;
+        stage1_id_q <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_tag_q <= '0;
+      skid_id_q <= '0;
+    end else if (accept && (!stage1_free || skid_valid_q)) begin
+      skid_tag_q <= lkp_req_tag;
+      skid_id_q <= lkp_req_id;
     end
   end
 
@@ -178,9 +208,25 @@ module lookup_unit
   logic        stage2_window_q;
   logic [3:0]  stage2_owner_match_q;
 
+  logic stage2_clk;
+
+  clock_gate u_stage2_gate (
+    .clk        (clk),
+    .enable     (!rst_n || stage1_valid_q),
+    .test_enable(scan_en),
+    .gated_clk  (stage2_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_valid_q <= 1'b0;
+    end else begin
+      stage2_valid_q <= stage1_advance;
+    end
+  end
+
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage2_rewrite_q <= 1'b0;
       stage2_tag_q <= '0;
       stage2_id_q <= '0;
@@ -188,23 +234,22 @@ module lookup_unit
       stage2_flag_q <= 1'b0;
       stage2_window_q <= 1'b0;
       stage2_owner_match_q <= '0;
-    end else begin
-      stage2_valid_q <= stage1_advance;
-      if (stage1_advance) begin
-        stage2_rewrite_q <= stage1_rewrite_q;
-        stage2_tag_q <= stage1_tag_q;
-        stage2_id_q <= stage1_id_q;
-        stage2_inflight_q <= inflight_match;
-        stage2_flag_q <= directory_flag;
-        stage2_window_q <= (stage1_tag_q[15:8] == track);
-        stage2_owner_match_q <= owner_match;
-      end
+    end else if (stage1_advance) begin
+      stage2_rewrite_q <= stage1_rewrite_q;
+      stage2_tag_q <= stage1_tag_q;
+      stage2_id_q <= stage1_id_q;
+      stage2_inflight_q <= inflight_match;
+      stage2_flag_q <= directory_flag;
+      stage2_window_q <= (stage1_tag_q[15:8] == track);
+      stage2_owner_match_q <= owner_match;
     end
   end
 
   // STAGE 2 DECISION
   // Only the slot select and the track compare follow the macro output. A rewrite does not consult the
   // in-flight table and sends the copy that is VALID at its decision.
+  // An owner match on a FILLING slot is a miss, because the slot may have passed to another tag at the
+  // edge that ended cycle 1. Pending comes from the in-flight table alone.
   // The hit rule reads only some of the entry fields.
   /* verilator lint_off UNUSEDSIGNAL */
   entry_t    entry;
@@ -225,8 +270,6 @@ module lookup_unit
     end else if (entry.slot_valid && stage2_owner_match_q[entry.slot] && slot_valid[entry.slot]) begin
       decision.status = LOOKUP_HIT;
       decision.hit = 1'b1;
-    end else if (entry.slot_valid && stage2_owner_match_q[entry.slot] && slot_filling[entry.slot]) begin
-      decision.status = LOOKUP_PENDING;
     end else begin
       decision.status = LOOKUP_MISS;
     end
@@ -308,7 +351,17 @@ module lookup_unit
     write_place = response_count - 3'(response_pop);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The response clock opens for a decision or a response on the port, whatever its ready.
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (!rst_n || stage2_valid_q || response_valid_q[0]),
+    .test_enable(scan_en),
+    .gated_clk  (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
     if (!rst_n) begin
       response_valid_q <= '0;
       for (int i = 0; i < RESPONSE_DEPTH; i++) begin

@@ -194,9 +194,25 @@ module parity_engine (
   assign snapshot_slot_q = snapshot_slot_q_q;
 
   // STAGE 1: PORT A ADDRESS
+  logic stage1_clk;
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (!rst_n | input_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid_q <= 1'b0;
+    end else begin
+      stage1_valid_q <= input_valid;
+    end
+  end
+
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage1_word_q <= '0;
       stage1_data_q <= '0;
       stage1_power_q <= '0;
@@ -204,15 +220,12 @@ module parity_engine (
       stage1_snapshot_q <= 1'b0;
       stage1_final_q <= 1'b0;
     end else begin
-      stage1_valid_q <= input_valid;
-      if (input_valid) begin
-        stage1_word_q <= input_word;
-        stage1_data_q <= input_data;
-        stage1_power_q <= POWER_TABLE[8*input_coefficient +: 8];
-        stage1_direct_q <= pass_word;
-        stage1_snapshot_q <= pass_word & pass_copy;
-        stage1_final_q <= pass_word & (pass_base == 10'd511);
-      end
+      stage1_word_q <= input_word;
+      stage1_data_q <= input_data;
+      stage1_power_q <= POWER_TABLE[8*input_coefficient +: 8];
+      stage1_direct_q <= pass_word;
+      stage1_snapshot_q <= pass_word & pass_copy;
+      stage1_final_q <= pass_word & (pass_base == 10'd511);
     end
   end
 
@@ -223,9 +236,25 @@ module parity_engine (
     end
   end
 
+  logic stage2_clk;
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (!rst_n | stage1_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_valid_q <= 1'b0;
+    end else begin
+      stage2_valid_q <= stage1_valid_q;
+    end
+  end
+
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage2_word_q <= '0;
       operand_p_q <= '0;
       operand_q_q <= '0;
@@ -233,46 +262,69 @@ module parity_engine (
       stage2_snapshot_q <= 1'b0;
       stage2_final_q <= 1'b0;
     end else begin
-      stage2_valid_q <= stage1_valid_q;
-      if (stage1_valid_q) begin
-        stage2_word_q <= stage1_word_q;
-        operand_p_q <= stage1_data_q;
-        operand_q_q <= operand_q_next;
-        stage2_direct_q <= stage1_direct_q;
-        stage2_snapshot_q <= stage1_snapshot_q;
-        stage2_final_q <= stage1_final_q;
-      end
+      stage2_word_q <= stage1_word_q;
+      operand_p_q <= stage1_data_q;
+      operand_q_q <= operand_q_next;
+      stage2_direct_q <= stage1_direct_q;
+      stage2_snapshot_q <= stage1_snapshot_q;
+      stage2_final_q <= stage1_final_q;
     end
   end
 
   // STAGE 3: SUM REGISTERS
   // Only the XOR may sit between the macro output and p_sum_q/q_sum_q. A direct write takes
   // its word from direct_p_q/direct_q_q instead, through the write data multiplexer.
+  // The sum registers stay on the free-running clock, where the clock schedule places them.
+  logic stage3_clk;
+  logic direct_clk;
+
+  clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (!rst_n | stage2_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
+  clock_gate u_direct_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (stage2_valid_q & stage2_direct_q)),
+    .test_enable (scan_en),
+    .gated_clk   (direct_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p_sum_q <= '0;
       q_sum_q <= '0;
       stage3_valid_q <= 1'b0;
-      stage3_word_q <= '0;
-      direct_p_q <= '0;
-      direct_q_q <= '0;
-      stage3_direct_q <= 1'b0;
-      stage3_snapshot_q <= 1'b0;
-      stage3_final_q <= 1'b0;
     end else begin
       p_sum_q <= p_read_data ^ operand_p_q;
       q_sum_q <= q_read_data ^ operand_q_q;
       stage3_valid_q <= stage2_valid_q;
-      if (stage2_valid_q) begin
-        stage3_word_q <= stage2_word_q;
-        stage3_direct_q <= stage2_direct_q;
-        stage3_snapshot_q <= stage2_snapshot_q;
-        stage3_final_q <= stage2_final_q;
-      end
-      if (stage2_valid_q && stage2_direct_q) begin
-        direct_p_q <= operand_p_q;
-        direct_q_q <= operand_q_q;
-      end
+    end
+  end
+
+  always_ff @(posedge stage3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage3_word_q <= '0;
+      stage3_direct_q <= 1'b0;
+      stage3_snapshot_q <= 1'b0;
+      stage3_final_q <= 1'b0;
+    end else begin
+      stage3_word_q <= stage2_word_q;
+      stage3_direct_q <= stage2_direct_q;
+      stage3_snapshot_q <= stage2_snapshot_q;
+      stage3_final_q <= stage2_final_q;
+    end
+  end
+
+  always_ff @(posedge direct_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      direct_p_q <= '0;
+      direct_q_q <= '0;
+    end else begin
+      direct_p_q <= operand_p_q;
+      direct_q_q <= operand_q_q;
     end
   end
 
@@ -344,19 +396,32 @@ module parity_engine (
     end
   end
 
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (!rst_n | stage3_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_valid_q <= 1'b0;
-      snapshot_word_q <= '0;
       snapshot_final_q <= 1'b0;
       pass_done_q <= 1'b0;
     end else begin
       snapshot_valid_q <= stage3_valid_q & stage3_snapshot_q;
-      if (stage3_valid_q) begin
-        snapshot_word_q <= stage3_word_q;
-      end
       snapshot_final_q <= stage3_valid_q & stage3_final_q;
       pass_done_q <= snapshot_final_q;
+    end
+  end
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_word_q <= '0;
+    end else begin
+      snapshot_word_q <= stage3_word_q;
     end
   end
 
@@ -371,24 +436,31 @@ module parity_engine (
   assign cancel_last_read = cancel_read_word_q == cancel_words_q[8:0] - 9'd1;
   assign cancel_finished = (cancel_arrived_q == cancel_words_q) & ~words_in_flight;
 
+  logic cancel_clk;
+  logic count_clk;
+
+  clock_gate u_cancel_gate (
+    .clk         (clk),
+    .enable      (!rst_n | cancel_start),
+    .test_enable (scan_en),
+    .gated_clk   (cancel_clk)
+  );
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (!rst_n | cancel_start | lock_request | read_data_valid),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cancel_state_q <= CANCEL_IDLE;
-      cancel_slot_q <= '0;
-      cancel_words_q <= '0;
-      cancel_coefficient_q <= '0;
-      cancel_read_word_q <= '0;
-      cancel_arrived_q <= '0;
     end else begin
       case (cancel_state_q)
         CANCEL_IDLE: begin
           if (cancel_start) begin
             cancel_state_q <= CANCEL_WAIT;
-            cancel_slot_q <= cancel_slot;
-            cancel_words_q <= cancel_beats;
-            cancel_coefficient_q <= cancel_coefficient;
-            cancel_read_word_q <= '0;
-            cancel_arrived_q <= '0;
           end
         end
         CANCEL_WAIT: begin
@@ -397,11 +469,8 @@ module parity_engine (
           end
         end
         CANCEL_READ: begin
-          if (read_valid) begin
-            cancel_read_word_q <= cancel_read_word_q + 9'd1;
-            if (cancel_last_read) begin
-              cancel_state_q <= CANCEL_DRAIN;
-            end
+          if (read_valid && cancel_last_read) begin
+            cancel_state_q <= CANCEL_DRAIN;
           end
         end
         default: begin
@@ -410,9 +479,35 @@ module parity_engine (
           end
         end
       endcase
+    end
+  end
 
+  always_ff @(posedge cancel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cancel_slot_q <= '0;
+      cancel_words_q <= '0;
+      cancel_coefficient_q <= '0;
+    end else if (cancel_state_q == CANCEL_IDLE) begin
+      cancel_slot_q <= cancel_slot;
+      cancel_words_q <= cancel_beats;
+      cancel_coefficient_q <= cancel_coefficient;
+    end
+  end
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cancel_read_word_q <= '0;
+      cancel_arrived_q <= '0;
+    end else begin
+      if ((cancel_state_q == CANCEL_IDLE) && cancel_start) begin
+        cancel_read_word_q <= '0;
+      end else if ((cancel_state_q == CANCEL_READ) && read_valid) begin
+        cancel_read_word_q <= cancel_read_word_q + 9'd1;
+      end
       if (read_data_valid) begin
         cancel_arrived_q <= cancel_arrived_q + 10'd1;
+      end else if ((cancel_state_q == CANCEL_IDLE) && cancel_start) begin
+        cancel_arrived_q <= '0;
       end
     end
   end

@@ -91,7 +91,7 @@ module sector_cache
   logic                         window_move_pending;
   logic                         window_move;
   logic                         band_current_valid;
-  logic                         band_current_owned;
+  logic                         band_current_open;
   logic [7:0]                   band_current_first;
   logic [7:0]                   band_current_last;
   logic                         band_next_valid;
@@ -148,6 +148,7 @@ module sector_cache
   logic        claim_two;
   logic        claim_three;
   logic        format_two_places;
+  logic        format_rewrite_place;
   logic        format_retire;
   logic [1:0]  fill_slot;
   logic [1:0]  snapshot_slot_p;
@@ -159,7 +160,6 @@ module sector_cache
   logic [15:0] complete_tag;
   logic [3:0]  owner_match;
   logic [3:0]  slot_valid;
-  logic [3:0]  slot_filling;
 
   // SLOT BANK
   logic                          slot_write;
@@ -297,7 +297,7 @@ module sector_cache
     .window_move_pending    (window_move_pending),
     .window_move            (window_move),
     .band_current_valid     (band_current_valid),
-    .band_current_owned     (band_current_owned),
+    .band_current_open      (band_current_open),
     .band_current_first     (band_current_first),
     .band_current_last      (band_current_last),
     .band_next_valid        (band_next_valid),
@@ -391,7 +391,7 @@ module sector_cache
     .ingress_index         (search_index),
     .retry_hit             (retry_hit),
     .retry_entry           (retry_entry),
-    .band_valid            (band_current_owned),
+    .band_valid            (band_current_open),
     .band_first            (band_current_first),
     .band_last             (band_current_last),
     .exclude_entry         (search_exclude_entry),
@@ -437,12 +437,12 @@ module sector_cache
     .decide_may_pin    (decide_may_pin),
     .decide_owner_match(decide_owner_match),
     .slot_valid        (slot_valid),
-    .slot_filling      (slot_filling),
     .pin               (pin),
     .pin_slot          (pin_slot),
     .hit_unpin         (hit_unpin),
     .hit_unpin_slot    (hit_unpin_slot),
     .rewrite_busy      (rewrite_busy),
+    .rewrite_place     (format_rewrite_place),
     .rewrite_push      (rewrite_push),
     .rewrite_slot      (rewrite_push_slot),
     .rewrite_tag       (rewrite_push_tag),
@@ -462,6 +462,7 @@ module sector_cache
   slot_bank u_slot_bank (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .ingress_write       (slot_write),
     .ingress_slot        (slot_write_slot),
     .ingress_word        (slot_write_word),
@@ -548,6 +549,7 @@ module sector_cache
   lookup_unit u_lookup (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .init_done         (init_done),
     .track             (track),
     .lkp_req_valid     (lkp_req_valid),
@@ -563,7 +565,7 @@ module sector_cache
     .rewrite_busy      (rewrite_busy),
     .rewrite_done      (rewrite_done),
     .rewrite_hit       (rewrite_hit),
-    .format_space      (format_push_space),
+    .format_space      (format_rewrite_place),
     .rewrite_push      (rewrite_push),
     .rewrite_push_slot (rewrite_push_slot),
     .rewrite_push_tag  (rewrite_push_tag),
@@ -578,7 +580,6 @@ module sector_cache
     .decide_may_pin    (decide_may_pin),
     .decide_owner_match(decide_owner_match),
     .slot_valid        (slot_valid),
-    .slot_filling      (slot_filling),
     .pin               (pin),
     .pin_slot          (pin_slot),
     .hit_push          (hit_push),
@@ -593,6 +594,7 @@ module sector_cache
   hit_egress u_hit_egress (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .hit_push       (hit_push),
     .hit_slot       (hit_slot),
     .hit_tag        (hit_tag),
@@ -619,6 +621,7 @@ module sector_cache
   format_egress u_format_egress (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .push_valid     (format_push_valid),
     .push_kind      (format_push_kind),
     .push_slot      (format_push_slot),
@@ -704,6 +707,7 @@ module sector_cache
     .prst_n        (apb_rst_n),
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .apb_psel      (apb_psel),
     .apb_penable   (apb_penable),
     .apb_pwrite    (apb_pwrite),

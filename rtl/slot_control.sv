@@ -16,7 +16,7 @@ module slot_control
   output logic        claim_one,
   output logic        claim_two,
   output logic        claim_three,
-  output logic        format_two_places,
+  output logic        format_two_places, // a pass may start and reserve its P and Q places
   output logic [1:0]  fill_slot,         // valid in the cycle of the take
   output logic [1:0]  snapshot_slot_p,   // valid from the cycle after the take
   output logic [1:0]  snapshot_slot_q,
@@ -34,7 +34,6 @@ module slot_control
   input  logic        decide_may_pin,    // stage 2 may pin: flag set, window track, no pending entry
   input  logic [3:0]  decide_owner_match,
   output logic [3:0]  slot_valid,
-  output logic [3:0]  slot_filling,
   input  logic        pin,
   input  logic [1:0]  pin_slot,
 
@@ -44,6 +43,7 @@ module slot_control
 
   // FORMATTER QUEUE
   input  logic        rewrite_busy,
+  output logic        rewrite_place,     // a rewrite may enter
   input  logic        rewrite_push,
   input  logic [1:0]  rewrite_slot,
   input  logic [15:0] rewrite_tag,
@@ -83,7 +83,6 @@ module slot_control
     for (int s = 0; s < SLOT_COUNT; s++) begin
       owner_match[s] = (owner_q[s] == lookup_tag);
       slot_valid[s] = (state_q[s] == SLOT_VALID);
-      slot_filling[s] = (state_q[s] == SLOT_FILLING);
     end
   end
 
@@ -396,17 +395,29 @@ module slot_control
 
   // FORMATTER QUEUE PLACES
   // Counted like the formatter's own queue, which holds a transfer until its last word has left.
+  // A pass with a snapshot reserves the places of its P and Q when it starts. A rewrite command holds
+  // one place from its acceptance until its push or miss, so it wins a tie with a starting pass and
+  // both decisions come from registers.
   logic [2:0] format_count_q;
+  logic [2:0] format_reserved_q;
+  logic [2:0] format_taken;
+  logic       pass_reserve;
+
+  assign pass_reserve = (take && take_snapshot) || flush_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       format_count_q <= '0;
+      format_reserved_q <= '0;
     end else begin
       format_count_q <= format_count_q + 3'(push_valid) - 3'(format_retire);
+      format_reserved_q <= format_reserved_q + (pass_reserve ? 3'd2 : 3'd0) - 3'(set_push);
     end
   end
 
-  assign format_two_places = (format_count_q <= 3'd2);
+  assign format_taken = format_count_q + format_reserved_q;
+  assign format_two_places = ((format_taken + 3'(rewrite_busy)) <= 3'd2);
+  assign rewrite_place = (format_taken <= 3'd3);
 
   // FORMATTER PUSH
   always_comb begin

@@ -5,6 +5,7 @@ module stream_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             reserve,
   output logic             reserve_ready,
   input  logic             push_valid,
@@ -18,7 +19,7 @@ module stream_fifo #(
   localparam int POINTER_BITS = (STORE > 1) ? $clog2(STORE) : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [WIDTH-1:0]        storage_q [STORE];
+  logic [WIDTH-1:0]        storage [STORE];
   logic [POINTER_BITS-1:0] write_pointer_q;
   logic [POINTER_BITS-1:0] read_pointer_q;
   logic [COUNT_BITS-1:0]   stored_q;
@@ -46,10 +47,10 @@ module stream_fifo #(
 
   // Only existing entries are decoded, because STORE need not be a power of two
   always_comb begin
-    head = storage_q[0];
+    head = storage[0];
     for (int i = 1; i < STORE; i++) begin
       if (read_pointer_q == POINTER_BITS'(i)) begin
-        head = storage_q[i];
+        head = storage[i];
       end
     end
   end
@@ -58,17 +59,37 @@ module stream_fifo #(
   assign reserve_ready = reserved_q != COUNT_BITS'(DEPTH);
 
   // STORAGE
+  // The gate enable leaves out the bypass because it follows the output ready port. The store
+  // condition therefore stays in front of each word.
+  for (genvar i = 0; i < STORE; i++) begin : g_word
+    logic             word_clk;
+    logic [WIDTH-1:0] word_q;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (!rst_n || (push_valid && (write_pointer_q == POINTER_BITS'(i)))),
+      .test_enable(scan_en),
+      .gated_clk  (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_q <= '0;
+      end else if (store && (write_pointer_q == POINTER_BITS'(i))) begin
+        word_q <= push_data;
+      end
+    end
+
+    assign storage[i] = word_q;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < STORE; i++) begin
-        storage_q[i] <= '0;
-      end
       write_pointer_q <= '0;
       read_pointer_q <= '0;
       stored_q <= '0;
     end else begin
       if (store) begin
-        storage_q[write_pointer_q] <= push_data;
         write_pointer_q <= next_pointer(write_pointer_q);
       end
       if (from_storage) begin
@@ -79,19 +100,32 @@ module stream_fifo #(
   end
 
   // OUTPUT REGISTER
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (!rst_n || push_valid || (stored_q != '0)),
+    .test_enable(scan_en),
+    .gated_clk  (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data_q <= '0;
+    end else if (from_storage) begin
+      out_data_q <= head;
+    end else if (bypass) begin
+      out_data_q <= push_data;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
-      out_data_q <= '0;
       reserved_q <= '0;
     end else begin
       if (load) begin
         out_valid_q <= from_storage | push_valid;
-      end
-      if (from_storage) begin
-        out_data_q <= head;
-      end else if (bypass) begin
-        out_data_q <= push_data;
       end
       reserved_q <= reserved_q + COUNT_BITS'(reserve) - COUNT_BITS'(pop);
     end

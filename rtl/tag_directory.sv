@@ -37,11 +37,20 @@ module tag_directory
   logic       sweep_q;
   logic [7:0] sweep_index_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sweep_clk;
+
+  clock_gate u_sweep_gate (
+    .clk        (clk),
+    .enable     (!rst_n || sweep_q),
+    .test_enable(scan_en),
+    .gated_clk  (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_q <= 1'b1;
       sweep_index_q <= '0;
-    end else if (sweep_q) begin
+    end else begin
       sweep_index_q <= sweep_index_q + 8'd1;
       if (sweep_index_q == 8'hFF) begin
         sweep_q <= 1'b0;
