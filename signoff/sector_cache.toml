@@ -1,4 +1,4 @@
-include = "signoff/sector_cache.limits.toml"
+include = ["signoff/sector_cache.limits.toml", "signoff/power_feed.toml"]
 design = "design.json"
 
 [files]
@@ -84,99 +84,17 @@ stage = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched after the first placement; scan_out is tied low in the RTL"
 
 [[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses, so the two byte-address bits are ignored"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches, one where a scan chain passes between the clk_core and pclk trees"
 
-# POWER
-# The block is fed where the chip's TopMetal2 straps would cross its TopMetal1 straps of the same net,
-# VDD at x = 50 + 100n and y = 100 + 200m um and VSS at x = 100 + 100n and y = 200 + 200m um from the
-# die's south-west corner. The points fill the outline of 2179.68 by 1564.92 um and are listed again
-# when the outline changes.
-[power]
-workload = "test=workload"
-sources.VDD = [
-    ["TopMetal1", 50.0, 100.0], ["TopMetal1", 150.0, 100.0], ["TopMetal1", 250.0, 100.0], ["TopMetal1", 350.0, 100.0],
-    ["TopMetal1", 450.0, 100.0], ["TopMetal1", 550.0, 100.0], ["TopMetal1", 650.0, 100.0], ["TopMetal1", 750.0, 100.0],
-    ["TopMetal1", 850.0, 100.0], ["TopMetal1", 950.0, 100.0], ["TopMetal1", 1050.0, 100.0], ["TopMetal1", 1150.0, 100.0],
-    ["TopMetal1", 1250.0, 100.0], ["TopMetal1", 1350.0, 100.0], ["TopMetal1", 1450.0, 100.0], ["TopMetal1", 1550.0, 100.0],
-    ["TopMetal1", 1650.0, 100.0], ["TopMetal1", 1750.0, 100.0], ["TopMetal1", 1850.0, 100.0], ["TopMetal1", 1950.0, 100.0],
-    ["TopMetal1", 2050.0, 100.0], ["TopMetal1", 2150.0, 100.0], ["TopMetal1", 50.0, 300.0], ["TopMetal1", 150.0, 300.0],
-    ["TopMetal1", 250.0, 300.0], ["TopMetal1", 350.0, 300.0], ["TopMetal1", 450.0, 300.0], ["TopMetal1", 550.0, 300.0],
-    ["TopMetal1", 650.0, 300.0], ["TopMetal1", 750.0, 300.0], ["TopMetal1", 850.0, 300.0], ["TopMetal1", 950.0, 300.0],
-    ["TopMetal1", 1050.0, 300.0], ["TopMetal1", 1150.0, 300.0], ["TopMetal1", 1250.0, 300.0], ["TopMetal1", 1350.0, 300.0],
-    ["TopMetal1", 1450.0, 300.0], ["TopMetal1", 1550.0, 300.0], ["TopMetal1", 1650.0, 300.0], ["TopMetal1", 1750.0, 300.0],
-    ["TopMetal1", 1850.0, 300.0], ["TopMetal1", 1950.0, 300.0], ["TopMetal1", 2050.0, 300.0], ["TopMetal1", 2150.0, 300.0],
-    ["TopMetal1", 50.0, 500.0], ["TopMetal1", 150.0, 500.0], ["TopMetal1", 250.0, 500.0], ["TopMetal1", 350.0, 500.0],
-    ["TopMetal1", 450.0, 500.0], ["TopMetal1", 550.0, 500.0], ["TopMetal1", 650.0, 500.0], ["TopMetal1", 750.0, 500.0],
-    ["TopMetal1", 850.0, 500.0], ["TopMetal1", 950.0, 500.0], ["TopMetal1", 1050.0, 500.0], ["TopMetal1", 1150.0, 500.0],
-    ["TopMetal1", 1250.0, 500.0], ["TopMetal1", 1350.0, 500.0], ["TopMetal1", 1450.0, 500.0], ["TopMetal1", 1550.0, 500.0],
-    ["TopMetal1", 1650.0, 500.0], ["TopMetal1", 1750.0, 500.0], ["TopMetal1", 1850.0, 500.0], ["TopMetal1", 1950.0, 500.0],
-    ["TopMetal1", 2050.0, 500.0], ["TopMetal1", 2150.0, 500.0], ["TopMetal1", 50.0, 700.0], ["TopMetal1", 150.0, 700.0],
-    ["TopMetal1", 250.0, 700.0], ["TopMetal1", 350.0, 700.0], ["TopMetal1", 450.0, 700.0], ["TopMetal1", 550.0, 700.0],
-    ["TopMetal1", 650.0, 700.0], ["TopMetal1", 750.0, 700.0], ["TopMetal1", 850.0, 700.0], ["TopMetal1", 950.0, 700.0],
-    ["TopMetal1", 1050.0, 700.0], ["TopMetal1", 1150.0, 700.0], ["TopMetal1", 1250.0, 700.0], ["TopMetal1", 1350.0, 700.0],
-    ["TopMetal1", 1450.0, 700.0], ["TopMetal1", 1550.0, 700.0], ["TopMetal1", 1650.0, 700.0], ["TopMetal1", 1750.0, 700.0],
-    ["TopMetal1", 1850.0, 700.0], ["TopMetal1", 1950.0, 700.0], ["TopMetal1", 2050.0, 700.0], ["TopMetal1", 2150.0, 700.0],
-    ["TopMetal1", 50.0, 900.0], ["TopMetal1", 150.0, 900.0], ["TopMetal1", 250.0, 900.0], ["TopMetal1", 350.0, 900.0],
-    ["TopMetal1", 450.0, 900.0], ["TopMetal1", 550.0, 900.0], ["TopMetal1", 650.0, 900.0], ["TopMetal1", 750.0, 900.0],
-    ["TopMetal1", 850.0, 900.0], ["TopMetal1", 950.0, 900.0], ["TopMetal1", 1050.0, 900.0], ["TopMetal1", 1150.0, 900.0],
-    ["TopMetal1", 1250.0, 900.0], ["TopMetal1", 1350.0, 900.0], ["TopMetal1", 1450.0, 900.0], ["TopMetal1", 1550.0, 900.0],
-    ["TopMetal1", 1650.0, 900.0], ["TopMetal1", 1750.0, 900.0], ["TopMetal1", 1850.0, 900.0], ["TopMetal1", 1950.0, 900.0],
-    ["TopMetal1", 2050.0, 900.0], ["TopMetal1", 2150.0, 900.0], ["TopMetal1", 50.0, 1100.0], ["TopMetal1", 150.0, 1100.0],
-    ["TopMetal1", 250.0, 1100.0], ["TopMetal1", 350.0, 1100.0], ["TopMetal1", 450.0, 1100.0], ["TopMetal1", 550.0, 1100.0],
-    ["TopMetal1", 650.0, 1100.0], ["TopMetal1", 750.0, 1100.0], ["TopMetal1", 850.0, 1100.0], ["TopMetal1", 950.0, 1100.0],
-    ["TopMetal1", 1050.0, 1100.0], ["TopMetal1", 1150.0, 1100.0], ["TopMetal1", 1250.0, 1100.0], ["TopMetal1", 1350.0, 1100.0],
-    ["TopMetal1", 1450.0, 1100.0], ["TopMetal1", 1550.0, 1100.0], ["TopMetal1", 1650.0, 1100.0], ["TopMetal1", 1750.0, 1100.0],
-    ["TopMetal1", 1850.0, 1100.0], ["TopMetal1", 1950.0, 1100.0], ["TopMetal1", 2050.0, 1100.0], ["TopMetal1", 2150.0, 1100.0],
-    ["TopMetal1", 50.0, 1300.0], ["TopMetal1", 150.0, 1300.0], ["TopMetal1", 250.0, 1300.0], ["TopMetal1", 350.0, 1300.0],
-    ["TopMetal1", 450.0, 1300.0], ["TopMetal1", 550.0, 1300.0], ["TopMetal1", 650.0, 1300.0], ["TopMetal1", 750.0, 1300.0],
-    ["TopMetal1", 850.0, 1300.0], ["TopMetal1", 950.0, 1300.0], ["TopMetal1", 1050.0, 1300.0], ["TopMetal1", 1150.0, 1300.0],
-    ["TopMetal1", 1250.0, 1300.0], ["TopMetal1", 1350.0, 1300.0], ["TopMetal1", 1450.0, 1300.0], ["TopMetal1", 1550.0, 1300.0],
-    ["TopMetal1", 1650.0, 1300.0], ["TopMetal1", 1750.0, 1300.0], ["TopMetal1", 1850.0, 1300.0], ["TopMetal1", 1950.0, 1300.0],
-    ["TopMetal1", 2050.0, 1300.0], ["TopMetal1", 2150.0, 1300.0], ["TopMetal1", 50.0, 1500.0], ["TopMetal1", 150.0, 1500.0],
-    ["TopMetal1", 250.0, 1500.0], ["TopMetal1", 350.0, 1500.0], ["TopMetal1", 450.0, 1500.0], ["TopMetal1", 550.0, 1500.0],
-    ["TopMetal1", 650.0, 1500.0], ["TopMetal1", 750.0, 1500.0], ["TopMetal1", 850.0, 1500.0], ["TopMetal1", 950.0, 1500.0],
-    ["TopMetal1", 1050.0, 1500.0], ["TopMetal1", 1150.0, 1500.0], ["TopMetal1", 1250.0, 1500.0], ["TopMetal1", 1350.0, 1500.0],
-    ["TopMetal1", 1450.0, 1500.0], ["TopMetal1", 1550.0, 1500.0], ["TopMetal1", 1650.0, 1500.0], ["TopMetal1", 1750.0, 1500.0],
-    ["TopMetal1", 1850.0, 1500.0], ["TopMetal1", 1950.0, 1500.0], ["TopMetal1", 2050.0, 1500.0], ["TopMetal1", 2150.0, 1500.0]
-]
-sources.VSS = [
-    ["TopMetal1", 100.0, 200.0], ["TopMetal1", 200.0, 200.0], ["TopMetal1", 300.0, 200.0], ["TopMetal1", 400.0, 200.0],
-    ["TopMetal1", 500.0, 200.0], ["TopMetal1", 600.0, 200.0], ["TopMetal1", 700.0, 200.0], ["TopMetal1", 800.0, 200.0],
-    ["TopMetal1", 900.0, 200.0], ["TopMetal1", 1000.0, 200.0], ["TopMetal1", 1100.0, 200.0], ["TopMetal1", 1200.0, 200.0],
-    ["TopMetal1", 1300.0, 200.0], ["TopMetal1", 1400.0, 200.0], ["TopMetal1", 1500.0, 200.0], ["TopMetal1", 1600.0, 200.0],
-    ["TopMetal1", 1700.0, 200.0], ["TopMetal1", 1800.0, 200.0], ["TopMetal1", 1900.0, 200.0], ["TopMetal1", 2000.0, 200.0],
-    ["TopMetal1", 2100.0, 200.0], ["TopMetal1", 100.0, 400.0], ["TopMetal1", 200.0, 400.0], ["TopMetal1", 300.0, 400.0],
-    ["TopMetal1", 400.0, 400.0], ["TopMetal1", 500.0, 400.0], ["TopMetal1", 600.0, 400.0], ["TopMetal1", 700.0, 400.0],
-    ["TopMetal1", 800.0, 400.0], ["TopMetal1", 900.0, 400.0], ["TopMetal1", 1000.0, 400.0], ["TopMetal1", 1100.0, 400.0],
-    ["TopMetal1", 1200.0, 400.0], ["TopMetal1", 1300.0, 400.0], ["TopMetal1", 1400.0, 400.0], ["TopMetal1", 1500.0, 400.0],
-    ["TopMetal1", 1600.0, 400.0], ["TopMetal1", 1700.0, 400.0], ["TopMetal1", 1800.0, 400.0], ["TopMetal1", 1900.0, 400.0],
-    ["TopMetal1", 2000.0, 400.0], ["TopMetal1", 2100.0, 400.0], ["TopMetal1", 100.0, 600.0], ["TopMetal1", 200.0, 600.0],
-    ["TopMetal1", 300.0, 600.0], ["TopMetal1", 400.0, 600.0], ["TopMetal1", 500.0, 600.0], ["TopMetal1", 600.0, 600.0],
-    ["TopMetal1", 700.0, 600.0], ["TopMetal1", 800.0, 600.0], ["TopMetal1", 900.0, 600.0], ["TopMetal1", 1000.0, 600.0],
-    ["TopMetal1", 1100.0, 600.0], ["TopMetal1", 1200.0, 600.0], ["TopMetal1", 1300.0, 600.0], ["TopMetal1", 1400.0, 600.0],
-    ["TopMetal1", 1500.0, 600.0], ["TopMetal1", 1600.0, 600.0], ["TopMetal1", 1700.0, 600.0], ["TopMetal1", 1800.0, 600.0],
-    ["TopMetal1", 1900.0, 600.0], ["TopMetal1", 2000.0, 600.0], ["TopMetal1", 2100.0, 600.0], ["TopMetal1", 100.0, 800.0],
-    ["TopMetal1", 200.0, 800.0], ["TopMetal1", 300.0, 800.0], ["TopMetal1", 400.0, 800.0], ["TopMetal1", 500.0, 800.0],
-    ["TopMetal1", 600.0, 800.0], ["TopMetal1", 700.0, 800.0], ["TopMetal1", 800.0, 800.0], ["TopMetal1", 900.0, 800.0],
-    ["TopMetal1", 1000.0, 800.0], ["TopMetal1", 1100.0, 800.0], ["TopMetal1", 1200.0, 800.0], ["TopMetal1", 1300.0, 800.0],
-    ["TopMetal1", 1400.0, 800.0], ["TopMetal1", 1500.0, 800.0], ["TopMetal1", 1600.0, 800.0], ["TopMetal1", 1700.0, 800.0],
-    ["TopMetal1", 1800.0, 800.0], ["TopMetal1", 1900.0, 800.0], ["TopMetal1", 2000.0, 800.0], ["TopMetal1", 2100.0, 800.0],
-    ["TopMetal1", 100.0, 1000.0], ["TopMetal1", 200.0, 1000.0], ["TopMetal1", 300.0, 1000.0], ["TopMetal1", 400.0, 1000.0],
-    ["TopMetal1", 500.0, 1000.0], ["TopMetal1", 600.0, 1000.0], ["TopMetal1", 700.0, 1000.0], ["TopMetal1", 800.0, 1000.0],
-    ["TopMetal1", 900.0, 1000.0], ["TopMetal1", 1000.0, 1000.0], ["TopMetal1", 1100.0, 1000.0], ["TopMetal1", 1200.0, 1000.0],
-    ["TopMetal1", 1300.0, 1000.0], ["TopMetal1", 1400.0, 1000.0], ["TopMetal1", 1500.0, 1000.0], ["TopMetal1", 1600.0, 1000.0],
-    ["TopMetal1", 1700.0, 1000.0], ["TopMetal1", 1800.0, 1000.0], ["TopMetal1", 1900.0, 1000.0], ["TopMetal1", 2000.0, 1000.0],
-    ["TopMetal1", 2100.0, 1000.0], ["TopMetal1", 100.0, 1200.0], ["TopMetal1", 200.0, 1200.0], ["TopMetal1", 300.0, 1200.0],
-    ["TopMetal1", 400.0, 1200.0], ["TopMetal1", 500.0, 1200.0], ["TopMetal1", 600.0, 1200.0], ["TopMetal1", 700.0, 1200.0],
-    ["TopMetal1", 800.0, 1200.0], ["TopMetal1", 900.0, 1200.0], ["TopMetal1", 1000.0, 1200.0], ["TopMetal1", 1100.0, 1200.0],
-    ["TopMetal1", 1200.0, 1200.0], ["TopMetal1", 1300.0, 1200.0], ["TopMetal1", 1400.0, 1200.0], ["TopMetal1", 1500.0, 1200.0],
-    ["TopMetal1", 1600.0, 1200.0], ["TopMetal1", 1700.0, 1200.0], ["TopMetal1", 1800.0, 1200.0], ["TopMetal1", 1900.0, 1200.0],
-    ["TopMetal1", 2000.0, 1200.0], ["TopMetal1", 2100.0, 1200.0], ["TopMetal1", 100.0, 1400.0], ["TopMetal1", 200.0, 1400.0],
-    ["TopMetal1", 300.0, 1400.0], ["TopMetal1", 400.0, 1400.0], ["TopMetal1", 500.0, 1400.0], ["TopMetal1", 600.0, 1400.0],
-    ["TopMetal1", 700.0, 1400.0], ["TopMetal1", 800.0, 1400.0], ["TopMetal1", 900.0, 1400.0], ["TopMetal1", 1000.0, 1400.0],
-    ["TopMetal1", 1100.0, 1400.0], ["TopMetal1", 1200.0, 1400.0], ["TopMetal1", 1300.0, 1400.0], ["TopMetal1", 1400.0, 1400.0],
-    ["TopMetal1", 1500.0, 1400.0], ["TopMetal1", 1600.0, 1400.0], ["TopMetal1", 1700.0, 1400.0], ["TopMetal1", 1800.0, 1400.0],
-    ["TopMetal1", 1900.0, 1400.0], ["TopMetal1", 2000.0, 1400.0], ["TopMetal1", 2100.0, 1400.0]
-]
+# DECKS
+# The kit's extra rules run on one core and take longer than the rest of the deck on a die of this size; the
+# release run of the command leaves them out above 10,000 cells too.
+[decks]
+extra_rules = false

@@ -8,7 +8,7 @@ PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
 # Mutants join the landing checks once the bench passes, coverage at RTL freeze.
 CI_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: signoff-bench early floorplan-check floorplan-selftest
+.PHONY: signoff-bench early floorplan-check floorplan-selftest power-feed feed-selftest
 
 signoff-bench:
 	$(SIGNOFF_RUN) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/bench
@@ -43,7 +43,7 @@ floorplan-selftest:
 
 # LANDING CHECKS
 # A step whose layout could not be placed is counted as failed without running it.
-CI_STEPS ?= signoff-bench place equiv early floorplan-check floorplan-selftest checks-selftest
+CI_STEPS ?= signoff-bench place equiv early floorplan-check floorplan-selftest checks-selftest feed-selftest
 CI_NEEDS_PLACE := equiv early floorplan-check
 
 ci:
@@ -66,7 +66,19 @@ ci:
 # Every check on the routed layout, then the project's own scripts. Both run even if one fails.
 SIGNOFF_SCRIPTS ?= floorplan-check scan-shift four-state clock-schedule hold-share outline
 
-signoff: gds
+# Feed points follow the final layout's straps, so they are written again before each whole run.
+FINAL_DEF ?= $(BUILD)/final/$(DESIGN).def
+
+power-feed: gds
+	$(PYTHON) scripts/feed_points.py $(FINAL_DEF) signoff/power_feed.toml
+
+# A layout without supply straps on TopMetal1 must give no feed points.
+feed-selftest:
+	@if $(PYTHON) scripts/feed_points.py tests/cases/floorplan_bad.def $(BUILD)/feed_bad.toml > $(BUILD)/feed_bad.log 2>&1; then \
+		echo "feed points written for a layout without straps"; exit 1; fi; \
+	grep -q "no vertical TopMetal1 stripe" $(BUILD)/feed_bad.log && echo "feed point generator refused a layout without straps"
+
+signoff: gds power-feed
 	@status=0; \
 	$(SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) || status=1; \
