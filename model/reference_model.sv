@@ -18,7 +18,7 @@ package reference_model_pkg;
   localparam int RACE_WINDOW = 1;       // tolerance on the pin release, which the ports do not show exactly
 
   // Pass ends are not visible at the ports, so they are given as windows.
-  localparam int PASS_LATENCY = 6;
+  localparam int PASS_LATENCY = 8;      // word 511 given in L+3, snapshot write in L+7, pass end in L+8
   localparam int PASS_SLACK = 40;
 
   // LOOKUP OUTCOMES
@@ -435,6 +435,9 @@ package reference_model_pkg;
     bit flags [INDEX_COUNT];
     bit accumulated [INDEX_COUNT];
     bit band_valid;
+    bit band_open;
+    bit pass_full_member;
+    int last_finish_cycle;
     logic [7:0] band_first;
     logic [7:0] band_last;
     logic [7:0] band_track;
@@ -474,6 +477,8 @@ package reference_model_pkg;
     transfer_record formats [$];
     int lookup_sequence;
     int transfer_sequence;
+    int likely_pins;
+    int likely_pin_cycle;
     int apb_dir_window_start;
     int apb_dir_window_end;
 
@@ -514,6 +519,8 @@ package reference_model_pkg;
       end
       lookup_sequence = 0;
       transfer_sequence = 0;
+      likely_pins = 0;
+      likely_pin_cycle = -1000;
       deferred_total = 0;
       switch_total = 0;
       cancel_total = 0;
@@ -551,6 +558,9 @@ package reference_model_pkg;
       move_window_start = -1000;
       move_window_end = -1000;
       band_valid = 0;
+      band_open = 0;
+      pass_full_member = 0;
+      last_finish_cycle = -1000;
       band_first = 8'd0;
       band_last = 8'd0;
       band_track = 8'd0;
@@ -591,6 +601,8 @@ package reference_model_pkg;
       formats.delete();
       last_update_cycle = -1000;
       numbering_uncertain = 0;
+      stall_from.delete();
+      stall_to.delete();
       apb_dir_window_start = -1000;
       apb_dir_window_end = -1000;
       irq_pending = 32'd0;
@@ -666,6 +678,15 @@ package reference_model_pkg;
       return null;
     endfunction
 
+    function inflight_entry find_retry_entry(logic [15:0] tag);
+      foreach (inflight[position]) begin
+        if (inflight[position].tag == tag && inflight[position].retry) begin
+          return inflight[position];
+        end
+      end
+      return null;
+    endfunction
+
     function void remove_entry(inflight_entry entry);
       foreach (inflight[position]) begin
         if (inflight[position] == entry) begin
@@ -677,7 +698,7 @@ package reference_model_pkg;
 
     function bit old_band_retry_outstanding();
       foreach (inflight[position]) begin
-        if (inflight[position].retry && band_valid && inflight[position].tag[15:8] == band_track
+        if (inflight[position].retry && band_valid && band_open && inflight[position].tag[15:8] == band_track
             && in_band(inflight[position].tag[7:0], band_first, band_last)) begin
           return 1;
         end
@@ -707,9 +728,9 @@ package reference_model_pkg;
       return best;
     endfunction
 
-    function void choose_candidates(output int chosen [3]);
+    function void choose_candidates(output int chosen [3], input int leave_out = 0);
       int exclude;
-      exclude = 0;
+      exclude = leave_out;
       for (int position = 0; position < 3; position++) begin
         chosen[position] = choose_victim(exclude);
         if (chosen[position] >= 0) begin
@@ -830,7 +851,49 @@ package reference_model_pkg;
     // SECTOR START
     // The victim candidate is registered in a+1 from that cycle's state and claimed in s. A pin taken on it
     // in s wins, and the start waits one cycle with a candidate that sees the pin.
+    // The skid buffer lets ready fall a few cycles after a start begins to wait and rise a few after it ends.
+    int stall_from [$];
+    int stall_to [$];
+
+    function void allow_stall(int first_cycle, int last_cycle);
+      if (stall_to.size() != 0 && stall_to[stall_to.size()-1] >= first_cycle - 1
+          && stall_from[stall_from.size()-1] <= first_cycle) begin
+        if (last_cycle > stall_to[stall_to.size()-1]) begin
+          stall_to[stall_to.size()-1] = last_cycle;
+        end
+      end else begin
+        stall_from.push_back(first_cycle);
+        stall_to.push_back(last_cycle);
+      end
+      while (stall_to.size() > 64) begin
+        void'(stall_from.pop_front());
+        void'(stall_to.pop_front());
+      end
+    endfunction
+
+    function bit stall_allowed(int at_cycle);
+      foreach (stall_from[position]) begin
+        if (at_cycle >= stall_from[position] && at_cycle <= stall_to[position]) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     function bit try_start(ingress_sector sector, int now);
+      bit started;
+      started = start_sector(sector, now);
+      if (!started) begin
+        allow_stall(now, now + 4);
+      end else if (sector.waited_on_pass) begin
+        allow_stall(now, parity_idle_latest + 4);
+      end else if (sector.waited_on_release) begin
+        allow_stall(now, now + 4 + RACE_WINDOW);
+      end
+      return started;
+    endfunction
+
+    function bit start_sector(ingress_sector sector, int now);
       int needed;
       bit candidate;
       logic [7:0] index;
@@ -884,16 +947,18 @@ package reference_model_pkg;
           sector.snapshot = band_valid;
         end
       end else if (band_valid && band_track == track && in_band(index, band_first, band_last)) begin
-        sector.member = !accumulated[index];
+        // a closed band takes no members, but an index it already holds is still recorded as a member
+        sector.member = band_open && !accumulated[index];
         sector.already_accumulated = accumulated[index];
       end
 
-      // member stall while a pass is pending or running
-      if ((sector.member || sector.switch_band) && parity_busy(now)) begin
+      // member stalls: a cancel or flush pending or running, zero words after a short switching member,
+      // and for a switching member any pass still running
+      if ((sector.member || sector.switch_band) && parity_busy(now) && (!pass_full_member || sector.switch_band)) begin
         sector.waited_on_pass = 1;
         return 0;
       end
-      if ((sector.member || sector.switch_band) && parity_maybe_busy(now)) begin
+      if ((sector.member || sector.switch_band) && parity_maybe_busy(now) && (!pass_full_member || sector.switch_band)) begin
         sector.waited_on_pass = 1;
       end
       if (sector.switch_band && formats.size() > FORMAT_QUEUE - 2) begin
@@ -901,26 +966,29 @@ package reference_model_pkg;
         return 0;
       end
 
-      // slots
+      // slots; a pin taken now, or one that the deciding lookup may take, wins for one cycle
       needed = sector.snapshot ? 3 : 1;
       for (int position = 0; position < needed; position++) begin
         if (sector.candidate[position] < 0) begin
           sector.waited_on_release = 1;
           return 0;
         end
-        if (!slot_eligible(sector.candidate[position])) begin
-          if (slots[sector.candidate[position]].pins != 0) begin
+      end
+      for (int position = 0; position < needed; position++) begin
+        if (!slot_eligible(sector.candidate[position])
+            || likely_pin_cycle == now && likely_pins[sector.candidate[position]]) begin
+          if (slots[sector.candidate[position]].pins != 0 || likely_pin_cycle == now && likely_pins[sector.candidate[position]]) begin
             pin_waits++;
           end
-          choose_candidates(sector.candidate_next);
+          choose_candidates(sector.candidate_next, (likely_pin_cycle == now) ? likely_pins : 0);
           sector.fresh_candidate = 1;
           sector.waited_on_release = 1;
           return 0;
         end
       end
 
-      // in-flight entry; one released in this cycle may be taken again
-      entry = find_entry(sector.tag);
+      // in-flight entry: only a retry entry of the tag is taken over; one released in this cycle counts as free
+      entry = find_retry_entry(sector.tag);
       if (entry == null && free_entries() < 1) begin
         return 0;
       end
@@ -1014,14 +1082,16 @@ package reference_model_pkg;
       if (sector.snapshot) begin
         pending_p = snapshot_record(KIND_P, sector.slot_p);
         pending_q = snapshot_record(KIND_Q, sector.slot_q);
-        schedule(sector.first_cycle + SECTOR_WORDS + PASS_LATENCY, EVENT_PASS_DONE, sector, sector.slot_p);
+        schedule(sector.first_cycle + SECTOR_WORDS + PASS_LATENCY - 3, EVENT_PASS_DONE, sector, sector.slot_p);
         snapshot_active = 1;
       end
       band_valid = 1;
+      band_open = 1;
       band_first = next_first;
       band_last = next_last;
       band_track = track;
       next_valid = 0;
+      pass_full_member = 0;
       for (int index = 0; index < INDEX_COUNT; index++) begin
         accumulated[index] = 0;
       end
@@ -1031,9 +1101,9 @@ package reference_model_pkg;
       end
       irq_pending[IRQ_BAND_SWITCHED] = 1'b1;
       switch_total++;
-      // the pass runs in lockstep with the member and may end a few cycles after its last beat
-      parity_idle_cycle = sector.first_cycle + SECTOR_WORDS;
-      parity_idle_latest = sector.first_cycle + SECTOR_WORDS + PASS_LATENCY;
+      // the pass runs in lockstep with the member and ends a few cycles after word 511
+      parity_idle_cycle = sector.first_cycle + SECTOR_WORDS + PASS_LATENCY - 3;
+      parity_idle_latest = sector.first_cycle + SECTOR_WORDS + PASS_LATENCY + 3;
     endfunction
 
     // SECTOR END
@@ -1042,6 +1112,7 @@ package reference_model_pkg;
       logic [7:0] coefficient;
       int words;
       index = sector.tag[7:0];
+      last_finish_cycle = now;
       if (sector.dropped) begin
         remove_unfinished(sector);
         return;
@@ -1082,8 +1153,12 @@ package reference_model_pkg;
           end
           accumulated[index] = 1;
         end
-        if (sector.switch_band && now + PASS_LATENCY > parity_idle_latest) begin
-          parity_idle_latest = now + PASS_LATENCY;
+        if (sector.switch_band) begin
+          pass_full_member = 1;
+          if (now + PASS_LATENCY > parity_idle_latest) begin
+            parity_idle_cycle = now + PASS_LATENCY - 6;
+            parity_idle_latest = now + PASS_LATENCY;
+          end
         end
         if (uncertain_tags.exists(int'(sector.tag))) begin
           uncertain_tags.delete(int'(sector.tag));
@@ -1098,6 +1173,7 @@ package reference_model_pkg;
           slots[sector.slot].state = SLOT_CANCEL;
           cancel_total++;
           words = (sector.beats > SECTOR_WORDS) ? SECTOR_WORDS : sector.beats;
+          pass_full_member = 0;
           // the cancel pass starts once the accumulate pipeline and any snapshot pass are empty
           parity_idle_cycle = ((now > parity_idle_cycle) ? now : parity_idle_cycle) + words;
           parity_idle_latest = ((now > parity_idle_latest) ? now : parity_idle_latest) + words + PASS_SLACK;
@@ -1207,9 +1283,6 @@ package reference_model_pkg;
         hit_slot = slot;
         return OUTCOME_HIT;
       end
-      if (entry[3] && request.owner_match[slot] && slots[slot].state == SLOT_FILLING) begin
-        return OUTCOME_PENDING;
-      end
       return OUTCOME_MISS;
     endfunction
 
@@ -1237,11 +1310,27 @@ package reference_model_pkg;
       hits.insert(position, record);
     endfunction
 
+    // The claim check sees the deciding lookup's registered fields, not the directory output: flag set, no
+    // in-flight match, the window's track and an owner match on a VALID slot.
+    function void note_likely_pins(lookup_record request, int now);
+      likely_pins = 0;
+      likely_pin_cycle = now;
+      if (!request.flag || request.inflight_match || request.tag[15:8] != track) begin
+        return;
+      end
+      for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+        if (request.owner_match[slot] && slots[slot].state == SLOT_VALID) begin
+          likely_pins[slot] = 1'b1;
+        end
+      end
+    endfunction
+
     function void decide_lookup(lookup_record request, int now);
       logic [1:0] outcome;
       int slot;
       lookup_record other;
       int other_slot;
+      note_likely_pins(request, now);
       outcome = decide(request, slot);
       request.primary = outcome;
       request.outcome_mask = 1 << outcome;
@@ -1319,6 +1408,8 @@ package reference_model_pkg;
       kept.take(slots[to_slot]);
       slots[sector.slot].take(sector.victim_prior);
       sector.victim_prior.take(kept);
+      // the design's start may have waited a cycle for the pin
+      allow_stall(sector.start_cycle - 2, sector.start_cycle + 6);
       sector.slot = to_slot;
       claim(to_slot, sector.tag, now);
       slots[to_slot].number_certain = 0;
@@ -1652,8 +1743,9 @@ package reference_model_pkg;
         end
       end
 
-      // window move at a sector boundary
-      if (move_pending && receiving == null && waiting.size() == 0 && unfinished.size() == 0) begin
+      // window move once ingress is idle, one cycle after the last update
+      if (move_pending && receiving == null && waiting.size() == 0 && unfinished.size() == 0
+          && now > last_finish_cycle) begin
         apply_window_move(now);
       end
 
@@ -1755,17 +1847,14 @@ package reference_model_pkg;
 
     // WINDOW MOVE
     function void apply_window_move(int now);
+      if (move_track != track) begin
+        inflight.delete();
+      end
       track = move_track;
       move_pending = 0;
+      band_open = 0;
       for (int index = 0; index < INDEX_COUNT; index++) begin
         flags[index] = 0;
-        accumulated[index] = 0;
-      end
-      for (int position = 0; position < inflight.size(); position++) begin
-        if (inflight[position].tag[15:8] != track) begin
-          inflight.delete(position);
-          position--;
-        end
       end
       if (!next_valid && band_valid) begin
         next_valid = 1;
@@ -1810,7 +1899,7 @@ package reference_model_pkg;
         REG_WINDOW: begin
           move_pending = 1;
           move_track = data[7:0];
-          if (receiving == null && waiting.size() == 0 && unfinished.size() == 0) begin
+          if (receiving == null && waiting.size() == 0 && unfinished.size() == 0 && now > last_finish_cycle) begin
             apply_window_move(now);
           end
         end
@@ -1941,6 +2030,7 @@ package reference_model_pkg;
       slots[slot_q].state = SLOT_SNAPSHOT;
       schedule(now + SECTOR_WORDS + PASS_LATENCY, EVENT_PASS_DONE, null, slot_p, 1);
       flush_active = 1;
+      pass_full_member = 0;
       for (int word = 0; word < SECTOR_WORDS; word++) begin
         parity_p[word] = 64'd0;
         parity_q[word] = 64'd0;

@@ -330,7 +330,9 @@
 
   // COLLISIONS
   // The sector start takes effect in s = a+2. A lookup accepted in cycle c reads the directory in r = c+1.
-  task automatic reread_trial(int offset, inout int pending_seen, inout int hits_seen);
+  // A lookup before s pins the older copy and holds the start one cycle, so later lookups in the same trial
+  // show where the start went.
+  task automatic reread_trial(int offset, inout int misses_seen, inout int hits_seen);
     logic [15:0] tag;
     decoder_item item;
     lookup_item probe;
@@ -340,11 +342,15 @@
     item = send(tag);
     item.start_at = start;
     probe = lookup(tag, start + 1 + offset);
-    wait_drained();
-    if (probe.status == OUTCOME_PENDING) begin
-      pending_seen++;
+    if (offset < 0) begin
+      void'(lookup(tag, start + 2));
+      void'(lookup(tag, start + 4));
     end
-    if (probe.status == OUTCOME_HIT) begin
+    wait_drained(4000);
+    if (offset == 0 && probe.status == OUTCOME_MISS) begin
+      misses_seen++;
+    end
+    if (offset < 0 && probe.status == OUTCOME_HIT) begin
       hits_seen++;
     end
     $display("BENCH collisions: re-read of %h (a = %0d), lookup at r = s %s %0d (request %0d) answered %0d", tag,
@@ -373,7 +379,7 @@
   task automatic run_collisions();
     int errors_before;
     int next_index;
-    int pending_seen;
+    int misses_seen;
     int hits_seen;
     int waits_before;
     logic [15:0] victim;
@@ -397,12 +403,12 @@
 
     // R4: re-read of the oldest copy with one lookup at a set offset from its start
     errors_before = total_errors();
-    pending_seen = 0;
+    misses_seen = 0;
     hits_seen = 0;
     waits_before = model.pin_waits;
     for (int offset = -2; offset <= 2; offset++) begin
       fill_free_slots(8'd9, next_index);
-      reread_trial(offset, pending_seen, hits_seen);
+      reread_trial(offset, misses_seen, hits_seen);
     end
     fill_free_slots(8'd9, next_index);
     victim = oldest_cached();
@@ -413,10 +419,10 @@
       void'(lookup(victim, start + offset));
     end
     wait_drained(9000);
-    $display("BENCH collisions: %0d pending, %0d hits at the start, %0d starts held by a pin",
-             pending_seen, hits_seen, model.pin_waits - waits_before);
+    $display("BENCH collisions: %0d misses at r = s, %0d hits before it, %0d starts held by a pin",
+             misses_seen, hits_seen, model.pin_waits - waits_before);
     report_check("R4 filling_slot_not_hit", errors_before,
-                 pending_seen >= 3 && hits_seen >= 2 && model.pin_waits - waits_before >= 2);
+                 misses_seen == 1 && hits_seen == 2 && model.pin_waits - waits_before >= 2);
 
     // rewrite against the eviction of its copy
     errors_before = total_errors();
@@ -593,58 +599,96 @@
   endtask
 
   // IN-FLIGHT TABLE
+  // Notice indices are spread over the whole range so that every entry holds a different pattern of bits.
+  function automatic logic [15:0] notice_tag(int position);
+    return {8'd2, 8'((position * 37 + 3) % 255)};
+  endfunction
+
   task automatic run_inflight();
     int errors_before;
+    int deferred_before;
     decoder_item item;
     decoder_item blocked;
     lookup_item probe;
     int stalls_before;
     int accepted_before;
+    int kept [3];
     set_window(8'd2);
+    set_band(8'd0, 8'd254);
+    item = send({8'd2, 8'd0});
+    wait_drained();
 
-    // INFLIGHT_DEPTH - 1 retries outstanding
+    // INFLIGHT_DEPTH - 1 retries outstanding, each answering pending
     errors_before = total_errors();
-    for (int index = 0; index < INFLIGHT_DEPTH - 1; index++) begin
-      item = send({8'd2, 8'(index)}, DECODE_RETRY_PENDING);
+    for (int position = 0; position < INFLIGHT_DEPTH - 1; position++) begin
+      item = send(notice_tag(position), DECODE_RETRY_PENDING);
     end
     wait_drained();
-    for (int index = 0; index < INFLIGHT_DEPTH - 1; index += 9) begin
-      void'(lookup({8'd2, 8'(index)}));
+    for (int position = 0; position < INFLIGHT_DEPTH - 1; position++) begin
+      void'(lookup(notice_tag(position)));
     end
     wait_drained();
 
     // new sectors still take the kept entry, back to back
     stalls_before = decoder_stall_cycles;
-    for (int index = 100; index < 103; index++) begin
-      item = send({8'd2, 8'(index)});
-    end
+    // indices 1, 4 and 5 hold no notice
+    item = send({8'd2, 8'd1});
+    item = send({8'd2, 8'd4});
+    item = send({8'd2, 8'd5});
     wait_drained();
     if (decoder_stall_cycles != stalls_before) begin
-      bench_fail($sformatf("%0d stall cycles for sectors beside 63 retries", decoder_stall_cycles - stalls_before));
+      bench_fail($sformatf("%0d stall cycles for sectors beside %0d retries", decoder_stall_cycles - stalls_before,
+                           INFLIGHT_DEPTH - 1));
     end
 
     // retries completing, and the notices refilled
-    item = send({8'd2, 8'd5}, DECODE_RETRIED);
-    item = send({8'd2, 8'd6}, DECODE_FAILED);
-    item = send({8'd2, 8'd7}, DECODE_RETRIED, 512, 1'b1);
+    item = send(notice_tag(5), DECODE_RETRIED);
+    item = send(notice_tag(6), DECODE_FAILED);
+    item = send(notice_tag(7), DECODE_RETRIED, 512, 1'b1);
     wait_drained();
-    for (int index = 4; index < 9; index++) begin
-      void'(lookup({8'd2, 8'(index)}));
+    for (int position = 4; position < 9; position++) begin
+      void'(lookup(notice_tag(position)));
     end
     wait_drained();
-    item = send({8'd2, 8'd5}, DECODE_RETRY_PENDING);
-    item = send({8'd2, 8'd6}, DECODE_RETRY_PENDING);
-    item = send({8'd2, 8'd7}, DECODE_RETRY_PENDING);
+    for (int position = 5; position < 8; position++) begin
+      item = send(notice_tag(position), DECODE_RETRY_PENDING);
+    end
     wait_drained();
     report_check("inflight retries_complete", errors_before, model.inflight.size() == INFLIGHT_DEPTH - 1);
 
-    // one notice more stalls the port for good
+    // the switch waits for the last retry of the band, wherever its entry is
     errors_before = total_errors();
+    deferred_before = model.deferred_total;
+    set_band(8'd255, 8'd255);
+    item = send({8'd2, 8'd255});
+    kept = '{80, 40, 13};
+    for (int position = 0; position < INFLIGHT_DEPTH - 1; position++) begin
+      if (position != kept[0] && position != kept[1] && position != kept[2]) begin
+        item = send(notice_tag(position), DECODE_FAILED);
+      end
+    end
+    item = send({8'd2, 8'd255});
+    foreach (kept[position]) begin
+      item = send(notice_tag(kept[position]), DECODE_FAILED);
+      item = send({8'd2, 8'd255});
+    end
+    wait_drained();
+    apb_check(REG_COUNT_DEFERRED);
+    apb_check(REG_BAND_CURRENT);
+    report_check("inflight deferral_by_entry", errors_before,
+                 model.deferred_total - deferred_before == 4 && model.band_first == 8'd255);
+
+    // one notice more than the table allows stalls the port for good
+    errors_before = total_errors();
+    for (int position = 0; position < INFLIGHT_DEPTH - 1; position++) begin
+      item = send(notice_tag(position), DECODE_RETRY_PENDING);
+    end
+    wait_drained();
     accepted_before = ingress_sectors;
-    item = send({8'd2, 8'd70}, DECODE_RETRY_PENDING);
-    blocked = send({8'd2, 8'd71});
+    item = send({8'd2, 8'd254}, DECODE_RETRY_PENDING);
+    blocked = send({8'd2, 8'd253});
     run_cycles(300);
-    probe = lookup({8'd2, 8'd1});
+    probe = lookup(notice_tag(1));
     run_cycles(20);
     if (blocked.first_cycle >= 0 && blocked.done) begin
       bench_fail("a sector passed behind a notice with no entry to take");
@@ -657,7 +701,7 @@
     // only a core reset ends it
     core_reset(4);
     wait_core_ready();
-    probe = lookup({8'd2, 8'd1});
+    probe = lookup(notice_tag(1));
     wait_drained();
     if (probe.status != OUTCOME_MISS) begin
       bench_fail("in-flight entries survived a core reset");
@@ -694,14 +738,19 @@
     end
   endtask
 
-  task automatic r9_trial(int pclk_delay, inout int clean);
+  // The core reset starts a set number of clk_core cycles into the access phase, so that over the trials it meets
+  // the request before, between and after the two stages of its synchronizer.
+  task automatic r9_trial(int core_delay, inout int clean);
     logic [31:0] data;
     bit error;
     bit aborted;
     fork
       apb_transfer(1'b1, REG_IRQ_ENABLE, 32'h000000FF, data, error, aborted, 400);
       begin
-        repeat (pclk_delay) @(negedge pclk);
+        while (apb_penable !== 1'b1) begin
+          @(negedge clk_core);
+        end
+        run_cycles(core_delay);
         core_reset(3);
       end
     join
@@ -712,8 +761,8 @@
     if (data == 32'd0) begin
       clean++;
     end else begin
-      bench_fail($sformatf("IRQ_ENABLE 0x%08h after a core reset during its write (delay %0d pclk, pslverr %0d)",
-                           data, pclk_delay, error));
+      bench_fail($sformatf("IRQ_ENABLE 0x%08h after a core reset %0d cycles into its write (pslverr %0d)",
+                           data, core_delay, error));
     end
   endtask
 
@@ -728,11 +777,20 @@
     bit aborted;
     int clean;
 
-    // core reset alone in mid-traffic
+    // core reset alone in mid-traffic, with state in every register
     errors_before = total_errors();
     set_window(8'd2);
+    set_band(8'd1, 8'd1);
+    apb_write(REG_IRQ_ENABLE, 32'h000000FF);
     item = send({8'd2, 8'd1});
     item = send({8'd2, 8'd2});
+    item = send({8'd2, 8'd7}, DECODE_GOOD, 512, 1'b1);
+    item = send({8'd2, 8'd8}, DECODE_GOOD, 40);
+    item = send({8'd3, 8'd9}, DECODE_GOOD, 20);
+    wait_drained();
+    set_band(8'd30, 8'd40);
+    dir_write(8'd33, 48'h1234_5678_9ABC, 48'h0000_0000_0F0F);
+    void'(lookup({8'd2, 8'd2}));
     wait_drained();
     bm_ready_percent = 30;
     fmt_ready_percent = 30;
@@ -754,9 +812,18 @@
     end
     $display("FIGURE core_reset_ready_cycles %0d", core_ready_cycle - core_release_cycle);
     wait_drained();
-    apb_check(REG_WINDOW);
-    apb_check(REG_IRQ_PENDING);
-    apb_check(REG_IRQ_ENABLE);
+    run_cycles(20);
+    for (logic [11:0] offset = REG_ID; offset <= REG_DIR_MASK_HIGH; offset += 4) begin
+      if (offset != REG_COMMAND && offset != 12'h01C) begin
+        apb_check(offset);
+      end
+    end
+    for (logic [11:0] offset = REG_IRQ_PENDING; offset <= REG_COUNT_DEFERRED; offset += 4) begin
+      apb_check(offset);
+    end
+    for (int register_index = 0; register_index < 8; register_index++) begin
+      apb_check(REG_ACCUMULATED + 12'(4 * register_index));
+    end
     report_check("core_reset_alone", errors_before, first_probe.status == OUTCOME_MISS);
 
     // pclk reset alone in mid-traffic
@@ -798,10 +865,10 @@
     // R9: a core reset of three cycles during an APB write
     errors_before = total_errors();
     clean = 0;
-    for (int delay = 1; delay <= 4; delay++) begin
+    for (int delay = 0; delay < 8; delay++) begin
       r9_trial(delay, clean);
     end
-    report_check("R9 short_core_reset", errors_before, clean == 4);
+    report_check("R9 short_core_reset", errors_before, clean == 8);
 
     // R8: in test mode the trees run on scan_clk alone, whatever scan_en does
     errors_before = total_errors();
@@ -966,6 +1033,13 @@
     apb_write(REG_IRQ_ENABLE, 32'h00000000);
     run_cycles(4);
     check_irq();
+    set_band(8'd40, 8'd50);
+    set_window(8'd12);
+    apb_check(REG_BAND_NEXT);
+    apb_check(REG_STATUS);
+    apb_check(REG_BAND_CURRENT);
+    item = send({8'd12, 8'd24});
+    wait_drained();
     report_check("registers traffic", errors_before, 1'b1);
 
     // directory indirect access
@@ -1003,6 +1077,12 @@
     for (int access = 0; access < 6; access++) begin
       dir_check(8'(200 + access));
       dir_write(8'(210 + access), 48'h0000_0000_0001, {48{1'b1}});
+    end
+    // a rewrite waits for a cycle without a lookup request, and after 16 cycles takes one
+    for (int command = 0; command < 2; command++) begin
+      rewrite({8'd12, 8'd23});
+      run_cycles(60);
+      apb_check(REG_COMMAND_RESULT);
     end
     lookup_every_cycle = 1'b0;
     wait_drained();

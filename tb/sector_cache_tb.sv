@@ -188,6 +188,16 @@ module sector_cache_tb;
   int formats_received = 0;
   sector_image last_format_image [3];
 
+  // timing checks
+  int response_valid_since = -1;
+  int last_response_cycle = -1;
+  bit irq_expected_previous = 1'b0;
+  int irq_stable_cycles = 0;
+  int apb_write_quiet_from = 0;
+  bit apb_write_active = 1'b0;
+  int stall_violations = 0;
+  int stall_cycles [$];
+
   // previous cycle, for the stream rules
   logic previous_bm_tvalid = 1'b0;
   logic previous_bm_tready = 1'b0;
@@ -293,6 +303,8 @@ module sector_cache_tb;
     fmt_ready = chance(fmt_ready_percent);
     lkp_rsp_ready = chance(rsp_ready_percent);
 
+    check_timing();
+
     dec_transfer = dec_valid && dec_ready;
     lookup_transfer = lkp_req_valid && lkp_req_ready;
     bm_transfer = bm_tvalid && bm_tready;
@@ -343,6 +355,58 @@ module sector_cache_tb;
     previous_rsp_ready = lkp_rsp_ready;
     previous_rsp_id = lkp_rsp_id;
     previous_rsp_status = lkp_rsp_status;
+  endfunction
+
+  // Ready may fall only where the specification names a stall, the response leaves two cycles after the
+  // directory read when the response buffer is empty, and apb_irq follows its sources once they settle.
+  function automatic void check_timing();
+    bit expected_irq;
+    // a stall is judged a while later, once the model has settled any order that was open
+    if (dec_valid && dec_ready === 1'b0) begin
+      stall_cycles.push_back(cycle);
+    end
+    while (stall_cycles.size() != 0 && stall_cycles[0] < cycle - 100) begin
+      if (!model.stall_allowed(stall_cycles[0]) && stall_violations < 3) begin
+        stall_violations++;
+        bench_fail($sformatf("dec_ready low in cycle %0d with no stall of the specification pending", stall_cycles[0]));
+      end
+      void'(stall_cycles.pop_front());
+    end
+
+    if (lkp_rsp_valid === 1'b1 && !(previous_rsp_valid && !previous_rsp_ready)) begin
+      response_valid_since = cycle;
+      check_response_cycle();
+    end
+
+    expected_irq = model.irq_expected();
+    if (expected_irq != irq_expected_previous || apb_write_active || cycle < apb_write_quiet_from) begin
+      irq_stable_cycles = 0;
+    end else begin
+      irq_stable_cycles++;
+    end
+    irq_expected_previous = expected_irq;
+    if (irq_stable_cycles > 8 && apb_irq !== expected_irq) begin
+      bench_fail($sformatf("apb_irq %b, expected %b (pending %02h enable %02h)", apb_irq, expected_irq,
+                           model.irq_pending[7:0], model.irq_enable[7:0]));
+      irq_stable_cycles = -1000;
+    end
+  endfunction
+
+  function automatic void check_response_cycle();
+    lookup_record head;
+    int expected;
+    if (model.responses.size() == 0) begin
+      return;
+    end
+    head = model.responses[0];
+    if (!head.decided || head.dual || last_response_cycle >= head.read_cycle + 2) begin
+      return;
+    end
+    expected = head.read_cycle + 2;
+    if (cycle != expected) begin
+      bench_fail($sformatf("lookup id %0d (request %0d, read %0d): response valid in cycle %0d, expected %0d",
+                           head.id, head.accept_cycle, head.read_cycle, cycle, expected));
+    end
   endfunction
 
   function automatic void drive_inputs_in_reset();
@@ -473,7 +537,8 @@ module sector_cache_tb;
     lookup_current.accept_cycle = cycle;
     lookup_current.uncontended = model.responses.size() == 0 && model.hits.size() == 0 && !bm_in_transfer
                                  && !bm_tvalid && bm_ready_percent == 100 && rsp_ready_percent == 100
-                                 && cycle > model.apb_dir_window_end + 8;
+                                 && cycle > model.apb_dir_window_end + 8 && model.formats.size() == 0
+                                 && !model.update_presented(cycle + 1);
     lookup_log.push_back(lookup_current);
     awaiting_response.push_back(lookup_current);
     awaiting_word.push_back(lookup_current);
@@ -484,6 +549,7 @@ module sector_cache_tb;
   function automatic void response_accepted();
     lookup_item item;
     lookups_answered++;
+    last_response_cycle = cycle;
     if (awaiting_response.size() != 0) begin
       item = awaiting_response.pop_front();
       item.answered = 1'b1;
@@ -512,6 +578,10 @@ module sector_cache_tb;
           awaiting_word[position].first_word_cycle = cycle;
           if (awaiting_word[position].uncontended && cycle - awaiting_word[position].accept_cycle > worst_first_word) begin
             worst_first_word = cycle - awaiting_word[position].accept_cycle;
+          end
+          if (awaiting_word[position].uncontended && cycle - awaiting_word[position].accept_cycle != 7) begin
+            bench_fail($sformatf("uncontended hit id %0d (request %0d): first word in cycle %0d, expected 7",
+                                 bm_tid, awaiting_word[position].accept_cycle, cycle - awaiting_word[position].accept_cycle));
           end
           awaiting_word.delete(position);
           break;
@@ -578,6 +648,7 @@ module sector_cache_tb;
     apb_paddr = address;
     apb_pwdata = write_data;
     start_cycle = cycle;
+    apb_write_active = write;
     if (address[11:2] == REG_DIR_ACCESS[11:2] && write) begin
       model.apb_dir_window_start = cycle;
       model.apb_dir_window_end = 1 << 30;
@@ -618,6 +689,10 @@ module sector_cache_tb;
     @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    if (write) begin
+      apb_write_active = 1'b0;
+      apb_write_quiet_from = cycle + 4;
+    end
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
@@ -794,7 +869,8 @@ module sector_cache_tb;
   endtask
 
   task automatic core_reset(int cycles_low);
-    run_cycles(0);
+    // assert away from the falling edge at which the bench samples
+    #1;
     rst_core_n = 1'b0;
     core_in_reset = 1'b1;
     model.core_reset_asserted();
@@ -809,6 +885,7 @@ module sector_cache_tb;
     lookup_log.delete();
     awaiting_response.delete();
     awaiting_word.delete();
+    stall_cycles.delete();
     run_cycles(cycles_low);
     @(posedge clk_core);
     #1;
@@ -930,7 +1007,7 @@ module sector_cache_tb;
     endcase
 
     wait_drained();
-    run_cycles(8);
+    run_cycles(110);
     if (!model.drained()) begin
       bench_fail($sformatf("expected transfers left over: %s", model.drain_report()));
     end
