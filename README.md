@@ -1,0 +1,94 @@
+# Bloedite-RSC read-ahead sector cache
+
+`sector_cache` is the read-ahead sector cache of a shingled-recording drive SoC. It takes decoded 4 KiB sectors from
+the read channel's LDPC decoder, checks their CRC-32, stages up to four of them in SRAM buffer slots, records every
+sector of the current track window in a tag directory, and accumulates the band's outer-code parity (P by XOR, Q by
+Reed-Solomon over GF(2^8)) in whatever order sectors complete. The buffer manager looks sectors up and receives hits
+on a 64-bit AXI4-Stream; firmware moves the window, names bands and asks for rewrite and parity sectors over APB,
+which leave on the write formatter's stream. Every stream moves one 64-bit word per cycle.
+
+The block is one flat level in IHP SG13G2 at 118 MHz (8.47 ns) at the slow corner (1.08 V, 125 C), with about
+30,000 cells and nine SRAM macros, two functional clocks (clk_core, pclk) plus scan_clk, and two modes (func and
+scan shift).
+
+![Routed layout](doc/images/sector_cache.png)
+
+The picture shows the routed layout of the first whole sign-off run (2179.68 by 1564.92 um die): the slot bank two by two against the north edge, the parity bank in the south-west corner, the directory at the east end of the middle band, and the logic in the channels between them. `make readme-picture` draws it again.
+
+## Targets and results
+
+Figures are from the whole sign-off run on commit 38e1a57 (RTL of commit 1917f42, layout from `make views`), except where a row names another run.
+
+| Target | Limit | Result |
+|---|---|---|
+| clk_core setup at slow (1.08 V, 125 C), 5% derate, 0.25 ns uncertainty | >= 0 | +0.524 ns in sign-off (both modes, three corners) |
+| Hold at slow and fast (1.32 V, -40 C) | >= 0 | +0.067 ns in sign-off (both modes, three corners) |
+| Port budgets (decoder 5.5, buffer manager 3.8, formatter 3.4, lookup 4.2, APB 10 ns) | from the mean arrival | sign-off sdc, constrained and clocks checks passed |
+| Insertion delay, scheduled sinks included | <= 2.7 ns | 2.365 ns at slow |
+| Skew among unscheduled flops | <= 0.6 ns | 0.221 ns at slow, 0.115 ns at fast |
+| sram_clock offset (plan -0.25 ns) | within 150 ps of plan at both corners | -0.313 ns slow, -0.129 ns fast (mean) |
+| loop_capture offset (plan +0.25 ns) | within 150 ps of plan at both corners | +0.307 ns slow, +0.136 ns fast (mean), every sink inside the window |
+| Hold buffers | < 8% of cell area | 1,231 cells, 2.14% |
+| Static IR drop per rail | <= 3% | 0.075% (0.90 mV) at 55.2 mW, fed at the chip strap crossings |
+| DRC and LVS (kit decks, no waiver) | clean | 0 DRC markers, LVS 12 of 12 items passed |
+| Sustained throughput (ingress, hit, format) | <= 512.5 cycles per sector | 512, 512, 512 (bench workload) |
+| First hit word | <= 8 cycles | 7 cycles |
+| Size | about 30,000 cells, INFLIGHT_DEPTH 48 to 96 | 28,119 cells at depth 82 (29,989 before the clock-gating change) |
+| Floorplan | 1.4:1, 53% at sizing | core 2154.24 by 1538.46 um, 52.8% at sizing (outline check) |
+| Scan | eight chains, full scan | 670 or 671 flops a chain, two lockup latches; shift simulation passes on all eight |
+
+
+## Status
+
+The design is **not signed off**. The whole run ends SIGNOFF OPEN (28 checks passed, only mutants open): everything that fails stands on the pending list (`signoff/pending`).
+
+Closed:
+- RTL, testbench (ten runs, two simulators), reference model and the two protocol models; coverage at 90% of lines and branches.
+- Flow from synthesis to GDS and the hand-off views (`make views`); equivalence of the placed netlist; DRC, LVS, timing, clocks, electrical, crossings, power in the whole run.
+- RTL freeze at commit 1917f42. A later RTL change needs a reason from a report, a review or a failing test.
+
+Open:
+- Mutants: 23 of 30 caught over all modules (bar 26); survivors need better tests.
+- The locked limits plan 60,000 cells where the requirements give about 30,000.
+- Two protocol-model counterexamples (the band close at a window move, the formatter place reservation) are fixed in the RTL but have no directed bench test yet.
+- Depth 82 was chosen before the clock-gating change lowered the count; depth 96 would give 29,613 cells and is not yet evaluated in layout.
+- No ECO script yet; the runs needed none.
+
+
+## Building and testing
+
+The test command is `make ci` (`.ci/run` calls it): the bench on the RTL with its mutants, the flow through
+placement, the equivalence proof of the placed netlist, the early sign-off of the placed layout and the floorplan
+check. It takes about nine minutes on 8 threads.
+
+| Target | What it does |
+|---|---|
+| `make bench` | every bench run, in two-state and four-state simulation |
+| `make model` | the two protocol models (outside CI, about 6 minutes) |
+| `make synth`, `floorplan`, `place` | synthesis, floorplan with scan flops and power grid, placement with scan chains |
+| `make cts`, `route`, `finish`, `gds` | clock trees with the scheduled groups, routing, schedule trim and ECO route, GDS |
+| `make views` | hand-off views: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of both modes |
+| `make equiv` | equivalence of the placed netlist with the RTL |
+| `make signoff` | everything from a clean build, the sign-off command and the project's own checks |
+
+Stages run again only when the content of their inputs changes. `build/` may be a link to a scratch folder.
+
+## Tools
+
+The project needs the `signoff` command, which is its sign-off: only its SIGNOFF PASS is signed off. Synthesis,
+place and route, simulation and equivalence use the tools named in `tools/README.rst`, which also gives their
+versions and the step each one runs; everything that names them stays in `tools/`. OpenROAD draws the pictures,
+KLayout merges the GDS, and the protocol models need Debian's `rumur` package.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/`, `model/` | testbench, reference model, protocol models |
+| `constraints/` | SDC of the func and shift modes |
+| `flow/`, `tools/` | layout scripts and settings; tool include, synthesis script, hooks |
+| `signoff/`, `scripts/` | sign-off configuration, locked limits, pending list; the project's own checks |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | table of runs and the records of runs that decided something |
+| `tests/cases/` | bad inputs that the project's own checks must reject |
