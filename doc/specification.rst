@@ -1192,3 +1192,9 @@ The pipeline model leaves out:
 
 Neither model checks that a miss was necessary. The testbench compares every answer with the reference model and
 checks that.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1917f42, the RTL of the first whole sign-off run. A later change to it needs a reason
+from a report, a review or a failing test, named in its commit.
