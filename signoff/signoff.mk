@@ -6,7 +6,7 @@ SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
 
 # Mutants join the landing checks once the bench passes, coverage at RTL freeze.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-bench early floorplan-check floorplan-selftest power-feed feed-selftest
 
