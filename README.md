@@ -52,6 +52,8 @@ Open:
 - The locked limits plan 60,000 cells where the requirements give about 30,000.
 - Two protocol-model counterexamples (the band close at a window move, the formatter place reservation) are fixed in the RTL but have no directed bench test yet.
 - Depth 82 was chosen before the clock-gating change lowered the count; depth 96 would give 29,613 cells and is not yet evaluated in layout.
+- Placement of the frozen RTL reads -2.339 ns with ideal clocks (routed timing meets); the placement bar of -0.42 ns was last met before the clock-gating change (+0.102 ns).
+- `make signoff` has not yet run in one piece from a clean checkout; the figures above come from `make views` followed by the sign-off command.
 - No ECO script yet; the runs needed none.
 
 
