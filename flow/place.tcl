@@ -39,6 +39,13 @@ repair_design
 repair_timing -setup
 
 # LEGAL PLACEMENT
+# The repair puts new cells where their pins pull them, some of them over a
+# macro, and legalization then moved such cells up to 226 um (a placed WNS of
+# -2.339 ns from +0.414 ns at the repair). A second repair on the legal
+# placement mends those paths, and its own cells move at most a row.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement

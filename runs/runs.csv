@@ -22,3 +22,4 @@ final_balanced,final,0.850,0.000,0.101,859,0,617705,route_trim.rst
 final_one_subtree,final,0.490,0.000,0.111,451,0,625123,route_trim.rst
 final_bank_subtrees,final,0.596,0.000,0.104,493,0,621918,route_trim.rst
 first_full,final,0.524,0.000,0.067,,0,649207,signoff_first_full.rst
+place_second_repair,place,0.411,0.000,,431,,616691,place_second_repair.rst
