@@ -78,8 +78,11 @@ feed-selftest:
 		echo "feed points written for a layout without straps"; exit 1; fi; \
 	grep -q "no vertical TopMetal1 stripe" $(BUILD)/feed_bad.log && echo "feed point generator refused a layout without straps"
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: gds power-feed
 	@status=0; \
-	$(SIGNOFF_RUN) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) || status=1; \
 	exit $$status
