@@ -86,3 +86,10 @@ signoff: gds power-feed
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) || status=1; \
 	exit $$status
+
+# REPORT EXCERPT
+# A short excerpt of the last whole run's report, for runs/.
+SIGNOFF_EXCERPT_RUN ?= whole run
+signoff-excerpt:
+	$(PYTHON) scripts/report_excerpt.py $(SIGNOFF_OUT)/$(DESIGN)/report.json "$(SIGNOFF_EXCERPT_RUN)" \
+		> runs/signoff_report.txt

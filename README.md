@@ -13,23 +13,23 @@ scan shift).
 
 ![Routed layout](doc/images/sector_cache.png)
 
-The picture shows the routed layout of the first whole sign-off run (2179.68 by 1564.92 um die): the slot bank two by two against the north edge, the parity bank in the south-west corner, the directory at the east end of the middle band, and the logic in the channels between them. `make readme-picture` draws it again.
+The picture shows the routed layout of the whole sign-off run from a clean checkout (2179.68 by 1564.92 um die): the slot bank two by two against the north edge, the parity bank in the south-west corner, the directory at the east end of the middle band, and the logic in the channels between them. `make readme-picture` draws it again.
 
 ## Targets and results
 
-Figures are from the whole sign-off run on commit 38e1a57 (RTL of commit 1917f42, layout from `make views`), except where a row names another run.
+Figures are from `make signoff` in a clean checkout of commit 374d47a (RTL of commit 1917f42), recorded in `runs/signoff_clean_checkout.rst`, except where a row names another run.
 
 | Target | Limit | Result |
 |---|---|---|
-| clk_core setup at slow (1.08 V, 125 C), 5% derate, 0.25 ns uncertainty | >= 0 | +0.524 ns in sign-off (both modes, three corners) |
-| Hold at slow and fast (1.32 V, -40 C) | >= 0 | +0.067 ns in sign-off (both modes, three corners) |
+| clk_core setup at slow (1.08 V, 125 C), 5% derate, 0.25 ns uncertainty | >= 0 | +0.339 ns in sign-off (both modes, three corners) |
+| Hold at slow and fast (1.32 V, -40 C) | >= 0 | +0.075 ns in sign-off (both modes, three corners) |
 | Port budgets (decoder 5.5, buffer manager 3.8, formatter 3.4, lookup 4.2, APB 10 ns) | from the mean arrival | sign-off sdc, constrained and clocks checks passed |
-| Insertion delay, scheduled sinks included | <= 2.7 ns | 2.365 ns at slow |
-| Skew among unscheduled flops | <= 0.6 ns | 0.221 ns at slow, 0.115 ns at fast |
-| sram_clock offset (plan -0.25 ns) | within 150 ps of plan at both corners | -0.313 ns slow, -0.129 ns fast (mean) |
-| loop_capture offset (plan +0.25 ns) | within 150 ps of plan at both corners | +0.307 ns slow, +0.136 ns fast (mean), every sink inside the window |
-| Hold buffers | < 8% of cell area | 1,231 cells, 2.14% |
-| Static IR drop per rail | <= 3% | 0.075% (0.90 mV) at 55.2 mW, fed at the chip strap crossings |
+| Insertion delay, scheduled sinks included | <= 2.7 ns | 2.207 ns at slow |
+| Skew among unscheduled flops | <= 0.6 ns | 0.219 ns at slow, 0.103 ns at fast |
+| sram_clock offset (plan -0.25 ns) | within 150 ps of plan at both corners | -0.369 ns slow, -0.150 ns fast (mean) |
+| loop_capture offset (plan +0.25 ns) | within 150 ps of plan at both corners | +0.326 ns slow, +0.141 ns fast (mean), every sink inside the window |
+| Hold buffers | < 8% of cell area | 1,029 cells, 1.83% |
+| Static IR drop per rail | <= 3% | passed at 54.9 mW, fed at the chip strap crossings (0.075% in the first whole run) |
 | DRC and LVS (kit decks, no waiver) | clean | 0 DRC markers, LVS 12 of 12 items passed |
 | Sustained throughput (ingress, hit, format) | <= 512.5 cycles per sector | 512, 512, 512 (bench workload) |
 | First hit word | <= 8 cycles | 7 cycles |
@@ -40,21 +40,21 @@ Figures are from the whole sign-off run on commit 38e1a57 (RTL of commit 1917f42
 
 ## Status
 
-The design is **not signed off**. The whole run ends SIGNOFF OPEN (28 checks passed, only mutants open): everything that fails stands on the pending list (`signoff/pending`).
+The design is **not signed off**. `make signoff` in a clean checkout of commit 374d47a ends SIGNOFF OPEN (27 checks passed, only mutants open, lock not applicable outside the project's home), and every own check passed. Everything that fails stands on the pending list (`signoff/pending`). An excerpt of that run's report is in `runs/signoff_report.txt`.
 
 Closed:
 - RTL, testbench (ten runs, two simulators), reference model and the two protocol models; coverage at 90% of lines and branches.
-- Flow from synthesis to GDS and the hand-off views (`make views`); equivalence of the placed netlist; DRC, LVS, timing, clocks, electrical, crossings, power in the whole run.
+- Flow from synthesis to GDS and the hand-off views (`make views`); equivalence of the placed netlist; DRC, LVS, timing, clocks, electrical, crossings, power and IR in the whole run.
+- Placement of the frozen RTL at +0.411 ns with ideal clocks at slow (bar -0.42 ns), since placement repairs setup again after legalization (`runs/place_second_repair.rst`).
+- `make signoff` in one piece from a clean checkout, in 13 minutes on 8 threads, with the scan shift simulation of all eight chains on the final netlist.
+- The finish stage is the scripted ECO on the routed database: it trims the schedule cells on extracted wires, repairs hold in both modes and routes the touched nets again.
 - RTL freeze at commit 1917f42. A later RTL change needs a reason from a report, a review or a failing test.
+- INFLIGHT_DEPTH stays at 82, chosen at the first synthesis (29,989 cells, `runs/synth_sizing.rst`). The clock-gating change later lowered the count to 28,119.
 
 Open:
 - Mutants: 23 of 30 caught over all modules (bar 26); survivors need better tests.
-- The locked limits plan 60,000 cells where the requirements give about 30,000.
+- The locked limits plan 60,000 cells where the requirements give about 30,000 (pending row planned_cells).
 - Two protocol-model counterexamples (the band close at a window move, the formatter place reservation) are fixed in the RTL but have no directed bench test yet.
-- Depth 82 was chosen before the clock-gating change lowered the count; depth 96 would give 29,613 cells and is not yet evaluated in layout.
-- Placement of the frozen RTL reads -2.339 ns with ideal clocks (routed timing meets); the placement bar of -0.42 ns was last met before the clock-gating change (+0.102 ns).
-- `make signoff` has not yet run in one piece from a clean checkout; the figures above come from `make views` followed by the sign-off command.
-- No ECO script yet; the runs needed none.
 
 
 ## Building and testing
