@@ -871,33 +871,33 @@ each side, rounded up to whole sites and rows (10.08 um east and west, 11.34 um 
    :header-rows: 1
 
    * - Item
-     - Layout as built (28,170 cells)
-     - INFLIGHT_DEPTH 82 (29,989 cells)
+     - Layout as built (28,119 cells)
+     - First synthesis at INFLIGHT_DEPTH 82 (29,989 cells)
    * - standard cells
-     - 0.475 mm²
+     - 0.485 mm²
      - 0.499 mm²
    * - cells and macros at 53%
-     - 3.300 mm²
+     - 3.320 mm²
      - 3.346 mm²
    * - core
-     - 2154.24 by 1538.46 um
+     - 2159.52 by 1542.24 um
      - 2164.80 by 1546.02 um
    * - die
-     - 2174.40 by 1561.14 um
+     - 2179.68 by 1564.92 um
      - 2184.96 by 1568.70 um
    * - utilization at sizing
      - 52.8%
      - 53.0%
 
-The layout of the first column was built from a netlist of the RTL before the depth was set, and its placement
-reached 56.5% with scan flops, repair and hold buffers. The second column uses the synthesis area of the 29,989-cell
-netlist, and the next run of the flow sizes the core from it in the same way.
+The layout is built from the netlist of the frozen RTL, whose clock gates lowered the count from the first synthesis
+at the same depth. Its placement reaches 56.8% with scan flops and repair, and 57.6% once the clock trees and hold
+buffers are in.
 
 The stack of macros sets the height. The slot bank needs 502.7 um (two rows and a 120 um channel) and the parity bank
-559.5 um. With a halo of 20 um around every macro, the middle band as built runs from y = 587.5 to 1027.1 um, 439.5 um
+559.5 um. With a halo of 20 um around every macro, the middle band as built runs from y = 587.5 to 1030.8 um, 443.3 um
 tall, and holds the directory with room for the lookup unit below it. The slot bank sets the least width. Its two
 columns and the 280 um gap take 1,849 um, so with a halo at each end the core must be at least 1,889 um wide, and the
-floorplan script stops on a narrower core. As built, 152.6 um remain at each end of the slot bank.
+floorplan script stops on a narrower core. As built, 155 um remain at each end of the slot bank.
 
 Macros
 ~~~~~~

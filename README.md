@@ -34,7 +34,7 @@ Figures are from `make signoff` in a clean checkout of commit 374d47a (RTL of co
 | Sustained throughput (ingress, hit, format) | <= 512.5 cycles per sector | 512, 512, 512 (bench workload) |
 | First hit word | <= 8 cycles | 7 cycles |
 | Size | about 30,000 cells, INFLIGHT_DEPTH 48 to 96 | 28,119 cells at depth 82 (29,989 before the clock-gating change) |
-| Floorplan | 1.4:1, 53% at sizing | core 2154.24 by 1538.46 um, 52.8% at sizing (outline check) |
+| Floorplan | 1.4:1, 53% at sizing | die 2179.68 by 1564.92 um, core 2159.52 by 1542.24 um (1.400 to 1), 52.8% at sizing, 57.6% at the end (outline check) |
 | Scan | eight chains, full scan | 670 or 671 flops a chain, two lockup latches; shift simulation passes on all eight |
 
 
