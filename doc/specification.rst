@@ -643,9 +643,9 @@ Full scan uses eight chains of equal length, within one flop. A chain stays on o
 only through a lockup latch (``sg13g2_dllrq_1``), and never ends on a synchronizer's first stage. Every first stage
 stands right before its own second stage in its chain, so it feeds no other flop.
 
-As built from the 28,170-cell netlist, chain 0 holds 648 flops and the other seven 647 each. Chain 0 also carries the
-pclk flops between two lockup latches (``scan_lockup_0`` and ``scan_lockup_1``), and every chain starts and ends on a
-clk_core flop.
+As built from the 28,119-cell netlist, chains 0 to 3 hold 671 flops and chains 4 to 7 hold 670 each. Chain 0 also
+carries the 84 pclk flops between two lockup latches (``scan_lockup_0`` and ``scan_lockup_1``), and every chain
+starts and ends on a clk_core flop.
 
 Reset of the clk_core domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
