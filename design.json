@@ -39,7 +39,7 @@
     "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=random", "+test=collisions", "+test=errors", "+test=window", "+test=inflight", "+test=resets", "+test=registers", "+test=parity", "+test=lookups"]
+    "plusargs": ["+test=workload", "+test=random", "+test=collisions", "+test=errors", "+test=window", "+test=inflight", "+test=resets", "+test=registers", "+test=parity", "+test=lookups", "+test=accumulated"]
   },
   "spec": "doc/specification.rst",
   "model": "model/reference_model.sv",

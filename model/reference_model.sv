@@ -495,6 +495,9 @@ package reference_model_pkg;
     logic [31:0] command_result;
     int command_busy_until;
     bit rewrite_in_flight;
+    bit rewrite_waiting;
+    logic [15:0] waiting_rewrite_tag;
+    bit flush_waiting;
     bit rewrite_applied;
     logic [15:0] rewrite_tag;
     logic [7:0] dir_index;
@@ -619,6 +622,9 @@ package reference_model_pkg;
       rewrite_in_flight = 0;
       rewrite_applied = 0;
       rewrite_tag = 16'd0;
+      rewrite_waiting = 0;
+      waiting_rewrite_tag = 16'd0;
+      flush_waiting = 0;
       dir_index = 8'd0;
       dir_data = 48'd0;
       dir_mask = {48{1'b1}};
@@ -1788,6 +1794,17 @@ package reference_model_pkg;
           apply_event(item, now);
         end
       end
+      // commands that wait for places of the format queue that no pass has reserved
+      if (flush_waiting && formats.size() + reserved_places() <= FORMAT_QUEUE - 2) begin
+        flush_waiting = 0;
+        flush(now);
+      end
+      if (rewrite_waiting && formats.size() + reserved_places() < FORMAT_QUEUE) begin
+        rewrite_waiting = 0;
+        rewrite(waiting_rewrite_tag, now);
+        command_busy_until = now + 16;
+      end
+
       foreach (events[position]) begin
         if (events[position].cycle < now) begin
           fail($sformatf("model: %s for cycle %0d left behind", events[position].kind.name(), events[position].cycle));
@@ -1829,6 +1846,21 @@ package reference_model_pkg;
         default: begin
         end
       endcase
+    endfunction
+
+    // Transfers that the design did not send, once the bench has reported them, so that later cases stand alone.
+    function void discard_formats();
+      foreach (formats[position]) begin
+        if (formats[position].rewrite && slots[formats[position].slot].pins > 0) begin
+          slots[formats[position].slot].pins--;
+        end
+      end
+      formats.delete();
+    endfunction
+
+    // A pass with a snapshot holds two places of the format queue from its start until P and Q are queued.
+    function int reserved_places();
+      return (pending_p != null) ? 2 : 0;
     endfunction
 
     function void push_pending(int now);
@@ -1880,6 +1912,9 @@ package reference_model_pkg;
         if (data[3:0] == COMMAND_FLUSH && !band_valid) begin
           return ANSWER_ERROR;
         end
+        if (rewrite_waiting || flush_waiting) begin
+          return ANSWER_ERROR;
+        end
         if (flush_active && now < command_busy_until - 2 * PASS_SLACK) begin
           return ANSWER_ERROR;
         end
@@ -1910,11 +1945,20 @@ package reference_model_pkg;
         end
         REG_COMMAND: begin
           if (data[3:0] == COMMAND_REWRITE) begin
-            if (!rewrite_applied) begin
+            if (!rewrite_applied && formats.size() + reserved_places() >= FORMAT_QUEUE) begin
+              rewrite_waiting = 1;
+              waiting_rewrite_tag = data[31:16];
+              command_result = 32'd0;
+              command_busy_until = 1 << 30;
+            end else if (!rewrite_applied) begin
               rewrite(data[31:16], now);
             end
             rewrite_in_flight = 0;
             rewrite_applied = 0;
+          end else if (formats.size() + reserved_places() > FORMAT_QUEUE - 2) begin
+            flush_waiting = 1;
+            command_result = 32'd0;
+            command_busy_until = 1 << 30;
           end else begin
             flush(now);
           end
@@ -2127,7 +2171,7 @@ package reference_model_pkg;
     function bit drained();
       return receiving == null && waiting.size() == 0 && unfinished.size() == 0 && stage0.size() == 0
              && stage1 == null && responses.size() == 0 && hits.size() == 0 && formats.size() == 0
-             && pending_p == null && events.size() == 0;
+             && pending_p == null && events.size() == 0 && !rewrite_waiting && !flush_waiting;
     endfunction
 
     function string slot_report();
@@ -2147,9 +2191,10 @@ package reference_model_pkg;
     endfunction
 
     function string drain_report();
-      return $sformatf("open sectors %0d/%0d/%0d, lookups %0d/%0d, responses %0d, hits %0d, formatter %0d, pass %0d, events %0d",
+      return $sformatf("open sectors %0d/%0d/%0d, lookups %0d/%0d, responses %0d, hits %0d, formatter %0d, pass %0d, events %0d, commands waiting %0d",
                        receiving != null, waiting.size(), unfinished.size(), stage0.size(), stage1 != null,
-                       responses.size(), hits.size(), formats.size(), pending_p != null, events.size());
+                       responses.size(), hits.size(), formats.size(), pending_p != null, events.size(),
+                       rewrite_waiting + flush_waiting);
     endfunction
   endclass
 

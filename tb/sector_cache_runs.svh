@@ -462,7 +462,10 @@
   task automatic run_errors();
     int errors_before;
     int cancels_before;
+    int stalls_before;
     decoder_item item;
+    lookup_item probe;
+    lookup_item second;
     set_window(8'd4);
     set_band(8'd10, 8'd40);
     apb_write(REG_IRQ_ENABLE, 32'h00000003);
@@ -518,11 +521,69 @@
     apb_check(REG_IRQ_PENDING);
     check_irq();
     report_check("bad_switching_member", errors_before, formats_received == 10);
+
+    // Transfers of every status behind a member that waited for a cancel pass, and then a move. The stall
+    // fills the skid buffer, and the first run of transfers passes it full. The gap of one cycle leaves one
+    // beat in it, which the second run passes.
+    errors_before = total_errors();
+    stalls_before = decoder_stall_cycles;
+    item = send({8'd4, 8'd52}, DECODE_GOOD, 512, 1'b1);
+    item = send({8'd4, 8'd53});
+    item = send({8'd4, 8'd54}, DECODE_RETRIED);
+    item = send({8'd4, 8'd55}, DECODE_FAILED);
+    item = send({8'd4, 8'd56}, DECODE_RETRY_PENDING);
+    item = send({8'd4, 8'd57});
+    item = send({8'd4, 8'd58}, DECODE_RETRIED, 512, 1'b0, 1);
+    item = send({8'd4, 8'd59}, DECODE_FAILED);
+    item = send({8'd4, 8'd60}, DECODE_RETRY_PENDING);
+    item = send({8'd4, 8'd61}, DECODE_RETRIED);
+    item = send({8'd4, 8'd62});
+    wait_drained();
+    for (int index = 53; index <= 62; index++) begin
+      void'(lookup({8'd4, 8'(index)}));
+    end
+    wait_drained();
+    for (int index = 53; index <= 62; index++) begin
+      if (index != 56 && index != 60) begin
+        dir_check(8'(index));
+      end
+    end
+
+    // short transfers of mixed status held in the skid buffer behind a member that waits
+    flush_and_wait();
+    item = send({8'd4, 8'd50}, DECODE_GOOD, 512, 1'b1);
+    item = send({8'd4, 8'd51}, DECODE_GOOD, 2);
+    item = send({8'd4, 8'd63}, DECODE_FAILED);
+    item = send({8'd4, 8'd64}, DECODE_RETRY_PENDING);
+    item = send({8'd4, 8'd65}, DECODE_RETRIED, 2);
+    item = send({8'd4, 8'd66}, DECODE_RETRIED);
+    wait_drained();
+    for (int index = 63; index <= 66; index++) begin
+      void'(lookup({8'd4, 8'(index)}));
+    end
+    wait_drained();
+    dir_check(8'd51);
+    dir_check(8'd63);
+    dir_check(8'd65);
+    dir_check(8'd66);
+    flush_and_wait();
+    set_window(8'd14);
+    run_cycles(40);
+    apb_check(REG_WINDOW);
+    apb_check(REG_STATUS);
+    probe = lookup({8'd4, 8'd53});
+    item = send({8'd14, 8'd53});
+    wait_drained();
+    second = lookup({8'd14, 8'd53});
+    wait_drained();
+    report_check("statuses_after_stall", errors_before, decoder_stall_cycles - stalls_before > 100
+                 && probe.status == OUTCOME_MISS && second.status == OUTCOME_HIT);
   endtask
 
   // WINDOW
   task automatic run_window();
     int errors_before;
+    int formats_before;
     decoder_item item;
     lookup_item probe;
     int failed_answers;
@@ -596,6 +657,50 @@
     void'(lookup({8'd7, 8'd104}));
     wait_drained();
     report_check("case2 earlier_track", errors_before, probe.status == OUTCOME_HIT);
+
+    // C1: a move closes the band, to the same track and to another
+    errors_before = total_errors();
+    formats_before = formats_received;
+    set_window(8'd30);
+    set_band(8'd10, 8'd20);
+    item = send({8'd30, 8'd10});
+    item = send({8'd30, 8'd12});
+    wait_drained();
+    apb_check(REG_ACCUMULATED);
+
+    set_window(8'd30);
+    set_band(8'd40, 8'd40);
+    apb_check(REG_BAND_CURRENT);
+    item = send({8'd30, 8'd10});
+    item = send({8'd30, 8'd11});
+    item = send({8'd30, 8'd13});
+    wait_drained();
+    apb_check(REG_ACCUMULATED);
+    dir_check(8'd11);
+    dir_check(8'd13);
+
+    set_window(8'd31);
+    item = send({8'd31, 8'd11});
+    item = send({8'd31, 8'd12});
+    item = send({8'd31, 8'd14});
+    wait_drained();
+    apb_check(REG_ACCUMULATED);
+    dir_check(8'd14);
+
+    // the switch sends the closed band's P and Q, which must hold 30:10 and 30:12 alone
+    item = send({8'd31, 8'd40});
+    wait_drained();
+    apb_check(REG_ACCUMULATED);
+    apb_check(REG_ACCUMULATED + 12'd4);
+    apb_check(REG_BAND_CURRENT);
+    flush_and_wait();
+    report_check("C1 band_closed_at_move", errors_before,
+                 formats_received == formats_before + 4 && !model.accumulated[11] && !model.accumulated[14]);
+
+    // 31:12 was never accumulated, although bit 12 was still set for 30:12 when it ended
+    errors_before = total_errors();
+    dir_check(8'd12);
+    report_check("band_member_after_move", errors_before, !model.directory[12][6]);
   endtask
 
   // IN-FLIGHT TABLE
@@ -603,6 +708,59 @@
   function automatic logic [15:0] notice_tag(int position);
     return {8'd2, 8'((position * 37 + 3) % 255)};
   endfunction
+
+  // Indices of even parity, so that no two lie one bit apart. The complement keeps the parity.
+  function automatic logic [7:0] spread_index(int position, bit inverted);
+    logic [6:0] low;
+    low = 7'((position * 37 + 5) % 128);
+    return inverted ? ~{^low, low} : {^low, low};
+  endfunction
+
+  // Entries 0 to 2 hold retries of indices 1 to 3. The notice for index 3 and then a transfer of index 2 end
+  // back to back a set number of cycles into an APB directory read, which takes the port after 15 cycles of
+  // lookups, so that over the trials the first update is displaced and the second ends behind it.
+  task automatic displaced_trial(int delay, inout int clean);
+    logic [7:0] track;
+    decoder_item item;
+    lookup_item probes [3];
+    track = 8'(20 + delay % 2);
+    set_window(track);
+    for (int index = 1; index <= 3; index++) begin
+      item = send({track, 8'(index)}, DECODE_RETRY_PENDING);
+    end
+    wait_drained();
+    lookup_tags.delete();
+    lookup_tags.push_back({track, 8'd200});
+    lookup_every_cycle = 1'b1;
+    run_cycles(4);
+    fork
+      apb_write(REG_DIR_ACCESS, 32'd1);
+      begin
+        while (apb_penable !== 1'b1) begin
+          run_cycles(1);
+        end
+        item = send({track, 8'd3}, DECODE_FAILED);
+        item.start_at = cycle + delay;
+        if (delay % 4 < 2) begin
+          item = send({track, 8'd2}, DECODE_FAILED);
+        end else begin
+          item = send({track, 8'd2}, DECODE_RETRIED, 1);
+        end
+      end
+    join
+    wait_decoder(item);
+    run_cycles(20);
+    lookup_every_cycle = 1'b0;
+    wait_drained();
+    for (int index = 1; index <= 3; index++) begin
+      probes[index-1] = lookup({track, 8'(index)});
+    end
+    wait_drained();
+    if (probes[0].status == OUTCOME_PENDING && probes[1].status == OUTCOME_FAILED
+        && probes[2].status == OUTCOME_FAILED) begin
+      clean++;
+    end
+  endtask
 
   task automatic run_inflight();
     int errors_before;
@@ -613,6 +771,13 @@
     int stalls_before;
     int accepted_before;
     int kept [3];
+    logic [7:0] track;
+    logic [7:0] index;
+    int first_lookup;
+    int pending_answers;
+    int failed_answers;
+    int end_answers;
+    int clean;
     set_window(8'd2);
     set_band(8'd0, 8'd254);
     item = send({8'd2, 8'd0});
@@ -706,6 +871,135 @@
     if (probe.status != OUTCOME_MISS) begin
       bench_fail("in-flight entries survived a core reset");
     end
+
+    // every entry holds each index bit once as 1 and once as 0, beside neighbours one bit away
+    errors_before = total_errors();
+    pending_answers = 0;
+    for (int round = 0; round < 2; round++) begin
+      track = 8'(3 + round);
+      set_window(track);
+      for (int position = 0; position < INFLIGHT_DEPTH - 1; position++) begin
+        item = send({track, spread_index(position, round)}, DECODE_RETRY_PENDING);
+      end
+      wait_drained();
+      first_lookup = lookup_log.size();
+      for (int position = 0; position < INFLIGHT_DEPTH - 1; position++) begin
+        index = spread_index(position, round);
+        void'(lookup({track, index}));
+        void'(lookup({track + 8'd2, index}));
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+          void'(lookup({track, index ^ (8'd1 << bit_index)}));
+        end
+      end
+      wait_drained();
+      for (int position = first_lookup; position < lookup_log.size(); position++) begin
+        if (lookup_log[position].status == OUTCOME_PENDING) begin
+          pending_answers++;
+        end
+      end
+    end
+    report_check("inflight_index_bits", errors_before, pending_answers == 2 * (INFLIGHT_DEPTH - 1));
+
+    // every retry entry taken over by a short sector of its tag, in rising and then falling order
+    errors_before = total_errors();
+    failed_answers = 0;
+    for (int round = 0; round < 2; round++) begin
+      track = 8'(8 + round);
+      set_window(track);
+      for (int position = 0; position < INFLIGHT_DEPTH - 1; position++) begin
+        item = send({track, spread_index(position, 0)}, DECODE_RETRY_PENDING);
+      end
+      wait_drained();
+      for (int step = 0; step < INFLIGHT_DEPTH - 1; step++) begin
+        item = send({track, spread_index((round == 0) ? step : INFLIGHT_DEPTH - 2 - step, 0)}, DECODE_RETRIED, 8);
+      end
+      wait_drained();
+      first_lookup = lookup_log.size();
+      for (int position = 0; position < INFLIGHT_DEPTH - 1; position++) begin
+        void'(lookup({track, spread_index(position, 0)}));
+      end
+      wait_drained();
+      for (int position = first_lookup; position < lookup_log.size(); position++) begin
+        if (lookup_log[position].status == OUTCOME_FAILED) begin
+          failed_answers++;
+        end
+      end
+    end
+    report_check("inflight_takeover_each_entry", errors_before, failed_answers == 2 * (INFLIGHT_DEPTH - 1));
+
+    // transfers that end right behind another, while entries 0 to 7 hold retries
+    errors_before = total_errors();
+    set_window(8'd6);
+    for (int entry = 0; entry < 8; entry++) begin
+      item = send({8'd6, 8'(16 * entry + 1)}, DECODE_RETRY_PENDING);
+    end
+    wait_drained();
+    item = send({8'd6, 8'd33}, DECODE_FAILED);
+    item = send({8'd6, 8'd17}, DECODE_FAILED);
+    wait_drained();
+    item = send({8'd6, 8'd65}, DECODE_FAILED);
+    item = send({8'd6, 8'd97}, DECODE_RETRIED, 1);
+    wait_drained();
+    first_lookup = lookup_log.size();
+    for (int entry = 0; entry < 8; entry++) begin
+      void'(lookup({8'd6, 8'(16 * entry + 1)}));
+    end
+    wait_drained();
+    item = send({8'd6, 8'd81}, DECODE_RETRIED);
+    wait_drained();
+    probe = lookup({8'd6, 8'd81});
+    void'(lookup({8'd6, 8'd113}));
+    wait_drained();
+    // pending, failed, failed, pending, failed, pending, failed, pending
+    end_answers = 0;
+    for (int position = first_lookup; position < first_lookup + 8; position++) begin
+      end_answers = end_answers * 4 + lookup_log[position].status;
+    end
+
+    // the same with the first update displaced by an APB access that has waited behind lookups
+    clean = 0;
+    for (int delay = 0; delay < 32; delay++) begin
+      displaced_trial(delay, clean);
+    end
+    report_check("end_stage_second_place", errors_before,
+                 end_answers == 16'b10_11_11_10_11_10_11_10 && probe.status == OUTCOME_HIT && clean == 32);
+
+    // entry 31 holds the retry of a band member until its data sector takes the entry over
+    errors_before = total_errors();
+    deferred_before = model.deferred_total;
+    set_window(8'd7);
+    set_band(8'd10, 8'd20);
+    item = send({8'd7, 8'd10});
+    wait_drained();
+    for (int entry = 0; entry < 31; entry++) begin
+      item = send({8'd7, 8'(100 + entry)}, DECODE_RETRY_PENDING);
+    end
+    item = send({8'd7, 8'd15}, DECODE_RETRY_PENDING);
+    wait_drained();
+    set_band(8'd40, 8'd50);
+    item = send({8'd7, 8'd40});
+    wait_drained();
+    apb_check(REG_BAND_CURRENT);
+    // other entries released, by a failed notice and by a data sector, leave entry 31 a retry
+    item = send({8'd7, 8'd100}, DECODE_FAILED);
+    item = send({8'd7, 8'd101}, DECODE_RETRIED);
+    item = send({8'd7, 8'd42});
+    wait_drained();
+    apb_check(REG_BAND_CURRENT);
+    item = send({8'd7, 8'd15}, DECODE_RETRIED);
+    item = send({8'd7, 8'd41});
+    wait_drained();
+    apb_check(REG_COUNT_DEFERRED);
+    apb_check(REG_BAND_CURRENT);
+    probe = lookup({8'd7, 8'd15});
+    void'(lookup({8'd7, 8'd41}));
+    void'(lookup({8'd7, 8'd100}));
+    void'(lookup({8'd7, 8'd102}));
+    void'(lookup({8'd7, 8'd130}));
+    wait_drained();
+    flush_and_wait();
+    report_check("retry_closed_by_sector", errors_before,
+                 model.deferred_total - deferred_before == 2 && model.band_first == 8'd40 && probe.status == OUTCOME_HIT);
   endtask
 
   // RESETS
@@ -905,6 +1199,10 @@
     lookup_item probe;
     logic [11:0] unused [6];
     logic [31:0] data;
+    int low_while_full;
+    int first_span;
+    int freed;
+    int low_cycles [$];
 
     // reset values and identification
     errors_before = total_errors();
@@ -1090,9 +1388,72 @@
     apb_check(REG_COUNT_LOOKUPS);
     apb_check(REG_COUNT_HITS);
     report_check("registers apb_against_lookups", errors_before, 1'b1);
+
+    // a rewrite behind lookups in every cycle counts only cycles with a free formatter place
+    errors_before = total_errors();
+    item = send({8'd12, 8'd120});
+    item = send({8'd12, 8'd121});
+    wait_drained();
+    lookup_tags.delete();
+    lookup_tags.push_back({8'd12, 8'd99});
+    lookup_every_cycle = 1'b1;
+    fmt_ready_percent = 0;
+    for (int command = 0; command < 4; command++) begin
+      rewrite({8'd12, (command < 2) ? 8'd120 : 8'd121});
+      run_cycles(40);
+      apb_check(REG_COMMAND_RESULT);
+    end
+    rewrite({8'd12, 8'd120});
+    low_while_full = 0;
+    repeat (200) begin
+      run_cycles(1);
+      if (lkp_req_ready !== 1'b1) begin
+        low_while_full++;
+      end
+    end
+    first_span = format_spans.size();
+    fmt_ready_percent = 100;
+    low_cycles.delete();
+    repeat (700) begin
+      run_cycles(1);
+      if (lkp_req_ready !== 1'b1) begin
+        low_cycles.push_back(cycle);
+      end
+    end
+    lookup_every_cycle = 1'b0;
+    wait_drained();
+    apb_check(REG_COMMAND_RESULT);
+
+    // The first rewrite's place is free from the cycle after its word 511, so the sixteenth cycle counted is
+    // the sixteenth from there, and lkp_req_ready, a register, is low in the cycle after it alone.
+    freed = format_spans[first_span].last_cycle + 1;
+    $display("BENCH registers: lkp_req_ready low in %p, formatter place free from %0d", low_cycles, freed);
+    if (low_while_full != 0) begin
+      bench_fail($sformatf("lkp_req_ready low in %0d cycles while the format queue was full", low_while_full));
+    end
+    if (low_cycles.size() != 1 || low_cycles[0] != freed + 16) begin
+      bench_fail($sformatf("lkp_req_ready low in %p, expected cycle %0d alone", low_cycles, freed + 16));
+    end
+    report_check("rewrite_wait_limit", errors_before,
+                 low_while_full == 0 && low_cycles.size() == 1 && low_cycles[0] == freed + 16);
   endtask
 
   // PARITY
+  // Formatter transfers from a given one on, as D (rewrite data), P and Q.
+  function automatic string kind_letters(int first);
+    string letters;
+    letters = "";
+    for (int position = first; position < format_kinds.size(); position++) begin
+      case (format_kinds[position])
+        KIND_DATA: letters = {letters, "D"};
+        KIND_P: letters = {letters, "P"};
+        KIND_Q: letters = {letters, "Q"};
+        default: letters = {letters, "?"};
+      endcase
+    end
+    return letters;
+  endfunction
+
   task automatic run_parity();
     int errors_before;
     int deferred_before;
@@ -1101,6 +1462,10 @@
     lookup_item probe;
     lookup_item second;
     sector_image parity_image;
+    logic [31:0] data;
+    int kinds_before;
+    string switch_order;
+    string flush_order;
     set_window(8'd5);
     set_band(8'd10, 8'd20);
 
@@ -1189,6 +1554,103 @@
     dir_check(8'd223);
     report_check("case3 stale_pinned_slot", errors_before,
                  probe.status == OUTCOME_HIT && second.status == OUTCOME_HIT && model.stale_total >= 1);
+
+    // C2: a switch reserves two places at its start, so of three rewrites behind a held formatter the third
+    // waits until the first has left
+    errors_before = total_errors();
+    set_band(8'd50, 8'd60);
+    item = send({8'd5, 8'd50});
+    item = send({8'd5, 8'd51});
+    item = send({8'd5, 8'd52});
+    wait_drained();
+    fmt_ready_percent = 0;
+    set_band(8'd70, 8'd80);
+    item = send({8'd5, 8'd70});
+    while (item.first_cycle < 0 || cycle < item.first_cycle + 8) begin
+      run_cycles(1);
+    end
+    kinds_before = format_kinds.size();
+    for (int command = 0; command < 3; command++) begin
+      rewrite({8'd5, 8'd52});
+    end
+    apb_read(REG_STATUS, data);
+    if (data[6] !== 1'b1) begin
+      bench_fail($sformatf("STATUS 0x%08h while a rewrite waits for an unreserved place", data));
+    end
+    apb_write(REG_COMMAND, {8'd5, 8'd51, 12'd0, COMMAND_REWRITE}, 1'b1);
+    wait_decoder(item);
+    run_cycles(200);
+    fmt_ready_percent = 100;
+    wait_drained();
+    apb_check(REG_COMMAND_RESULT);
+    switch_order = kind_letters(kinds_before);
+    // a transfer that never left is reported above, and dropped so that the flush case stands alone
+    model.discard_formats();
+
+    // three rewrites take three places, so the flush waits until one has left
+    fmt_ready_percent = 0;
+    kinds_before = format_kinds.size();
+    for (int command = 0; command < 3; command++) begin
+      rewrite({8'd5, 8'd52});
+    end
+    flush_parity();
+    run_cycles(100);
+    apb_read(REG_STATUS, data);
+    if (data[4] !== 1'b1) begin
+      bench_fail($sformatf("STATUS 0x%08h while a flush waits for two places", data));
+    end
+    fmt_ready_percent = 100;
+    wait_drained();
+    apb_check(REG_COMMAND_RESULT);
+    apb_check(REG_ACCUMULATED + 12'd8);
+    flush_order = kind_letters(kinds_before);
+    $display("BENCH parity: formatter order %s after the switch, %s after the flush", switch_order, flush_order);
+    report_check("C2 format_reservation", errors_before, switch_order == "DDPQD" && flush_order == "DDDPQ");
+  endtask
+
+  // ACCUMULATED VECTOR
+  // Every index is set once and cleared once: a band of 0 to 254 is filled and left by a switch, then the band
+  // of 200 to 255 takes 255 and 212 and is flushed.
+  task automatic check_accumulated();
+    for (int register_index = 0; register_index < 8; register_index++) begin
+      apb_check(REG_ACCUMULATED + 12'(4 * register_index));
+    end
+  endtask
+
+  task automatic run_accumulated();
+    int errors_before;
+    int formats_before;
+    int ones;
+    int left;
+    decoder_item item;
+    errors_before = total_errors();
+    formats_before = formats_received;
+    set_window(8'd11);
+    set_band(8'd0, 8'd254);
+    for (int index = 0; index < 255; index++) begin
+      item = send({8'd11, 8'(index)});
+    end
+    wait_drained(140000);
+    ones = 0;
+    foreach (model.accumulated[index]) begin
+      ones += model.accumulated[index];
+    end
+    check_accumulated();
+
+    set_band(8'd200, 8'd255);
+    item = send({8'd11, 8'd255});
+    item = send({8'd11, 8'd212});
+    wait_drained();
+    check_accumulated();
+    dir_check(8'd212);
+    flush_and_wait();
+    check_accumulated();
+    left = 0;
+    foreach (model.accumulated[index]) begin
+      left += model.accumulated[index];
+    end
+    report_check("accumulated_every_index", errors_before,
+                 ones == 255 && left == 0 && formats_received == formats_before + 4);
   endtask
 
   // LOOKUPS

@@ -186,6 +186,7 @@ module sector_cache_tb;
   stream_span format_spans [$];
   int hits_received = 0;
   int formats_received = 0;
+  logic [1:0] format_kinds [$];
   sector_image last_format_image [3];
 
   // timing checks
@@ -609,6 +610,7 @@ module sector_cache_tb;
       span = new();
       span.first_cycle = cycle;
       format_spans.push_back(span);
+      format_kinds.push_back(fmt_kind);
       if (fmt_kind <= KIND_Q) begin
         last_format_image[fmt_kind] = new(fmt_tag, -1);
       end
@@ -1003,6 +1005,7 @@ module sector_cache_tb;
       "registers": run_registers();
       "parity": run_parity();
       "lookups": run_lookups();
+      "accumulated": run_accumulated();
       default: bench_fail($sformatf("unknown run %s", test_name));
     endcase
 

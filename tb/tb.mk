@@ -6,7 +6,7 @@ TB_FILES := model/reference_model.sv tb/sector_cache_tb_pkg.sv tb/sector_cache_t
 TB_INCLUDES := tb
 TB_DEPENDS := $(TB_FILES) tb/sector_cache_runs.svh
 TB_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TB_RUNS := workload random collisions errors window inflight resets registers parity lookups
+TB_RUNS := workload random collisions errors window inflight resets registers parity lookups accumulated
 TB_PERIOD_NS := 8.47
 TB_TIMEOUT := 300
 
