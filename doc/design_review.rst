@@ -204,3 +204,37 @@ failing case is replayed at the ports by the bench run named in the last column.
      - A data sector takes over only a retry entry of its own tag, and otherwise allocates a free entry, where the
        allocation wins over a release at the same edge.
      - collisions, pipeline model
+
+Bench findings after the freeze
+-------------------------------
+
+Directed checks written for the survivors of the mutant run failed on the RTL of the freeze in three cases. Each was
+fixed in the RTL, with the failing check named in the commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - After a move from track 30 to track 31, the good sector 31:12 was recorded with band_member 1, because the
+       closed band's accumulated bit 12 still stood.
+     - minor
+     - An accumulated bit makes a sector a recorded member only on the band's own track.
+     - window (``band_member_after_move``)
+   * - B2
+     - A rewrite that waited for a format queue place took its tag from the register bus when it entered the lookup
+       pipeline. A COMMAND write refused meanwhile changed it, and the rewrite was answered miss and never sent.
+     - serious
+     - The tag is registered when the command is accepted.
+     - parity (``C2 format_reservation``)
+   * - B3
+     - P and Q waited to be pushed while a rewrite was waiting, so that rewrite overtook them in the format queue.
+     - minor
+     - P and Q are pushed when the pass ends, into their reserved places, whatever the rewrite does.
+     - parity (``C2 format_reservation``)
+

@@ -1198,3 +1198,6 @@ RTL freeze
 
 The RTL is frozen at commit 1917f42, the RTL of the first whole sign-off run. A later change to it needs a reason
 from a report, a review or a failing test, named in its commit.
+
+One change followed, for the bench findings B1 to B3 of the design review. Its commit names the failing checks
+``band_member_after_move`` and ``C2 format_reservation``.

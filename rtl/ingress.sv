@@ -473,7 +473,7 @@ module ingress
       end_entry.status = good ? (first ? d_status_q : sector_status_q) : ENTRY_CRC_ERROR;
       end_entry.slot_valid = good;
       end_entry.slot = good ? cur_slot : 2'd0;
-      end_entry.band_member = (cur_member && good) || (already && !(first ? deferred : deferred_q));
+      end_entry.band_member = (cur_member && good) || (already && (track_q == band_track_q) && !(first ? deferred : deferred_q));
       end_entry.length_error = !length_ok;
       end_entry.beat_count = count_after;
     end

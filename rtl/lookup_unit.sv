@@ -87,6 +87,7 @@ module lookup_unit
   logic        stage1_free;
 
   logic        rewrite_pending_q;
+  logic [15:0] rewrite_tag_q;
   logic        rewrite_enter;
 
   assign lkp_req_ready = ready_q;
@@ -143,7 +144,7 @@ module lookup_unit
         stage1_tag_q <= lkp_req_tag;
         stage1_id_q <= lkp_req_id;
       end else if (rewrite_enter) begin
-        stage1_tag_q <= rewrite_tag;
+        stage1_tag_q <= rewrite_tag_q;
         stage1_id_q <= '0;
       end
     end
@@ -159,11 +160,14 @@ module lookup_unit
     end
   end
 
+  // The tag is taken with the command, because the register bus carries other writes while a rewrite waits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rewrite_pending_q <= 1'b0;
+      rewrite_tag_q <= '0;
     end else if (rewrite_request) begin
       rewrite_pending_q <= 1'b1;
+      rewrite_tag_q <= rewrite_tag;
     end else if (rewrite_enter) begin
       rewrite_pending_q <= 1'b0;
     end

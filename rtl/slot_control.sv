@@ -361,7 +361,7 @@ module slot_control
   end
 
   assign set_enqueue = pass_done && snapshot_set_q;
-  assign set_push = (set_count_q != 2'd0) && !rewrite_busy && !rewrite_push && push_space;
+  assign set_push = (set_count_q != 2'd0) && !rewrite_push && push_space;
   assign set_pop = set_push && set_p_sent_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
