@@ -35,3 +35,7 @@ All three figures come from the same 28,119-cell netlist of the frozen RTL
 it the macro's own read time. The placed netlist passed the equivalence proof
 and the floorplan check (31 of 31). Hold, clock trees and routing are not part
 of these figures.
+
+The RTL change for the bench findings B1 to B3 (commit 59178ec, 28,084 cells)
+placed at +0.374 ns with 778 tracks of overflow on 343 gcell edges, and its
+placed netlist passed the equivalence proof.
