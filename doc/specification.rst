@@ -643,7 +643,7 @@ Full scan uses eight chains of equal length, within one flop. A chain stays on o
 only through a lockup latch (``sg13g2_dllrq_1``), and never ends on a synchronizer's first stage. Every first stage
 stands right before its own second stage in its chain, so it feeds no other flop.
 
-As built from the 28,119-cell netlist, chains 0 to 3 hold 671 flops and chains 4 to 7 hold 670 each. Chain 0 also
+As built from the 28,084-cell netlist, chains 0 to 3 hold 673 flops and chains 4 to 7 hold 672 each. Chain 0 also
 carries the 84 pclk flops between two lockup latches (``scan_lockup_0`` and ``scan_lockup_1``), and every chain
 starts and ends on a clk_core flop.
 
@@ -871,13 +871,13 @@ each side, rounded up to whole sites and rows (10.08 um east and west, 11.34 um 
    :header-rows: 1
 
    * - Item
-     - Layout as built (28,119 cells)
+     - Layout as built (28,084 cells)
      - First synthesis at INFLIGHT_DEPTH 82 (29,989 cells)
    * - standard cells
-     - 0.485 mm²
+     - 0.487 mm²
      - 0.499 mm²
    * - cells and macros at 53%
-     - 3.320 mm²
+     - 3.323 mm²
      - 3.346 mm²
    * - core
      - 2159.52 by 1542.24 um
@@ -886,12 +886,12 @@ each side, rounded up to whole sites and rows (10.08 um east and west, 11.34 um 
      - 2179.68 by 1564.92 um
      - 2184.96 by 1568.70 um
    * - utilization at sizing
-     - 52.8%
+     - 52.9%
      - 53.0%
 
-The layout is built from the netlist of the frozen RTL, whose clock gates lowered the count from the first synthesis
-at the same depth. Its placement reaches 56.8% with scan flops and repair, and 57.6% once the clock trees and hold
-buffers are in.
+The layout is built from the netlist of the frozen RTL with the bench fixes, whose clock gates lowered the count from
+the first synthesis at the same depth. Its placement reaches 56.6% with scan flops and repair, and 57.4% once the
+clock trees and hold buffers are in.
 
 The stack of macros sets the height. The slot bank needs 502.7 um (two rows and a 120 um channel) and the parity bank
 559.5 um. With a halo of 20 um around every macro, the middle band as built runs from y = 587.5 to 1030.8 um, 443.3 um

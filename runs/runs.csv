@@ -25,3 +25,4 @@ first_full,final,0.524,0.000,0.067,,0,649207,signoff_first_full.rst
 place_second_repair,place,0.411,0.000,,431,,616691,place_second_repair.rst
 clean_checkout,final,0.339,0.000,0.075,,0,645716,signoff_clean_checkout.rst
 rtl_bench_fixes,place,0.374,0.000,,778,,612534,place_second_repair.rst
+final_bench_fixes,final,0.729,0.000,0.055,,0,639320,signoff_final.rst

@@ -13,48 +13,62 @@ scan shift).
 
 ![Routed layout](doc/images/sector_cache.png)
 
-The picture shows the routed layout of the whole sign-off run from a clean checkout (2179.68 by 1564.92 um die): the slot bank two by two against the north edge, the parity bank in the south-west corner, the directory at the east end of the middle band, and the logic in the channels between them. `make readme-picture` draws it again.
+The picture shows the routed layout of the final whole sign-off run (2179.68 by 1564.92 um die): the slot bank two by two against the north edge, the parity bank in the south-west corner, the directory at the east end of the middle band, and the logic in the channels between them. `make readme-picture` draws it again.
 
 ## Targets and results
 
-Figures are from `make signoff` in a clean checkout of commit 374d47a (RTL of commit 1917f42), recorded in `runs/signoff_clean_checkout.rst`, except where a row names another run.
+Figures are from `make signoff` in a clean checkout of commit 433d7f3 (RTL of commit 59178ec), recorded in
+`runs/signoff_final.rst` with an excerpt of its report in `runs/signoff_report.txt`, except where a row names another
+run.
 
 | Target | Limit | Result |
 |---|---|---|
-| clk_core setup at slow (1.08 V, 125 C), 5% derate, 0.25 ns uncertainty | >= 0 | +0.339 ns in sign-off (both modes, three corners) |
-| Hold at slow and fast (1.32 V, -40 C) | >= 0 | +0.075 ns in sign-off (both modes, three corners) |
+| clk_core setup at slow (1.08 V, 125 C), 5% derate, 0.25 ns uncertainty | >= 0 | +0.729 ns in sign-off (both modes, three corners) |
+| Hold at slow and fast (1.32 V, -40 C) | >= 0 | +0.055 ns in sign-off (both modes, three corners) |
 | Port budgets (decoder 5.5, buffer manager 3.8, formatter 3.4, lookup 4.2, APB 10 ns) | from the mean arrival | sign-off sdc, constrained and clocks checks passed |
-| Insertion delay, scheduled sinks included | <= 2.7 ns | 2.207 ns at slow |
-| Skew among unscheduled flops | <= 0.6 ns | 0.219 ns at slow, 0.103 ns at fast |
-| sram_clock offset (plan -0.25 ns) | within 150 ps of plan at both corners | -0.369 ns slow, -0.150 ns fast (mean) |
-| loop_capture offset (plan +0.25 ns) | within 150 ps of plan at both corners | +0.326 ns slow, +0.141 ns fast (mean), every sink inside the window |
-| Hold buffers | < 8% of cell area | 1,029 cells, 1.83% |
-| Static IR drop per rail | <= 3% | passed at 54.9 mW, fed at the chip strap crossings (0.075% in the first whole run) |
+| Placed setup, ideal clocks, slow | >= -0.42 ns | +0.374 ns (`runs/place_second_repair.rst`) |
+| Insertion delay, scheduled sinks included | <= 2.7 ns | 2.039 ns at slow |
+| Skew among unscheduled flops | <= 0.6 ns | 0.226 ns at slow, 0.098 ns at fast |
+| sram_clock offset (plan -0.25 ns) | within 150 ps of plan at both corners | -0.354 ns slow, -0.145 ns fast (mean), every sink inside the window |
+| loop_capture offset (plan +0.25 ns) | within 150 ps of plan at both corners | +0.300 ns slow, +0.130 ns fast (mean), every sink inside the window |
+| Hold buffers | < 8% of cell area | 847 cells, 1.46% |
+| Static IR drop per rail | <= 3% | 0.062% VDD, 0.076% VSS at 54.6 mW, fed at the chip strap crossings |
 | DRC and LVS (kit decks, no waiver) | clean | 0 DRC markers, LVS 12 of 12 items passed |
+| Mutants | 26 of 30, control 14 of 20 | 28 of 30, control 20 of 20 |
 | Sustained throughput (ingress, hit, format) | <= 512.5 cycles per sector | 512, 512, 512 (bench workload) |
 | First hit word | <= 8 cycles | 7 cycles |
-| Size | about 30,000 cells, INFLIGHT_DEPTH 48 to 96 | 28,119 cells at depth 82 (29,989 before the clock-gating change) |
-| Floorplan | 1.4:1, 53% at sizing | die 2179.68 by 1564.92 um, core 2159.52 by 1542.24 um (1.400 to 1), 52.8% at sizing, 57.6% at the end (outline check) |
-| Scan | eight chains, full scan | 670 or 671 flops a chain, two lockup latches; shift simulation passes on all eight |
+| Size | about 30,000 cells, INFLIGHT_DEPTH 48 to 96 | 28,084 cells at depth 82 (29,989 at the first synthesis, before the clock gates) |
+| Floorplan | 1.4:1, 53% at sizing | die 2179.68 by 1564.92 um, core 2159.52 by 1542.24 um (1.400 to 1), 52.9% at sizing, 57.4% at the end (outline check) |
+| Scan | eight chains, full scan | 672 or 673 flops a chain, two lockup latches; shift simulation passes on all eight on the final netlist |
 
 
 ## Status
 
-The design is **not signed off**. `make signoff` in a clean checkout of commit 374d47a ends SIGNOFF OPEN (27 checks passed, only mutants open, lock not applicable outside the project's home), and every own check passed. Everything that fails stands on the pending list (`signoff/pending`). An excerpt of that run's report is in `runs/signoff_report.txt`.
+`make signoff` in a clean checkout of commit 433d7f3 ends **SIGNOFF PASS**: every check of the sign-off command
+passed (the lock check is not applicable outside the project's home, where `signoff run` compares the locked limits
+itself), and every own check passed.
 
 Closed:
-- RTL, testbench (ten runs, two simulators), reference model and the two protocol models; coverage at 90% of lines and branches.
-- Flow from synthesis to GDS and the hand-off views (`make views`); equivalence of the placed netlist; DRC, LVS, timing, clocks, electrical, crossings, power and IR in the whole run.
-- Placement of the frozen RTL at +0.411 ns with ideal clocks at slow (bar -0.42 ns), since placement repairs setup again after legalization (`runs/place_second_repair.rst`).
-- `make signoff` in one piece from a clean checkout, in 13 minutes on 8 threads, with the scan shift simulation of all eight chains on the final netlist.
-- The finish stage is the scripted ECO on the routed database: it trims the schedule cells on extracted wires, repairs hold in both modes and routes the touched nets again.
-- RTL freeze at commit 1917f42. A later RTL change needs a reason from a report, a review or a failing test.
-- INFLIGHT_DEPTH stays at 82, chosen at the first synthesis (29,989 cells, `runs/synth_sizing.rst`). The clock-gating change later lowered the count to 28,119.
+- RTL, testbench (eleven runs, two simulators), reference model and the two protocol models (`make model`, both
+  pass); coverage at 90% of lines and branches; mutants 28 of 30 and 20 of 20 in control logic.
+- Flow from synthesis to GDS and the hand-off views (`make views`, Liberty written one corner a session);
+  equivalence of the placed netlist; DRC, LVS, timing, clocks, electrical, crossings, power and IR in the whole run.
+- Placement at +0.374 ns with ideal clocks at slow (bar -0.42 ns), since placement repairs setup again after
+  legalization.
+- `make signoff` in one piece from a clean checkout, in about 16 minutes on 8 threads, with the scan shift simulation
+  of all eight chains on the final netlist.
+- The finish stage is the scripted ECO on the routed database: it trims the schedule cells on extracted wires,
+  repairs hold in both modes and routes the touched nets again.
+- RTL freeze at commit 1917f42. One change followed (commit 59178ec), for three faults that new bench checks found
+  (design review, bench findings B1 to B3).
+- INFLIGHT_DEPTH stays at 82, chosen at the first synthesis (29,989 cells, `runs/synth_sizing.rst`).
 
 Open:
-- Mutants: 23 of 30 caught over all modules (bar 26); survivors need better tests.
-- The locked limits plan 60,000 cells where the requirements give about 30,000 (pending row planned_cells).
-- Two protocol-model counterexamples (the band close at a window move, the formatter place reservation) are fixed in the RTL but have no directed bench test yet.
+- The locked limits plan 60,000 cells where the requirements give about 30,000 (pending row planned_cells). The size
+  check passes against the locked figure.
+- Two mutants survive that no test at the ports can catch (a synchronizer stage without reset, the test-mode select
+  of the presetn synchronizer); `tb/README.rst` gives the reasons.
+- The decks' extra rules and density are left out by the sign-off command at this size, as its report notes.
 
 
 ## Building and testing
