@@ -21,8 +21,10 @@ clean:
 	rm -rf $(BUILD)/*
 
 # README PICTURE
-# The committed picture of the routed layout is made here from the final DEF.
+# The committed pictures of the routed and the placed layout are made here from their DEFs.
 readme-picture: gds
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) DEF=$(BUILD)/final/$(DESIGN).def PICTURE=doc/images/$(DESIGN).png \
 		PICTURE_WIDTH=700 openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/readme_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) DEF=$(BUILD)/place/$(DESIGN).def PICTURE=doc/images/$(DESIGN)_placed.png \
+		PICTURE_WIDTH=700 openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/placed_picture.log 2>&1

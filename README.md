@@ -13,7 +13,10 @@ scan shift).
 
 ![Routed layout](doc/images/sector_cache.png)
 
-The picture shows the routed layout of the final whole sign-off run (2179.68 by 1564.92 um die): the slot bank two by two against the north edge, the parity bank in the south-west corner, the directory at the east end of the middle band, and the logic in the channels between them. `make readme-picture` draws it again.
+The picture shows the routed layout of the final whole sign-off run (2179.68 by 1564.92 um die): the slot bank two by two against the north edge, the parity bank in the south-west corner, the directory at the east end of the middle band, and the logic in the channels between them. The placement of the same run is below, its standard cells in grey between the macros. `make readme-picture` draws
+both again.
+
+![Placed layout](doc/images/sector_cache_placed.png)
 
 ## Targets and results
 
