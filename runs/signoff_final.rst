@@ -15,9 +15,18 @@ every stage from committed files and took 15 min 1 s.
       cell_area_um2=6.3932e+05 synth_cells=28075 wire_length_um=3.239e+06
 
 The lock check reads N/A in a clone outside the project's home. A release run
-of the command in the project's home (``--release``) on the same layout passed
-the lock check and every other check, and failed only the record check, whose
-figures then still came from the clean-checkout run of commit 374d47a.
+of the command in the project's home (``signoff run signoff/sector_cache.toml
+--release``) on the same layout at commit 3c84486 ended with the release bars
+applied:
+
+::
+
+    SIGNOFF PASS sector_cache: 30 passed; not applicable: frozen, rebuilt,
+      levels, faults
+
+It included the lock check and compared every figure with the record that
+this run wrote. An earlier release run on the same layout had failed only its
+record check, while runs/signoff.csv still held the figures of commit 374d47a.
 
 Between this run and the previous whole run (commit 59178ec, same layout) only
 the pending list changed. That run failed on its stale mutants row alone, with

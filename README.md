@@ -49,7 +49,8 @@ run.
 
 `make signoff` in a clean checkout of commit 433d7f3 ends **SIGNOFF PASS**: every check of the sign-off command
 passed (the lock check is not applicable outside the project's home, where `signoff run` compares the locked limits
-itself), and every own check passed.
+itself), and every own check passed. A release run of the command (`--release`) on the same layout in the project's
+home, at commit 3c84486, also ends SIGNOFF PASS with 30 checks passed, the lock and record checks included.
 
 Closed:
 - RTL, testbench (eleven runs, two simulators), reference model and the two protocol models (`make model`, both
@@ -78,7 +79,7 @@ Open:
 
 The test command is `make ci` (`.ci/run` calls it): the bench on the RTL with its mutants, the flow through
 placement, the equivalence proof of the placed netlist, the early sign-off of the placed layout and the floorplan
-check. It takes about nine minutes on 8 threads.
+check. It took 5 minutes on 8 threads in a fresh clone of commit 3c84486.
 
 | Target | What it does |
 |---|---|
