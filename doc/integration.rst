@@ -1,11 +1,11 @@
 sector_cache integration notes
 ==============================
 
-``sector_cache`` is delivered as one flat hard block with its GDS, LEF, Liberty views for the slow and fast corners,
-netlist, SPEF and the constraints of both modes (func and shift). The hand-off also lists each scheduled clock group
-with its planned and achieved latency at both corners, and the share of cell area taken by hold buffers. The ports
-and registers are specified in the interface specification. The figures behind these notes are derived in the
-specification.
+``sector_cache`` is delivered as one flat hard block with its GDS, LEF, Liberty views for the slow, typical and fast
+corners (each written in a timing session of its own corner), netlist, SPEF and the constraints of both modes (func
+and shift). The hand-off also lists each scheduled clock group with its planned and achieved latency at both
+corners, and the share of cell area taken by hold buffers. The ports and registers are specified in the interface
+specification. The figures behind these notes are derived in the specification.
 
 Clocks
 ------
