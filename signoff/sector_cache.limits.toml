@@ -77,3 +77,14 @@ max = 512.5
 [[goal]]
 figure = "bench_lookup_first_word_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+min = 3390000
+max = 3420000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.38
+max = 1.42
