@@ -63,9 +63,10 @@ Test
 Physical
 --------
 
-The delivered layout has a die of 2174.40 by 1561.14 um, with the core 10.08 um in from the east and west edges and
-11.34 um from the north and south edges. The core is sized from the netlist at every run, and the netlist at
-INFLIGHT_DEPTH 82 gives a die of about 2185 by 1569 um, which the chip plan should allow for.
+The die is 2179.68 by 1564.92 um (3,410,985 um², width over height 1.393), with the core 10.08 um in from the east
+and west edges and 11.34 um from the north and south edges. The outline is fixed in the flow settings, as derived in
+the specification (section Floorplan, Outline), and does not move with a new synthesis: the floorplan stops instead if
+a netlist no longer fills the core within 51% to 55%.
 
 * Pins are on Metal3 on the west (``dec_``) and east (``bm_``, ``lkp_``) edges and on Metal4 on the south (``fmt_``)
   and north (``apb_``, clocks, resets, test and scan) edges.

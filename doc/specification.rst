@@ -861,37 +861,43 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is sized from the synthesized netlist so that cells and macros fill 53% of it, with a width 1.4 times its
-height. The height is rounded up to whole rows (3.78 um) and the width to whole sites (0.48 um). The die adds 10 um on
-each side, rounded up to whole sites and rows (10.08 um east and west, 11.34 um north and south). The macros take
-1.274 mm²: four slots of 784.48 by 191.34 um, four parity macros of 685.49 by 219.77 um and the directory of 596.48 by
-118.78 um.
+The outline is fixed. It was derived once, from the netlist of the frozen RTL with the bench fixes (28,084 cells at
+INFLIGHT_DEPTH 82), so that cells and macros fill 53% of the core and the core is 1.4 times as wide as it is tall. The
+flow settings hold the die and core as figures, and the floorplan stops with an error if a later netlist would fill
+the fixed core outside 51% to 55%. Pins, macro places and the power grid all follow from the fixed outline.
+
+The arithmetic, with the kit's row height of 3.78 um and site width of 0.48 um:
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Layout as built (28,084 cells)
-     - First synthesis at INFLIGHT_DEPTH 82 (29,989 cells)
-   * - standard cells
-     - 0.487 mm²
-     - 0.499 mm²
+   * - Step
+     - Figure
+   * - standard cells of the synthesized netlist, before scan flops and repair
+     - 487,152 um²
+   * - macros: four slots of 784.48 by 191.34 um, four parity macros of 685.49 by 219.77 um, the directory of 596.48
+       by 118.78 um
+     - 1,273,860 um²
    * - cells and macros at 53%
-     - 3.323 mm²
-     - 3.346 mm²
-   * - core
-     - 2159.52 by 1542.24 um
-     - 2164.80 by 1546.02 um
+     - 1,761,012 / 0.53 = 3,322,664 um²
+   * - core height, sqrt(3,322,664 / 1.4) = 1,540.56 um, rounded up to whole rows
+     - 408 rows, 1,542.24 um
+   * - core width, 1.4 x 1,542.24 = 2,159.14 um, rounded up to whole sites
+     - 4,499 sites, 2,159.52 um
+   * - core area and utilization at sizing
+     - 3,330,498 um², 52.9%
+   * - core margins, 10 um rounded up to whole sites and rows
+     - 10.08 um east and west, 11.34 um north and south
+   * - core, from the die's lower left corner
+     - (10.08, 11.34) to (2,169.60, 1,553.58) um
    * - die
-     - 2179.68 by 1564.92 um
-     - 2184.96 by 1568.70 um
-   * - utilization at sizing
-     - 52.9%
-     - 53.0%
+     - 2,179.68 by 1,564.92 um, 3,410,985 um², width over height 1.393
 
-The layout is built from the netlist of the frozen RTL with the bench fixes, whose clock gates lowered the count from
-the first synthesis at the same depth. Its placement reaches 56.6% with scan flops and repair, and 57.4% once the
-clock trees and hold buffers are in.
+The limits of 51% and 55% take standard cells of 0.425 to 0.558 mm² in this core, 13% either side of the netlist
+above. The first synthesis at the same depth (29,989 cells, 0.499 mm², before the clock gates) would fill 53.2%.
+
+The layout reaches 56.6% with scan flops and repair after placement, and 57.4% once the clock trees and hold buffers
+are in (final whole run of the sign-off, outline check).
 
 The stack of macros sets the height. The slot bank needs 502.7 um (two rows and a 120 um channel) and the parity bank
 559.5 um. With a halo of 20 um around every macro, the middle band as built runs from y = 587.5 to 1030.8 um, 443.3 um

@@ -16,8 +16,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CORE SIZE
-# Cells and macros of the synthesized netlist fill the target share of the
-# core, before scan flops and repair buffers are added.
+# The outline is fixed in the settings. The cells and macros of the
+# synthesized netlist, before scan flops and repair buffers, must fill the
+# core within the limits, or the outline no longer fits the netlist.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -36,19 +37,23 @@ foreach library [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$core_site getWidth] / double($dbu)}]
 set row_height [expr {[$core_site getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($aspect_ratio * $core_height / $site_width) * $site_width}]
-
-# The core corner is snapped to the site grid, so margins are whole sites and rows.
-set core_left [expr {ceil($core_margin / $site_width) * $site_width}]
-set core_bottom [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_right [expr {$core_left + $core_width}]
-set core_top [expr {$core_bottom + $core_height}]
-set die_right [expr {$core_right + $core_left}]
-set die_top [expr {$core_top + $core_bottom}]
-initialize_floorplan -site $site -die_area [list 0 0 $die_right $die_top] \
-    -core_area [list $core_left $core_bottom $core_right $core_top]
+lassign $core_outline core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set sizing [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+lassign $utilization_limits lowest highest
+if {$sizing < $lowest || $sizing > $highest} {
+    error [format "the netlist fills %.1f%% of the fixed core of %.2f by %.2f um, outside %.0f%% to %.0f%%:\
+cells %.0f um2, macros %.0f um2" [expr {100 * $sizing}] $core_width $core_height [expr {100 * $lowest}] \
+        [expr {100 * $highest}] $cell_area $macro_area]
+}
+foreach {value step name} [list $core_left $site_width "core west edge" $core_bottom $row_height "core south edge" \
+        $core_width $site_width "core width" $core_height $row_height "core height"] {
+    if {abs($value / $step - round($value / $step)) > 1e-6} {
+        error "$name $value um is not a whole number of sites or rows"
+    }
+}
+initialize_floorplan -site $site -die_area $die_outline -core_area $core_outline
 
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
@@ -184,7 +189,7 @@ set report [open $out/floorplan.txt w]
 puts $report [format "synthesized cell area   %.1f um2" $cell_area]
 puts $report [format "macro area              %.1f um2" $macro_area]
 puts $report [format "core                    %.2f x %.2f um" $core_width $core_height]
-puts $report [format "die                     %.2f x %.2f um" $die_right $die_top]
-puts $report [format "utilization at sizing   %.1f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "die                     %.2f x %.2f um" [lindex $die_outline 2] [lindex $die_outline 3]]
+puts $report [format "utilization at sizing   %.1f %%" [expr {100.0 * $sizing}]]
 close $report
 report_design_area

@@ -37,8 +37,17 @@ set synth_dont_use {
 }
 
 # FLOORPLAN
+# The outline is fixed, derived once from the netlist of the frozen RTL
+# (specification, section Floorplan, Outline): cells and macros fill 53% of a
+# core 1.4 times as wide as it is tall, with the core corner at whole sites
+# and rows 10 um in from the die edge. Die and core are in um.
+set die_outline {0 0 2179.68 1564.92}
+set core_outline {10.08 11.34 2169.60 1553.58}
 set target_utilization 0.53
 set aspect_ratio 1.4
+# The floorplan stops if the netlist's sized area would fill the fixed core
+# outside these shares.
+set utilization_limits {0.51 0.55}
 set core_margin 10.0
 set macro_halo 20.0
 set bank_channel 120.0

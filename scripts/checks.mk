@@ -109,7 +109,7 @@ define check_case
 	echo "$(notdir $(basename $2)) failed as it must$(if $(strip $3),: $(strip $3))"
 endef
 
-checks-selftest: $(CHECKS_DIR)/cells.v
+checks-selftest: $(CHECKS_DIR)/cells.v $(SYNTH_NETLIST)
 	$(call check_case,$(call scan_shift_run,tests/cases/scan_shift_bad.v,tests/cases/scan_shift_bad_chains.txt),\
 		$(SELFTEST_DIR)/scan_shift_bad.log,chain_2 chain_5 chain_6,chain_0 chain_1 chain_3 chain_4 chain_7)
 	$(call check_case,$(call scan_shift_run,tests/cases/scan_shift_bad.v,$(SELFTEST_DIR)/no_chains.txt),\
@@ -125,4 +125,11 @@ checks-selftest: $(CHECKS_DIR)/cells.v
 		$(SELFTEST_DIR)/hold_share_bad.log,hold_cells hold_share)
 	$(call check_case,$(call hold_share_run,$(SELFTEST_DIR)/no_layout.def),$(SELFTEST_DIR)/hold_share_no_def.log,input)
 	$(call check_case,$(call outline_run,tests/cases/outline_bad.def,tests/cases/outline_bad_netlist.v),\
-		$(SELFTEST_DIR)/outline_bad.log,outline_aspect core_margins sizing_utilization,settings_plan)
+		$(SELFTEST_DIR)/outline_bad.log,outline_fixed outline_aspect core_margins sizing_utilization,settings_plan)
+	@mkdir -p $(SELFTEST_DIR)/floorplan_small
+	@if $(FLOW_ENV) FLOW_SETTINGS=$(CURDIR)/tests/cases/outline_settings_small.tcl STAGE_DIR=$(SELFTEST_DIR)/floorplan_small \
+		NETLIST=$(SYNTH_NETLIST) $(PNR_RUN) flow/floorplan.tcl > $(SELFTEST_DIR)/floorplan_small.log 2>&1; then \
+		echo "floorplan accepted a core that the netlist fills outside the limits"; exit 1; fi; \
+	grep -q "of the fixed core .* outside 51% to 55%" $(SELFTEST_DIR)/floorplan_small.log \
+		|| { echo "floorplan stopped for another reason, see $(SELFTEST_DIR)/floorplan_small.log"; exit 1; }; \
+	echo "floorplan_small failed as it must: the netlist fills the narrower core outside 51% to 55%"

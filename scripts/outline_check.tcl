@@ -1,6 +1,5 @@
 # TARGETS
 set utilization_target 0.53
-set utilization_tolerance 0.01
 set aspect_target 1.4
 set aspect_tolerance 0.02   ;# share of the target
 
@@ -45,8 +44,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SETTINGS
-verdict settings_plan [expr {abs($target_utilization - $utilization_target) < 1e-6 && abs($aspect_ratio - $aspect_target) < 1e-6}] \
-    "target_utilization $target_utilization, aspect_ratio $aspect_ratio (plan $utilization_target and $aspect_target)"
+verdict settings_plan [expr {abs($target_utilization - $utilization_target) < 1e-6 && abs($aspect_ratio - $aspect_target) < 1e-6
+        && [lindex $utilization_limits 0] >= 0.51 - 1e-6 && [lindex $utilization_limits 1] <= 0.55 + 1e-6}] \
+    "target_utilization $target_utilization, aspect_ratio $aspect_ratio, utilization_limits {$utilization_limits}\
+(plan $utilization_target and $aspect_target, limits within 0.51 to 0.55)"
 
 # OUTLINE
 set die [$block getDieArea]
@@ -62,6 +63,17 @@ set aspect [expr {$core_width / $core_height}]
 verdict outline_aspect [expr {abs($aspect / $aspect_target - 1) <= $aspect_tolerance}] \
     [format "die %.2f x %.2f um, core %.2f x %.2f um, width/height %.3f (%.1f +/- %.0f%%)" \
         [microns [$die dx]] [microns [$die dy]] $core_width $core_height $aspect $aspect_target [expr {100 * $aspect_tolerance}]]
+
+# The die and core are the fixed outline of the settings, to the nanometre.
+set fixed_ok 1
+foreach {box want} [list $die $die_outline $core $core_outline] {
+    foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] wanted $want {
+        if {abs([microns $value] - $wanted) > 0.0005} { set fixed_ok 0 }
+    }
+}
+verdict outline_fixed $fixed_ok [format "die %.2f x %.2f um, core from (%.2f, %.2f) to (%.2f, %.2f) um; settings: die {%s}, core {%s}" \
+    [microns [$die dx]] [microns [$die dy]] [microns [$core xMin]] [microns [$core yMin]] \
+    [microns [$core xMax]] [microns [$core yMax]] $die_outline $core_outline]
 
 # The core corner is snapped to whole sites and rows, so each margin is at
 # least the setting and the opposite edges match.
@@ -101,10 +113,11 @@ if {$cell_area <= 0 || [dict size $unknown] > 0} {
     finish
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-verdict sizing_utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance + 1e-9}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; plan %.0f%% +/- %.0f point)" \
+lassign $utilization_limits lowest highest
+verdict sizing_utilization [expr {$utilization >= $lowest - 1e-9 && $utilization <= $highest + 1e-9}] \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; plan %.0f%%, allowed %.0f%% to %.0f%%)" \
         [expr {100 * $utilization}] $cell_area $macro_area $core_area \
-        [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+        [expr {100 * $utilization_target}] [expr {100 * $lowest}] [expr {100 * $highest}]]
 
 # FINAL FILL
 set final_area 0.0
