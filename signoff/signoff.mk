@@ -8,7 +8,7 @@ PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
 # Mutants join the landing checks once the bench passes, coverage at RTL freeze.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: signoff-bench early floorplan-check floorplan-selftest power-feed feed-selftest
+.PHONY: signoff-bench early floorplan-check floorplan-selftest power-feed feed-selftest signoff-extra-rules
 
 signoff-bench:
 	$(SIGNOFF_RUN) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/bench
@@ -86,6 +86,14 @@ signoff: gds power-feed
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) || status=1; \
 	exit $$status
+
+# EXTRA DRC RULES
+# The kit's extra rules, which the whole run leaves out at this size, run once on a closed layout in a run of
+# their own: over an hour on one core is expected, 18 minutes were seen here.
+EXTRA_RULES_CONFIG := signoff/$(DESIGN)_extra_rules.toml
+
+signoff-extra-rules: gds
+	signoff run $(EXTRA_RULES_CONFIG) -j $(SIGNOFF_CORES) --only drc --out $(SIGNOFF_OUT)/extra_rules
 
 # REPORT EXCERPT
 # A short excerpt of the last whole run's report, for runs/.
