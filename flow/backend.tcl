@@ -164,6 +164,210 @@ proc report_schedule {file} {
     return $misses
 }
 
+# SCHEDULE CHOICES
+# Shared by the clock tree stage, which hangs the scheduled sinks on the tree,
+# and the finish stage, which trims them on the extracted wires. Offsets count
+# from the mean arrivals in ::mean, a dict by corner.
+# Lowest and highest offset of some pins at each corner, and the worst
+# distance of any of them from the plan.
+proc offset_ranges {pins} {
+    set ranges {}
+    foreach corner {slow fast} {
+        set offsets [dict values [group_offsets $pins $corner [dict get $::mean $corner]]]
+        lappend ranges [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]
+    }
+    return $ranges
+}
+
+proc plan_error {ranges plan} {
+    tcl::mathfunc::max {*}[lmap offset $ranges { expr {abs($offset - $plan)} }]
+}
+
+proc describe {ranges plan} {
+    format "slow %.3f to %.3f, fast %.3f to %.3f, %.3f ns from plan" {*}$ranges [plan_error $ranges $plan]
+}
+
+# TREE NODES
+# The nodes of a clock domain are the nets below its gate, or below the root
+# mux, reached through buffers and inverters alone. A scheduled sink may move
+# to any node of its own domain and keep its gating.
+proc domain_nodes {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [is_repeater [$driver getInst]]} {
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    set nodes [list $net]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![is_repeater $inst]} continue
+            if {[regexp {^(sram_clock_root|loop_capture_delay)} [$inst getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nodes [$output getNet]
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $nodes
+}
+
+proc driver_pin {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [get_ports [[lindex [$net getBTerms] 0] getName]] }
+    get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]
+}
+
+# Offsets of the node drivers at both corners, for the nodes that pass the
+# rising edge upright.
+proc node_offsets {nodes} {
+    set pins [lmap net $nodes { driver_pin $net }]
+    set arrivals [dict create]
+    foreach corner {slow fast} { dict set arrivals $corner [clock_arrivals $pins $corner] }
+    set offsets {}
+    foreach net $nodes pin $pins {
+        set name [get_full_name $pin]
+        if {![dict exists $arrivals slow $name] || ![dict exists $arrivals fast $name]} continue
+        dict set offsets $net [list \
+            [expr {[dict get $arrivals slow $name] - [dict get $::mean slow]}] \
+            [expr {[dict get $arrivals fast $name] - [dict get $::mean fast]}]]
+    }
+    return $offsets
+}
+
+# Candidate pairs of node and cell, by the offset that the node's driver and
+# the cell's own delay foretell, with the wire to the cell as a penalty. Nodes
+# beyond the reach (um, 0 for none) or with no room under the fanout limit of
+# 8 are left out.
+proc has_room {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    expr {$loads < 8}
+}
+
+proc rank_candidates {offsets cell_shifts x y plan reach} {
+    set ranked {}
+    dict for {net offset} $offsets {
+        if {![has_room $net]} continue
+        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($::dbu)}]
+        if {$reach > 0 && $distance > $reach} continue
+        dict for {cell shift} $cell_shifts {
+            set error 0.0
+            foreach node_offset $offset cell_offset $shift {
+                set error [expr {max($error, abs($node_offset + $cell_offset - $plan))}]
+            }
+            lappend ranked [list [expr {$error + 1e-4 * $distance}] $net $cell]
+        }
+    }
+    lsort -real -index 0 $ranked
+}
+
+proc nearest_node {offsets x y} {
+    lindex [lsort -real -index 0 [lmap net [dict keys $offsets] {
+        if {![has_room $net]} continue
+        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+        list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net
+    }]] 0 1
+}
+
+# Clock slew at the sinks is kept under 0.135 ns at typical, with 15 ps in
+# hand against the 0.15 ns limit for the routed wires. A choice over it is
+# taken only where every candidate is over it.
+set clock_slew_aim 0.135
+
+proc input_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return $iterm }
+    }
+}
+
+proc move_input {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# Chooses the cell and the tree node for a cell that drives scheduled sinks.
+# The delay from the node to the sinks is measured for each cell with the
+# input on the node nearest the cell, the candidates are ranked by the offset
+# that this foretells, and the best few are tried at both corners.
+proc choose_node {inst pins cells plan group reach offsets tries} {
+    set input [input_of $inst]
+    set standing ""
+    if {[$input getNet] ne "NULL" && [dict exists $offsets [$input getNet]]} {
+        set standing [list [$input getNet] [[$inst getMaster] getName]]
+    }
+    lassign [$input getAvgXY] found x y
+    $input disconnect
+    set nearest [nearest_node $offsets $x $y]
+    $input connect $nearest
+    estimate_parasitics -placement
+    lassign [dict get [node_offsets [list $nearest]] $nearest] node_slow node_fast
+    set cell_shifts [dict create]
+    foreach cell $cells {
+        replace_cell $inst $cell
+        estimate_parasitics -placement
+        lassign [offset_ranges $pins] slow_low slow_high fast_low fast_high
+        dict set cell_shifts $cell [list [expr {($slow_low + $slow_high) / 2 - $node_slow}] \
+            [expr {($fast_low + $fast_high) / 2 - $node_fast}]]
+    }
+    puts [format "%s %s: from %s, delay %s" $group [$inst getName] [$nearest getName] \
+        [dict map {cell shift} $cell_shifts { format "%.3f/%.3f" {*}$shift }]]
+
+    set best_error 1e9
+    set candidates [lrange [rank_candidates $offsets $cell_shifts $x $y $plan $reach] 0 [expr {$tries - 1}]]
+    if {$standing ne ""} { lappend candidates [list 0.0 {*}$standing] }
+    foreach candidate $candidates {
+        lassign $candidate predicted net cell
+        replace_cell $inst $cell
+        move_input $input $net
+        estimate_parasitics -placement
+        set ranges [offset_ranges $pins]
+        set error [plan_error $ranges $plan]
+        set slew [worst_slew $pins typ]
+        puts [format "%s %s as %s on %s: %s, slew %.3f ns" $group [$inst getName] $cell [$net getName] \
+            [describe $ranges $plan] $slew]
+        if {$slew > $::clock_slew_aim} { set error [expr {$error + 1.0 + $slew}] }
+        if {$error < $best_error} {
+            set best_error $error
+            set best [list $net $cell]
+        }
+    }
+    lassign $best net cell
+    replace_cell $inst $cell
+    move_input $input $net
+}
+
+proc odb_inst {inst} {
+    [ord::get_db_block] findInst [get_full_name $inst]
+}
+
+# With inner set, nets that clock registers are left out, for a sink whose
+# long wire would make those registers late.
+proc domain_offsets {net inner} {
+    set offsets [node_offsets [domain_nodes $net]]
+    dict for {node offset} $offsets {
+        if {[$node getFirstOutput] eq "NULL"} {
+            dict unset offsets $node
+            continue
+        }
+        if {!$inner} continue
+        foreach iterm [$node getITerms] {
+            if {[$iterm isInputSignal] && ![is_repeater [$iterm getInst]]} {
+                dict unset offsets $node
+                break
+            }
+        }
+    }
+    return $offsets
+}
+
 # STAGE SUMMARY
 proc cell_area {insts} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -86,206 +86,6 @@ while {$gap > 0.1} {
     set gap $left
 }
 
-# Lowest and highest offset of some pins at each corner, and the worst
-# distance of any of them from the plan.
-proc offset_ranges {pins} {
-    set ranges {}
-    foreach corner {slow fast} {
-        set offsets [dict values [group_offsets $pins $corner [dict get $::mean $corner]]]
-        lappend ranges [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]
-    }
-    return $ranges
-}
-
-proc plan_error {ranges plan} {
-    tcl::mathfunc::max {*}[lmap offset $ranges { expr {abs($offset - $plan)} }]
-}
-
-proc describe {ranges plan} {
-    format "slow %.3f to %.3f, fast %.3f to %.3f, %.3f ns from plan" {*}$ranges [plan_error $ranges $plan]
-}
-
-# TREE NODES
-# The nodes of a clock domain are the nets below its gate, or below the root
-# mux, reached through buffers and inverters alone. A scheduled sink may move
-# to any node of its own domain and keep its gating.
-proc domain_nodes {net} {
-    while {[set driver [$net getFirstOutput]] ne "NULL" && [is_repeater [$driver getInst]]} {
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
-        }
-    }
-    set nodes [list $net]
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![is_repeater $inst]} continue
-            if {[regexp {^(sram_clock_root|loop_capture_delay)} [$inst getName]]} continue
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nodes [$output getNet]
-                    lappend queue [$output getNet]
-                }
-            }
-        }
-    }
-    return $nodes
-}
-
-proc driver_pin {net} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return [get_ports [[lindex [$net getBTerms] 0] getName]] }
-    get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]
-}
-
-# Offsets of the node drivers at both corners, for the nodes that pass the
-# rising edge upright.
-proc node_offsets {nodes} {
-    set pins [lmap net $nodes { driver_pin $net }]
-    set arrivals [dict create]
-    foreach corner {slow fast} { dict set arrivals $corner [clock_arrivals $pins $corner] }
-    set offsets {}
-    foreach net $nodes pin $pins {
-        set name [get_full_name $pin]
-        if {![dict exists $arrivals slow $name] || ![dict exists $arrivals fast $name]} continue
-        dict set offsets $net [list \
-            [expr {[dict get $arrivals slow $name] - [dict get $::mean slow]}] \
-            [expr {[dict get $arrivals fast $name] - [dict get $::mean fast]}]]
-    }
-    return $offsets
-}
-
-# Candidate pairs of node and cell, by the offset that the node's driver and
-# the cell's own delay foretell, with the wire to the cell as a penalty. Nodes
-# beyond the reach (um, 0 for none) or with no room under the fanout limit of
-# 8 are left out.
-proc has_room {net} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { incr loads }
-    }
-    expr {$loads < 8}
-}
-
-proc rank_candidates {offsets cell_shifts x y plan reach} {
-    set ranked {}
-    dict for {net offset} $offsets {
-        if {![has_room $net]} continue
-        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($::dbu)}]
-        if {$reach > 0 && $distance > $reach} continue
-        dict for {cell shift} $cell_shifts {
-            set error 0.0
-            foreach node_offset $offset cell_offset $shift {
-                set error [expr {max($error, abs($node_offset + $cell_offset - $plan))}]
-            }
-            lappend ranked [list [expr {$error + 1e-4 * $distance}] $net $cell]
-        }
-    }
-    lsort -real -index 0 $ranked
-}
-
-proc nearest_node {offsets x y} {
-    lindex [lsort -real -index 0 [lmap net [dict keys $offsets] {
-        if {![has_room $net]} continue
-        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-        list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net
-    }]] 0 1
-}
-
-# Clock slew at the sinks is kept under 0.135 ns at typical, with 15 ps in
-# hand against the 0.15 ns limit for the routed wires. A choice over it is
-# taken only where every candidate is over it.
-set clock_slew_aim 0.135
-
-proc input_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { return $iterm }
-    }
-}
-
-proc move_input {iterm net} {
-    $iterm disconnect
-    $iterm connect $net
-}
-
-# Chooses the cell and the tree node for a cell that drives scheduled sinks.
-# The delay from the node to the sinks is measured for each cell with the
-# input on the node nearest the cell, the candidates are ranked by the offset
-# that this foretells, and the best few are tried at both corners.
-proc choose_node {inst pins cells plan group reach offsets tries} {
-    set input [input_of $inst]
-    set standing ""
-    if {[$input getNet] ne "NULL" && [dict exists $offsets [$input getNet]]} {
-        set standing [list [$input getNet] [[$inst getMaster] getName]]
-    }
-    lassign [$input getAvgXY] found x y
-    $input disconnect
-    set nearest [nearest_node $offsets $x $y]
-    $input connect $nearest
-    estimate_parasitics -placement
-    lassign [dict get [node_offsets [list $nearest]] $nearest] node_slow node_fast
-    set cell_shifts [dict create]
-    foreach cell $cells {
-        replace_cell $inst $cell
-        estimate_parasitics -placement
-        lassign [offset_ranges $pins] slow_low slow_high fast_low fast_high
-        dict set cell_shifts $cell [list [expr {($slow_low + $slow_high) / 2 - $node_slow}] \
-            [expr {($fast_low + $fast_high) / 2 - $node_fast}]]
-    }
-    puts [format "%s %s: from %s, delay %s" $group [$inst getName] [$nearest getName] \
-        [dict map {cell shift} $cell_shifts { format "%.3f/%.3f" {*}$shift }]]
-
-    set best_error 1e9
-    set candidates [lrange [rank_candidates $offsets $cell_shifts $x $y $plan $reach] 0 [expr {$tries - 1}]]
-    if {$standing ne ""} { lappend candidates [list 0.0 {*}$standing] }
-    foreach candidate $candidates {
-        lassign $candidate predicted net cell
-        replace_cell $inst $cell
-        move_input $input $net
-        estimate_parasitics -placement
-        set ranges [offset_ranges $pins]
-        set error [plan_error $ranges $plan]
-        set slew [worst_slew $pins typ]
-        puts [format "%s %s as %s on %s: %s, slew %.3f ns" $group [$inst getName] $cell [$net getName] \
-            [describe $ranges $plan] $slew]
-        if {$slew > $::clock_slew_aim} { set error [expr {$error + 1.0 + $slew}] }
-        if {$error < $best_error} {
-            set best_error $error
-            set best [list $net $cell]
-        }
-    }
-    lassign $best net cell
-    replace_cell $inst $cell
-    move_input $input $net
-}
-
-proc odb_inst {inst} {
-    [ord::get_db_block] findInst [get_full_name $inst]
-}
-
-# With inner set, nets that clock registers are left out, for a sink whose
-# long wire would make those registers late.
-proc domain_offsets {net inner} {
-    set offsets [node_offsets [domain_nodes $net]]
-    dict for {node offset} $offsets {
-        if {[$node getFirstOutput] eq "NULL"} {
-            dict unset offsets $node
-            continue
-        }
-        if {!$inner} continue
-        foreach iterm [$node getITerms] {
-            if {[$iterm isInputSignal] && ![is_repeater [$iterm getInst]]} {
-                dict unset offsets $node
-                break
-            }
-        }
-    }
-    return $offsets
-}
-
 set core_offsets [domain_offsets $core_root 0]
 
 # SRAM_CLOCK GROUP
@@ -330,23 +130,68 @@ dict for {bank iterms} $banks {
 # against the limit of 0.15 ns. Each cell hangs on a node of the leaf's own
 # domain within 200 um, so that gating is kept and no long wire loads another
 # leaf.
+# Registers are grouped by distance within their clock domain, each group
+# within 100 um of its first register, and the cell stands at the group's
+# centre. Groups taken three at a time along a leaf in order of x + y joined
+# p_sum and q_sum registers 200 um apart; the long wires then held the cell
+# to a fast buffer for slew, which left its sinks 3 ps inside the plan's
+# window at fast. Groups within 50 um of a leaf left single registers, whose
+# lightly loaded delay cells fell 20 ps short of the window at fast.
 set loop_reach 200
 set loop_group_size 3
+set loop_group_span 100.0
 set loop_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd2_1}
-set leaves [dict create]
+set domains [dict create]
 foreach pin [loop_capture_pins] {
-    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    set leaf_net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    dict lappend domains [[lindex [domain_nodes $leaf_net] 0] getName] $pin
 }
-dict for {leaf leaf_pins} $leaves {
-    set leaf_net [$block findNet $leaf]
-    set leaf_pins [lmap item [lsort -integer -index 0 [lmap pin $leaf_pins {
-        lassign [[$block findInst [get_full_name [get_property $pin instance]]] getLocation] x y
-        list [expr {$x + $y}] $pin
-    }]] { lindex $item 1 }]
-    for {set first 0} {$first < [llength $leaf_pins]} {incr first $loop_group_size} {
-        set pins [lrange $leaf_pins $first [expr {$first + $loop_group_size - 1}]]
+
+# Groups of pins, each a list of pins and its centre in um.
+proc pin_groups {pins size span} {
+    set located {}
+    foreach pin $pins {
+        lassign [[[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]] getLocation] x y
+        lappend located [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $pin]
+    }
+    set located [lsort -real -index 0 [lsort -real -index 1 $located]]
+    set groups {}
+    while {[llength $located]} {
+        set located [lassign $located seed]
+        lassign $seed seed_x seed_y
+        set near {}
+        foreach item $located {
+            lassign $item x y
+            set distance [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+            if {$distance <= $span} { lappend near [list $distance $item] }
+        }
+        set members [list $seed]
+        foreach item [lrange [lsort -real -index 0 $near] 0 [expr {$size - 2}]] {
+            lappend members [lindex $item 1]
+            set located [lsearch -all -inline -exact -not $located [lindex $item 1]]
+        }
+        set centre_x [mean_of [lmap item $members { lindex $item 0 }]]
+        set centre_y [mean_of [lmap item $members { lindex $item 1 }]]
+        lappend groups [list [lmap item $members { lindex $item 2 }] [list $centre_x $centre_y]]
+    }
+    return $groups
+}
+
+dict for {domain domain_pins} $domains {
+    foreach group [pin_groups $domain_pins $loop_group_size $loop_group_span] {
+        lassign $group pins centre
+        set leaf_net [$block findNet [get_full_name [get_nets -of_objects [lindex $pins 0]]]]
+        # A group may span leaves: its registers first join the first one's
+        # leaf, so that one cell can take them.
+        foreach pin $pins {
+            set full [get_full_name $pin]
+            set cut [string last / $full]
+            set iterm [[$block findInst [string range $full 0 [expr {$cut - 1}]]] findITerm \
+                [string range $full [expr {$cut + 1}] end]]
+            if {[$iterm getNet] ne $leaf_net} { move_input $iterm $leaf_net }
+        }
         set delay [odb_inst [insert_buffer -buffer_cell [lindex $loop_cells 0] -load_pins $pins \
-            -buffer_name loop_capture_delay -net_name loop_capture_clock]]
+            -buffer_name loop_capture_delay -net_name loop_capture_clock -location $centre]]
         set job [list $delay $pins $loop_cells [dict get $schedule_plan loop_capture] loop_capture $loop_reach \
             $leaf_net 0]
         choose_node {*}[lrange $job 0 5] [domain_offsets $leaf_net 0] 6
