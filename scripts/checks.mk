@@ -117,7 +117,8 @@ checks-selftest: $(CHECKS_DIR)/cells.v $(SYNTH_NETLIST)
 	$(call check_case,$(call sim_check,four_state_tb,tests/cases/four_state_bad.sv $(FOUR_STATE_BENCH)),\
 		$(SELFTEST_DIR)/four_state_bad.log,fmt_valid apb_irq,sweep apb_read dec_ready lkp_req_ready apb_pready)
 	$(call check_case,$(call schedule_run,tests/cases/clock_schedule_bad.def,,$(SELFTEST_DIR)/clock_schedule_bad),\
-		$(SELFTEST_DIR)/clock_schedule_bad.log,sram_clock_slow sram_clock_fast loop_capture_slow,\
+		$(SELFTEST_DIR)/clock_schedule_bad.log,sram_clock_slow sram_clock_fast loop_capture_slow \
+		sram_clock_margin_slow sram_clock_margin_fast loop_capture_margin_slow,\
 		clk_core_skew_slow clk_core_insertion_slow pclk_skew_slow)
 	$(call check_case,$(call schedule_run,tests/cases/clock_schedule_bad.def,$(SELFTEST_DIR)/no_parasitics.spef,\
 		$(SELFTEST_DIR)/clock_schedule_no_spef),$(SELFTEST_DIR)/clock_schedule_no_spef.log,input)

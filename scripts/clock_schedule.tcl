@@ -2,6 +2,9 @@
 # Offsets in ns from the mean arrival at the unscheduled clk_core flops.
 set plan [dict create sram_clock -0.25 loop_capture 0.25]
 set plan_tolerance 0.15
+# Every sink keeps this margin inside its window, so that a different
+# extraction or a small ECO does not move it out.
+set window_margin 0.025
 set offset_limit 0.8
 set insertion_limit 2.7
 set skew_limit 0.6
@@ -224,9 +227,14 @@ proc report {} {
             set ok [expr {$worst <= $::plan_tolerance + 1e-9 && max(abs($low_offset), abs($high_offset)) <= $::offset_limit}]
             verdict ${group}_$corner $ok [format "%d sinks, offset %.3f ns (%.3f to %.3f), plan %.2f, %.3f ns from plan at worst" \
                 $count $offset $low_offset $high_offset $planned $worst]
+            set inside [expr {$::plan_tolerance - $worst}]
+            verdict ${group}_margin_$corner [expr {$inside >= $::window_margin - 1e-9}] \
+                [format "the sink nearest an edge of the window lies %.0f ps inside it (at least %.0f ps)" \
+                    [expr {1000 * $inside}] [expr {1000 * $::window_margin}]]
             lappend group_rows [list $group $corner $count [format %.2f $planned] [format %.3f $offset] \
                 [format %.3f $low_offset] [format %.3f $high_offset] [format %.3f [expr {$high - $low}]] \
-                [format %.3f $mean] [expr {$ok ? "met" : "missed"}]]
+                [format %.3f [expr {$::plan_tolerance - $worst}]] [format %.3f $mean] \
+                [expr {$ok && $::plan_tolerance - $worst >= $::window_margin - 1e-9 ? "met" : "missed"}]]
         }
 
         foreach clock {clk_core pclk} {
@@ -250,7 +258,7 @@ proc report {} {
         }
     }
 
-    set group_table [table {Group Corner Sinks Planned Achieved Lowest Highest Spread Latency Result} $group_rows]
+    set group_table [table {Group Corner Sinks Planned Achieved Lowest Highest Spread Margin Latency Result} $group_rows]
     set tree_table [table {Clock Corner Flops "Mean latency" Skew Insertion Result} $tree_rows]
     set slow [dict get $results slow]
     set fast [dict get $results fast]
@@ -260,8 +268,9 @@ Each corner was loaded in its own timing session of [dict get $slow def], slow a
 and fast as [dict get $fast library], with propagated clocks and no derate.\
 Parasitics were [dict get $slow parasitics]." "" \
         "The achieved offset is the group's mean, and every sink must lie within [format %.2f $::plan_tolerance] ns\
-of the plan and within [format %.1f $::offset_limit] ns of the mean arrival. Latency is the group's mean arrival.\
-Times are in ns." "" $group_table "" \
+of the plan, at least [format %.3f $::window_margin] ns inside that window (the margin is the least distance of a\
+sink from its edges), and within [format %.1f $::offset_limit] ns of the mean arrival. Latency is the group's mean\
+arrival. Times are in ns." "" $group_table "" \
         "The unscheduled flops of each clock must have a skew of at most [format %.1f $::skew_limit] ns, and no sink of\
 the clock, scheduled sinks included, may see the clock later than [format %.1f $::insertion_limit] ns." "" \
         $tree_table ""]
