@@ -78,6 +78,20 @@ a netlist no longer fills the core within 51% to 55%.
 * The block keeps its static drop within 3% per rail from those feed points. The chip's own drop up to the feed points
   adds to it, so the chip's share at the block is its limit for the rail less the block's 3%.
 
+Deviations
+----------
+
+* **SRAM fast views at -55 C.** The kit ships the fast Liberty views of its SRAM macros at 1.32 V and -55 C only.
+  The block's fast corner is 1.32 V and -40 C, so the flow, the sign-off and the block's own fast Liberty view time
+  the nine macros with the -55 C views as a stand-in, and the standard cells at -40 C. The macros' hold and
+  clock-to-output figures at -40 C are therefore not those of a characterized view; the chip should keep its own
+  hold margin at the block's SRAM-facing paths in mind when it reads the fast view.
+* **Two-port macro without a named Liberty view.** The sign-off configuration names the kit's Liberty views for the
+  two single-port macros, because the flow platform's copies of those views give the data outputs a capacitance
+  limit in the wrong unit. It names none for the two-port parity macro (RM_IHPSG13_2P_512x32_c2_bm_bist), whose
+  views the platform does not copy: the sign-off command then reads the kit's own views of it, the same files that
+  the flow reads, its fast view again at -55 C.
+
 Firmware
 --------
 
