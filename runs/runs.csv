@@ -26,3 +26,14 @@ place_second_repair,place,0.411,0.000,,431,,616691,place_second_repair.rst
 clean_checkout,final,0.339,0.000,0.075,,0,645716,signoff_clean_checkout.rst
 rtl_bench_fixes,place,0.374,0.000,,778,,612534,place_second_repair.rst
 final_bench_fixes,final,0.729,0.000,0.055,,0,639320,signoff_final.rst
+trim_nodes_unbounded,finish,,,,,,,cts_schedule_margin.rst
+trim_nodes_leaf50,finish,0.774,0.000,0.105,,0,641806,cts_schedule_margin.rst
+trim_remembered,finish,0.711,0.000,0.105,,0,641891,cts_schedule_margin.rst
+trim_corrected_estimates,finish,0.746,0.000,0.105,,0,641868,cts_schedule_margin.rst
+trim_with_sd3,finish,0.772,0.000,0.105,,0,642007,cts_schedule_margin.rst
+trim_domain_groups,finish,0.768,0.000,0.103,,0,642118,cts_schedule_margin.rst
+trim_latest_reach200,finish,0.747,0.000,0.103,,0,642094,cts_schedule_margin.rst
+trim_latest_reach120,finish,0.743,0.000,0.103,,0,642093,cts_schedule_margin.rst
+trim_place_towards,finish,0.788,0.000,0.104,,0,642076,cts_schedule_margin.rst
+trim_place_both,finish,0.755,0.000,0.104,,0,642109,cts_schedule_margin.rst
+trim_best_round,finish,0.786,0.000,0.104,,0,642064,cts_schedule_margin.rst

@@ -3,7 +3,7 @@
 import json
 import sys
 
-DETAIL = ("slack", "ir", "drc", "lvs", "power", "mutants", "size", "routing")
+DETAIL = ("slack", "ir", "drc", "lvs", "power", "mutants", "size", "routing", "goals", "clocks")
 
 if len(sys.argv) != 3:
     sys.exit("usage: report_excerpt.py REPORT_JSON RUN_NAME")
