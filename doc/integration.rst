@@ -75,6 +75,8 @@ a netlist no longer fills the core within 51% to 55%.
 * The supply pins are the block's TopMetal1 straps. The block is fed where the chip's TopMetal2 straps cross them, at
   the strap positions assumed in the specification, section Power grid. A chip grid with other strap positions
   requires the block's drop to be checked again.
+* The block carries fill cells but no metal fill. The kit's density rules were not run on it, and its metal density
+  is left to the chip's fill and density check.
 * The block keeps its static drop within 3% per rail from those feed points. The chip's own drop up to the feed points
   adds to it, so the chip's share at the block is its limit for the rail less the block's 3%.
 

@@ -850,7 +850,10 @@ achieved offset at slow is therefore 2.3 times the one at fast, and both must li
 value below both realisations would be missed at slow, and one above both at fast, in each case by more than the
 spread between the two realisations. The plan must therefore lie between them. For 0.25 ns the fast realisation must
 lie between 0.10 and 0.17 ns (0.23 to 0.40 ns at slow). Aiming at 0.15 ns at fast and 0.35 ns at slow leaves each
-corner 0.10 ns from the plan. An offset much above 0.38 ns could not stay within 150 ps at both corners.
+corner 0.10 ns from the plan. An offset much above 0.38 ns could not stay within 150 ps at both corners. Every sink is
+also kept at least 25 ps inside its window at both corners, so that a different extraction or a small ECO does not
+move it out. With cell delay about 2.35 times longer at slow, that leaves a loop_capture sink between about 0.125 and
+0.16 ns at fast (0.30 to 0.375 ns at slow).
 
 Insertion delay stays at most 2.7 ns at slow with the scheduled sinks included, so the mean arrival must stay under
 about 2.35 ns. Skew among the unscheduled flops stays at most 0.6 ns. The root enters at the middle of the north edge.
@@ -896,8 +899,8 @@ The arithmetic, with the kit's row height of 3.78 um and site width of 0.48 um:
 The limits of 51% and 55% take standard cells of 0.425 to 0.558 mm² in this core, 13% either side of the netlist
 above. The first synthesis at the same depth (29,989 cells, 0.499 mm², before the clock gates) would fill 53.2%.
 
-The layout reaches 56.6% with scan flops and repair after placement, and 57.4% once the clock trees and hold buffers
-are in (final whole run of the sign-off, outline check).
+The layout reaches 56.6% with scan flops and repair after placement, and 57.5% once the clock trees and hold buffers
+are in (whole run of the sign-off of commit 4c0c222, outline check).
 
 The stack of macros sets the height. The slot bank needs 502.7 um (two rows and a 120 um channel) and the parity bank
 559.5 um. With a halo of 20 um around every macro, the middle band as built runs from y = 587.5 to 1030.8 um, 443.3 um

@@ -37,3 +37,7 @@ trim_latest_reach120,finish,0.743,0.000,0.103,,0,642093,cts_schedule_margin.rst
 trim_place_towards,finish,0.788,0.000,0.104,,0,642076,cts_schedule_margin.rst
 trim_place_both,finish,0.755,0.000,0.104,,0,642109,cts_schedule_margin.rst
 trim_best_round,finish,0.786,0.000,0.104,,0,642064,cts_schedule_margin.rst
+extra_rules_433d7f3,signoff,,,,,0,,signoff_outline.rst
+clean_checkout_outline,final,0.741,0.000,0.039,,0,642060,signoff_outline.rst
+release_outline,signoff,0.741,0.000,0.039,,0,642060,signoff_outline.rst
+extra_rules_outline,signoff,,,,,0,,signoff_outline.rst
