@@ -95,7 +95,7 @@ Open:
 
 The test command is `make ci` (`.ci/run` calls it): the bench on the RTL with its mutants, the flow through
 placement, the equivalence proof of the placed netlist, the early sign-off of the placed layout and the floorplan
-check. It took 5 minutes on 8 threads in a fresh clone of commit 3c84486.
+check. It took 4 min 52 s on 8 threads in a fresh clone of commit c5affac, with an empty HOME: 8 passed, 0 failed.
 
 | Target | What it does |
 |---|---|
