@@ -368,6 +368,22 @@ proc domain_offsets {net inner} {
     return $offsets
 }
 
+# The database's terminal of a timing pin, found by its full name.
+proc db_iterm {pin} {
+    set full [get_full_name $pin]
+    set cut [string last / $full]
+    [[ord::get_db_block] findInst [string range $full 0 [expr {$cut - 1}]]] findITerm \
+        [string range $full [expr {$cut + 1}] end]
+}
+
+# EXTRACTION
+# Extracts the routed wires, writes them to a SPEF file and times with them.
+proc extract {file} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $file
+    read_spef $file
+}
+
 # STAGE SUMMARY
 proc cell_area {insts} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]

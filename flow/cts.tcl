@@ -184,10 +184,7 @@ dict for {domain domain_pins} $domains {
         # A group may span leaves: its registers first join the first one's
         # leaf, so that one cell can take them.
         foreach pin $pins {
-            set full [get_full_name $pin]
-            set cut [string last / $full]
-            set iterm [[$block findInst [string range $full 0 [expr {$cut - 1}]]] findITerm \
-                [string range $full [expr {$cut + 1}] end]]
+            set iterm [db_iterm $pin]
             if {[$iterm getNet] ne $leaf_net} { move_input $iterm $leaf_net }
         }
         set delay [odb_inst [insert_buffer -buffer_cell [lindex $loop_cells 0] -load_pins $pins \

@@ -103,12 +103,6 @@ proc best_seen {name} {
     return $best
 }
 
-proc db_iterm {pin} {
-    set full [get_full_name $pin]
-    set cut [string last / $full]
-    [[ord::get_db_block] findInst [string range $full 0 [expr {$cut - 1}]]] findITerm [string range $full [expr {$cut + 1}] end]
-}
-
 # Puts a cell on a node in a size.
 proc set_choice {inst net option} {
     set cell [get_cells [$inst getName]]
@@ -119,12 +113,16 @@ proc set_choice {inst net option} {
     set_dont_touch $cell
 }
 
-# Error of a cell as it stands on estimated wires, corrected by the offsets
-# of the measurement less those of the estimate.
+# Offset ranges of some pins on estimated wires, corrected by the offsets of
+# the measurement less those of the estimate.
+proc corrected_ranges {pins correction} {
+    lmap offset [offset_ranges $pins] shift $correction { expr {$offset + $shift} }
+}
+
+# Error of a cell as it stands on corrected estimates.
 proc corrected_error {inst correction} {
     set pins [sinks_below $inst]
-    set ranges [lmap offset [offset_ranges $pins] shift $correction { expr {$offset + $shift} }]
-    judged_error $ranges [worst_slew $pins typ] [plan_of [$inst getName]]
+    judged_error [corrected_ranges $pins $correction] [worst_slew $pins typ] [plan_of [$inst getName]]
 }
 
 # Chooses for one cell on estimated wires, given its measured ranges. Returns
@@ -145,7 +143,7 @@ proc choose_trim {inst measured options reach} {
     foreach option $options {
         set_choice $inst $node $option
         estimate_parasitics -placement
-        set ranges [lmap offset [offset_ranges $pins] shift $correction { expr {$offset + $shift} }]
+        set ranges [corrected_ranges $pins $correction]
         set slew [worst_slew $pins typ]
         set error [judged_error $ranges $slew [plan_of $name]]
         if {[dict exists $::trim_seen $name [list $node $option]]} {
@@ -270,12 +268,6 @@ proc eco_route {edits resized extra_nets} {
     return [dict size $touched]
 }
 
-proc extract {file} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $file
-    read_spef $file
-}
-
 set extracted $::env(START_SPEF)
 set trim_seen [dict create]
 set trimmed_cells [dict create]
@@ -287,6 +279,14 @@ foreach {pattern options reach} $trim_cells {
         lappend schedule_insts [list [$block findInst [get_full_name $cell]] $options $reach]
     }
 }
+# Routes a round's changed cells and moved nets as an ECO and extracts again.
+proc trim_route {changed moved_nets} {
+    incr ::rounds_run
+    incr ::rerouted [eco_route {} $changed [dict keys $moved_nets]]
+    set ::extracted $::out/trim_$::rounds_run.spef
+    extract $::extracted
+}
+
 # Each cell's choice and place in the round whose worst cell came nearest the
 # plan, so far.
 proc schedule_state {} {
@@ -342,10 +342,7 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
         read_spef $extracted
         break
     }
-    incr rounds_run
-    incr rerouted [eco_route {} $changed [dict keys $moved_nets]]
-    set extracted $out/trim_$rounds_run.spef
-    extract $extracted
+    trim_route $changed $moved_nets
 }
 
 # The last state is measured once more and the best round's put back if it
@@ -370,12 +367,8 @@ if {$worst > [lindex $best_round 0] + 0.001} {
         lappend changed [$inst getName]
     }
     puts "trim: [llength $changed] cells put back as in round [lindex $best_round 1]"
-    incr rounds_run
-    incr rerouted [eco_route {} $changed [dict keys $moved_nets]]
-    set extracted $out/trim_$rounds_run.spef
-    extract $extracted
+    trim_route $changed $moved_nets
 }
-mean_now
 
 # HOLD REPAIR
 # Hold is repaired again on the extracted wires, in both modes, since the
@@ -391,9 +384,7 @@ write_def $out/$design.def
 write_verilog -remove_cells [get_lib_cells */sg13g2_fill_*] $out/$design.v
 
 # EXTRACTION
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/$design.spef
-read_spef $out/$design.spef
+extract $out/$design.spef
 
 # REPORTS
 set drc_markers 0

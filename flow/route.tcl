@@ -90,9 +90,7 @@ write_db $out/$design.odb
 write_def $out/$design.def
 
 # EXTRACTION
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/$design.spef
-read_spef $out/$design.spef
+extract $out/$design.spef
 
 # REPORTS
 set drc_markers 0
