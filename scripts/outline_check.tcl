@@ -1,5 +1,6 @@
 # TARGETS
 set utilization_target 0.53
+set utilization_tolerance 0.01
 set aspect_target 1.4
 set aspect_tolerance 0.02   ;# share of the target
 
@@ -113,11 +114,12 @@ if {$cell_area <= 0 || [dict size $unknown] > 0} {
     finish
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-lassign $utilization_limits lowest highest
-verdict sizing_utilization [expr {$utilization >= $lowest - 1e-9 && $utilization <= $highest + 1e-9}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; plan %.0f%%, allowed %.0f%% to %.0f%%)" \
+# The plan is judged to one point; the floorplan's own stop at the settings'
+# limits is wider, for a netlist that changes after the outline was fixed.
+verdict sizing_utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance + 1e-9}] \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; plan %.0f%% +/- %.0f point)" \
         [expr {100 * $utilization}] $cell_area $macro_area $core_area \
-        [expr {100 * $utilization_target}] [expr {100 * $lowest}] [expr {100 * $highest}]]
+        [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
 
 # FINAL FILL
 set final_area 0.0
