@@ -1,12 +1,10 @@
 # CORNERS
 # Clock slew is judged at the typical corner.
-set typ_corner typ_1p20V_25C
-set typ_libs [list $platform_dir/lib/sg13g2_stdcell_$typ_corner.lib]
-foreach master $sram_masters { lappend typ_libs $sram_dir/lib/${master}_$typ_corner.lib }
 set clock_slew_limit 0.15
 
 proc read_corners {names} {
     define_corners {*}$names
+    set ::parasitic_scenes $names
     foreach corner $names {
         foreach lib [set ::${corner}_libs] { read_liberty -corner $corner $lib }
     }
@@ -377,11 +375,66 @@ proc db_iterm {pin} {
 }
 
 # EXTRACTION
+# Extraction follows the sign-off's. The platform's RC script sets the cuts to
+# a tenth of the kit's resistance for the estimates, and with those the
+# routed clock nets came out five times too low in resistance, which moved
+# the scheduled groups 20 to 30 ps against the sign-off's parasitics. The
+# cuts get the kit's values back before each extraction.
+proc kit_cut_resistance {} {
+    set lef [open $::tech_lef]
+    set values [dict create]
+    set layer ""
+    set cut 0
+    foreach line [split [read $lef] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            dict set values $layer $ohms
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+            set cut 0
+        }
+    }
+    close $lef
+    if {[dict size $values] == 0} { error "no cut resistance in $::tech_lef" }
+    return $values
+}
+
+# The sign-off times its slow corner with 12% more capacitance and its fast
+# corner with 12% less. Each scene reads a copy of the extraction with its
+# capacitance unit scaled so.
+proc capacitance_scale {scene} {
+    expr {[string match *slow* $scene] ? 1.12 : [string match *fast* $scene] ? 0.88 : 1.0}
+}
+
+proc read_parasitics {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    foreach scene $::parasitic_scenes {
+        set scale [capacitance_scale $scene]
+        set scaled [file join $::out [file tail [file rootname $file]]_c$scale.spef]
+        if {$scale != 1.0} {
+            if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled_text] != 1} {
+                error "$file has no capacitance unit of 1 PF"
+            }
+            set handle [open $scaled w]
+            puts -nonewline $handle $scaled_text
+            close $handle
+        }
+        read_spef -corner $scene [expr {$scale == 1.0 ? $file : $scaled}]
+    }
+}
+
 # Extracts the routed wires, writes them to a SPEF file and times with them.
 proc extract {file} {
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} [kit_cut_resistance] { [$tech findLayer $layer] setResistance $ohms }
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $file
-    read_spef $file
+    read_parasitics $file
 }
 
 # STAGE SUMMARY

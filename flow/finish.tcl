@@ -18,8 +18,9 @@ set_mode func
 set_mode shift
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
+lappend parasitic_scenes shift_slow shift_fast
 set_mode func
-read_spef $::env(START_SPEF)
+read_parasitics $::env(START_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 read_sdc -mode shift $::env(SHIFT_SDC_FILE)
@@ -51,7 +52,7 @@ foreach {layer adjustment} $route_adjustments {
 # remembered by its latest figure. The aim leaves 15 ps to the 25 ps that
 # every sink must keep inside the window.
 set trim_aim 0.11
-set trim_rounds 8
+set trim_rounds 14
 set trim_tries 4
 # Distances (um) from the centre of a cell's sinks towards its node at which
 # the cell is tried, no further than the node; those below zero lead away from
@@ -239,11 +240,28 @@ proc choose_trim {inst measured options reach} {
 # resized and the nets that the script returns. Fill is taken out around it.
 proc eco_route {edits resized extra_nets} {
     set block [ord::get_db_block]
-    foreach inst [$block getInsts] { set placed([$inst getName]) [$inst getLocation] }
+    foreach inst [$block getInsts] {
+        set placed([$inst getName]) [$inst getLocation]
+        set master([$inst getName]) [$inst getMaster]
+    }
     remove_fillers
     global_route -start_incremental
     uplevel #0 $edits
+
+    # Every cell that the edits left alone is locked while the placement is
+    # legalized. Neighbours that the legalizer pushed aside took their clock
+    # wires with them, which moved scheduled sinks by up to 40 ps after the
+    # trim had measured them.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![info exists placed($name)] || $name in $resized || $master($name) ne [$inst getMaster]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
     detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
     set touched [dict create]
     foreach net $extra_nets { dict set touched $net 1 }
     foreach inst [$block getInsts] {
@@ -298,7 +316,9 @@ proc schedule_state {} {
 
 # The rounds stop once the worst cell is within the aim or no cell changes.
 # Moves of one cell shift its neighbours on a node, so a later round can end
-# worse than an earlier one: the best round's state is then put back.
+# worse than an earlier one: the best round's state is then put back. Each
+# node takes one change a round, of its worst cell first. With every cell on a
+# node changed at once, the rounds swung between 0.14 and 0.26 ns from plan.
 set best_round [list 1e9 0 {}]
 for {set round 1} {$round <= $trim_rounds} {incr round} {
     mean_now
@@ -319,15 +339,21 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
     foreach job $schedule_insts { dict set located [[lindex $job 0] getName] [[lindex $job 0] getLocation] }
     set moved_nets [dict create]
     set node_claims [dict create]
-    foreach job $schedule_insts {
-        lassign $job inst options reach
-        set name [$inst getName]
+    set ranked [lsort -real -decreasing -index 1 [lmap job $schedule_insts {
+        set name [[lindex $job 0] getName]
         if {![dict exists $measured $name]} continue
+        list $job [lindex [dict get $measured $name] 1]
+    }]]
+    foreach entry $ranked {
+        lassign [lindex $entry 0] inst options reach
+        set name [$inst getName]
         lassign [dict get $measured $name] ranges error
         set node [[input_of $inst] getNet]
+        if {[dict exists $node_claims $node]} continue
         set standing [[$inst getMaster] getName]
         lassign [choose_trim $inst $ranges $options $reach] chosen net option
         if {$net eq $node && $option eq $standing && [$inst getLocation] eq [dict get $located $name]} continue
+        dict set node_claims $node 1
         puts [format "trim round %d %s: %s on %s %.3f ns from plan, now %s on %s (%.3f ns)" $round $name $standing \
             [$node getName] $error $option [$net getName] $chosen]
         dict set trimmed_cells $name 1
@@ -339,7 +365,7 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
     }
     puts "trim round $round: [dict size $measured] cells over the aim, [llength $changed] changed"
     if {[llength $changed] == 0} {
-        read_spef $extracted
+        read_parasitics $extracted
         break
     }
     trim_route $changed $moved_nets

@@ -6,6 +6,7 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set slow_corner slow_1p08V_125C
+set typ_corner typ_1p20V_25C
 set fast_corner fast_1p32V_m40C
 set sram_fast_corner fast_1p32V_m55C
 
@@ -20,6 +21,8 @@ set sram_masters [list $slot_master $directory_master $parity_master]
 set sram_lefs [lmap master $sram_masters { string cat $sram_dir/lef/$master.lef }]
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_$slow_corner.lib]
 foreach master $sram_masters { lappend slow_libs $sram_dir/lib/${master}_$slow_corner.lib }
+set typ_libs [list $platform_dir/lib/sg13g2_stdcell_$typ_corner.lib]
+foreach master $sram_masters { lappend typ_libs $sram_dir/lib/${master}_$typ_corner.lib }
 set fast_libs [list $platform_dir/lib/sg13g2_stdcell_$fast_corner.lib]
 foreach master $sram_masters { lappend fast_libs $sram_dir/lib/${master}_$sram_fast_corner.lib }
 
