@@ -58,10 +58,12 @@ four-state-netlist: $(CHECKS_DIR)/cells.v
 		$(CHECKS_DIR)/four_state_netlist.log,four-state)
 
 # CLOCK SCHEDULE
-# Each corner is measured in its own session, then both are judged together.
-# An empty SCHEDULE_SPEF estimates the wires from placement.
+# Each corner is measured in its own session, then both are judged together,
+# on the sign-off run's parasitics of each corner. SCHEDULE_SPEF may also name
+# one file for both corners, and when empty the wires are estimated from
+# placement.
 SCHEDULE_DEF ?= $(BUILD)/final/$(DESIGN).def
-SCHEDULE_SPEF ?= $(BUILD)/final/$(DESIGN).spef
+SCHEDULE_SPEF ?= $(BUILD)/signoff/$(DESIGN)/parasitics
 
 # Arguments: DEF, SPEF, prefix of the results, logs and table.
 define schedule_run

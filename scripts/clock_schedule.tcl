@@ -11,17 +11,7 @@ set skew_limit 0.6
 set corners {slow fast}
 
 # SINK GROUPS
-# SRAM clock pins by instance pattern, pin and count.
-set sram_clock_pins {
-    u_slot_bank.u_slot?.u_macro A_CLK 4
-    u_directory.u_sram.u_macro A_CLK 1
-    u_parity.u_?_*.u_macro A_CLK 4
-    u_parity.u_?_*.u_macro B_CLK 4
-}
-set loop_capture_patterns {
-    u_parity.p_sum_q* u_parity.q_sum_q* u_lookup.decision_q*
-    u_slot_control.pin_count_q* u_slot_control.victim_q*
-}
+source [file join [file dirname [info script]] schedule_groups.tcl]
 
 set passed 0
 set failed 0
@@ -62,12 +52,20 @@ proc measure {corner} {
     }
     if {$corner ni $::corners} { stop "corner $corner is not one of $::corners" }
     set spef [expr {[info exists ::env(SCHEDULE_SPEF)] ? $::env(SCHEDULE_SPEF) : ""}]
-    foreach file [list $::env(CHECK_SETTINGS) $::env(SCHEDULE_DEF) {*}$spef] {
+    foreach file [list $::env(CHECK_SETTINGS) $::env(SCHEDULE_DEF)] {
         if {![file readable $file]} { stop "cannot read $file" }
     }
+    if {[catch { uplevel #0 [list source $::env(CHECK_SETTINGS)] } message]} {
+        stop "cannot read the settings: $message"
+    }
+
+    # A folder of parasitics holds one extraction for each corner, named by its library corner.
+    if {$spef ne "" && [file isdirectory $spef]} {
+        set spef [file join $spef [set ::${corner}_corner].spef]
+    }
+    if {$spef ne "" && ![file readable $spef]} { stop "cannot read $spef" }
 
     if {[catch {
-        uplevel #0 [list source $::env(CHECK_SETTINGS)]
         read_lef $::tech_lef
         read_lef $::cell_lef
         foreach lef $::sram_lefs { read_lef $lef }
@@ -212,7 +210,7 @@ proc report {} {
         if {![dict exists $results $corner]} { stop "no result for the $corner corner" }
     }
 
-    set group_rows {}
+    set group_rows [dict create]
     set tree_rows {}
     foreach corner $::corners {
         set result [dict get $results $corner]
@@ -228,15 +226,15 @@ proc report {} {
             verdict ${group}_$corner $ok [format "%d sinks, offset %.3f ns (%.3f to %.3f), plan %.2f, %.3f ns from plan at worst" \
                 $count $offset $low_offset $high_offset $planned $worst]
             set inside [expr {$::plan_tolerance - $worst}]
-            verdict ${group}_margin_$corner [expr {$inside >= $::window_margin - 1e-9}] \
+            set kept [expr {$inside >= $::window_margin - 1e-9}]
+            verdict ${group}_margin_$corner $kept \
                 [format "the sink nearest an edge of the window lies %.0f ps inside it (at least %.0f ps)" \
                     [expr {1000 * $inside}] [expr {1000 * $::window_margin}]]
-            lappend group_rows [list $group $corner $count [format %.2f $planned] [format %.3f $offset] \
-                [format %.3f $low_offset] [format %.3f $high_offset] [format %.3f [expr {$high - $low}]] \
-                [format %.3f [expr {$::plan_tolerance - $worst}]] [format %.3f $mean] \
-                [expr {$ok && $::plan_tolerance - $worst >= $::window_margin - 1e-9 ? "met" : "missed"}]]
+            dict lappend group_rows $group [list $corner $count [format %+.2f $planned] [format %.3f [expr {$base + $planned}]] \
+                [format %+.3f $offset] [format %+.3f $low_offset] [format %+.3f $high_offset] \
+                [format %.3f $mean] [format %.3f $low] [format %.3f $high] [format %.0f [expr {1000 * $inside}]] \
+                [expr {$ok && $kept ? "met" : "missed"}]]
         }
-
         foreach clock {clk_core pclk} {
             if {$clock eq "clk_core"} {
                 set flops unscheduled
@@ -258,7 +256,17 @@ proc report {} {
         }
     }
 
-    set group_table [table {Group Corner Sinks Planned Achieved Lowest Highest Spread Margin Latency Result} $group_rows]
+    set group_header {Corner Sinks "Plan offset" "Plan latency" "Offset mean" "Offset low" "Offset high" \
+        "Latency mean" "Latency low" "Latency high" "Margin ps" Result}
+    set group_text {}
+    set sinks [dict create \
+        sram_clock [join [lmap {pattern terminal count} $::sram_clock_pins { string cat "$pattern/$terminal ($count)" }] ", "] \
+        loop_capture "the clock pins of the clk_core flops [join $::loop_capture_patterns ", "]"]
+    dict for {group rows} $group_rows {
+        set count [lindex $rows 0 1]
+        lappend group_text $group [string repeat - [string length $group]] "" \
+            "$count sinks: [dict get $sinks $group]." "" [table $group_header $rows] ""
+    }
     set tree_table [table {Clock Corner Flops "Mean latency" Skew Insertion Result} $tree_rows]
     set slow [dict get $results slow]
     set fast [dict get $results fast]
@@ -269,15 +277,16 @@ and fast as [dict get $fast library], with propagated clocks and no derate.\
 Parasitics were [dict get $slow parasitics]." "" \
         "The achieved offset is the group's mean, and every sink must lie within [format %.2f $::plan_tolerance] ns\
 of the plan, at least [format %.3f $::window_margin] ns inside that window (the margin is the least distance of a\
-sink from its edges), and within [format %.1f $::offset_limit] ns of the mean arrival. Latency is the group's mean\
-arrival. Times are in ns." "" $group_table "" \
+sink from its edges), and within [format %.1f $::offset_limit] ns of the mean arrival. The planned latency is the\
+mean arrival at the unscheduled flops plus the planned offset. Achieved offsets and latencies are given as the\
+group's mean, lowest and highest. Times are in ns." "" {*}$group_text \
         "The unscheduled flops of each clock must have a skew of at most [format %.1f $::skew_limit] ns, and no sink of\
 the clock, scheduled sinks included, may see the clock later than [format %.1f $::insertion_limit] ns." "" \
         $tree_table ""]
     set out [open $::env(SCHEDULE_TABLE) w]
     puts -nonewline $out [join $text \n]
     close $out
-    puts $group_table
+    puts [join $group_text \n]
     puts $tree_table
     puts "NOTE table: $::env(SCHEDULE_TABLE)"
     finish
