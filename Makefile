@@ -15,7 +15,10 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 -include scripts/checks.mk
+-include scripts/hold_buffers.mk
+-include scripts/liberty.mk
 -include signoff/signoff.mk
+-include signoff/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*

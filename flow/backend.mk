@@ -78,13 +78,17 @@ VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .spef \
 	$(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
-VIEW_ENV = $(FLOW_ENV) STAGE_DIR=$(VIEWS_DIR) START_DB=$(FINAL_DB) START_SPEF=$(FINAL_DIR)/$(DESIGN).spef
+# The Liberty views are timed on the sign-off run's own extraction, one corner at a time.
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+VIEW_ENV = $(FLOW_ENV) STAGE_DIR=$(VIEWS_DIR) START_DB=$(FINAL_DB) START_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
+	SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS)
 
 views: $(VIEW_FILES)
 
 $(VIEWS_DIR)/inputs.sha: $(FINAL_DB) FORCE
+	@test -n "$(wildcard $(SIGNOFF_PARASITICS)/*.spef)" || { echo "no sign-off parasitics in $(SIGNOFF_PARASITICS)"; exit 1; }
 	$(call stamp,$(FINAL_DB) $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).v $(SDC_FUNC) $(SDC_SHIFT) \
-		$(FLOW_SETTINGS) flow/views.tcl $(TOOL_FILES))
+		$(wildcard $(SIGNOFF_PARASITICS)/*.spef) $(FLOW_SETTINGS) flow/views.tcl $(BACKEND_TCL) $(TOOL_FILES))
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)

@@ -12,8 +12,11 @@ if {![info exists ${corner}_libs]} { error "no libraries for corner $corner" }
 foreach lib [set ${corner}_libs] { read_liberty $lib }
 
 # DESIGN
+# A Liberty view is timed on the sign-off extraction of its own corner.
 read_db $::env(START_DB)
-read_spef $::env(START_SPEF)
+set spef [expr {$view eq "liberty" ? "$::env(SIGNOFF_PARASITICS)/[set ${corner}_corner].spef" : $::env(START_SPEF)}]
+if {![file readable $spef]} { error "no parasitics at $spef" }
+read_spef $spef
 set ::clock_tree_built 1
 
 switch $view {

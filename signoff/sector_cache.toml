@@ -1,6 +1,6 @@
 # The whole run of the sign-off command.
 name = "sector_cache"
-include = ["signoff/sector_cache_common.toml"]
+include = ["signoff/sector_cache_common.toml", "signoff/power_feed.toml"]
 
 # DECKS
 # The kit's extra rules run on one core and take longer than the rest of the deck on a die of this size; the

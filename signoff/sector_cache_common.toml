@@ -1,6 +1,7 @@
-# The configuration shared by the whole run (sector_cache.toml) and the run of the kit's extra DRC rules
-# (sector_cache_extra_rules.toml), which differ only in their [decks] table.
-include = ["signoff/sector_cache.limits.toml", "signoff/power_feed.toml"]
+# The configuration shared by the whole run (sector_cache.toml), the run of the kit's extra DRC rules
+# (sector_cache_extra_rules.toml) and the run of the static drop on other feed points
+# (sector_cache_feed.toml). Each names its own feed points.
+include = ["signoff/sector_cache.limits.toml"]
 design = "design.json"
 
 [files]

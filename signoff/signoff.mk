@@ -8,7 +8,8 @@ PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
 # Mutants join the landing checks once the bench passes, coverage at RTL freeze.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: signoff-bench early floorplan-check floorplan-selftest power-feed feed-selftest signoff-extra-rules
+.PHONY: signoff-bench early floorplan-check floorplan-selftest power-feed feed-selftest signoff-extra-rules \
+	feed-sensitivity
 
 signoff-bench:
 	$(SIGNOFF_RUN) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/bench
@@ -63,8 +64,11 @@ ci:
 	test $$failed -eq 0
 
 # WHOLE RUN
-# Every check on the routed layout, then the project's own scripts. Both run even if one fails.
-SIGNOFF_SCRIPTS ?= floorplan-check scan-shift four-state clock-schedule hold-share outline
+# Every check on the routed layout, then the project's own scripts. Both run even if one fails. The
+# Liberty views are written from the run's parasitics before their check, and the checks that need the
+# layout show their failures on bad inputs here.
+SIGNOFF_SCRIPTS ?= floorplan-check scan-shift four-state clock-schedule hold-share hold-buffers outline \
+	views liberty-check hold-buffers-selftest liberty-selftest
 
 # Feed points follow the final layout's straps, so they are written again before each whole run.
 FINAL_DEF ?= $(BUILD)/final/$(DESIGN).def
@@ -77,6 +81,15 @@ feed-selftest:
 	@if $(PYTHON) scripts/feed_points.py tests/cases/floorplan_bad.def $(BUILD)/feed_bad.toml > $(BUILD)/feed_bad.log 2>&1; then \
 		echo "feed points written for a layout without straps"; exit 1; fi; \
 	grep -q "no vertical TopMetal1 stripe" $(BUILD)/feed_bad.log && echo "feed point generator refused a layout without straps"
+
+# Static drop with the chip's TopMetal2 straps at another pitch, for the integration notes.
+FEED_PITCH ?= 400
+FEED_CONFIG := signoff/$(DESIGN)_feed.toml
+
+feed-sensitivity: gds
+	@mkdir -p $(SIGNOFF_OUT)
+	$(PYTHON) scripts/feed_points.py $(FINAL_DEF) $(SIGNOFF_OUT)/power_feed_other.toml $(FEED_PITCH)
+	signoff run $(FEED_CONFIG) -j $(SIGNOFF_CORES) --only ir --out $(SIGNOFF_OUT)/feed_$(FEED_PITCH)
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=

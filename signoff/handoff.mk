@@ -1,0 +1,39 @@
+# HAND-OFF
+# The views of the layout that the last whole run of the sign-off judged. That run is made again
+# first if its report is missing or any input that it hashed has changed since.
+HANDOFF_DIR := $(BUILD)/handoff
+SIGNOFF_RUN_DIR := $(SIGNOFF_OUT)/$(DESIGN)
+SIGNOFF_REPORT := $(SIGNOFF_RUN_DIR)/report.json
+HANDOFF_CORNERS := $(foreach corner,slow typ fast,$(call kit_value,$(corner)_corner))
+HANDOFF_FILES := $(addprefix $(DESIGN),.gds .def .lef .v $(HANDOFF_CORNERS:%=_%.spef) \
+	$(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc)) clock_schedule.rst hold_buffers.rst liberty_check.rst
+# HANDOFF_FLAGS=--allow-changes writes a manifest for a checkout with local changes, while working.
+HANDOFF_FLAGS ?=
+
+.PHONY: handoff handoff-judged
+
+handoff-judged: gds
+	@$(PYTHON) scripts/handoff.py judged --report $(SIGNOFF_REPORT) || $(MAKE) --no-print-directory signoff
+	@$(PYTHON) scripts/handoff.py judged --report $(SIGNOFF_REPORT)
+
+# The tables come from the project's own checks on the sign-off run's parasitics. A check that
+# fails still leaves its table, and the manifest names the result of each.
+handoff: handoff-judged
+	$(MAKE) --no-print-directory views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	@status=""; \
+	for check in clock-schedule hold-buffers liberty-check; do \
+		if $(MAKE) --no-print-directory $$check; then status="$$status $$check=passed"; \
+		else status="$$status $$check=failed"; fi; \
+	done; \
+	echo "$$status" > $(HANDOFF_DIR)/.checks
+	cp $(CHECKS_DIR)/clock_schedule.rst $(CHECKS_DIR)/hold_buffers.rst $(CHECKS_DIR)/liberty_check.rst $(HANDOFF_DIR)/
+	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).def $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_*.lib \
+		$(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/
+	cp $(SIGNOFF_RUN_DIR)/layout/final.v $(HANDOFF_DIR)/$(DESIGN).v
+	for corner in $(HANDOFF_CORNERS); do \
+		cp $(SIGNOFF_RUN_DIR)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef; done
+	$(PYTHON) scripts/handoff.py manifest --report $(SIGNOFF_REPORT) --out $(HANDOFF_DIR) --design $(DESIGN) \
+		--corners $(HANDOFF_CORNERS) --expect $(HANDOFF_FILES) --checks $$(cat $(HANDOFF_DIR)/.checks) $(HANDOFF_FLAGS)
+	rm -f $(HANDOFF_DIR)/.checks
