@@ -114,7 +114,9 @@ def command_manifest(arguments):
             faults.append(f"{name} differs from {os.path.relpath(judged, arguments.root)}")
 
     commit = git(arguments.root, "rev-parse", "HEAD")
-    changes = git(arguments.root, "status", "--porcelain", "--untracked-files=no")
+    # The run's own record in runs/ is written by the run and changes nothing that it judged.
+    changes = [line for line in git(arguments.root, "status", "--porcelain", "--untracked-files=no").splitlines()
+               if not line[3:].startswith("runs/")]
     if changes and not arguments.allow_changes:
         faults.append("the checkout has changes to committed files")
     for fault in faults:
