@@ -1,11 +1,41 @@
 sector_cache integration notes
 ==============================
 
-``sector_cache`` is delivered as one flat hard block with its GDS, LEF, Liberty views for the slow, typical and fast
-corners (each written in a timing session of its own corner), netlist, SPEF and the constraints of both modes (func
-and shift). The hand-off also lists each scheduled clock group with its planned and achieved latency at both
-corners, and the share of cell area taken by hold buffers. The ports and registers are specified in the interface
-specification. The figures behind these notes are derived in the specification.
+``sector_cache`` is delivered as one flat hard block. ``make handoff`` builds its views from the layout that the last
+whole sign-off run judged, and refuses to write the manifest if any view differs from what that run judged or wrote.
+The ports and registers are specified in the interface specification, and the figures behind these notes are
+derived in the specification. Figures quoted here come from the release run of version 1.0 (@@RUN@@) unless a line
+names another run.
+
+Hand-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``sector_cache.gds``, ``sector_cache.def``
+     - the judged layout
+   * - ``sector_cache.lef``
+     - abstract with pins, obstructions and the TopMetal1 supply straps
+   * - ``sector_cache.v``
+     - final netlist, as the sign-off run wrote it from the layout
+   * - ``sector_cache_<corner>.spef``
+     - the sign-off run's parasitics at slow, typical and fast (capacitance 1.12, 1.0 and 0.88 times nominal)
+   * - ``sector_cache_<corner>.lib``
+     - timing views at slow, typical and fast, each written in a timing session of its own corner
+   * - ``sector_cache_func.sdc``, ``sector_cache_shift.sdc``
+     - constraints of both modes, written out with the port budgets resolved
+   * - ``clock_schedule.rst``
+     - each scheduled group's planned and achieved offset and latency at slow and fast
+   * - ``hold_buffers.rst``
+     - hold buffers by class, with the worst fast hold slack into each
+   * - ``liberty_check.rst``
+     - the Liberty views against flat timing, per port group and corner
+   * - ``manifest.rst``, ``SHA256SUMS``
+     - commit, sign-off run and verdict, the result of each project check, and every file's checksum
 
 Clocks
 ------
@@ -13,8 +43,57 @@ Clocks
 * clk_core comes from the SoC clock generator and pclk from the firmware processor's peripheral bus. The two are
   asynchronous, and the block crosses between them only inside its APB bridge.
 * scan_clk comes from the test controller and is used only when ``test_mode`` is 1.
-* The port budgets count from the mean clock arrival at the block's registers. The chip closes its own paths to the
-  block with the Liberty view, which includes the block's insertion delay.
+* Each clock port feeds one tree. The mean arrival at the block's registers, which the port budgets count from, is
+  @@CLK_SLOW@@ ns for clk_core and @@PCLK_SLOW@@ ns for pclk at slow, and @@CLK_FAST@@ and @@PCLK_FAST@@ ns at fast.
+  The chip's tree must deliver each clock to the port that much ahead of its own registers on the other side of a
+  budget, or time the interface with the Liberty view, which holds the insertion delay.
+
+Clock schedule and interface timing
+-----------------------------------
+
+Two groups inside the block are clocked off the balanced tree on purpose: the 13 SRAM clock pins about 0.25 ns early
+and 156 loop-capture registers about 0.25 ns late, to give the SRAM read paths and the parity and lookup loops their
+time. No port connects to a scheduled sink directly, and the port budgets count from the mean arrival at the
+unscheduled flops, so the schedule does not move any port budget. It shows at the chip in two places only:
+
+* The insertion delay that the Liberty views carry is that of the unscheduled flops. The latest clk_core sink, a
+  loop-capture register, sees the clock @@INSERTION@@ ns after the port at slow.
+* Hold inside the block is closed at fast with the schedule in place (hold buffers, below). A chip-level ECO that
+  resizes or moves the block's clock cells is not possible, since the block is hard.
+
+Liberty views and their corners
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - View
+     - Corner
+     - Serves at the chip
+   * - ``_slow.lib``
+     - 1.08 V, 125 C, SRAMs at 1.08 V, 125 C
+     - setup, recovery, maximum transition and capacitance
+   * - ``_typ.lib``
+     - 1.2 V, 25 C
+     - typical timing and the clock slew limit, which the sign-off judges at typical
+   * - ``_fast.lib``
+     - 1.32 V, -40 C, SRAMs at 1.32 V, -55 C
+     - hold and removal
+
+The views carry the 5% derates of the block's constraints in their setup and hold arcs, so the chip must not derate
+the block's arcs again. Each was compared with flat timing of the same layout (``liberty_check.rst``, @@RUN@@). Every
+port group agrees within 20 ps, except these, for the reasons given:
+
+* Output groups (``dec_ready``, ``bm_``, ``lkp_``, ``fmt_``, ``apb_`` and ``scan_out`` outputs) read up to
+  @@CRPR@@ ps less slack in the view. Flat timing credits the clock path that the launching register shares with the
+  budget's reference register, and a view cannot. The view is pessimistic by that credit.
+* ``apb_irq`` reads @@IRQ@@ ns less setup slack in the view at slow. Its bound ignores clock latency, and the view's
+  clock-to-output arc includes it. The view is pessimistic.
+* ``rst_core_n`` and ``presetn`` read @@RESET@@ ns more setup slack in the view at slow. Their bound ignores clock
+  latency, and the view's setup arc takes the synchronizers' insertion delay off. The view is optimistic here, so the
+  chip must not read the reset inputs' bound from the view: their release only has to reach the block's
+  synchronizers within 8 ns, which the block closes inside with @@RESET_FLAT@@ ns to spare at slow.
 
 Port budgets
 ------------
@@ -54,10 +133,12 @@ Test
 ----
 
 * ``test_mode`` changes only while clk_core, pclk and scan_clk are stopped, and stays constant for a test session.
-  With it at 1 both of the block's clock trees run on scan_clk.
-* There are eight balanced chains, from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` also drives the test enable of
-  every clock gate.
-* Capture is one scan_clk pulse with ``scan_en`` low and is not timed at speed.
+  With it at 1 both of the block's clock trees run on scan_clk, and both reset synchronizers are bypassed, so the
+  tester drives ``rst_core_n`` and ``presetn`` in step with scan_clk.
+* There are eight balanced chains of 672 or 673 flops, from ``scan_in[n]`` to ``scan_out[n]``, with a lockup latch
+  where a chain passes between the two trees. ``scan_en`` also drives the test enable of every clock gate.
+* Shift is timed in the shift mode's constraints at 40 ns with 40% of the period outside the block on each side.
+  Capture is one scan_clk pulse with ``scan_en`` low and is not timed at speed.
 * Both resets are applied after a test session before functional use.
 
 Physical
@@ -68,17 +149,46 @@ and west edges and 11.34 um from the north and south edges. The outline is fixed
 the specification (section Floorplan, Outline), and does not move with a new synthesis: the floorplan stops instead if
 a netlist no longer fills the core within 51% to 55%.
 
-* Pins are on Metal3 on the west (``dec_``) and east (``bm_``, ``lkp_``) edges and on Metal4 on the south (``fmt_``)
-  and north (``apb_``, clocks, resets, test and scan) edges.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - west
+     - Metal3
+     - 85
+     - ``dec_``
+   * - east
+     - Metal3
+     - 117
+     - ``bm_``, ``lkp_``
+   * - south
+     - Metal4
+     - 85
+     - ``fmt_``
+   * - north
+     - Metal4
+     - 105
+     - ``apb_``, clocks, resets, ``test_mode``, ``scan_``
+
 * Inside the block, signals use Metal1 to Metal5 and the grid uses Metal5 and TopMetal1. TopMetal2 is free for the
   chip over the whole block.
-* The supply pins are the block's TopMetal1 straps. The block is fed where the chip's TopMetal2 straps cross them, at
-  the strap positions assumed in the specification, section Power grid. A chip grid with other strap positions
-  requires the block's drop to be checked again.
 * The block carries fill cells but no metal fill. The kit's density rules were not run on it, and its metal density
   is left to the chip's fill and density check.
-* The block keeps its static drop within 3% per rail from those feed points. The chip's own drop up to the feed points
-  adds to it, so the chip's share at the block is its limit for the rail less the block's 3%.
+
+Supply
+------
+
+The supply pins are the block's TopMetal1 straps, 4 um wide, one VDD and one VSS in every 90 um. We assume that the
+chip's TopMetal2 straps run east to west above the block, VDD at y = 100 + 200m um and VSS at y = 200 + 200m um from
+the die's south edge, and that the chip joins them to the block's straps of the same net where they cross. With that
+feed the static drop at @@POWER@@ mW is @@IR_VDD@@% on VDD and @@IR_VSS@@% on VSS (@@RUN@@). With the chip's straps
+at twice the pitch, VDD at y = 200 + 400m um and VSS at y = 400 + 400m um, it is @@IR400@@% (@@FEEDRUN@@). The block's
+limit is 3% per rail from the feed points, and the chip's own drop up to them comes on top. A chip grid with other
+strap positions must be checked again with ``make feed-sensitivity FEED_PITCH=um``, or with its own feed points.
 
 Deviations
 ----------

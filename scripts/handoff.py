@@ -115,8 +115,9 @@ def command_manifest(arguments):
 
     commit = git(arguments.root, "rev-parse", "HEAD")
     # The run's own record in runs/ is written by the run and changes nothing that it judged.
-    changes = [line for line in git(arguments.root, "status", "--porcelain", "--untracked-files=no").splitlines()
-               if not line[3:].startswith("runs/")]
+    status = subprocess.run(["git", "-C", arguments.root, "status", "--porcelain", "--untracked-files=no"],
+                            check=True, capture_output=True, text=True).stdout
+    changes = [line for line in status.splitlines() if not line[3:].startswith("runs/")]
     if changes and not arguments.allow_changes:
         faults.append("the checkout has changes to committed files")
     for fault in faults:
