@@ -118,6 +118,7 @@ def command_manifest(arguments):
     status = subprocess.run(["git", "-C", arguments.root, "status", "--porcelain", "--untracked-files=no"],
                             check=True, capture_output=True, text=True).stdout
     changes = [line for line in status.splitlines() if not line[3:].startswith("runs/")]
+    recorded = len(status.splitlines()) > len(changes)
     if changes and not arguments.allow_changes:
         faults.append("the checkout has changes to committed files")
     for fault in faults:
@@ -138,8 +139,9 @@ def command_manifest(arguments):
         for value, name in sums:
             output.write(f"{value}  {name}\n")
 
-    passed = sum(1 for check in report["checks"].values() if check["status"] == "pass")
-    state = "with local changes to committed files" if changes else "clean"
+    statuses = [check["status"] for check in report["checks"].values()]
+    state = "with local changes to committed files" if changes else \
+        "clean but for the run's record in runs/" if recorded else "clean"
     lines = [
         f"Hand-off of {arguments.design}",
         "=" * (12 + len(arguments.design)),
@@ -148,7 +150,8 @@ def command_manifest(arguments):
         "",
         f"Sign-off run: {os.path.relpath(arguments.report, arguments.root)}, sign-off command {report['version']},"
         f" configuration {report['name']}, verdict {report['verdict']}"
-        f"{' (release bars)' if report.get('release') else ''}, {passed} of {len(report['checks'])} checks passed,"
+        f"{' (release bars)' if report.get('release') else ''}, {statuses.count('pass')} checks passed,"
+        f" {statuses.count('n/a')} not applicable, {len(statuses) - statuses.count('pass') - statuses.count('n/a')} other,"
         f" report sha256 {digest(arguments.report)}.",
         "Every input that the run hashed is unchanged in this checkout. The GDS and DEF are the judged files,"
         " the netlist and the SPEF files are the ones that the run wrote from that layout.",

@@ -10,7 +10,7 @@ HANDOFF_FILES := $(addprefix $(DESIGN),.gds .def .lef .v $(HANDOFF_CORNERS:%=_%.
 # HANDOFF_FLAGS=--allow-changes writes a manifest for a checkout with local changes, while working.
 HANDOFF_FLAGS ?=
 
-.PHONY: handoff handoff-judged
+.PHONY: handoff handoff-judged handoff-selftest
 
 handoff-judged: gds
 	@$(PYTHON) scripts/handoff.py judged --report $(SIGNOFF_REPORT) || $(MAKE) --no-print-directory signoff
@@ -37,3 +37,26 @@ handoff: handoff-judged
 	$(PYTHON) scripts/handoff.py manifest --report $(SIGNOFF_REPORT) --out $(HANDOFF_DIR) --design $(DESIGN) \
 		--corners $(HANDOFF_CORNERS) --expect $(HANDOFF_FILES) --checks $$(cat $(HANDOFF_DIR)/.checks) $(HANDOFF_FLAGS)
 	rm -f $(HANDOFF_DIR)/.checks
+	$(MAKE) --no-print-directory handoff-selftest
+
+# SELF-TEST
+# The manifest must refuse a hand-off whose netlist is the flow's own rather than the one that the run
+# wrote, and a run whose report does not say PASS.
+HANDOFF_BAD := $(SELFTEST_DIR)/handoff
+
+handoff-selftest:
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/folder $(HANDOFF_BAD)/run
+	@cp $(HANDOFF_DIR)/* $(HANDOFF_BAD)/folder/ && cp $(FINAL_DIR)/$(DESIGN).v $(HANDOFF_BAD)/folder/$(DESIGN).v
+	@if $(PYTHON) scripts/handoff.py manifest --report $(SIGNOFF_REPORT) --out $(HANDOFF_BAD)/folder --design $(DESIGN) \
+		--corners $(HANDOFF_CORNERS) --allow-changes > $(HANDOFF_BAD)/netlist.log 2>&1; then \
+		echo "manifest accepted the flow's netlist"; exit 1; fi
+	@grep -q "^FAIL manifest: $(DESIGN).v differs" $(HANDOFF_BAD)/netlist.log \
+		|| { echo "manifest failed for another reason, see $(HANDOFF_BAD)/netlist.log"; exit 1; }
+	@echo "handoff netlist case failed as it must: $$(grep '^FAIL' $(HANDOFF_BAD)/netlist.log)"
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["verdict"] = "FAIL"; \
+		json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_REPORT) $(HANDOFF_BAD)/run/report.json
+	@if $(PYTHON) scripts/handoff.py judged --report $(HANDOFF_BAD)/run/report.json > $(HANDOFF_BAD)/verdict.log 2>&1; then \
+		echo "a failed run was taken as judged"; exit 1; fi
+	@grep -q "^not judged: the run ended FAIL" $(HANDOFF_BAD)/verdict.log \
+		|| { echo "judged refused for another reason, see $(HANDOFF_BAD)/verdict.log"; exit 1; }
+	@echo "handoff verdict case failed as it must: $$(cat $(HANDOFF_BAD)/verdict.log)"
