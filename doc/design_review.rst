@@ -238,3 +238,39 @@ fixed in the RTL, with the failing check named in the commit.
      - P and Q are pushed when the pass ends, into their reserved places, whatever the rewrite does.
      - parity (``C2 format_reservation``)
 
+
+Layout findings at release
+--------------------------
+
+The hand-off's schedule table and the Liberty check, run on the sign-off's own parasitics, showed three faults of
+the flow and the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The flow extracted with a tenth of the kit's via resistance and one capacitance for every corner. On the
+       sign-off's parasitics the layout of the closure had loop_capture 9 ps outside its window at slow and
+       sram_clock 2 ps outside at fast.
+     - serious
+     - The flow extracts with the kit's via resistance and the sign-off's corner capacitance, and the schedule
+       check measures on the sign-off run's parasitics.
+     - clock schedule check, runs/signoff_extraction.rst
+   * - L2
+     - Hold repair after the schedule trim legalized its buffers by pushing neighbours aside, and their clock wires
+       moved scheduled sinks by up to 40 ps.
+     - minor
+     - The ECO locks every cell that it does not edit while it legalizes.
+     - finish stage schedule report, runs/signoff_extraction.rst
+   * - L3
+     - The Liberty view's setup arcs of the reset inputs take the synchronizers' insertion delay off, so a bound
+       that ignores clock latency reads 1.64 ns more slack at slow than flat timing.
+     - minor
+     - No arc can express it. The integration notes tell the chip not to read that bound from the view.
+     - Liberty check (listed difference)

@@ -4,7 +4,7 @@ sector_cache integration notes
 ``sector_cache`` is delivered as one flat hard block. ``make handoff`` builds its views from the layout that the last
 whole sign-off run judged, and refuses to write the manifest if any view differs from what that run judged or wrote.
 The ports and registers are specified in the interface specification, and the figures behind these notes are
-derived in the specification. Figures quoted here come from the release run of version 1.0 (@@RUN@@) unless a line
+derived in the specification. Figures quoted here come from the release run of version 1.0 (runs/signoff_release.rst) unless a line
 names another run.
 
 Hand-off
@@ -44,22 +44,23 @@ Clocks
   asynchronous, and the block crosses between them only inside its APB bridge.
 * scan_clk comes from the test controller and is used only when ``test_mode`` is 1.
 * Each clock port feeds one tree. The mean arrival at the block's registers, which the port budgets count from, is
-  @@CLK_SLOW@@ ns for clk_core and @@PCLK_SLOW@@ ns for pclk at slow, and @@CLK_FAST@@ and @@PCLK_FAST@@ ns at fast.
-  The chip's tree must deliver each clock to the port that much ahead of its own registers on the other side of a
-  budget, or time the interface with the Liberty view, which holds the insertion delay.
+  1.795 ns for clk_core and 1.684 ns for pclk at slow, and 0.780 and 0.701 ns at fast. The chip's tree must deliver
+  each clock to the port that much ahead of its own registers on the other side of a budget, or time the interface
+  with the Liberty view, which holds the insertion delay.
 
 Clock schedule and interface timing
 -----------------------------------
 
 Two groups inside the block are clocked off the balanced tree on purpose: the 13 SRAM clock pins about 0.25 ns early
 and 156 loop-capture registers about 0.25 ns late, to give the SRAM read paths and the parity and lookup loops their
-time. No port connects to a scheduled sink directly, and the port budgets count from the mean arrival at the
-unscheduled flops, so the schedule does not move any port budget. It shows at the chip in two places only:
+time. No port has a timing path to or from a scheduled sink (a query of the released layout at slow found none),
+and the port budgets count from the mean arrival at the unscheduled flops, so the schedule does not move any port
+budget. It shows at the chip in two places only:
 
 * The insertion delay that the Liberty views carry is that of the unscheduled flops. The latest clk_core sink, a
-  loop-capture register, sees the clock @@INSERTION@@ ns after the port at slow.
-* Hold inside the block is closed at fast with the schedule in place (hold buffers, below). A chip-level ECO that
-  resizes or moves the block's clock cells is not possible, since the block is hard.
+  loop-capture register, sees the clock 2.151 ns after the port at slow.
+* Hold inside the block is closed at fast with the schedule in place (the hand-off's hold buffer table). The chip
+  cannot resize or move the block's clock cells, since the block is hard.
 
 Liberty views and their corners
 -------------------------------
@@ -81,19 +82,20 @@ Liberty views and their corners
      - 1.32 V, -40 C, SRAMs at 1.32 V, -55 C
      - hold and removal
 
-The views carry the 5% derates of the block's constraints in their setup and hold arcs, so the chip must not derate
-the block's arcs again. Each was compared with flat timing of the same layout (``liberty_check.rst``, @@RUN@@). Every
-port group agrees within 20 ps, except these, for the reasons given:
+The setup and hold arcs of the views were written from the block's derated timing, and a derate does not scale a
+check arc. Their clock-to-output arcs carry no derate, so the chip times the block with its usual 5% cell derate, as
+the Liberty check's wrapper does. Each view was compared with flat timing of the same layout (``liberty_check.rst``,
+runs/signoff_release.rst). Every port group agrees within 20 ps, except these, for the reasons given:
 
-* Output groups (``dec_ready``, ``bm_``, ``lkp_``, ``fmt_``, ``apb_`` and ``scan_out`` outputs) read up to
-  @@CRPR@@ ps less slack in the view. Flat timing credits the clock path that the launching register shares with the
+* Output groups (``dec_ready``, ``bm_``, ``lkp_``, ``fmt_``, ``apb_`` and ``scan_out`` outputs) read 29 to
+  168 ps less slack in the view. Flat timing credits the clock path that the launching register shares with the
   budget's reference register, and a view cannot. The view is pessimistic by that credit.
-* ``apb_irq`` reads @@IRQ@@ ns less setup slack in the view at slow. Its bound ignores clock latency, and the view's
+* ``apb_irq`` reads 1.819 ns less setup slack in the view at slow. Its bound ignores clock latency, and the view's
   clock-to-output arc includes it. The view is pessimistic.
-* ``rst_core_n`` and ``presetn`` read @@RESET@@ ns more setup slack in the view at slow. Their bound ignores clock
+* ``rst_core_n`` and ``presetn`` read 1.642 ns more setup slack in the view at slow. Their bound ignores clock
   latency, and the view's setup arc takes the synchronizers' insertion delay off. The view is optimistic here, so the
   chip must not read the reset inputs' bound from the view: their release only has to reach the block's
-  synchronizers within 8 ns, which the block closes inside with @@RESET_FLAT@@ ns to spare at slow.
+  synchronizers within 8 ns, which the block closes inside with 6.850 ns to spare at slow.
 
 Port budgets
 ------------
@@ -185,10 +187,11 @@ Supply
 The supply pins are the block's TopMetal1 straps, 4 um wide, one VDD and one VSS in every 90 um. We assume that the
 chip's TopMetal2 straps run east to west above the block, VDD at y = 100 + 200m um and VSS at y = 200 + 200m um from
 the die's south edge, and that the chip joins them to the block's straps of the same net where they cross. With that
-feed the static drop at @@POWER@@ mW is @@IR_VDD@@% on VDD and @@IR_VSS@@% on VSS (@@RUN@@). With the chip's straps
-at twice the pitch, VDD at y = 200 + 400m um and VSS at y = 400 + 400m um, it is @@IR400@@% (@@FEEDRUN@@). The block's
-limit is 3% per rail from the feed points, and the chip's own drop up to them comes on top. A chip grid with other
-strap positions must be checked again with ``make feed-sensitivity FEED_PITCH=um``, or with its own feed points.
+feed the static drop at 54.6 mW is 0.064% on VDD and 0.074% on VSS (runs/signoff_release.rst). With the chip's straps
+at twice the pitch, VDD at y = 200 + 400m um and VSS at y = 400 + 400m um, it is 0.083% on VDD and 0.094% on VSS
+(``make feed-sensitivity``, same record), so the drop depends little on the strap pitch. The block's limit is 3% per
+rail from the feed points, and the chip's own drop up to them comes on top. A chip grid with other strap positions
+must be checked again with ``make feed-sensitivity FEED_PITCH=um``, or with its own feed points.
 
 Deviations
 ----------

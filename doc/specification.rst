@@ -858,6 +858,70 @@ move it out. With cell delay about 2.35 times longer at slow, that leaves a loop
 Insertion delay stays at most 2.7 ns at slow with the scheduled sinks included, so the mean arrival must stay under
 about 2.35 ns. Skew among the unscheduled flops stays at most 0.6 ns. The root enters at the middle of the north edge.
 
+The schedule is judged on the sign-off run's parasitics of each corner, with 12% more capacitance at slow and 12%
+less at fast, and the flow extracts the same way. The ratio of fast to slow offset is not the same for every group.
+The slot bank's subtree runs along the north edge with long wires, whose delay changes less between the corners than
+a cell's, and its offset at fast is only 0.33 times the one at slow. A shift of the whole group by its root cell
+moves the two corners about 0.43 to 1, so the slot bank's sinks cannot lie 25 ps inside the window at both corners
+without a subtree of shorter wires. On the released layout they lie 47 ps inside at slow and 13 ps at fast.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The hold buffer check follows each hold buffer of the released layout to the endpoints that it feeds and splits the
+buffers into three classes. Slacks are at the fast corner on the sign-off run's fast parasitics, in func mode and in
+shift mode, and each class's worst slack counts every endpoint of the class, buffered or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Area (um²)
+     - Share of cell area
+     - Worst hold, func (ns)
+     - Worst hold, shift (ns)
+   * - SRAM data, address, mask and enable inputs
+     - 612
+     - 6,590
+     - 1.02%
+     - 0.095
+     - 0.095
+   * - loop_capture data pins
+     - 266
+     - 2,939
+     - 0.46%
+     - 0.113
+     - 0.113
+   * - everything else
+     - 234
+     - 1,856
+     - 0.29%
+     - 0.098
+     - 0.104
+   * - total
+     - 1,112
+     - 11,385
+     - 1.77%
+     - 0.095
+     - 0.095
+
+Most of the buffers sit on SRAM inputs, as estimated above (about 630). The early SRAM clock is not their cause,
+since an early capture edge gives hold more room. The macros need 0.378 ns of hold at fast, and the worst SRAM path
+(``u_parity.q_sum_q[48]`` to ``B_DIN[16]`` of the Q high macro) is launched at 0.868 ns and captured at 0.679 ns, so
+the schedule covers about half of that hold. The remaining half is buffered.
+
+The delayed loop_capture clock is what the requirements warn of, and it costs the 266 buffers of the second class.
+Every one sits on a path launched by another register, clocked on average 0.25 ns before the capture (the worst,
+``u_slot_control.set_q_q[1][0]`` into ``victim_q[5]``, launches at 0.733 ns and captures at 0.962 ns). With the
+flop's own hold time of about -0.1 ns these paths keep no margin without a buffer. After repair the worst hold slack
+into the group is 0.113 ns at fast, more than in the other two classes, so the schedule leaves no hold exposure on
+the released layout. Of the 234 other buffers, 109 sit on paths between registers, 43 guard input ports with a zero
+minimum input delay, and 82 have no hold path in func mode. Those serve shift mode, where both trees run on scan_clk.
+
+The 1.77% leaves room for about 40,000 um² more before the 8% limit. The flow repairs hold with a margin of 0.05 ns,
+and every class keeps at least 0.095 ns in the sign-off timing.
+
 Floorplan
 ---------
 
@@ -899,8 +963,8 @@ The arithmetic, with the kit's row height of 3.78 um and site width of 0.48 um:
 The limits of 51% and 55% take standard cells of 0.425 to 0.558 mm² in this core, 13% either side of the netlist
 above. The first synthesis at the same depth (29,989 cells, 0.499 mm², before the clock gates) would fill 53.2%.
 
-The layout reaches 56.6% with scan flops and repair after placement, and 57.5% once the clock trees and hold buffers
-are in (whole run of the sign-off of commit 4c0c222, outline check).
+The layout reaches 56.6% with scan flops and repair after placement, and 57.6% once the clock trees and hold buffers
+are in (643,891 um² of cells in the sign-off record of the release, runs/signoff.csv).
 
 The stack of macros sets the height. The slot bank needs 502.7 um (two rows and a 120 um channel) and the parity bank
 559.5 um. With a halo of 20 um around every macro, the middle band as built runs from y = 587.5 to 1030.8 um, 443.3 um

@@ -41,3 +41,12 @@ extra_rules_433d7f3,signoff,,,,,0,,signoff_outline.rst
 clean_checkout_outline,final,0.741,0.000,0.039,,0,642060,signoff_outline.rst
 release_outline,signoff,0.741,0.000,0.039,,0,642060,signoff_outline.rst
 extra_rules_outline,signoff,,,,,0,,signoff_outline.rst
+extraction_kit_vias,finish,0.731,0.000,0.099,,0,643782,signoff_extraction.rst
+eco_locks_unedited,finish,0.711,0.000,0.096,,0,643804,signoff_extraction.rst
+trim_one_change_per_node,finish,0.721,0.000,0.099,,0,643891,signoff_extraction.rst
+sram_roots_moved,finish,0.711,0.000,0.106,,0,644069,signoff_extraction.rst
+clean_checkout_0409c32,signoff,0.730,0.000,0.095,,0,643891,signoff_extraction.rst
+feed_pitch_400,signoff,,,,,,,signoff_release.rst
+extra_rules_release,signoff,,,,,0,,signoff_release.rst
+clean_checkout_release,signoff,0.730,0.000,0.095,,0,643891,signoff_release.rst
+release_home,signoff,0.730,0.000,0.095,,0,643891,signoff_release.rst
