@@ -1,23 +1,8 @@
 # RESULTS
-set passed 0
-set failed 0
-
-proc verdict {name ok detail} {
-    if {$ok} {
-        incr ::passed
-        puts "PASS $name: $detail"
-    } else {
-        incr ::failed
-        puts "FAIL $name: $detail"
-    }
-}
+set check_name "floorplan"
+source [file join [file dirname [info script]] check_report.tcl]
 
 proc microns {value} { expr {double($value) / $::dbu} }
-
-proc finish {} {
-    puts "floorplan: $::passed passed, $::failed failed"
-    exit [expr {$::failed > 0 || $::passed == 0}]
-}
 
 # INPUTS
 # Anything that cannot be read ends the run as a failure, so a missing layout never passes.

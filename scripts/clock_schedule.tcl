@@ -13,28 +13,8 @@ set corners {slow fast}
 # SINK GROUPS
 source [file join [file dirname [info script]] schedule_groups.tcl]
 
-set passed 0
-set failed 0
-
-proc verdict {name ok detail} {
-    if {$ok} {
-        incr ::passed
-        puts "PASS $name: $detail"
-    } else {
-        incr ::failed
-        puts "FAIL $name: $detail"
-    }
-}
-
-proc finish {} {
-    puts "clock schedule: $::passed passed, $::failed failed"
-    exit [expr {$::failed > 0 || $::passed == 0}]
-}
-
-proc stop {message} {
-    verdict input 0 $message
-    finish
-}
+set check_name "clock schedule"
+source [file join [file dirname [info script]] check_report.tcl]
 
 proc mean_of {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
@@ -178,22 +158,6 @@ proc measure {corner} {
 
 # REPORT
 # Judges both corners and writes the hand-off table.
-proc table_row {widths row} {
-    string trimright [join [lmap width $widths cell $row { format "%-*s" $width $cell }] "  "]
-}
-
-proc table {header rows} {
-    set widths [lmap cell $header { string length $cell }]
-    foreach row $rows {
-        set widths [lmap width $widths cell $row { expr {max($width, [string length $cell])} }]
-    }
-    set rule [join [lmap width $widths { string repeat = $width }] "  "]
-    set lines [list $rule [table_row $widths $header] $rule]
-    foreach row $rows { lappend lines [table_row $widths $row] }
-    lappend lines $rule
-    join $lines \n
-}
-
 proc report {} {
     foreach name {SCHEDULE_RESULTS SCHEDULE_TABLE} {
         if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name is not set" }

@@ -20,28 +20,8 @@ set reset_pins {RESET_B}
 # SINK GROUPS
 source [file join [file dirname [info script]] schedule_groups.tcl]
 
-set passed 0
-set failed 0
-
-proc verdict {name ok detail} {
-    if {$ok} {
-        incr ::passed
-        puts "PASS $name: $detail"
-    } else {
-        incr ::failed
-        puts "FAIL $name: $detail"
-    }
-}
-
-proc finish {} {
-    puts "hold buffers: $::passed passed, $::failed failed"
-    exit [expr {$::failed > 0 || $::passed == 0}]
-}
-
-proc stop {message} {
-    verdict input 0 $message
-    finish
-}
+set check_name "hold buffers"
+source [file join [file dirname [info script]] check_report.tcl]
 
 proc required_env {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name is not set" }
@@ -336,22 +316,6 @@ proc measure {mode} {
 
 # REPORT
 # Judges both modes and writes the hand-off table.
-proc table_row {widths row} {
-    string trimright [join [lmap width $widths cell $row { format "%-*s" $width $cell }] "  "]
-}
-
-proc table {header rows} {
-    set widths [lmap cell $header { string length $cell }]
-    foreach row $rows {
-        set widths [lmap width $widths cell $row { expr {max($width, [string length $cell])} }]
-    }
-    set rule [join [lmap width $widths { string repeat = $width }] "  "]
-    set lines [list $rule [table_row $widths $header] $rule]
-    foreach row $rows { lappend lines [table_row $widths $row] }
-    lappend lines $rule
-    join $lines \n
-}
-
 proc time_text {value} {
     if {![string is double -strict $value]} { return - }
     format %.3f $value

@@ -4,23 +4,8 @@ set share_limit 0.08
 # Hold repair names every buffer it inserts after this pattern, in every stage.
 set hold_pattern hold*
 
-set passed 0
-set failed 0
-
-proc verdict {name ok detail} {
-    if {$ok} {
-        incr ::passed
-        puts "PASS $name: $detail"
-    } else {
-        incr ::failed
-        puts "FAIL $name: $detail"
-    }
-}
-
-proc finish {} {
-    puts "hold share: $::passed passed, $::failed failed"
-    exit [expr {$::failed > 0 || $::passed == 0}]
-}
+set check_name "hold share"
+source [file join [file dirname [info script]] check_report.tcl]
 
 # INPUTS
 foreach name {CHECK_SETTINGS HOLD_DEF} {

@@ -47,28 +47,8 @@ set known_differences {
     "the view's setup arc subtracts the synchronizer's clock insertion delay, which the flat -ignore_clock_latency bound leaves out, so the wrapper is optimistic by it"
 }
 
-set passed 0
-set failed 0
-
-proc verdict {name ok detail} {
-    if {$ok} {
-        incr ::passed
-        puts "PASS $name: $detail"
-    } else {
-        incr ::failed
-        puts "FAIL $name: $detail"
-    }
-}
-
-proc finish {} {
-    puts "liberty check: $::passed passed, $::failed failed"
-    exit [expr {$::failed > 0 || $::passed == 0}]
-}
-
-proc stop {message} {
-    verdict input 0 $message
-    finish
-}
+set check_name "liberty check"
+source [file join [file dirname [info script]] check_report.tcl]
 
 proc need {names} {
     foreach name $names {
@@ -387,22 +367,6 @@ proc listed {group check} {
         if {$group in $groups && $check in $checks} { return [list $measure $cause] }
     }
     return ""
-}
-
-proc table_row {widths row} {
-    string trimright [join [lmap width $widths cell $row { format "%-*s" $width $cell }] "  "]
-}
-
-proc table {header rows} {
-    set widths [lmap cell $header { string length $cell }]
-    foreach row $rows {
-        set widths [lmap width $widths cell $row { expr {max($width, [string length $cell])} }]
-    }
-    set rule [join [lmap width $widths { string repeat = $width }] "  "]
-    set lines [list $rule [table_row $widths $header] $rule]
-    foreach row $rows { lappend lines [table_row $widths $row] }
-    lappend lines $rule
-    join $lines \n
 }
 
 # Worst value of a group, and its port

@@ -4,23 +4,8 @@ set utilization_tolerance 0.01
 set aspect_target 1.4
 set aspect_tolerance 0.02   ;# share of the target
 
-set passed 0
-set failed 0
-
-proc verdict {name ok detail} {
-    if {$ok} {
-        incr ::passed
-        puts "PASS $name: $detail"
-    } else {
-        incr ::failed
-        puts "FAIL $name: $detail"
-    }
-}
-
-proc finish {} {
-    puts "outline: $::passed passed, $::failed failed"
-    exit [expr {$::failed > 0 || $::passed == 0}]
-}
+set check_name "outline"
+source [file join [file dirname [info script]] check_report.tcl]
 
 proc microns {value} { expr {double($value) / $::dbu} }
 
