@@ -413,18 +413,20 @@ proc read_parasitics {file} {
     set handle [open $file]
     set text [read $handle]
     close $handle
+    set copies [dict create 1.0 $file]
     foreach scene $::parasitic_scenes {
         set scale [capacitance_scale $scene]
-        set scaled [file join $::out [file tail [file rootname $file]]_c$scale.spef]
-        if {$scale != 1.0} {
+        if {![dict exists $copies $scale]} {
             if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled_text] != 1} {
                 error "$file has no capacitance unit of 1 PF"
             }
+            set scaled [file join $::out [file tail [file rootname $file]]_c$scale.spef]
             set handle [open $scaled w]
             puts -nonewline $handle $scaled_text
             close $handle
+            dict set copies $scale $scaled
         }
-        read_spef -corner $scene [expr {$scale == 1.0 ? $file : $scaled}]
+        read_spef -corner $scene [dict get $copies $scale]
     }
 }
 
