@@ -61,6 +61,7 @@ SIM_THREADS ?= 4
 SIM_SEED ?= 1
 SIM_INCLUDE = -I
 SIM_LIBRARY = -v
+SIM_DEFINE = -D
 SIM_BENCH_BUILD = $(SIM_VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	--x-initial unique --x-assign unique -DFUNCTIONAL -j $(SIM_THREADS) --top-module $(SIM_TOP) -Mdir $(SIM_OUT)
 SIM_BENCH_PLUSARGS = +verilator+seed+$(SIM_SEED)
