@@ -29,7 +29,7 @@
   "clocks": [
     {"port": "clk_core", "period_ns": 8.47, "target_ns": 8.47},
     {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],

@@ -540,6 +540,74 @@ After a pclk reset, a transfer that starts in the first pclk cycle after ``prese
 longer wait while the core finishes any access it had started. A write that was abandoned by the reset may or may not
 have been carried out.
 
+Reset release and synchronizer registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock domain has an internal reset. It is asserted together with the domain's reset input, without waiting
+for a clock edge, and in functional mode it is released through the domain's two-flop reset synchronizer. Edges
+are counted from the first rising edge of the domain's clock after the reset input has risen, which is edge 1. The
+internal reset is still asserted at edge 1 and is released by edge 2, so the domain's registers first take new values
+at edge 3. In test mode the synchronizers are bypassed and the internal reset follows the reset input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 26 28 20
+
+   * - Domain
+     - Reset input
+     - Internal reset
+     - Released in functional mode
+     - Released in test mode
+   * - clk_core
+     - ``rst_core_n``
+     - ``u_clock_reset.core_rst_n``
+     - at the second rising clk_core edge after ``rst_core_n`` rises
+     - when ``rst_core_n`` rises
+   * - pclk
+     - ``presetn``
+     - ``u_clock_reset.apb_rst_n``
+     - at the second rising pclk edge after ``presetn`` rises
+     - when ``presetn`` rises
+
+Every synchronizer is an instance of ``sync_2ff`` with the registers ``stage1_q`` and ``stage2_q``. While a domain is
+in reset, its synchronizer stages hold the values below. The reset synchronizers are cleared while their input is low
+and take a 1 into one more stage at each of the two edges of the release. The handshake synchronizers of the APB
+bridge reset to 1 and keep it through the whole internal reset, the two edges of the release included, so a low
+request, acknowledge or core-ready level is believed only once it has crossed after the reset. Every stage must take
+its value from the reset itself and not from a clock edge, because in test mode no scan_clk edge need fall inside a
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - Synchronizer
+     - Domain
+     - ``stage1_q``
+     - ``stage2_q``
+   * - ``u_clock_reset.u_core_reset_sync.u_sync``
+     - clk_core
+     - 0 while ``rst_core_n`` is low, 1 from edge 1
+     - 0 while ``rst_core_n`` is low, 1 from edge 2
+   * - ``u_clock_reset.u_apb_reset_sync.u_sync``
+     - pclk
+     - 0 while ``presetn`` is low, 1 from edge 1
+     - 0 while ``presetn`` is low, 1 from edge 2
+   * - ``u_apb_bridge.u_request_sync``
+     - clk_core
+     - 1
+     - 1
+   * - ``u_apb_bridge.u_ack_sync``
+     - pclk
+     - 1
+     - 1
+   * - ``u_apb_bridge.u_core_ready_sync``
+     - pclk
+     - 1
+     - 1
+
+Register names are given from the ``sector_cache`` instance down.
+
 Where requests meet
 -------------------
 
@@ -714,6 +782,7 @@ Scan and test
 -------------
 
 ``test_mode`` is changed only while clk_core, pclk and scan_clk are all stopped, and stays constant for a test
-session. With ``test_mode`` at 1, both clock trees run on scan_clk. Eight chains shift on ``scan_clk`` with
+session. With ``test_mode`` at 1, both clock trees run on scan_clk and each internal reset follows its reset input, as
+the section Reset release and synchronizer registers states. Eight chains shift on ``scan_clk`` with
 ``scan_en`` high, from ``scan_in[n]`` to ``scan_out[n]``, and capture is one scan_clk pulse with ``scan_en`` low. The
 state after a test session is arbitrary, so both resets must be applied before functional use.

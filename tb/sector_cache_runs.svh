@@ -1032,6 +1032,37 @@
     end
   endtask
 
+  localparam int TEST_MODE_PCLK_RESET_EDGE = 12;
+  localparam int TEST_MODE_BOTH_RESETS_EDGE = 15;
+
+  // An APB read in test mode, clocked by scan_clk alone from its first edge after the resets. done_edge is the
+  // scan_clk edge that completes the transfer, counted from that first edge. The clock stops eight edges later,
+  // once both sides of the bridge are idle again.
+  task automatic scan_read(input logic [11:0] address, output logic [31:0] data, output bit error,
+                           output int done_edge);
+    int edges;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = address;
+    scan_clock_enable = 1'b1;
+    @(negedge scan_clk);
+    apb_penable = 1'b1;
+    edges = 1;
+    while (apb_pready !== 1'b1 && edges < 40) begin
+      @(negedge scan_clk);
+      edges++;
+    end
+    done_edge = edges + 1;
+    data = apb_prdata;
+    error = apb_pslverr;
+    @(negedge scan_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    repeat (8) @(negedge scan_clk);
+    scan_clock_enable = 1'b0;
+  endtask
+
   // The core reset starts a set number of clk_core cycles into the access phase, so that over the trials it meets
   // the request before, between and after the two stages of its synchronizer.
   task automatic r9_trial(int core_delay, inout int clean);
@@ -1047,6 +1078,9 @@
         run_cycles(core_delay);
         core_reset(3);
       end
+`ifdef REGISTER_CHECKS
+      watch_reset(1'b0);
+`endif
     join
     wait_core_ready();
     apb_read(REG_IRQ_ENABLE, data);
@@ -1070,6 +1104,9 @@
     bit error;
     bit aborted;
     int clean;
+    int errors_registers;
+    int pclk_reset_edge;
+    int both_reset_edge;
 
     // core reset alone in mid-traffic, with state in every register
     errors_before = total_errors();
@@ -1092,6 +1129,12 @@
     rewrite({8'd2, 8'd2});
     item = send({8'd2, 8'd3});
     run_cycles(200);
+`ifdef REGISTER_CHECKS
+    errors_registers = total_errors();
+    fork
+      watch_reset(1'b0);
+    join_none
+`endif
     core_reset(6);
     bm_ready_percent = 100;
     fmt_ready_percent = 100;
@@ -1119,6 +1162,9 @@
       apb_check(REG_ACCUMULATED + 12'(4 * register_index));
     end
     report_check("core_reset_alone", errors_before, first_probe.status == OUTCOME_MISS);
+`ifdef REGISTER_CHECKS
+    report_check("core_reset_registers", errors_registers, release_edge[0] == 2);
+`endif
 
     // pclk reset alone in mid-traffic
     errors_before = total_errors();
@@ -1127,6 +1173,9 @@
     item = send({8'd2, 8'd5});
     item = send({8'd2, 8'd6});
     run_cycles(100);
+`ifdef REGISTER_CHECKS
+    errors_registers = total_errors();
+`endif
     fork
       apb_transfer(1'b1, REG_IRQ_ENABLE, 32'h00000055, data, error, aborted, 400);
       begin
@@ -1144,6 +1193,9 @@
         presetn = 1'b1;
         apb_in_reset = 1'b0;
       end
+`ifdef REGISTER_CHECKS
+      watch_reset(1'b1);
+`endif
     join
     apb_transfer(1'b0, REG_IRQ_ENABLE, 32'd0, data, error, aborted, 60);
     if (aborted || error || (data != 32'h55 && data != 32'h10)) begin
@@ -1155,6 +1207,9 @@
     void'(lookup({8'd2, 8'd6}));
     wait_drained();
     report_check("pclk_reset_alone", errors_before, hits_received >= 1);
+`ifdef REGISTER_CHECKS
+    report_check("pclk_reset_registers", errors_registers, release_edge[1] == 2);
+`endif
 
     // R9: a core reset of three cycles during an APB write
     errors_before = total_errors();
@@ -1190,6 +1245,54 @@
     start_clocks();
     wait_drained();
     report_check("R8 capture_on_scan_clk", errors_before, probe.status == OUTCOME_HIT && probe.first_word_cycle >= 0);
+
+    // resets in test mode, each released with scan_clk stopped
+    errors_before = total_errors();
+    run_cycles(1);
+    stop_clocks();
+    engine_enable = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    presetn = 1'b0;
+    #(scan_period_ns);
+    presetn = 1'b1;
+    scan_read(REG_ID, data, error, pclk_reset_edge);
+    if (data !== ID_VALUE || error !== 1'b0 || pclk_reset_edge != TEST_MODE_PCLK_RESET_EDGE) begin
+      bench_fail($sformatf("test mode, first read after presetn: 0x%08h, error %0d, done at scan_clk edge %0d, %s",
+                           data, error, pclk_reset_edge, $sformatf("expected %0d", TEST_MODE_PCLK_RESET_EDGE)));
+    end
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    core_in_reset = 1'b1;
+    #(scan_period_ns);
+    rst_core_n = 1'b1;
+    presetn = 1'b1;
+    scan_read(REG_ID, data, error, both_reset_edge);
+    if (data !== ID_VALUE || error !== 1'b0 || both_reset_edge != TEST_MODE_BOTH_RESETS_EDGE) begin
+      bench_fail($sformatf("test mode, first read after both resets: 0x%08h, error %0d, done at scan_clk edge %0d, %s",
+                           data, error, both_reset_edge, $sformatf("expected %0d", TEST_MODE_BOTH_RESETS_EDGE)));
+    end
+
+    // back to functional mode through both resets
+    stop_clocks();
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    apb_in_reset = 1'b1;
+    test_mode = 1'b0;
+    start_clocks();
+    engine_enable = 1'b1;
+    fork
+      core_reset(6);
+      begin
+        repeat (4) @(negedge pclk);
+        presetn = 1'b1;
+        apb_in_reset = 1'b0;
+      end
+    join
+    wait_core_ready();
+    apb_check(REG_STATUS);
+    report_check("test_mode_resets", errors_before, pclk_reset_edge == TEST_MODE_PCLK_RESET_EDGE
+                 && both_reset_edge == TEST_MODE_BOTH_RESETS_EDGE);
   endtask
 
   // REGISTERS

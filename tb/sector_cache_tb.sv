@@ -907,6 +907,119 @@ module sector_cache_tb;
     end
   endtask
 
+`ifdef REGISTER_CHECKS
+  // SYNCHRONIZER REGISTERS
+  // These name registers of the RTL, which the flattened netlists of sign-off do not have.
+  function automatic string stage_fault(string name, logic stage1, logic stage2, logic [1:0] expected);
+    if ({stage1, stage2} === expected) begin
+      return "";
+    end
+    return $sformatf(" %s stage1_q %b stage2_q %b, expected %b %b;", name, stage1, stage2, expected[1], expected[0]);
+  endfunction
+
+  // Stages of one domain's synchronizers, given the rising edges of its clock since its reset input rose (0 while
+  // the input is low). The reset synchronizer shifts a one in, and the handshake synchronizers hold one.
+  function automatic string stage_faults(bit apb, int edges);
+    logic [1:0] shifted;
+    string faults;
+    shifted = (edges == 0) ? 2'b00 : (edges == 1) ? 2'b10 : 2'b11;
+    if (apb) begin
+      faults = {stage_fault("u_clock_reset.u_apb_reset_sync.u_sync",
+                            dut.u_clock_reset.u_apb_reset_sync.u_sync.stage1_q,
+                            dut.u_clock_reset.u_apb_reset_sync.u_sync.stage2_q, shifted),
+                stage_fault("u_apb_bridge.u_ack_sync", dut.u_apb_bridge.u_ack_sync.stage1_q,
+                            dut.u_apb_bridge.u_ack_sync.stage2_q, 2'b11),
+                stage_fault("u_apb_bridge.u_core_ready_sync", dut.u_apb_bridge.u_core_ready_sync.stage1_q,
+                            dut.u_apb_bridge.u_core_ready_sync.stage2_q, 2'b11)};
+    end else begin
+      faults = {stage_fault("u_clock_reset.u_core_reset_sync.u_sync",
+                            dut.u_clock_reset.u_core_reset_sync.u_sync.stage1_q,
+                            dut.u_clock_reset.u_core_reset_sync.u_sync.stage2_q, shifted),
+                stage_fault("u_apb_bridge.u_request_sync", dut.u_apb_bridge.u_request_sync.stage1_q,
+                            dut.u_apb_bridge.u_request_sync.stage2_q, 2'b11)};
+    end
+    return faults;
+  endfunction
+
+  function automatic logic internal_reset_n(bit apb);
+    return apb ? dut.u_clock_reset.apb_rst_n : dut.u_clock_reset.core_rst_n;
+  endfunction
+
+  function automatic logic reset_input(bit apb);
+    return apb ? presetn : rst_core_n;
+  endfunction
+
+  task automatic wait_reset_fall(bit apb);
+    if (apb) begin
+      wait (presetn === 1'b0);
+    end else begin
+      wait (rst_core_n === 1'b0);
+    end
+  endtask
+
+  // the next falling clock edge, or the rise of the reset input
+  task automatic wait_in_reset(bit apb);
+    if (apb) begin
+      @(negedge pclk or posedge presetn);
+    end else begin
+      @(negedge clk_core or posedge rst_core_n);
+    end
+  endtask
+
+  task automatic wait_rising_edge(bit apb);
+    if (apb) begin
+      @(posedge pclk);
+    end else begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Follows one reset pulse of a domain in functional mode, from the fall of its reset input to the release of its
+  // internal reset. The stages are read 0.1 ns after the input falls, before a clock edge can move them, at every
+  // falling edge while the input is low, and after each rising edge of the release. release_edge[apb] keeps the
+  // rising edge after which the internal reset reads high, or -1.
+  int release_edge [2] = '{-1, -1};
+
+  task automatic watch_reset(bit apb);
+    string domain;
+    string faults;
+    domain = apb ? "pclk" : "clk_core";
+    release_edge[apb] = -1;
+    wait_reset_fall(apb);
+    #0.1;
+    faults = stage_faults(apb, 0);
+    while (reset_input(apb) === 1'b0) begin
+      wait_in_reset(apb);
+      if (reset_input(apb) === 1'b0 && faults == "") begin
+        faults = stage_faults(apb, 0);
+      end
+    end
+    if (faults != "") begin
+      bench_fail($sformatf("%s domain in reset:%s", domain, faults));
+    end
+
+    #0.1;
+    for (int edge_count = 0; edge_count <= 4; edge_count++) begin
+      if (edge_count > 0) begin
+        wait_rising_edge(apb);
+        #0.1;
+      end
+      faults = (edge_count <= 2) ? stage_faults(apb, edge_count) : "";
+      if (faults != "") begin
+        bench_fail($sformatf("%s edge %0d after the reset input rose:%s", domain, edge_count, faults));
+      end
+      if (internal_reset_n(apb) === 1'b1) begin
+        release_edge[apb] = edge_count;
+        break;
+      end
+    end
+    if (release_edge[apb] != 2) begin
+      bench_fail($sformatf("%s domain released at rising edge %0d after its reset input rose, expected 2",
+                           domain, release_edge[apb]));
+    end
+  endtask
+`endif
+
   task automatic start_run();
     // both resets together
     rst_core_n = 1'b0;

@@ -10,6 +10,10 @@ TB_RUNS := workload random collisions errors window inflight resets registers pa
 TB_PERIOD_NS := 8.47
 TB_TIMEOUT := 300
 
+# The register checks name registers inside the RTL. Sign-off builds the bench without this define, because its
+# netlist and mutant runs flatten the design.
+TB_DEFINES := REGISTER_CHECKS
+
 # KIT MODELS
 # SRAM macros, and the clock gate and clock mux cells that the RTL instantiates
 TB_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -17,8 +21,8 @@ TB_MACRO_MODELS := $(addprefix $(TB_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core
 	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v)
 TB_CELL_MODELS := $(addprefix $(TB_KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
-TB_SOURCES = $(addprefix $(SIM_LIBRARY) ,$(TB_CELL_MODELS)) $(TB_MACRO_MODELS) $(TB_RTL) $(TB_FILES) \
-	$(addprefix $(SIM_INCLUDE),$(TB_INCLUDES))
+TB_SOURCES = $(addprefix $(SIM_DEFINE),$(TB_DEFINES)) $(addprefix $(SIM_LIBRARY) ,$(TB_CELL_MODELS)) \
+	$(TB_MACRO_MODELS) $(TB_RTL) $(TB_FILES) $(addprefix $(SIM_INCLUDE),$(TB_INCLUDES))
 TB_PROGRAM := $(TB_DIR)/obj/V$(TB_TOP)
 
 .PHONY: bench bench-build $(addprefix bench-,$(TB_RUNS))
