@@ -1103,6 +1103,208 @@ drop up to the feed points comes on top. The SRAMs alone draw about 63 mW in a s
 typical Liberty access energies with every stream at one word per cycle and every sector a member, so each feed point
 carries well under 1 mA. The power figure of the workload run replaces this estimate.
 
+Spare cells
+-----------
+
+The layout carries unused gates and flops in its base layers, so that a later functional change can be made in the
+metal layers alone. They stand in small clusters spread over the logic, every cluster with the same mix, and each
+unit's region has clusters within a short wire.
+
+Mix
+~~~
+
+We chose the mix from the cell counts of the synthesized netlist. NAND2, XNOR2 and NOR2 are the most used two-input
+gates, INV_1 and BUF_2 the most used inverter and buffer, and every register is mapped to a flop with reset. The
+netlist has only four muxes, but a change to a select or a register's load path needs one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - In the synthesized netlist
+   * - nand
+     - ``sg13g2_nand2_1``
+     - 1
+     - 1,929
+   * - nor
+     - ``sg13g2_nor2_1``
+     - 1
+     - 1,449
+   * - xnor
+     - ``sg13g2_xnor2_1``
+     - 1
+     - 1,912 (and 686 XOR2)
+   * - inv
+     - ``sg13g2_inv_1``
+     - 2
+     - 3,223
+   * - mux
+     - ``sg13g2_mux2_1``
+     - 1
+     - 4 (any drive)
+   * - buf
+     - ``sg13g2_buf_2``
+     - 1
+     - 1,223
+   * - flop
+     - ``sg13g2_dfrbpq_1``
+     - 1
+     - 5,376 (before scan)
+   * - tie
+     - ``sg13g2_tielo``
+     - 2
+     -
+
+The flop is the plain, non-scan flop with an asynchronous reset. Every input of a cluster is tied low, 15 inputs on
+two tie cells, because a tie cell may drive no more than the fanout limit of 8. The outputs are left open. A cluster
+takes 130.6 um².
+
+Names and protection
+~~~~~~~~~~~~~~~~~~~~
+
+Every spare is named ``spare_<cluster>_<kind><index>``, such as ``spare_c17_nand0`` or ``spare_c17_inv1``, its tie
+cells ``spare_<cluster>_tie<index>`` and their nets ``spare_<cluster>_low<index>``. The query ``get_cells spare_*``
+finds them all, and the flow's layout pictures show them in yellow.
+
+* They are created in the placement stage after the timing-driven placement. The scan chains are stitched and the
+  tie fanout repaired before that, so no spare flop joins a chain and the tie repair leaves the spare ties alone.
+* The gates and tie cells are marked dont_touch, so no repair step resizes, buffers or removes them.
+* The flops are not marked, because a dont_touch flop stops the clock tree builder. Their clock, data and reset are
+  tied low, so they belong to no clock tree and no timing path, and no later step touches them. The final netlist
+  holds all 71 flops as ``sg13g2_dfrbpq_1``.
+
+Placement
+~~~~~~~~~
+
+The core is cut into square bins of 180 um, and the standard-cell area in each bin is measured after the timing-driven
+placement. The cluster count is 1.5% of that area (609,085 um²) divided by the cluster area, which gives 70. Every bin
+with at least 1,000 um² of logic (about 3% of its area) gets one cluster, so that no unit is left without, and the
+rest go to the bins by their share of the logic, largest remainder first. A bin with more than one cluster is cut
+across its longer side into parts of equal logic area. Each cluster stands at the area-weighted centre of its bin or
+part, moved out of any macro halo, and the detailed placement legalizes it with the rest. One bin more than the count
+passed the floor, so the layout has 71 clusters, 710 cells and 9,275 um². They raise the placed utilization from 56.6%
+to 56.9% and the final one from 57.6% to 57.8%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placed
+     - Final
+   * - standard-cell area
+     - 621,878 um²
+     - 650,671 um²
+   * - spare share of it
+     - 1.49%
+     - 1.43%
+   * - largest distance of a spare from its cluster's centre
+     - 25.0 um
+     - 25.0 um
+
+The spare share must lie between 1% and 2% of the standard-cell area.
+
+Reach
+~~~~~
+
+A claimed spare must reach its loads and drivers by a short wire. We set the reach at 200 um, Manhattan, from any
+logic cell of a unit to the centre of the nearest cluster. A 200 um wire at the flow's estimate of 0.173 fF/um adds
+35 fF, and a NAND2 of the smallest drive takes about 0.39 ns at the slow corner into that wire and one input, under
+5% of the clk_core period. The BUF_2 of the cluster serves a longer or heavier net. A bin of 180 um with its cluster at
+the centre leaves its corners 180 um away, and the 20 um over that covers a cluster off the bin's centre.
+
+Only registers, clock gates and ties carry their unit's name, and the combinational cells carry none. A unit's region
+is therefore that of its registers and clock gates, and the ties beside the SRAM pins are left out. The floorplan
+check counts for each unit the clusters that are nearest to one of its cells and the largest distance from any of
+its cells to a cluster of the whole mix, and fails a unit with no cluster or one beyond the reach. On the placed
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Nearest clusters
+     - Farthest cell (um)
+   * - ``u_apb_bridge``
+     - 169
+     - 7
+     - 138
+   * - ``u_clock_reset``
+     - 6
+     - 2
+     - 143
+   * - ``u_directory``
+     - 280
+     - 6
+     - 145
+   * - ``u_format_egress``
+     - 618
+     - 19
+     - 151
+   * - ``u_hit_egress``
+     - 452
+     - 13
+     - 146
+   * - ``u_inflight``
+     - 902
+     - 15
+     - 137
+   * - ``u_ingress``
+     - 1,085
+     - 30
+     - 172
+   * - ``u_lookup``
+     - 158
+     - 6
+     - 155
+   * - ``u_parity``
+     - 829
+     - 31
+     - 163
+   * - ``u_registers``
+     - 279
+     - 13
+     - 141
+   * - ``u_slot_bank``
+     - 604
+     - 20
+     - 151
+   * - ``u_slot_control``
+     - 139
+     - 5
+     - 142
+
+A cluster may be nearest to cells of several units, so the counts add up to more than 71. The final layout gives the
+same figures within 1 um, with 12 clusters nearest to hit egress. The check also fails a cluster without the whole
+mix, a spare input that is not on a spare tie of its own cluster, a spare output that is connected, and a spare that
+is a scan flop or on a chain.
+
+Claiming a spare
+~~~~~~~~~~~~~~~~
+
+A metal-only change starts from the new RTL's synthesized netlist and the released layout. We copy the changed logic
+into the layout gate by gate, each on a spare of the cluster nearest to the cells that it connects:
+
+* Disconnect the spare's inputs from its ``spare_<cluster>_low`` net. The tie cell stays and keeps the other spares
+  of the cluster tied. A NAND2 or NOR2 used as an inverter takes the signal on both inputs, because the clusters have
+  no tie-high.
+* Connect the inputs to their drivers' nets and the output to its loads. Other functions are built from the mix, such
+  as an AND2 from the NAND2 and an inverter.
+* A spare flop takes its clock from a leaf net of its own tree (``clknet_leaf_*``) within reach that drives fewer than
+  8 sinks, below the clock gate of its register group if it has one. The new sink joins the unscheduled group, so the
+  clock schedule is measured again. Its reset comes from the ``RESET_B`` net of a neighbouring register of the same
+  domain, which follows the reset synchronizer and its test-mode bypass. A flop that needs no reset takes a high
+  level on ``RESET_B`` from a spare inverter whose input stays on the tie.
+* Route the touched nets as an ECO: incremental global route, the wires of every changed net removed, and a detailed
+  route. No cell is added, moved or resized, so the claimed spares stay dont_touch and hold and setup must be met
+  with the spares as they stand, the BUF_2 included.
+* Run the sign-off against the released layout with the base layers frozen, the equivalence check against the new
+  synthesized netlist, and the clock schedule, hold and scan shift checks.
+
+A claimed flop is not on a scan chain, so its state is not covered by the shift test and the tester cannot load it.
+
 Sizing
 ------
 

@@ -28,6 +28,191 @@ repair_tie_fanout -separation 5 [join $tie_high /]
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density -skip_initial_place
 
+# SPARE CELLS
+# They come after the scan stitch and the tie repair, so that neither takes
+# them in. The clusters follow the logic. Every bin of the density map with
+# enough logic gets one, and the rest go by each bin's share of the area.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set bin [expr {round($spare_bin * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
+
+proc master_area {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# Logic by bin
+set keepouts {}
+set bin_cells [dict create]
+set bin_area [dict create]
+set logic_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+        lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        continue
+    }
+    set area [master_area $master]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set key [list [expr {($y - [$core yMin]) / $bin}] [expr {($x - [$core xMin]) / $bin}]]
+    dict lappend bin_cells $key [list $x $y $area]
+    dict set bin_area $key [expr {[dict exists $bin_area $key] ? [dict get $bin_area $key] + $area : $area}]
+    set logic_area [expr {$logic_area + $area}]
+}
+
+# Cluster size
+set spare_tie_master [[ord::get_db] findMaster [lindex $tie_low 0]]
+set cluster_area 0.0
+set cluster_width 0
+set cluster_inputs 0
+foreach {kind name count} $spare_mix {
+    set master [[ord::get_db] findMaster $name]
+    set cluster_area [expr {$cluster_area + $count * [master_area $master]}]
+    incr cluster_width [expr {$count * [$master getWidth]}]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} { incr cluster_inputs $count }
+    }
+}
+set cluster_ties [expr {($cluster_inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+set cluster_area [expr {$cluster_area + $cluster_ties * [master_area $spare_tie_master]}]
+incr cluster_width [expr {$cluster_ties * [$spare_tie_master getWidth]}]
+
+# Clusters per bin
+set cluster_count [expr {max(1, round($spare_share * $logic_area / $cluster_area))}]
+set allocation [dict create]
+set remainders {}
+set left $cluster_count
+dict for {key area} $bin_area {
+    set quota [expr {$cluster_count * $area / $logic_area}]
+    set clusters [expr {int($quota)}]
+    if {$clusters == 0 && $area >= $spare_bin_floor} { set clusters 1 }
+    dict set allocation $key $clusters
+    lappend remainders [list $key [expr {$quota - $clusters}]]
+    incr left -$clusters
+}
+foreach entry [lsort -real -decreasing -index 1 $remainders] {
+    if {$left <= 0} break
+    dict incr allocation [lindex $entry 0]
+    incr left -1
+}
+
+# A bin with several clusters is cut into parts of equal logic area, across
+# its longer side, and each cluster stands at the centre of its part.
+proc spare_sites {cells count} {
+    if {$count == 1} {
+        set sum_x 0.0
+        set sum_y 0.0
+        set sum_area 0.0
+        foreach cell $cells {
+            lassign $cell x y area
+            set sum_x [expr {$sum_x + $x * $area}]
+            set sum_y [expr {$sum_y + $y * $area}]
+            set sum_area [expr {$sum_area + $area}]
+        }
+        return [list [list [expr {round($sum_x / $sum_area)}] [expr {round($sum_y / $sum_area)}]]]
+    }
+    set xs [lmap cell $cells { lindex $cell 0 }]
+    set ys [lmap cell $cells { lindex $cell 1 }]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set cells [lsort -integer -index [expr {$span_x >= $span_y ? 0 : 1}] $cells]
+    set first [expr {$count / 2}]
+    set total 0.0
+    foreach cell $cells { set total [expr {$total + [lindex $cell 2]}] }
+    set running 0.0
+    set cut 0
+    while {$running < $total * $first / $count} {
+        set running [expr {$running + [lindex $cells $cut 2]}]
+        incr cut
+    }
+    concat [spare_sites [lrange $cells 0 [expr {$cut - 1}]] $first] \
+        [spare_sites [lrange $cells $cut end] [expr {$count - $first}]]
+}
+
+# A site inside a macro's halo moves to the nearest side of the halo that
+# lies in the core, with room for half a cluster across and a row up.
+proc clear_of_macros {x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set room_x [expr {$::cluster_width / 2 + 4 * $dbu}]
+    set room_y [expr {4 * $dbu}]
+    foreach keepout $::keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {$x <= $x0 - $room_x || $x >= $x1 + $room_x || $y <= $y0 - $room_y || $y >= $y1} continue
+        set moves [list \
+            [list [expr {$x - $x0 + $room_x}] [expr {$x0 - $room_x}] $y] \
+            [list [expr {$x1 + $room_x - $x}] [expr {$x1 + $room_x}] $y] \
+            [list [expr {$y - $y0 + $room_y}] $x [expr {$y0 - $room_y}]] \
+            [list [expr {$y1 - $y}] $x $y1]]
+        foreach move [lsort -integer -index 0 $moves] {
+            lassign $move distance new_x new_y
+            if {$new_x - $room_x >= [$::core xMin] && $new_x + $room_x <= [$::core xMax] &&
+                $new_y >= [$::core yMin] && $new_y + $room_y <= [$::core yMax]} {
+                return [clear_of_macros $new_x $new_y]
+            }
+        }
+    }
+    list $x $y
+}
+
+# Every input of a cluster is tied low, at most the fanout limit to a tie cell.
+proc add_spare_cluster {cluster x y} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach {kind name count} $::spare_mix {
+        set master [[ord::get_db] findMaster $name]
+        for {set index 0} {$index < $count} {incr index} {
+            lappend cells [odb::dbInst_create $block $master spare_${cluster}_$kind$index]
+        }
+    }
+    set inputs {}
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        }
+    }
+    set ties {}
+    for {set first 0} {$first < [llength $inputs]} {incr first $::spare_tie_fanout} {
+        set index [llength $ties]
+        set tie [odb::dbInst_create $block $::spare_tie_master spare_${cluster}_tie$index]
+        set net [odb::dbNet_create $block spare_${cluster}_low$index]
+        [$tie findITerm [lindex $::tie_low 1]] connect $net
+        foreach iterm [lrange $inputs $first [expr {$first + $::spare_tie_fanout - 1}]] { $iterm connect $net }
+        lappend ties $tie
+    }
+    set x [expr {$x - $::cluster_width / 2}]
+    foreach inst [concat $ties $cells] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr x [[$inst getMaster] getWidth]
+    }
+    return [concat $ties $cells]
+}
+
+set spares {}
+set cluster_index 0
+foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $allocation]]] {
+    set clusters [dict get $allocation $key]
+    if {$clusters == 0} continue
+    foreach site [spare_sites [dict get $bin_cells $key] $clusters] {
+        lappend spares {*}[add_spare_cluster [format c%02d $cluster_index] {*}[clear_of_macros {*}$site]]
+        incr cluster_index
+    }
+}
+
+# The flops stay free of dont_touch, which would stop the clock tree builder.
+# Their inputs are tied, so no repair or tree step reaches them.
+set_dont_touch [get_cells [lmap inst $spares {
+    if {[[$inst getMaster] isSequential]} continue
+    $inst getName
+}]]
+puts [format "spares: %d clusters of %.1f um2, %d cells, %.2f %% of %.0f um2 of logic" $cluster_index \
+    $cluster_area [llength $spares] [expr {100.0 * $cluster_index * $cluster_area / $logic_area}] $logic_area]
+
 # PORTS AND DESIGN RULES
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
@@ -88,6 +273,8 @@ set dbu [$block getDbUnitsPerMicron]
 set cell_count 0
 set cell_area 0.0
 set macro_area 0.0
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -96,6 +283,10 @@ foreach inst [$block getInsts] {
     } else {
         incr cell_count
         set cell_area [expr {$cell_area + $area}]
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_count
+        set spare_area [expr {$spare_area + $area}]
     }
 }
 set core [$block getCoreArea]
@@ -108,5 +299,7 @@ puts $summary [format "utilization             %.1f %%" [expr {100.0 * ($cell_ar
 puts $summary [format "setup WNS (slow)        %.3f ns" $setup_wns]
 puts $summary [format "setup TNS (slow)        %.3f ns" $setup_tns]
 puts $summary [format "route overflow          %d tracks on %d gcell edges" $overflow $overflow_edges]
+puts $summary [format "spare cells             %d in %d clusters, %.1f um2, %.2f %% of cell area" $spare_count \
+    $cluster_index $spare_area [expr {100.0 * $spare_area / $cell_area}]]
 puts $summary [format "scan chains             %s flops, %d lockup latches" [join $lengths /] $lockup_count]
 close $summary

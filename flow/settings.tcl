@@ -87,6 +87,25 @@ set pnr_dont_use {
 }
 set place_density 0.62
 
+# Spare cells, for metal-only changes. A cluster holds each kind by count,
+# and its inputs are tied low. The mix follows the cells that synthesis uses
+# most: nand2, xnor2 and nor2 lead the two-input gates.
+set spare_mix {
+    nand sg13g2_nand2_1 1
+    nor sg13g2_nor2_1 1
+    xnor sg13g2_xnor2_1 1
+    inv sg13g2_inv_1 2
+    mux sg13g2_mux2_1 1
+    buf sg13g2_buf_2 1
+    flop sg13g2_dfrbpq_1 1
+}
+set spare_share 0.015                   ;# of the placed cell area
+set spare_share_limits {0.01 0.02}
+set spare_bin 180.0                     ;# um, square bins of the density map
+set spare_bin_floor 1000.0              ;# um2 of logic that earns a bin a cluster
+set spare_reach 200.0                   ;# um, Manhattan, from any unit's cell to a cluster
+set spare_tie_fanout 8
+
 # ROUTING
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 

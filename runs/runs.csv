@@ -50,3 +50,7 @@ feed_pitch_400,signoff,,,,,,,signoff_release.rst
 extra_rules_release,signoff,,,,,0,,signoff_release.rst
 clean_checkout_release,signoff,0.730,0.000,0.095,,0,643891,signoff_release.rst
 release_home,signoff,0.730,0.000,0.095,,0,643891,signoff_release.rst
+no_spares,place,0.374,0.000,,778,,612534,place_spares.rst
+spares,place,0.366,0.000,,867,,621878,place_spares.rst
+no_spares_final,finish,0.721,0.000,0.099,,0,643891,place_spares.rst
+spares_final,finish,0.449,0.000,0.105,,0,650671,place_spares.rst

@@ -358,7 +358,7 @@ set plain_flops {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {$name in $scan_masters} { lappend scan_flops $inst }
-    if {$name in $plain_masters} { lappend plain_flops $inst }
+    if {$name in $plain_masters && ![string match spare_* [$inst getName]]} { lappend plain_flops $inst }
 }
 verdict full_scan [expr {[llength $plain_flops] == 0 && [llength $scan_flops] > 0}] \
     "[llength $scan_flops] scan flops, [llength $plain_flops] left without scan [lrange [lmap inst $plain_flops { $inst getName }] 0 2]"
@@ -430,5 +430,162 @@ if {[llength $chain_lengths]} {
 } else {
     verdict chain_balance 0 "no chain traced"
 }
+
+# SPARE CELLS
+# Spares are named spare_<cluster>_<kind><index>, their tie cells
+# spare_<cluster>_tie<index>. A cluster counts only with the whole mix.
+set tie_masters [list [lindex $tie_low 0] [lindex $tie_high 0]]
+set clusters [dict create]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_([^_]+)_([a-z]+)\d+$} [$inst getName] -> cluster kind]} continue
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    dict lappend clusters $cluster [list $kind $inst]
+}
+
+set mix_faults {}
+set sites [dict create]
+set widest 0.0
+dict for {cluster members} $clusters {
+    set found [dict create]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+        lassign $member kind inst
+        if {$kind eq "tie"} continue
+        dict lappend found $kind [[$inst getMaster] getName]
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set complete [expr {[dict size $found] == [llength $spare_mix] / 3}]
+    foreach {kind master count} $spare_mix {
+        if {![dict exists $found $kind] || [dict get $found $kind] ne [lrepeat $count $master]} { set complete 0 }
+    }
+    if {!$complete} {
+        lappend mix_faults "$cluster holds [dict keys $found]"
+        continue
+    }
+    set size [expr {[llength $members] - [llength [lsearch -all -index 0 $members tie]]}]
+    set centre [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+    dict set sites $cluster $centre
+    foreach member $members {
+        set box [[lindex $member 1] getBBox]
+        set apart_x [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - [lindex $centre 0])}]
+        set apart_y [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - [lindex $centre 1])}]
+        set widest [expr {max($widest, [microns [expr {$apart_x + $apart_y}]])}]
+    }
+}
+set none "no spare cells in the layout"
+set mix_detail [format "%d clusters with the whole mix, cells at most %.1f um from their centre, %d without %s" \
+    [dict size $sites] $widest [llength $mix_faults] [lrange $mix_faults 0 2]]
+verdict spare_mix [expr {[dict size $sites] > 0 && [llength $mix_faults] == 0}] \
+    [expr {[dict size $clusters] ? [string trimright $mix_detail] : $none}]
+
+set share [expr {$cell_area > 0 ? $spare_area / $cell_area : 0}]
+lassign $spare_share_limits share_low share_high
+verdict spare_share [expr {$share >= $share_low && $share <= $share_high}] \
+    [format "%.0f um2, %.2f%% of %.0f um2 of cells (%.0f%% to %.0f%%)" $spare_area [expr {100 * $share}] $cell_area \
+    [expr {100 * $share_low}] [expr {100 * $share_high}]]
+
+# Inputs tied means on a net driven by a spare tie cell of the same cluster,
+# which feeds nothing but spares and no more loads than the fanout limit.
+set untied {}
+set connected {}
+dict for {cluster members} $clusters {
+    foreach member $members {
+        lassign $member kind inst
+        if {$kind eq "tie"} continue
+        foreach iterm [$inst getITerms] {
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                if {$net eq "NULL"} {
+                    lappend untied "$pin open"
+                    continue
+                }
+                set drivers {}
+                set loads {}
+                foreach term [$net getITerms] {
+                    if {[$term isOutputSignal]} { lappend drivers [$term getInst] }
+                    if {[$term isInputSignal]} { lappend loads [[$term getInst] getName] }
+                }
+                set tie [lindex $drivers 0]
+                if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0 ||
+                    [[$tie getMaster] getName] ni $tie_masters || ![string match spare_${cluster}_tie* [$tie getName]]} {
+                    lappend untied "$pin on [$net getName]"
+                } elseif {[llength $loads] > $spare_tie_fanout || [llength [lsearch -all -not -glob $loads spare_*]] > 0} {
+                    lappend untied "$pin on [$net getName] with [llength $loads] loads"
+                }
+            } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+                if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                    lappend connected "$pin on [$net getName]"
+                }
+            }
+        }
+    }
+}
+set untied [lsort -unique $untied]
+verdict spare_inputs [expr {[dict size $clusters] > 0 && [llength $untied] == 0}] \
+    [expr {[dict size $clusters] ? "[llength $untied] spare inputs not tied within their cluster [lrange $untied 0 2]" : $none}]
+verdict spare_outputs [expr {[dict size $clusters] > 0 && [llength $connected] == 0}] \
+    [expr {[dict size $clusters] ? "[llength $connected] spare outputs connected [lrange $connected 0 2]" : $none}]
+
+set scanned {}
+dict for {cluster members} $clusters {
+    foreach member $members {
+        set inst [lindex $member 1]
+        if {[[$inst getMaster] getName] in $scan_masters || [dict exists $on_chain [$inst getName]]} {
+            lappend scanned [$inst getName]
+        }
+    }
+}
+verdict spare_scan [expr {[dict size $clusters] > 0 && [llength $scanned] == 0}] \
+    [expr {[dict size $clusters] ? "[llength $scanned] spares are scan flops or on a chain [lrange $scanned 0 2]" : $none}]
+
+# REACH OF THE SPARES
+# Each unit's logic cells, its ties to macro pins left out, are measured to the
+# nearest whole cluster, centre to centre and Manhattan.
+set unit_cells [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] in $tie_masters || [$master getType] ne "CORE"} continue
+    if {![regexp {^(u_[^.]+)\.} [$inst getName] -> unit]} continue
+    dict lappend unit_cells $unit $inst
+}
+set reach [expr {$spare_reach * $dbu}]
+set reach_rows {}
+foreach unit [lsort [dict keys $unit_cells]] {
+    set nearest_clusters [dict create]
+    set farthest 0.0
+    set farthest_cell ""
+    foreach inst [dict get $unit_cells $unit] {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set best Inf
+        set best_cluster ""
+        dict for {cluster centre} $sites {
+            set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+            if {$distance < $best} {
+                set best $distance
+                set best_cluster $cluster
+            }
+        }
+        if {$best_cluster ne ""} { dict set nearest_clusters $best_cluster 1 }
+        if {$best > $farthest} {
+            set farthest $best
+            set farthest_cell [$inst getName]
+        }
+    }
+    set count [dict size $nearest_clusters]
+    set ok [expr {$count > 0 && $farthest <= $reach}]
+    set shown [expr {$count > 0 ? [format "farthest cell %.1f um from a cluster" [microns $farthest]] : "no cluster"}]
+    set cells [llength [dict get $unit_cells $unit]]
+    verdict spare_reach_$unit $ok "$cells cells, $count clusters nearest, $shown (at most $spare_reach um) $farthest_cell"
+    lappend reach_rows [list $unit $cells $count [expr {$count > 0 ? [format %.0f [microns $farthest]] : "-"}]]
+}
+puts [table {unit cells clusters farthest_um} $reach_rows]
 
 finish

@@ -24,7 +24,8 @@ FLOORPLAN_CHECK = openroad -threads $(THREADS) -no_init -no_splash -exit scripts
 floorplan-check:
 	FLOORPLAN_SETTINGS=flow/settings.tcl FLOORPLAN_DEF=$(PLACED_DEF) $(FLOORPLAN_CHECK)
 
-# Each bad case must end in failure and name every check listed for it.
+# Each bad case must end in failure, name every check listed for it and pass
+# the items listed as sound.
 define floorplan_case
 	@mkdir -p $(SIGNOFF_OUT)
 	@log=$(SIGNOFF_OUT)/$(basename $(notdir $2))_$(basename $(notdir $1)).log; \
@@ -33,12 +34,20 @@ define floorplan_case
 	for name in $3; do \
 		grep -q "^FAIL $$name:" $$log || { echo "floorplan check missed $$name on $2 with $1, see $$log"; exit 1; }; \
 	done; \
+	for name in $4; do \
+		grep -q "^PASS $$name:" $$log || { echo "floorplan check failed the sound item $$name on $2 with $1, see $$log"; exit 1; }; \
+	done; \
 	echo "floorplan check caught $(words $3) faults with $(notdir $1) on $(notdir $2)"
 endef
 
 floorplan-selftest:
 	$(call floorplan_case,flow/settings.tcl,tests/cases/floorplan_bad.def,\
-		utilization slot_orientation directory_place keepout pin_sides supply_pins grid_layers full_scan chains)
+		utilization slot_orientation directory_place keepout pin_sides supply_pins grid_layers full_scan chains \
+		spare_mix spare_share spare_inputs spare_outputs spare_scan \
+		spare_reach_u_ingress spare_reach_u_format_egress spare_reach_u_apb_bridge)
+	$(call floorplan_case,flow/settings.tcl,tests/cases/spares_bad.def,\
+		spare_mix spare_share spare_inputs spare_outputs spare_scan spare_reach_u_lookup,\
+		spare_reach_u_ingress spare_reach_u_hit_egress spare_reach_u_apb_bridge)
 	$(call floorplan_case,tests/cases/floorplan_settings_bad.tcl,tests/cases/floorplan_bad.def,\
 		settings_utilization settings_layers settings_chains)
 
