@@ -72,7 +72,7 @@ proc clock_arrivals {pins corner {clock clk_core}} {
     set arrivals {}
     foreach pin $pins {
         with_output_to_variable text { report_arrival -scene $corner -digits 5 $pin }
-        if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
             dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2.0}]
         }
     }
@@ -202,7 +202,7 @@ proc domain_nodes {net} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal] || ![is_repeater $inst]} continue
-            if {[regexp {^(sram_clock_root|loop_capture_delay)} [$inst getName]]} continue
+            if {[regexp {^(sram_clock_root|sram_clock_spine|loop_capture_delay)} [$inst getName]]} continue
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend nodes [$output getNet]
@@ -283,6 +283,12 @@ set clock_slew_aim 0.135
 proc input_of {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} { return $iterm }
+    }
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
     }
 }
 

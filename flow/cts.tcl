@@ -48,9 +48,13 @@ insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports sc
 # one mux per tree. IHP's fanout limit of 8 binds the leaves too. A buffer
 # distance of 200 to 800 um only lengthened the tree (2.34 ns at 200 against
 # 1.59 ns without one), so the root wires are left to the tree builder.
+# The tree is built of buf_4 and larger. With buf_1 and buf_2 allowed, a
+# leaf behind a buf_1 on a long wire lay 0.20 ns after the mean at slow but
+# 0.07 ns at fast, and the delay cells hung on it swung with every load that
+# the schedule trim moved.
 set_dont_touch [get_cells {u_clock_reset.u_core_clock_mux.u_cell u_clock_reset.u_apb_clock_mux.u_cell}]
 set_cts_config -sink_clustering_size 8
-clock_tree_synthesis
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 estimate_parasitics -placement
 report_cts -out_file $out/cts.txt
 report_clock_latency -scenes slow > $out/latency_balanced.txt
@@ -86,41 +90,214 @@ while {$gap > 0.1} {
     set gap $left
 }
 
-set core_offsets [domain_offsets $core_root 0]
-
 # SRAM_CLOCK GROUP
-# Each bank of SRAMs (slots, directory, parity) gets a balanced subtree of
-# its own under one root buffer at the centre of its clock pins, and that
-# buffer is hung on an earlier node of the core tree. With each pin hung on a
-# node directly, the long wires to the parity bank gave -0.27 ns at slow but
-# only -0.08 ns at fast. One subtree for all 13 pins spanned the die, and its
-# routed wires spread the pins over 0.11 ns at slow.
+# The SRAM clock pins fall into clusters of macros that face each other
+# across a channel (each column of the slot bank and of the parity bank, and
+# the directory). Each cluster gets a root cell at the centre of its pins and
+# a spine of repeaters, at most 300 um apart, from a node of the core tree to the
+# root, so that the group's delay is made of cells rather than wire. One
+# subtree across the slot bank, on a 550 um wire under a 730 um wire from the
+# core tree, scaled its offset at fast to 0.33 times the offset at slow,
+# against about 0.43 for cells, and kept the bank's pins 13 ps inside the
+# window at fast.
+set cluster_span 200.0
+set spine_step 300.0
+set spine_tries 24
+set spine_mixed_tries 3
 set sram_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set banks [dict create]
-foreach iterm $sram_iterms {
-    dict lappend banks [lindex [split [[$iterm getInst] getName] .] 0] $iterm
+set spine_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
 }
-set schedule_jobs {}
-dict for {bank iterms} $banks {
-    set pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-    set bank_x 0.0
-    set bank_y 0.0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        set bank_x [expr {$bank_x + $x / double($dbu) / [llength $iterms]}]
-        set bank_y [expr {$bank_y + $y / double($dbu) / [llength $iterms]}]
+
+# Clusters of pins, each pin within the span of the cluster's first pin.
+proc pin_clusters {iterms span} {
+    set clusters {}
+    while {[llength $iterms]} {
+        set iterms [lassign $iterms seed]
+        lassign [iterm_xy $seed] seed_x seed_y
+        set members [list $seed]
+        set rest {}
+        foreach iterm $iterms {
+            lassign [iterm_xy $iterm] x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $span} {
+                lappend members $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set iterms $rest
+        lappend clusters $members
     }
-    set bank_node [nearest_node $core_offsets [expr {round($bank_x * $dbu)}] [expr {round($bank_y * $dbu)}]]
-    foreach iterm $iterms { $iterm connect $bank_node }
+    return $clusters
+}
+
+# Removes a spine, from the root back to the node, joining each cell's loads
+# to its input net.
+proc remove_spine {spine} {
+    foreach inst [lreverse $spine] {
+        set input_net [[input_of $inst] getNet]
+        set output_net [[output_of $inst] getNet]
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal]} { move_input $iterm $input_net }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+    }
+}
+
+# Builds a spine of the given number of stages, the root included, from a
+# node's driver to the root's input, with its repeaters evenly spaced on the
+# straight line between them. Returns the repeaters from the node down.
+proc build_spine {root net stages cell} {
+    set input [input_of $root]
+    move_input $input $net
+    lassign [iterm_xy [$net getFirstOutput]] from_x from_y
+    lassign [iterm_xy $input] to_x to_y
+    set spine {}
+    set load [get_pins [$root getName]/[[$input getMTerm] getName]]
+    for {set step [expr {$stages - 1}]} {$step >= 1} {incr step -1} {
+        set share [expr {double($step) / $stages}]
+        set location [list [expr {$from_x + ($to_x - $from_x) * $share}] [expr {$from_y + ($to_y - $from_y) * $share}]]
+        set inst [odb_inst [insert_buffer -buffer_cell $cell -load_pins $load \
+            -buffer_name sram_clock_spine -net_name sram_clock_spine -location $location]]
+        set spine [linsert $spine 0 $inst]
+        set load [get_pins [$inst getName]/[[[input_of $inst] getMTerm] getName]]
+    }
+    return $spine
+}
+
+# Fewest stages for a spine from a node's driver to a point, at most
+# spine_step um apart.
+proc spine_stages {net x y} {
+    lassign [iterm_xy [$net getFirstOutput]] from_x from_y
+    expr {max(1, int(ceil((abs($x - $from_x) + abs($y - $from_y)) / $::spine_step)))}
+}
+
+# Tries each size of spine and root on the spine as it stands, leaves the
+# best, and returns {error sizes root_cell ranges}. A mixed spine has its
+# first stages of the smallest cell and the rest of the largest: weak cells
+# on long wires scale like the loaded leaves of the tree (0.40 of the slow
+# delay at fast), strong ones like a free cell (0.45), so the mix sets the
+# ratio as well as the delay.
+proc size_spine {root spine pins plan {mixed 0}} {
+    set sizings [lmap cell $::spine_cells { lrepeat [llength $spine] $cell }]
+    if {$mixed} {
+        for {set weak 1} {$weak < [llength $spine]} {incr weak} {
+            lappend sizings [concat [lrepeat $weak [lindex $::spine_cells 0]] \
+                [lrepeat [expr {[llength $spine] - $weak}] [lindex $::spine_cells end]]]
+        }
+    }
+    if {[llength $sizings] == 0 || [llength $spine] == 0} { set sizings [list {}] }
+    set best {}
+    foreach sizing [lsort -unique $sizings] {
+        foreach inst $spine cell $sizing {
+            if {[[$inst getMaster] getName] ne $cell} { replace_cell [get_cells [$inst getName]] $cell }
+        }
+        foreach root_cell $::sram_cells {
+            replace_cell [get_cells [$root getName]] $root_cell
+            estimate_parasitics -placement
+            set ranges [offset_ranges $pins]
+            set error [plan_error $ranges $plan]
+            if {[worst_slew $pins typ] > $::clock_slew_aim} { set error [expr {$error + 1.0}] }
+            if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $sizing $root_cell $ranges] }
+        }
+    }
+    lassign $best error sizing root_cell
+    foreach inst $spine cell $sizing { replace_cell [get_cells [$inst getName]] $cell }
+    replace_cell [get_cells [$root getName]] $root_cell
+    return $best
+}
+
+proc sizing_text {sizing} {
+    if {[llength $sizing] == 0} { return "no spine" }
+    set counts [dict create]
+    foreach cell $sizing { dict incr counts [string map {sg13g2_ ""} $cell] }
+    join [lmap {cell count} $counts { string cat $count " x " $cell }] " + "
+}
+
+set sram_plan [dict get $schedule_plan sram_clock]
+set sram_roots {}
+set sram_spines {}
+foreach cluster [pin_clusters $sram_iterms $cluster_span] {
+    set pins [lmap iterm $cluster { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    set centre_x [mean_of [lmap iterm $cluster { lindex [iterm_xy $iterm] 0 }]]
+    set centre_y [mean_of [lmap iterm $cluster { lindex [iterm_xy $iterm] 1 }]]
+    set offsets [domain_offsets $core_root 1]
+    set first [nearest_node $offsets [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]]
+    foreach iterm $cluster { $iterm connect $first }
     set root [odb_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-        -buffer_name sram_clock_root -net_name sram_clock -location [list $bank_x $bank_y]]]
-    if {[llength $iterms] > 1} {
-        clock_tree_synthesis -clk_nets [[[lindex $iterms 0] getNet] getName]
+        -buffer_name sram_clock_root -net_name sram_clock -location [list $centre_x $centre_y]]]
+
+    # Nodes are ranked by the offset that a spine of each size foretells, from
+    # its delay per stage measured on the nearest node, with up to six stages
+    # more than the distance asks, and the best few are built.
+    set mean [dict create slow [unscheduled_mean slow] fast [unscheduled_mean fast]]
+    set stages [expr {max(4, [spine_stages $first $centre_x $centre_y])}]
+    set spine [build_spine $root $first $stages [lindex $spine_cells 1]]
+    lassign [dict get $offsets $first] node_slow node_fast
+    set stage_delays [dict create]
+    foreach cell $spine_cells {
+        foreach inst [concat $spine [list $root]] { replace_cell [get_cells [$inst getName]] $cell }
+        estimate_parasitics -placement
+        lassign [offset_ranges $pins] slow_low slow_high fast_low fast_high
+        dict set stage_delays $cell [list [expr {(($slow_low + $slow_high) / 2 - $node_slow) / $stages}] \
+            [expr {(($fast_low + $fast_high) / 2 - $node_fast) / $stages}]]
     }
-    estimate_parasitics -placement
-    set job [list $root $pins $sram_cells [dict get $schedule_plan sram_clock] sram_clock 0 $core_root 1]
-    choose_node {*}[lrange $job 0 5] [domain_offsets $core_root 1] 16
-    lappend schedule_jobs $job
+    remove_spine $spine
+    set ranked {}
+    dict for {net offset} $offsets {
+        if {![has_room $net]} continue
+        set fewest [spine_stages $net $centre_x $centre_y]
+        lassign $offset node_slow node_fast
+        dict for {cell delays} $stage_delays {
+            lassign $delays stage_slow stage_fast
+            for {set stages $fewest} {$stages <= $fewest + 6} {incr stages} {
+                set error [expr {max(abs($node_slow + $stages * $stage_slow - $sram_plan), \
+                    abs($node_fast + $stages * $stage_fast - $sram_plan))}]
+                lappend ranked [list $error $net $stages]
+            }
+        }
+    }
+    set tried [dict create]
+    set candidates {}
+    foreach candidate [lsort -real -index 0 $ranked] {
+        if {[dict exists $tried [lrange $candidate 1 2]]} continue
+        dict set tried [lrange $candidate 1 2] 1
+        lappend candidates $candidate
+        if {[llength $candidates] >= $spine_tries} break
+    }
+    set tried {}
+    foreach candidate $candidates {
+        lassign $candidate foretold net stages
+        set spine [build_spine $root $net $stages [lindex $spine_cells 1]]
+        lassign [size_spine $root $spine $pins $sram_plan] error sizing root_cell ranges
+        puts [format "sram_clock %s on %s, %s and %s: %s (foretold %.3f)" [$root getName] [$net getName] \
+            [sizing_text $sizing] $root_cell [describe $ranges $sram_plan] $foretold]
+        lappend tried [list $error $net $stages]
+        remove_spine $spine
+    }
+
+    # The best few are built again and tried with mixed spines.
+    set best {}
+    foreach candidate [lrange [lsort -real -index 0 $tried] 0 [expr {$spine_mixed_tries - 1}]] {
+        lassign $candidate measured net stages
+        set spine [build_spine $root $net $stages [lindex $spine_cells 1]]
+        lassign [size_spine $root $spine $pins $sram_plan 1] error sizing root_cell ranges
+        puts [format "sram_clock %s on %s, %s and %s: %s (mixed)" [$root getName] [$net getName] \
+            [sizing_text $sizing] $root_cell [describe $ranges $sram_plan]]
+        if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $stages] }
+        remove_spine $spine
+    }
+    lassign $best error net stages
+    set spine [build_spine $root $net $stages [lindex $spine_cells 1]]
+    lassign [size_spine $root $spine $pins $sram_plan 1] error sizing root_cell ranges
+    puts [format "sram_clock %s kept on %s, %s and %s: %s" [$root getName] [$net getName] \
+        [sizing_text $sizing] $root_cell [describe $ranges $sram_plan]]
+    lappend sram_roots [list $root $spine $pins]
+    lappend sram_spines {*}$spine
 }
 
 # LOOP_CAPTURE GROUP
@@ -137,6 +314,7 @@ dict for {bank iterms} $banks {
 # to a fast buffer for slew, which left its sinks 3 ps inside the plan's
 # window at fast. Groups within 50 um of a leaf left single registers, whose
 # lightly loaded delay cells fell 20 ps short of the window at fast.
+set schedule_jobs {}
 set loop_reach 200
 set loop_group_size 3
 set loop_group_span 100.0
@@ -203,7 +381,14 @@ set mean [dict create slow [unscheduled_mean slow] fast [unscheduled_mean fast]]
 foreach job $schedule_jobs {
     choose_node {*}[lrange $job 0 5] [domain_offsets {*}[lrange $job 6 7]] 3
 }
-set schedule_insts [lmap job $schedule_jobs { lindex $job 0 }]
+foreach cluster $sram_roots {
+    lassign $cluster root spine pins
+    lassign [size_spine $root $spine $pins $sram_plan 1] error sizing root_cell ranges
+    puts [format "sram_clock %s, %s and %s: %s" [$root getName] [sizing_text $sizing] $root_cell \
+        [describe $ranges $sram_plan]]
+}
+set schedule_insts [concat [lmap job $schedule_jobs { lindex $job 0 }] [lmap cluster $sram_roots { lindex $cluster 0 }] \
+    $sram_spines]
 set_dont_touch [get_cells [lmap inst $schedule_insts { $inst getName }]]
 estimate_parasitics -placement
 report_schedule $out/schedule_built.txt

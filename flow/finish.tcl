@@ -60,9 +60,13 @@ set trim_tries 4
 set trim_steps {-60 -40 -20 0 10 20 30 45 60 80}
 # A move must foretell this much gain over the measured standing choice.
 set move_gain 0.005
+# A loop_capture cell may move to a node within 200 um, as far as the clock
+# tree stage reaches. Within 120 um the cells that bound the margin found
+# only leaves that were early at both corners.
 set trim_cells {
     sram_clock_root* {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0
-    loop_capture_delay* {sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd2_1} 120
+    sram_clock_spine* {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} 0
+    loop_capture_delay* {sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd2_1} 200
 }
 
 proc mean_now {} {
@@ -78,7 +82,18 @@ proc judged_error {ranges slew plan} {
 }
 
 proc plan_of {name} {
-    dict get $::schedule_plan [expr {[string match sram_clock_root* $name] ? "sram_clock" : "loop_capture"}]
+    dict get $::schedule_plan [expr {[string match sram_clock_* $name] ? "sram_clock" : "loop_capture"}]
+}
+
+# A spine's repeaters and its root drive the same sinks, so they take one
+# change a round between them: the root's name stands for all.
+proc trim_group {inst} {
+    while {[string match sram_clock_spine* [$inst getName]]} {
+        foreach iterm [[[output_of $inst] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { set inst [$iterm getInst] }
+        }
+    }
+    $inst getName
 }
 
 # Measures a cell as it stands on the extracted wires and remembers the choice.
@@ -339,6 +354,7 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
     foreach job $schedule_insts { dict set located [[lindex $job 0] getName] [[lindex $job 0] getLocation] }
     set moved_nets [dict create]
     set node_claims [dict create]
+    set group_claims [dict create]
     set ranked [lsort -real -decreasing -index 1 [lmap job $schedule_insts {
         set name [[lindex $job 0] getName]
         if {![dict exists $measured $name]} continue
@@ -349,11 +365,12 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
         set name [$inst getName]
         lassign [dict get $measured $name] ranges error
         set node [[input_of $inst] getNet]
-        if {[dict exists $node_claims $node]} continue
+        if {[dict exists $node_claims $node] || [dict exists $group_claims [trim_group $inst]]} continue
         set standing [[$inst getMaster] getName]
         lassign [choose_trim $inst $ranges $options $reach] chosen net option
         if {$net eq $node && $option eq $standing && [$inst getLocation] eq [dict get $located $name]} continue
         dict set node_claims $node 1
+        dict set group_claims [trim_group $inst] 1
         puts [format "trim round %d %s: %s on %s %.3f ns from plan, now %s on %s (%.3f ns)" $round $name $standing \
             [$node getName] $error $option [$net getName] $chosen]
         dict set trimmed_cells $name 1
