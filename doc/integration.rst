@@ -4,8 +4,8 @@ sector_cache integration notes
 ``sector_cache`` is delivered as one flat hard block. ``make handoff`` builds its views from the layout that the last
 whole sign-off run judged, and refuses to write the manifest if any view differs from what that run judged or wrote.
 The ports and registers are specified in the interface specification, and the figures behind these notes are
-derived in the specification. Figures quoted here come from the release run of version 1.0 (runs/signoff_release.rst) unless a line
-names another run.
+derived in the specification. Figures quoted here come from the whole sign-off run of release 1.1
+(runs/signoff_release_1_1.rst) unless a line names another run.
 
 Hand-off
 --------
@@ -44,7 +44,7 @@ Clocks
   asynchronous, and the block crosses between them only inside its APB bridge.
 * scan_clk comes from the test controller and is used only when ``test_mode`` is 1.
 * Each clock port feeds one tree. The mean arrival at the block's registers, which the port budgets count from, is
-  1.795 ns for clk_core and 1.684 ns for pclk at slow, and 0.780 and 0.701 ns at fast. The chip's tree must deliver
+  1.881 ns for clk_core and 1.803 ns for pclk at slow, and 0.784 and 0.752 ns at fast. The chip's tree must deliver
   each clock to the port that much ahead of its own registers on the other side of a budget, or time the interface
   with the Liberty view, which holds the insertion delay.
 
@@ -53,12 +53,13 @@ Clock schedule and interface timing
 
 Two groups inside the block are clocked off the balanced tree on purpose: the 13 SRAM clock pins about 0.25 ns early
 and 156 loop-capture registers about 0.25 ns late, to give the SRAM read paths and the parity and lookup loops their
-time. No port has a timing path to or from a scheduled sink (a query of the released layout at slow found none),
+time. No port has a timing path to or from a scheduled sink (a query of the layout of release 1.0 at slow found
+none, and release 1.1 changed no port, constraint or RTL),
 and the port budgets count from the mean arrival at the unscheduled flops, so the schedule does not move any port
 budget. It shows at the chip in two places only:
 
 * The insertion delay that the Liberty views carry is that of the unscheduled flops. The latest clk_core sink, a
-  loop-capture register, sees the clock 2.151 ns after the port at slow.
+  loop-capture register, sees the clock 2.240 ns after the port at slow.
 * Hold inside the block is closed at fast with the schedule in place (the hand-off's hold buffer table). The chip
   cannot resize or move the block's clock cells, since the block is hard.
 
@@ -87,15 +88,19 @@ check arc. Their clock-to-output arcs carry no derate, so the chip times the blo
 the Liberty check's wrapper does. Each view was compared with flat timing of the same layout (``liberty_check.rst``,
 runs/signoff_release.rst). Every port group agrees within 20 ps, except these, for the reasons given:
 
-* Output groups (``dec_ready``, ``bm_``, ``lkp_``, ``fmt_``, ``apb_`` and ``scan_out`` outputs) read 29 to
-  168 ps less slack in the view. Flat timing credits the clock path that the launching register shares with the
+* Output groups (``dec_ready``, ``bm_``, ``lkp_``, ``fmt_``, ``apb_`` and ``scan_out`` outputs) read 27 to
+  129 ps less slack in the view. Flat timing credits the clock path that the launching register shares with the
   budget's reference register, and a view cannot. The view is pessimistic by that credit.
-* ``apb_irq`` reads 1.819 ns less setup slack in the view at slow. Its bound ignores clock latency, and the view's
+* ``apb_irq`` reads 2.019 ns less setup slack in the view at slow. Its bound ignores clock latency, and the view's
   clock-to-output arc includes it. The view is pessimistic.
-* ``rst_core_n`` and ``presetn`` read 1.642 ns more setup slack in the view at slow. Their bound ignores clock
+* ``rst_core_n`` and ``presetn`` read 1.776 ns more setup slack in the view at slow. Their bound ignores clock
   latency, and the view's setup arc takes the synchronizers' insertion delay off. The view is optimistic here, so the
   chip must not read the reset inputs' bound from the view: their release only has to reach the block's
-  synchronizers within 8 ns, which the block closes inside with 6.850 ns to spare at slow.
+  synchronizers within 8 ns, which the block closes inside with 6.878 ns to spare at slow.
+* ``scan_in[6]`` reads 26 ps less setup slack in the view at slow and 20 ps at fast. Its port drives 0.184 pF of wire
+  to the first buffer, and the view takes the driving cell's delay into that capacitance as a lump where flat timing
+  credits the wire's shielding. The view is pessimistic. The Liberty check has no measured figure for this cause and
+  fails the item, which stands in the block's pending list.
 
 Port budgets
 ------------
@@ -192,6 +197,14 @@ at twice the pitch, VDD at y = 200 + 400m um and VSS at y = 400 + 400m um, it is
 (``make feed-sensitivity``, same record), so the drop depends little on the strap pitch. The block's limit is 3% per
 rail from the feed points, and the chip's own drop up to them comes on top. A chip grid with other strap positions
 must be checked again with ``make feed-sensitivity FEED_PITCH=um``, or with its own feed points.
+
+Spare cells
+-----------
+
+The base layers hold 71 clusters of spare cells (710 cells, 1.43% of the cell area), with a cluster within 200 um of
+every unit's logic. Each cluster has a NAND2, a NOR2, an XNOR2, two inverters, a mux, a buffer and a flop with reset,
+with their inputs tied low and their outputs open, and every cell is named ``spare_*``. A metal-only change claims
+them as the specification describes (section Spare cells), and the changed block is signed off again in full.
 
 Deviations
 ----------

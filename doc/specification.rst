@@ -859,18 +859,110 @@ Insertion delay stays at most 2.7 ns at slow with the scheduled sinks included, 
 about 2.35 ns. Skew among the unscheduled flops stays at most 0.6 ns. The root enters at the middle of the north edge.
 
 The schedule is judged on the sign-off run's parasitics of each corner, with 12% more capacitance at slow and 12%
-less at fast, and the flow extracts the same way. The ratio of fast to slow offset is not the same for every group.
-The slot bank's subtree runs along the north edge with long wires, whose delay changes less between the corners than
-a cell's, and its offset at fast is only 0.33 times the one at slow. A shift of the whole group by its root cell
-moves the two corners about 0.43 to 1, so the slot bank's sinks cannot lie 25 ps inside the window at both corners
-without a subtree of shorter wires. On the released layout they lie 47 ps inside at slow and 13 ps at fast.
+less at fast, and the flow extracts the same way.
+
+The ratio r of a group's offset at fast to its offset at slow sets the margin that the window leaves. A group without
+spread is best placed where both corners keep the same margin m. For sram_clock that is at s = -0.50 / (1 + r) ns at
+slow, with m = (0.40 r - 0.10) / (1 + r), and loop_capture is the mirror image. The unscheduled flops' mean arrival
+scales with r = 0.417 on the final layout (1.870 ns at slow, 0.780 ns at fast), so a group that scales like the
+tree balances near -0.35 ns at slow and -0.15 ns at fast with about 47 ps of margin. A spread of d at slow that
+scales like the offsets costs r d / (1 + r) of it, so the 25 ps margin leaves room for about 75 ps of spread at slow.
+A spread that is the same at both corners costs d / 2, and about 44 ps fits.
+
+Each part of a path has its own ratio, and a group's offset scales with its path from the node where it leaves the
+core tree. On the sign-off parasitics of the layout of release 1.0 a long wire scaled 0.82 (the 726 um wire into the
+slot bank's root, 69 ps at slow and 56 ps at fast), a lightly loaded buffer about 0.45, and a buffer that drives a
+long wire about 0.40, because the sign-off adds 12% of capacitance at slow and takes 12% away at fast. The slot
+bank's subtree of that layout, with one 550 um wire across the bank, scaled 0.50, and its pins reached only -0.113 ns
+at fast.
+
+SRAM clock spines
+^^^^^^^^^^^^^^^^^
+
+The 13 SRAM clock pins form five clusters: the two pins of each column of the slot bank, the four pins of each
+column of the parity bank, and the directory's pin. Each cluster has a root cell at the centre of its pins, which
+reaches them over at most 70 um, and a spine of repeaters at most 300 um apart from a node of the core tree to the
+root. The clock tree stage builds the 24 spines that its estimate ranks best for each cluster, from nodes that clock
+no register directly, sizes each with a uniform spine and each root size, and tries mixed spines on the best three,
+whose first stages are buf_2 and the rest buf_8. A buf_2 on a 300 um stage is loaded like a leaf buffer and scales
+about 0.40, a buf_8 about 0.45, so the mix sets the ratio as well as the delay. The finish stage trims the roots and
+the spine cells on the extracted wires, one cell of a cluster a round.
+
+The five spines of the final layout, with each cluster's offset on the sign-off run's parasitics (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Node of the core tree
+     - Spine
+     - Root
+     - Offset at slow
+     - Offset at fast
+   * - slot bank, west column (``u_slot0``, ``u_slot2``)
+     - ``clknet_0``, below the tree's first buffer
+     - 6 buf_2
+     - buf_16
+     - -0.343
+     - -0.194
+   * - slot bank, east column (``u_slot1``, ``u_slot3``)
+     - ``clknet_0``
+     - 2 buf_8, 5 buf_2
+     - buf_8
+     - -0.268
+     - -0.156
+   * - parity bank, P column (``u_p_low``, ``u_p_high``)
+     - ``clknet_2_0``
+     - 3 buf_8, 1 buf_2
+     - buf_16
+     - -0.357
+     - -0.167
+   * - parity bank, Q column (``u_q_low``, ``u_q_high``)
+     - ``clknet_3_0_0``
+     - 3 buf_8
+     - buf_4
+     - -0.335
+     - -0.148
+   * - directory
+     - ``clknet_0``
+     - 7 buf_8
+     - buf_4
+     - -0.328
+     - -0.151
+
+Every SRAM clock pin lies at least 43 ps inside its window at slow and 48 ps at fast, against 47 and 13 ps on the
+layout of release 1.0.
+
+loop_capture spread
+^^^^^^^^^^^^^^^^^^^
+
+On the layout of release 1.0 the loop_capture sinks spread over 73 ps at slow (+0.293 to +0.366 ns) and 46 ps at
+fast. The sinks of one delay cell lie within 1 ps of each other, so the spread lies between cells, and it comes from
+the nodes that they hang on. A ``dlygate4sd2_1`` adds about 0.35 ns at slow and 0.15 ns at fast, close to the tree's
+ratio, but the leaves of the tree did not keep one ratio. Two leaves that the delay cells had emptied of their
+registers were driven through a buf_1 on a long wire and lay 0.125 and 0.192 ns after the mean at slow but only 0.035
+and 0.060 ns at fast. Leaves beside the parity bank lay 0.06 ns before the mean at slow and 0.01 ns at fast. The cell
+sizes step the offset by 80 to 100 ps at slow, so a cell on such a leaf cannot land near the middle of the window at
+both corners, and the cells on the two late leaves held the group's lowest fast offset (+0.121 ns). The trim then
+swung those cells, because every load that it moved changed the buf_1's delay.
+
+The core tree is now built of buf_4 and larger cells only, and the trim may move a delay cell to any node of its
+domain within 200 um. On the final layout the group spreads over 110 ps at slow (+0.259 to
++0.369 ns) and 47 ps at fast (+0.121 to +0.168 ns), with 31 and 21 ps of margin, so the 25 ps margin is still missed
+at fast. The sinks nearest that edge hang on ``dlygate4sd1_1`` cells on two leaves whose offsets are -0.028 and
+-0.019 ns at slow but +0.007 and +0.012 ns at fast. A ``dlygate4sd2_1`` there adds about 80 ps at slow and 35 ps at
+fast, which would leave both corners over 50 ps inside. The trim chose it in its third round, but the rounds after
+it swung the worst cell between 0.129 and 0.145 ns from plan, and the round that was put back at the end, the one
+with the lowest worst error, held the smaller cell. The changes that were tried are in the run record
+(runs/schedule_spines.rst).
 
 Hold buffers
 ~~~~~~~~~~~~
 
 The hold buffer check follows each hold buffer of the released layout to the endpoints that it feeds and splits the
 buffers into three classes. Slacks are at the fast corner on the sign-off run's fast parasitics, in func mode and in
-shift mode, and each class's worst slack counts every endpoint of the class, buffered or not.
+shift mode, and each class's worst slack counts every endpoint of the class, buffered or not. The figures are those
+of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -882,45 +974,48 @@ shift mode, and each class's worst slack counts every endpoint of the class, buf
      - Worst hold, func (ns)
      - Worst hold, shift (ns)
    * - SRAM data, address, mask and enable inputs
-     - 612
-     - 6,590
-     - 1.02%
-     - 0.095
-     - 0.095
+     - 391
+     - 5,008
+     - 0.77%
+     - 0.110
+     - 0.110
    * - loop_capture data pins
-     - 266
-     - 2,939
-     - 0.46%
-     - 0.113
-     - 0.113
+     - 242
+     - 2,758
+     - 0.42%
+     - 0.126
+     - 0.126
    * - everything else
-     - 234
-     - 1,856
-     - 0.29%
-     - 0.098
-     - 0.104
+     - 100
+     - 807
+     - 0.12%
+     - 0.108
+     - 0.108
    * - total
-     - 1,112
-     - 11,385
-     - 1.77%
-     - 0.095
-     - 0.095
+     - 733
+     - 8,573
+     - 1.32%
+     - 0.108
+     - 0.108
 
-Most of the buffers sit on SRAM inputs, as estimated above (about 630). The early SRAM clock is not their cause,
-since an early capture edge gives hold more room. The macros need 0.378 ns of hold at fast, and the worst SRAM path
-(``u_parity.q_sum_q[48]`` to ``B_DIN[16]`` of the Q high macro) is launched at 0.868 ns and captured at 0.679 ns, so
-the schedule covers about half of that hold. The remaining half is buffered.
+Most of the buffers sit on SRAM inputs, fewer than estimated above (about 630). The early SRAM clock is not their
+cause, since an early capture edge gives hold more room. The macros need 0.356 ns of hold at fast, and the worst SRAM
+path (``u_parity.q_sum_q[42]`` to ``B_DIN[10]`` of the Q high macro) is launched at 0.868 ns and captured at
+0.664 ns, so the schedule covers about half of that hold. The remaining half is buffered.
 
-The delayed loop_capture clock is what the requirements warn of, and it costs the 266 buffers of the second class.
-Every one sits on a path launched by another register, clocked on average 0.25 ns before the capture (the worst,
-``u_slot_control.set_q_q[1][0]`` into ``victim_q[5]``, launches at 0.733 ns and captures at 0.962 ns). With the
-flop's own hold time of about -0.1 ns these paths keep no margin without a buffer. After repair the worst hold slack
-into the group is 0.113 ns at fast, more than in the other two classes, so the schedule leaves no hold exposure on
-the released layout. Of the 234 other buffers, 109 sit on paths between registers, 43 guard input ports with a zero
-minimum input delay, and 82 have no hold path in func mode. Those serve shift mode, where both trees run on scan_clk.
+The delayed loop_capture clock is what the requirements warn of, and it costs the 242 buffers of the second class.
+Nearly every one sits on a path launched by another register, clocked on average 0.25 ns before the capture (the
+worst, ``u_slot_control.state_q[1][0]`` into ``pin_count_q[2][1]``, launches at 0.745 ns and captures at 0.968 ns).
+With the flop's own hold time of about -0.09 ns these paths keep no margin without a buffer. After repair the worst
+hold slack into the group is 0.126 ns at fast, more than in the other two classes, so the schedule leaves no hold
+exposure on the released layout. Of the 100 other buffers, 45 sit on paths between registers, 28 guard input ports
+with a zero minimum input delay, and 27 have no hold path in func mode. Those serve shift mode, where both trees run
+on scan_clk.
 
-The 1.77% leaves room for about 40,000 um² more before the 8% limit. The flow repairs hold with a margin of 0.05 ns,
-and every class keeps at least 0.095 ns in the sign-off timing.
+The 1.32% leaves room for about 43,000 um² more before the 8% limit. The flow repairs hold with a margin of 0.05 ns,
+and every class keeps at least 0.108 ns in the sign-off timing. Release 1.0 had 1,112 buffers (1.77%). The count moves
+with the clock tree and the trim (932 on the first layout with spare cells, runs/place_spares.rst), so we ascribe the
+difference to no single change.
 
 Floorplan
 ---------
@@ -1195,7 +1290,7 @@ to 56.9% and the final one from 57.6% to 57.8%.
      - Final
    * - standard-cell area
      - 621,878 um²
-     - 650,671 um²
+     - 649,570 um²
    * - spare share of it
      - 1.49%
      - 1.43%
