@@ -192,8 +192,8 @@ Supply
 The supply pins are the block's TopMetal1 straps, 4 um wide, one VDD and one VSS in every 90 um. We assume that the
 chip's TopMetal2 straps run east to west above the block, VDD at y = 100 + 200m um and VSS at y = 200 + 200m um from
 the die's south edge, and that the chip joins them to the block's straps of the same net where they cross. With that
-feed the static drop at 54.6 mW is 0.064% on VDD and 0.074% on VSS (runs/signoff_release.rst). With the chip's straps
-at twice the pitch, VDD at y = 200 + 400m um and VSS at y = 400 + 400m um, it is 0.083% on VDD and 0.094% on VSS
+feed the static drop at 55.0 mW is 0.069% on VDD and 0.058% on VSS (runs/signoff_release_1_1.rst). With the chip's straps
+at twice the pitch, VDD at y = 200 + 400m um and VSS at y = 400 + 400m um, it is 0.088% on VDD and 0.080% on VSS
 (``make feed-sensitivity``, same record), so the drop depends little on the strap pitch. The block's limit is 3% per
 rail from the feed points, and the chip's own drop up to them comes on top. A chip grid with other strap positions
 must be checked again with ``make feed-sensitivity FEED_PITCH=um``, or with its own feed points.
