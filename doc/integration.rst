@@ -98,7 +98,7 @@ runs/signoff_release.rst). Every port group agrees within 20 ps, except these, f
   chip must not read the reset inputs' bound from the view: their release only has to reach the block's
   synchronizers within 8 ns, which the block closes inside with 6.878 ns to spare at slow.
 * ``scan_in[6]`` reads 26 ps less setup slack in the view at slow and 20 ps at fast. Its port drives 0.184 pF of wire
-  to the first buffer, and the view takes the driving cell's delay into that capacitance as a lump where flat timing
+  to the first buffer, 760 um inside the block, and the view takes the driving cell's delay into that capacitance as a lump where flat timing
   credits the wire's shielding. The view is pessimistic. The Liberty check has no measured figure for this cause and
   fails the item, which stands in the block's pending list.
 

@@ -119,8 +119,10 @@ The same run's Liberty check failed two items that passed on release 1.0, by 6 p
     FAIL scan_in_setup_slow: flat 2.947 ns (scan_in[6]), wrapper 2.921 ns (scan_in[6]), difference -26 ps, over 20 ps
     FAIL scan_in_setup_fast: flat 4.162 ns (scan_in[6]), wrapper 4.142 ns (scan_in[6]), difference -20 ps, over 20 ps
 
-On release 1.0 the same port read -20 ps at slow. Its net runs from the pin to a buf_1 with 0.184 pF of wire. Flat
+On release 1.0 the same port read -20 ps at slow. The placement's setup repair had already replaced the port's input
+buffer there by a buf_1 (``rebuffer2993``) 760 um inside the block, so the port's net carries 0.184 pF of wire. Flat
 timing gives the port's driving cell 0.397 ns into that net at slow, and the wrapper, which sees the view's pin
 capacitance as a lump, 0.430 ns. The other input groups, whose ports have a buffer beside the pin (scan_in[5]: 0.004
 pF on the port's net), agree within 1 ps. The view is pessimistic, but the check lists no
-difference without a figure that accounts for it, so the item stays in signoff/pending.
+difference without a figure that accounts for it, so the item stays in signoff/pending. Keeping the port buffers out
+of the placement's setup repair would remove the cause; it changes the placement, and was left for a later release.

@@ -125,8 +125,10 @@ Open:
   a wider reach for the trim (kept), the group's registers off the tree while it is built, and two changes to the
   trim's last rounds (`runs/schedule_spines.rst`).
 - **Liberty check, scan_in.** The views read 26 ps (slow) and 20 ps (fast) less setup slack from `scan_in[6]` than
-  flat timing, over the 20 ps limit. The port drives 0.184 pF of wire to its first buffer, which the view takes as a
-  lumped load. The view is pessimistic; the check has no measured figure for the cause yet.
+  flat timing, over the 20 ps limit. The placement's setup repair replaced the port's input buffer by one 760 um inside the
+  block, and the view takes the port's 0.184 pF of wire as a lumped load. The view is pessimistic; the check has no
+  measured figure for the cause. Keeping port buffers out of that repair would remove it, at the cost of a new
+  placement.
 - Stand-ins, listed as deviations in the integration notes: the kit ships its fast SRAM views at -55 C only, and they
   stand in for the -40 C corner in the flow, the sign-off and the block's fast Liberty view; the two-port parity
   macro has no Liberty view named in the sign-off configuration, so the command reads the kit's own views of it.
