@@ -216,6 +216,12 @@ puts [format "spares: %d clusters of %.1f um2, %d cells, %.2f %% of %.0f um2 of 
 # PORTS AND DESIGN RULES
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# The port buffers stay beside their pins. The setup repair replaced the
+# buffer of scan_in[6] by a buf_1 760 um inside, which left 0.184 pF of wire
+# on the port, a load for the chip and a lump in the block's Liberty view.
+set port_buffers [get_cells -quiet {input* output*}]
+set_dont_touch $port_buffers
 repair_design
 
 # SETUP REPAIR
