@@ -44,7 +44,7 @@ Clocks
   asynchronous, and the block crosses between them only inside its APB bridge.
 * scan_clk comes from the test controller and is used only when ``test_mode`` is 1.
 * Each clock port feeds one tree. The mean arrival at the block's registers, which the port budgets count from, is
-  1.881 ns for clk_core and 1.803 ns for pclk at slow, and 0.784 and 0.752 ns at fast. The chip's tree must deliver
+  1.803 ns for clk_core and 1.690 ns for pclk at slow, and 0.824 and 0.706 ns at fast. The chip's tree must deliver
   each clock to the port that much ahead of its own registers on the other side of a budget, or time the interface
   with the Liberty view, which holds the insertion delay.
 
@@ -59,7 +59,7 @@ and the port budgets count from the mean arrival at the unscheduled flops, so th
 budget. It shows at the chip in two places only:
 
 * The insertion delay that the Liberty views carry is that of the unscheduled flops. The latest clk_core sink, a
-  loop-capture register, sees the clock 2.240 ns after the port at slow.
+  loop-capture register, sees the clock 2.164 ns after the port at slow.
 * Hold inside the block is closed at fast with the schedule in place (the hand-off's hold buffer table). The chip
   cannot resize or move the block's clock cells, since the block is hard.
 
@@ -86,28 +86,27 @@ Liberty views and their corners
 The setup and hold arcs of the views were written from the block's derated timing, and a derate does not scale a
 check arc. Their clock-to-output arcs carry no derate, so the chip times the block with its usual 5% cell derate, as
 the Liberty check's wrapper does. Each view was compared with flat timing of the same layout (``liberty_check.rst``,
-runs/signoff_release.rst). Every port group agrees within 20 ps, except these, for the reasons given:
+runs/signoff_release_1_1.rst). Every port group agrees within 20 ps, except these, for the reasons given:
 
-* Output groups (``dec_ready``, ``bm_``, ``lkp_``, ``fmt_``, ``apb_`` and ``scan_out`` outputs) read 27 to
-  129 ps less slack in the view. Flat timing credits the clock path that the launching register shares with the
+* Output groups (``dec_ready``, ``bm_``, ``lkp_``, ``fmt_``, ``apb_`` and ``scan_out`` outputs) read 34 to
+  118 ps less slack in the view. Flat timing credits the clock path that the launching register shares with the
   budget's reference register, and a view cannot. The view is pessimistic by that credit.
-* ``apb_irq`` reads 2.019 ns less setup slack in the view at slow. Its bound ignores clock latency, and the view's
+* ``apb_irq`` reads 1.924 ns less setup slack in the view at slow. Its bound ignores clock latency, and the view's
   clock-to-output arc includes it. The view is pessimistic.
-* ``rst_core_n`` and ``presetn`` read 1.776 ns more setup slack in the view at slow. Their bound ignores clock
+* ``rst_core_n`` and ``presetn`` read 1.739 ns more setup slack in the view at slow. Their bound ignores clock
   latency, and the view's setup arc takes the synchronizers' insertion delay off. The view is optimistic here, so the
   chip must not read the reset inputs' bound from the view: their release only has to reach the block's
-  synchronizers within 8 ns, which the block closes inside with 6.878 ns to spare at slow.
-* ``scan_in[6]`` reads 26 ps less setup slack in the view at slow and 20 ps at fast. Its port drives 0.184 pF of wire
-  to the first buffer, 760 um inside the block, and the view takes the driving cell's delay into that capacitance as a lump where flat timing
-  credits the wire's shielding. The view is pessimistic. The Liberty check has no measured figure for this cause and
-  fails the item, which stands in the block's pending list.
+  synchronizers within 8 ns, which the block closes inside with 6.835 ns to spare at slow.
 
 Port budgets
 ------------
 
 The chip must meet the outside share of each budget in the specification, section Ports. Every port is timed with a
 driver of ``sg13g2_buf_2`` and a load of 15 fF, and a longer wire or a weaker driver at the chip must be buffered
-there. The scan ports have the shift budgets of the specification, section Scan ports in shift mode.
+there. The data ports have buffers of their own beside their pins, which no repair step moves or removes, so the chip
+sees a buffer's input capacitance and no wire of the block. Release 1.0 had ``scan_in[6]`` drive 0.184 pF of wire
+to a buffer 760 um inside. The scan ports have the shift budgets of the specification,
+section Scan ports in shift mode.
 
 Rules for the neighbours
 ------------------------
@@ -192,8 +191,8 @@ Supply
 The supply pins are the block's TopMetal1 straps, 4 um wide, one VDD and one VSS in every 90 um. We assume that the
 chip's TopMetal2 straps run east to west above the block, VDD at y = 100 + 200m um and VSS at y = 200 + 200m um from
 the die's south edge, and that the chip joins them to the block's straps of the same net where they cross. With that
-feed the static drop at 55.0 mW is 0.069% on VDD and 0.058% on VSS (runs/signoff_release_1_1.rst). With the chip's straps
-at twice the pitch, VDD at y = 200 + 400m um and VSS at y = 400 + 400m um, it is 0.088% on VDD and 0.080% on VSS
+feed the static drop at 55.1 mW is 0.068% on VDD and 0.047% on VSS (runs/signoff_release_1_1.rst). With the chip's straps
+at twice the pitch, VDD at y = 200 + 400m um and VSS at y = 400 + 400m um, it is 0.087% on VDD and 0.080% on VSS
 (``make feed-sensitivity``, same record), so the drop depends little on the strap pitch. The block's limit is 3% per
 rail from the feed points, and the chip's own drop up to them comes on top. A chip grid with other strap positions
 must be checked again with ``make feed-sensitivity FEED_PITCH=um``, or with its own feed points.
@@ -201,7 +200,7 @@ must be checked again with ``make feed-sensitivity FEED_PITCH=um``, or with its 
 Spare cells
 -----------
 
-The base layers hold 71 clusters of spare cells (710 cells, 1.43% of the cell area), with a cluster within 200 um of
+The base layers hold 71 clusters of spare cells (710 cells, 1.42% of the cell area), with a cluster within 200 um of
 every unit's logic. Each cluster has a NAND2, a NOR2, an XNOR2, two inverters, a mux, a buffer and a flop with reset,
 with their inputs tied low and their outputs open, and every cell is named ``spare_*``. A metal-only change claims
 them as the specification describes (section Spare cells), and the changed block is signed off again in full.

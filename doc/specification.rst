@@ -864,10 +864,10 @@ less at fast, and the flow extracts the same way.
 The ratio r of a group's offset at fast to its offset at slow sets the margin that the window leaves. A group without
 spread is best placed where both corners keep the same margin m. For sram_clock that is at s = -0.50 / (1 + r) ns at
 slow, with m = (0.40 r - 0.10) / (1 + r), and loop_capture is the mirror image. The unscheduled flops' mean arrival
-scales with r = 0.417 on the final layout (1.870 ns at slow, 0.780 ns at fast), so a group that scales like the
-tree balances near -0.35 ns at slow and -0.15 ns at fast with about 47 ps of margin. A spread of d at slow that
-scales like the offsets costs r d / (1 + r) of it, so the 25 ps margin leaves room for about 75 ps of spread at slow.
-A spread that is the same at both corners costs d / 2, and about 44 ps fits.
+scales with r = 0.458 on the final layout (1.791 ns at slow, 0.820 ns at fast), so a group that scales like the
+tree balances near -0.34 ns at slow and -0.16 ns at fast with about 57 ps of margin. A spread of d at slow that
+scales like the offsets costs r d / (1 + r) of it, so the 25 ps margin leaves room for about 100 ps of spread at slow.
+A spread that is the same at both corners costs d / 2, and about 64 ps fits.
 
 Each part of a path has its own ratio, and a group's offset scales with its path from the node where it leaves the
 core tree. On the sign-off parasitics of the layout of release 1.0 a long wire scaled 0.82 (the 726 um wire into the
@@ -901,37 +901,38 @@ The five spines of the final layout, with each cluster's offset on the sign-off 
      - Offset at fast
    * - slot bank, west column (``u_slot0``, ``u_slot2``)
      - ``clknet_0``, below the tree's first buffer
-     - 6 buf_2
-     - buf_16
-     - -0.343
-     - -0.194
+     - 2 buf_8, 4 buf_2
+     - buf_4
+     - -0.353
+     - -0.245
    * - slot bank, east column (``u_slot1``, ``u_slot3``)
      - ``clknet_0``
-     - 2 buf_8, 5 buf_2
-     - buf_8
-     - -0.268
-     - -0.156
+     - 7 buf_8, 1 buf_4
+     - buf_4
+     - -0.341
+     - -0.208
    * - parity bank, P column (``u_p_low``, ``u_p_high``)
-     - ``clknet_2_0``
+     - ``clknet_2_0_0``
      - 3 buf_8, 1 buf_2
-     - buf_16
-     - -0.357
-     - -0.167
+     - buf_4
+     - -0.332
+     - -0.162
    * - parity bank, Q column (``u_q_low``, ``u_q_high``)
-     - ``clknet_3_0_0``
-     - 3 buf_8
-     - buf_4
-     - -0.335
-     - -0.148
-   * - directory
      - ``clknet_0``
-     - 7 buf_8
-     - buf_4
-     - -0.328
-     - -0.151
+     - 5 buf_8, 1 buf_4
+     - buf_8
+     - -0.261
+     - -0.158
+   * - directory
+     - ``clknet_3_0``
+     - 4 buf_8
+     - buf_8
+     - -0.341
+     - -0.143
 
-Every SRAM clock pin lies at least 43 ps inside its window at slow and 48 ps at fast, against 47 and 13 ps on the
-layout of release 1.0.
+Every SRAM clock pin lies at least 47 ps inside its window at slow and 43 ps at fast, against 47 and 13 ps on the
+layout of release 1.0. The finish stage's trim sizes each spine cell on its own, so a spine may end with cells of a
+third size.
 
 loop_capture spread
 ^^^^^^^^^^^^^^^^^^^
@@ -947,14 +948,13 @@ both corners, and the cells on the two late leaves held the group's lowest fast 
 swung those cells, because every load that it moved changed the buf_1's delay.
 
 The core tree is now built of buf_4 and larger cells only, and the trim may move a delay cell to any node of its
-domain within 200 um. On the final layout the group spreads over 110 ps at slow (+0.259 to
-+0.369 ns) and 47 ps at fast (+0.121 to +0.168 ns), with 31 and 21 ps of margin, so the 25 ps margin is still missed
-at fast. The sinks nearest that edge hang on ``dlygate4sd1_1`` cells on two leaves whose offsets are -0.028 and
--0.019 ns at slow but +0.007 and +0.012 ns at fast. A ``dlygate4sd2_1`` there adds about 80 ps at slow and 35 ps at
-fast, which would leave both corners over 50 ps inside. The trim chose it in its third round, but the rounds after
-it swung the worst cell between 0.129 and 0.145 ns from plan, and the round that was put back at the end, the one
-with the lowest worst error, held the smaller cell. The changes that were tried are in the run record
-(runs/schedule_spines.rst).
+domain within 200 um. On the final layout the group spreads over 57 ps at slow (+0.315 to
++0.372 ns) and 42 ps at fast (+0.123 to +0.165 ns), against 73 and 46 ps on release 1.0, with 28 and 23 ps of margin,
+so the 25 ps margin is still missed at fast by 2 ps. The sinks nearest that edge hang on a ``dlygate4sd1_1`` on a
+leaf at -0.007 ns at slow and -0.011 ns at fast and lie at +0.342 and +0.123 ns. The next cell, ``dlygate4sd2_1``,
+adds about 80 ps at slow and 35 ps at fast and would take them out of the window at slow (+0.42 ns), and no node
+within reach sits between. The gap between the two delay cells is the rest of the cause. The changes that were tried
+are in the run record (runs/schedule_spines.rst).
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -974,46 +974,46 @@ of release 1.1.
      - Worst hold, func (ns)
      - Worst hold, shift (ns)
    * - SRAM data, address, mask and enable inputs
-     - 391
-     - 5,008
-     - 0.77%
-     - 0.110
-     - 0.110
+     - 424
+     - 5,607
+     - 0.86%
+     - 0.109
+     - 0.109
    * - loop_capture data pins
-     - 242
-     - 2,758
-     - 0.42%
-     - 0.126
-     - 0.126
+     - 276
+     - 3,141
+     - 0.48%
+     - 0.112
+     - 0.112
    * - everything else
-     - 100
-     - 807
-     - 0.12%
-     - 0.108
-     - 0.108
+     - 273
+     - 2,479
+     - 0.38%
+     - 0.110
+     - 0.110
    * - total
-     - 733
-     - 8,573
-     - 1.32%
-     - 0.108
-     - 0.108
+     - 973
+     - 11,226
+     - 1.72%
+     - 0.109
+     - 0.109
 
 Most of the buffers sit on SRAM inputs, fewer than estimated above (about 630). The early SRAM clock is not their
-cause, since an early capture edge gives hold more room. The macros need 0.356 ns of hold at fast, and the worst SRAM
-path (``u_parity.q_sum_q[42]`` to ``B_DIN[10]`` of the Q high macro) is launched at 0.868 ns and captured at
-0.664 ns, so the schedule covers about half of that hold. The remaining half is buffered.
+cause, since an early capture edge gives hold more room. The macros need 0.378 ns of hold at fast, and the worst SRAM
+path (``u_registers.dir_data_q[30]`` to ``A_DIN[30]`` of the directory) is launched at 0.795 ns and captured at
+0.711 ns, so the schedule covers some of that hold. The rest is buffered.
 
-The delayed loop_capture clock is what the requirements warn of, and it costs the 242 buffers of the second class.
+The delayed loop_capture clock is what the requirements warn of, and it costs the 276 buffers of the second class.
 Nearly every one sits on a path launched by another register, clocked on average 0.25 ns before the capture (the
-worst, ``u_slot_control.state_q[1][0]`` into ``pin_count_q[2][1]``, launches at 0.745 ns and captures at 0.968 ns).
-With the flop's own hold time of about -0.09 ns these paths keep no margin without a buffer. After repair the worst
-hold slack into the group is 0.126 ns at fast, more than in the other two classes, so the schedule leaves no hold
-exposure on the released layout. Of the 100 other buffers, 45 sit on paths between registers, 28 guard input ports
-with a zero minimum input delay, and 27 have no hold path in func mode. Those serve shift mode, where both trees run
-on scan_clk.
+worst, ``u_slot_control.set_q_q[0][0]`` into ``victim_q[2]``, launches at 0.765 ns and captures at 1.009 ns). With
+the flop's own hold time of about -0.1 ns these paths keep no margin without a buffer. After repair the worst hold
+slack into the group is 0.112 ns at fast, so the schedule leaves no hold exposure on the released layout. Of the 273
+other buffers, 134 sit on paths between registers, 80 guard input ports with a zero minimum input delay behind the
+ports' own buffers, which stay beside their pins, and 59 have no hold path in func mode. Those serve shift mode, where
+both trees run on scan_clk.
 
-The 1.32% leaves room for about 43,000 um² more before the 8% limit. The flow repairs hold with a margin of 0.05 ns,
-and every class keeps at least 0.108 ns in the sign-off timing. Release 1.0 had 1,112 buffers (1.77%). The count moves
+The 1.72% leaves room for about 41,000 um² more before the 8% limit. The flow repairs hold with a margin of 0.05 ns,
+and every class keeps at least 0.109 ns in the sign-off timing. Release 1.0 had 1,112 buffers (1.77%). The count moves
 with the clock tree and the trim (932 on the first layout with spare cells, runs/place_spares.rst), so we ascribe the
 difference to no single change.
 
@@ -1279,8 +1279,9 @@ with at least 1,000 um² of logic (about 3% of its area) gets one cluster, so th
 rest go to the bins by their share of the logic, largest remainder first. A bin with more than one cluster is cut
 across its longer side into parts of equal logic area. Each cluster stands at the area-weighted centre of its bin or
 part, moved out of any macro halo, and the detailed placement legalizes it with the rest. One bin more than the count
-passed the floor, so the layout has 71 clusters, 710 cells and 9,275 um². They raise the placed utilization from 56.6%
-to 56.9% and the final one from 57.6% to 57.8%.
+passed the floor, so the layout has 71 clusters, 710 cells and 9,275 um². In the comparison of runs/place_spares.rst they raised
+the placed utilization from 56.6% to 56.9% and the final one from 57.6% to 57.8%. The figures below are those of
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -1289,11 +1290,11 @@ to 56.9% and the final one from 57.6% to 57.8%.
      - Placed
      - Final
    * - standard-cell area
-     - 621,878 um²
-     - 649,570 um²
+     - 622,210 um²
+     - 652,903 um²
    * - spare share of it
      - 1.49%
-     - 1.43%
+     - 1.42%
    * - largest distance of a spare from its cluster's centre
      - 25.0 um
      - 25.0 um
@@ -1369,10 +1370,10 @@ layout:
    * - ``u_slot_control``
      - 139
      - 5
-     - 142
+     - 141
 
-A cluster may be nearest to cells of several units, so the counts add up to more than 71. The final layout gives the
-same figures within 1 um, with 12 clusters nearest to hit egress. The check also fails a cluster without the whole
+The figures are those of the placed layout of release 1.1. A cluster may be nearest to cells of several units, so the
+counts add up to more than 71. The check also fails a cluster without the whole
 mix, a spare input that is not on a spare tie of its own cluster, a spare output that is connected, and a spare that
 is a scan flop or on a chain.
 

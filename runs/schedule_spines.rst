@@ -72,6 +72,7 @@ F    D with the spare cells in the placement                       54, 19       
 G    F, 24 candidates and mixed spines of buf_2 and buf_8          41, 49                 27, 21                   yes
 I    G, second half of the trim's rounds change sizes only         41, 49                 27, 21                   no
 K    G, each cell takes its best measured choice after the rounds  41, 49                 27, 21                   no
+P    G, port buffers kept beside their pins (placement changes)    47, 44                 26, 23                   yes
 ===  ============================================================  =====================  =======================  ======
 
 * **B.** The bound took the unscheduled skew at slow from 0.169 to 0.090 ns on the tree stage's estimate, but the
@@ -84,45 +85,49 @@ K    G, each cell takes its best measured choice after the rounds  41, 49       
 * **F.** The spare cells changed the placement and the tree, and one parity column found no spine within 0.13 ns
   of the plan at the tree stage. G searched 24 candidates and mixed the spine's cells, and found one.
 * **I and K** ended on the same layout as G. In K no cell's best measured choice differed from the state put back.
+* **P** was made for the Liberty check (below) and changed the placement from the port buffers on. Its tree and
+  trim ended with the group 2 ps closer to the margin.
 
 After
 -----
 
-The clean checkout of commit 5513e7f, on the sign-off run's parasitics (the project's clock schedule check):
+The clean checkout of commit 233de7e (run P), on the sign-off run's parasitics (the project's clock schedule check):
 
 ==============  ======  ================================  ===========  ======================
 Group           Corner  Offset mean (lowest, highest)     Margin (ps)  Release 1.0 (ps)
 ==============  ======  ================================  ===========  ======================
-sram_clock      slow    -0.332 (-0.357, -0.268)           43           47
-sram_clock      fast    -0.162 (-0.194, -0.148)           48           13
-loop_capture    slow    +0.316 (+0.259, +0.369)           31           34
-loop_capture    fast    +0.144 (+0.121, +0.168)           21           21
+sram_clock      slow    -0.316 (-0.353, -0.261)           47           47
+sram_clock      fast    -0.179 (-0.245, -0.143)           43           13
+loop_capture    slow    +0.348 (+0.315, +0.372)           28           34
+loop_capture    fast    +0.146 (+0.123, +0.165)           23           21
 ==============  ======  ================================  ===========  ======================
 
-Insertion is 2.240 ns at slow and 0.948 ns at fast, and the unscheduled skew 0.228 and 0.163 ns (limits 2.7 and
-0.6 ns). The hold buffers are 733, 1.32% of cell area (SRAM inputs 391, loop_capture 242, other 100), against 1,112
-and 1.77% on release 1.0.
+Insertion is 2.164 ns at slow and 0.985 ns at fast, and the unscheduled skew 0.291 and 0.196 ns (limits 2.7 and
+0.6 ns). The hold buffers are 973, 1.72% of cell area (SRAM inputs 424, loop_capture 276, other 273), against 1,112
+and 1.77% on release 1.0. The layout of G (commit 5513e7f) gave 43 and 48 ps for sram_clock and 31 and 21 ps for
+loop_capture on its own sign-off parasitics.
 
-sram_clock now passes with every pin at least 43 ps inside its window. loop_capture still misses at fast by 4 ps.
-Its lowest sinks hang on ``dlygate4sd1_1`` cells on two leaves with offsets of -0.028 and -0.019 ns at slow but
-+0.007 and +0.012 ns at fast. The trim put a ``dlygate4sd2_1`` on one of them in round 3 (0.129 to 0.090 ns from
-plan, foretold), but later rounds swung another cell to 0.145 ns, and the state put back at the end, that of
-round 3 before its changes, held the smaller cell. The row stays in signoff/pending.
+sram_clock now passes with every pin at least 43 ps inside its window. loop_capture still misses at fast by 2 ps, and
+its spread narrowed from 73 to 57 ps at slow and from 46 to 42 ps at fast. Its lowest sinks at fast hang on a
+``dlygate4sd1_1`` on a leaf at -0.007 ns (slow) and -0.011 ns (fast) and lie at +0.342 and +0.123 ns. A
+``dlygate4sd2_1`` would add about 80 ps at slow and take them to about +0.42 ns, outside the window, and no node in
+reach lies between. On the layout of G the binding cells were of the same kind, and there the trim had put the larger
+cell on one of them in round 3 and lost it when the state of round 3 was put back. The row stays in signoff/pending.
 
-Liberty check on the new layout
--------------------------------
+Liberty check on the layout of G
+--------------------------------
 
-The same run's Liberty check failed two items that passed on release 1.0, by 6 ps over the 20 ps limit:
+The Liberty check of the clean run of commit 5513e7f failed two items that passed on release 1.0, by 6 ps over the
+20 ps limit:
 
 ::
 
     FAIL scan_in_setup_slow: flat 2.947 ns (scan_in[6]), wrapper 2.921 ns (scan_in[6]), difference -26 ps, over 20 ps
     FAIL scan_in_setup_fast: flat 4.162 ns (scan_in[6]), wrapper 4.142 ns (scan_in[6]), difference -20 ps, over 20 ps
 
-On release 1.0 the same port read -20 ps at slow. The placement's setup repair had already replaced the port's input
-buffer there by a buf_1 (``rebuffer2993``) 760 um inside the block, so the port's net carries 0.184 pF of wire. Flat
-timing gives the port's driving cell 0.397 ns into that net at slow, and the wrapper, which sees the view's pin
-capacitance as a lump, 0.430 ns. The other input groups, whose ports have a buffer beside the pin (scan_in[5]: 0.004
-pF on the port's net), agree within 1 ps. The view is pessimistic, but the check lists no
-difference without a figure that accounts for it, so the item stays in signoff/pending. Keeping the port buffers out
-of the placement's setup repair would remove the cause; it changes the placement, and was left for a later release.
+On release 1.0 the same port read -20 ps at slow. The placement's setup repair had replaced the port's input buffer
+there by a buf_1 (``rebuffer2993``) 760 um inside the block, so the port's net carried 0.184 pF of wire. Flat timing
+gave the port's driving cell 0.397 ns into that net at slow, and the wrapper, which sees the view's pin capacitance as
+a lump, 0.430 ns. The other input groups, whose ports have a buffer beside the pin (scan_in[5]: 0.004 pF on the port's
+net), agreed within 1 ps. Run P keeps the port buffers out of the placement's repairs, and its whole run passes the
+Liberty check 72 of 72, with every input group within 1 ps of flat timing.

@@ -7,17 +7,17 @@ sector_cache,bench_ingress_cycles_per_sector,512
 sector_cache,bench_lookup_first_word_cycles,7
 sector_cache,bench_workload_end_ns,76611
 sector_cache,bench_workload_start_ns,2786
-sector_cache,cell_area_um2,649570
+sector_cache,cell_area_um2,652903
 sector_cache,core_area_um2,3.3305e+06
 sector_cache,die_area_um2,3.41102e+06
 sector_cache,die_aspect_ratio,1.39284
 sector_cache,excepted_endpoints,176
 sector_cache,exceptions,16
-sector_cache,hold_slack_ns,0.107536
+sector_cache,hold_slack_ns,0.109429
 sector_cache,max_delays_ns,8
 sector_cache,period_ns,8.47
-sector_cache,power_mw,55.0331
-sector_cache,setup_slack_ns,0.561627
+sector_cache,power_mw,55.1418
+sector_cache,setup_slack_ns,0.318221
 sector_cache,synth_cells,28075
 sector_cache,timed_endpoints,39711
-sector_cache,wire_length_um,3.25472e+06
+sector_cache,wire_length_um,3.27001e+06
