@@ -104,8 +104,8 @@ Port budgets
 The chip must meet the outside share of each budget in the specification, section Ports. Every port is timed with a
 driver of ``sg13g2_buf_2`` and a load of 15 fF, and a longer wire or a weaker driver at the chip must be buffered
 there. The data ports have buffers of their own beside their pins, which no repair step moves or removes, so the chip
-sees a buffer's input capacitance and no wire of the block. Release 1.0 had ``scan_in[6]`` drive 0.184 pF of wire
-to a buffer 760 um inside. The scan ports have the shift budgets of the specification,
+sees a buffer's input capacitance and no wire of the block. On release 1.0 ``scan_in[6]`` drove a wire of
+about 760 um to its first buffer. The scan ports have the shift budgets of the specification,
 section Scan ports in shift mode.
 
 Rules for the neighbours

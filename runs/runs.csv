@@ -54,5 +54,6 @@ no_spares,place,0.374,0.000,,778,,612534,place_spares.rst
 spares,place,0.366,0.000,,867,,621878,place_spares.rst
 no_spares_final,finish,0.721,0.000,0.099,,0,643891,place_spares.rst
 spares_final,finish,0.449,0.000,0.105,,0,650671,place_spares.rst
-clean_checkout_release_1_1,signoff,0.562,0.000,0.108,,0,649570,signoff_release_1_1.rst
-release_home_1_1,signoff,0.562,0.000,0.108,,0,649570,signoff_release_1_1.rst
+clean_checkout_release_1_1,signoff,0.318,0.000,0.109,,0,652903,signoff_release_1_1.rst
+release_home_1_1,signoff,0.318,0.000,0.109,,0,652903,signoff_release_1_1.rst
+clean_checkout_5513e7f,signoff,0.562,0.000,0.108,,0,649570,schedule_spines.rst
