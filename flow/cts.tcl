@@ -190,7 +190,7 @@ proc size_spine {root spine pins plan {mixed 0}} {
                 [lrepeat [expr {[llength $spine] - $weak}] [lindex $::spine_cells end]]]
         }
     }
-    if {[llength $sizings] == 0 || [llength $spine] == 0} { set sizings [list {}] }
+    if {[llength $spine] == 0} { set sizings [list {}] }
     set best {}
     foreach sizing [lsort -unique $sizings] {
         foreach inst $spine cell $sizing {
@@ -261,11 +261,11 @@ foreach cluster [pin_clusters $sram_iterms $cluster_span] {
             }
         }
     }
-    set tried [dict create]
+    set seen [dict create]
     set candidates {}
     foreach candidate [lsort -real -index 0 $ranked] {
-        if {[dict exists $tried [lrange $candidate 1 2]]} continue
-        dict set tried [lrange $candidate 1 2] 1
+        if {[dict exists $seen [lrange $candidate 1 2]]} continue
+        dict set seen [lrange $candidate 1 2] 1
         lappend candidates $candidate
         if {[llength $candidates] >= $spine_tries} break
     }
