@@ -1258,8 +1258,8 @@
     presetn = 1'b1;
     scan_read(REG_ID, data, error, pclk_reset_edge);
     if (data !== ID_VALUE || error !== 1'b0 || pclk_reset_edge != TEST_MODE_PCLK_RESET_EDGE) begin
-      bench_fail($sformatf("test mode, first read after presetn: 0x%08h, error %0d, done at scan_clk edge %0d, %s",
-                           data, error, pclk_reset_edge, $sformatf("expected %0d", TEST_MODE_PCLK_RESET_EDGE)));
+      bench_fail($sformatf("test mode, first read after presetn: 0x%08h, error %0d, done at scan_clk edge %0d, expected %0d",
+                           data, error, pclk_reset_edge, TEST_MODE_PCLK_RESET_EDGE));
     end
     rst_core_n = 1'b0;
     presetn = 1'b0;
@@ -1269,8 +1269,8 @@
     presetn = 1'b1;
     scan_read(REG_ID, data, error, both_reset_edge);
     if (data !== ID_VALUE || error !== 1'b0 || both_reset_edge != TEST_MODE_BOTH_RESETS_EDGE) begin
-      bench_fail($sformatf("test mode, first read after both resets: 0x%08h, error %0d, done at scan_clk edge %0d, %s",
-                           data, error, both_reset_edge, $sformatf("expected %0d", TEST_MODE_BOTH_RESETS_EDGE)));
+      bench_fail($sformatf("test mode, first read after both resets: 0x%08h, error %0d, done at scan_clk edge %0d, expected %0d",
+                           data, error, both_reset_edge, TEST_MODE_BOTH_RESETS_EDGE));
     end
 
     // back to functional mode through both resets
