@@ -491,38 +491,146 @@ verdict spare_share [expr {$share >= $share_low && $share <= $share_high}] \
 
 # Inputs tied means on a net driven by a spare tie cell of the same cluster,
 # which feeds nothing but spares and no more loads than the fanout limit.
+# A free spare has every input tied and its output open. A claimed spare has
+# every input on a driven net off the ties and a load on its output, and a
+# claimed flop is clocked from a clknet_ net. Spares that take no logic signal
+# are judged by the tie rules, and a spare between free and claimed fails
+# spare_claims.
+proc spare_tie_driver {net} {
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term isOutputSignal] && [string match spare_*_tie* [$inst getName]] &&
+            [[$inst getMaster] getName] in $::tie_masters} {
+            return $inst
+        }
+    }
+    return NULL
+}
+
+proc is_driven {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return 1 }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {INPUT INOUT}} { return 1 }
+    }
+    return 0
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} { lappend loads "[[$term getInst] getName]/[[$term getMTerm] getName]" }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {OUTPUT INOUT}} { lappend loads [$bterm getName] }
+    }
+    return $loads
+}
+
 set untied {}
 set connected {}
+set claim_faults {}
+set claimed_rows {}
+set spare_state [dict create]
 dict for {cluster members} $clusters {
     foreach member $members {
         lassign $member kind inst
-        if {$kind eq "tie"} continue
-        foreach iterm [$inst getITerms] {
-            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-            set net [$iterm getNet]
-            if {[$iterm isInputSignal]} {
-                if {$net eq "NULL"} {
-                    lappend untied "$pin open"
-                    continue
-                }
-                set drivers {}
-                set loads {}
-                foreach term [$net getITerms] {
-                    if {[$term isOutputSignal]} { lappend drivers [$term getInst] }
-                    if {[$term isInputSignal]} { lappend loads [[$term getInst] getName] }
-                }
-                set tie [lindex $drivers 0]
-                if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0 ||
-                    [[$tie getMaster] getName] ni $tie_masters || ![string match spare_${cluster}_tie* [$tie getName]]} {
-                    lappend untied "$pin on [$net getName]"
-                } elseif {[llength $loads] > $spare_tie_fanout || [llength [lsearch -all -not -glob $loads spare_*]] > 0} {
-                    lappend untied "$pin on [$net getName] with [llength $loads] loads"
-                }
-            } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
-                if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-                    lappend connected "$pin on [$net getName]"
+        set name [$inst getName]
+
+        # A spare tie may feed spares alone, whatever became of them.
+        if {$kind eq "tie"} {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                set strangers [lsearch -all -inline -not -glob [net_loads [$iterm getNet]] spare_*]
+                if {[llength $strangers]} {
+                    lappend claim_faults "$name ([[$iterm getNet] getName] feeds [join $strangers {, }])"
                 }
             }
+            continue
+        }
+
+        # Inputs by what drives them
+        set own_tie {}
+        set other_tie {}
+        set open {}
+        set logic [dict create]
+        set tie_faults {}
+        set loads {}
+        set output_on {}
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$net eq "NULL"} continue
+                lappend loads {*}[net_loads $net]
+                if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                    lappend output_on "$name/$pin on [$net getName]"
+                }
+                continue
+            }
+            if {![$iterm isInputSignal]} continue
+            if {$net eq "NULL"} {
+                lappend open $pin
+                continue
+            }
+            set tie [spare_tie_driver $net]
+            if {$tie eq "NULL"} {
+                if {[is_driven $net]} { dict set logic $pin [$net getName] } else { lappend open $pin }
+                continue
+            }
+            if {![string match spare_${cluster}_tie* [$tie getName]]} {
+                lappend other_tie $pin
+                lappend tie_faults "$name/$pin on [$net getName]"
+                continue
+            }
+            lappend own_tie $pin
+            set drivers 0
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} { incr drivers }
+            }
+            set tie_loads [net_loads $net]
+            if {$drivers != 1 || [llength [$net getBTerms]] > 0} {
+                lappend tie_faults "$name/$pin on [$net getName]"
+            } elseif {[llength $tie_loads] > $spare_tie_fanout || [llength [lsearch -all -not -glob $tie_loads spare_*]] > 0} {
+                lappend tie_faults "$name/$pin on [$net getName] with [llength $tie_loads] loads"
+            }
+        }
+        set inputs [expr {[llength $own_tie] + [llength $other_tie] + [llength $open] + [dict size $logic]}]
+
+        # An inverter left on its tie may hold a claimed flop's reset high.
+        set tie_high [expr {$kind eq "inv" && [llength $own_tie] == $inputs && [llength $loads] > 0 &&
+            [llength [lsearch -all -not -glob $loads spare_*/RESET_B]] == 0}]
+        set clock_fault ""
+        if {[dict exists $logic CLK] && ![string match clknet_* [dict get $logic CLK]]} {
+            set clock_fault "CLK on [dict get $logic CLK], off the clock tree"
+        }
+
+        if {[llength $own_tie] == $inputs && [llength $loads] == 0} {
+            set state free
+        } elseif {$tie_high || ([dict size $logic] == $inputs && [llength $loads] > 0 && $clock_fault eq "")} {
+            set state claimed
+            lappend claimed_rows [list $name [[$inst getMaster] getName] [lindex $loads 0] [llength $loads]]
+        } else {
+            set state faulty
+            set reasons {}
+            set tied [concat $own_tie $other_tie]
+            if {[llength $tied] && [dict size $logic]} { lappend reasons "[join $tied {, }] still tied" }
+            if {[llength $open]} { lappend reasons "[join $open {, }] open" }
+            if {[dict size $logic] && [llength $loads] == 0} { lappend reasons "output open" }
+            if {[dict size $logic] == 0 && [llength $loads]} { lappend reasons "drives [lindex $loads 0] without a driven input" }
+            if {[llength $other_tie] && [dict size $logic] == 0 && [llength $loads] == 0} {
+                lappend reasons "[join $other_tie {, }] on another cluster's tie"
+            }
+            if {$clock_fault ne ""} { lappend reasons $clock_fault }
+            lappend claim_faults "$name ([join $reasons {, }])"
+        }
+        dict set spare_state $name [list $kind $state]
+
+        # Spares that take no logic signal keep the free-spare rules.
+        if {[dict size $logic] == 0} {
+            lappend untied {*}$tie_faults {*}[lmap pin $open { string cat "$name/$pin open" }]
+            if {$state ne "claimed"} { lappend connected {*}$output_on }
         }
     }
 }
@@ -531,6 +639,13 @@ verdict spare_inputs [expr {[dict size $clusters] > 0 && [llength $untied] == 0}
     [expr {[dict size $clusters] ? "[llength $untied] spare inputs not tied within their cluster [lrange $untied 0 2]" : $none}]
 verdict spare_outputs [expr {[dict size $clusters] > 0 && [llength $connected] == 0}] \
     [expr {[dict size $clusters] ? "[llength $connected] spare outputs connected [lrange $connected 0 2]" : $none}]
+
+set state_count [dict create free 0 claimed 0 faulty 0]
+dict for {name entry} $spare_state { dict incr state_count [lindex $entry 1] }
+set claim_detail [format "%d free, %d claimed, %d neither, %d faults %s" [dict get $state_count free] \
+    [dict get $state_count claimed] [dict get $state_count faulty] [llength $claim_faults] [join $claim_faults {, }]]
+verdict spare_claims [expr {[dict size $clusters] > 0 && [llength $claim_faults] == 0}] \
+    [expr {[dict size $clusters] ? [string trimright $claim_detail] : $none}]
 
 set scanned {}
 dict for {cluster members} $clusters {
@@ -556,6 +671,7 @@ foreach inst [$block getInsts] {
 }
 set reach [expr {$spare_reach * $dbu}]
 set reach_rows {}
+set unit_clusters [dict create]
 foreach unit [lsort [dict keys $unit_cells]] {
     set nearest_clusters [dict create]
     set farthest 0.0
@@ -585,7 +701,45 @@ foreach unit [lsort [dict keys $unit_cells]] {
     set cells [llength [dict get $unit_cells $unit]]
     verdict spare_reach_$unit $ok "$cells cells, $count clusters nearest, $shown (at most $spare_reach um) $farthest_cell"
     lappend reach_rows [list $unit $cells $count [expr {$count > 0 ? [format %.0f [microns $farthest]] : "-"}]]
+    dict set unit_clusters $unit [dict keys $nearest_clusters]
 }
 puts [table {unit cells clusters farthest_um} $reach_rows]
+
+# FREE AND CLAIMED SPARES
+proc state_counts {names} {
+    set counts [dict create free 0 claimed 0 faulty 0]
+    foreach name $names { dict incr counts [lindex [dict get $::spare_state $name] 1] }
+    dict values $counts
+}
+
+set count_rows {}
+dict for {unit nearest} $unit_clusters {
+    set names {}
+    foreach cluster $nearest {
+        foreach member [dict get $clusters $cluster] {
+            lassign $member kind inst
+            if {$kind ne "tie"} { lappend names [$inst getName] }
+        }
+    }
+    lappend count_rows [list $unit [llength $nearest] {*}[state_counts $names]]
+}
+puts [table {unit clusters free claimed neither} $count_rows]
+
+set kind_names [dict create]
+dict for {name entry} $spare_state { dict lappend kind_names [lindex $entry 0] $name }
+set kind_cells [dict create]
+foreach {kind master count} $spare_mix { dict set kind_cells $kind $master }
+set kind_rows {}
+foreach kind [concat [dict keys $kind_cells] [lsort [dict keys [dict remove $kind_names {*}[dict keys $kind_cells]]]]] {
+    set cell [expr {[dict exists $kind_cells $kind] ? [dict get $kind_cells $kind] : "-"}]
+    set names [expr {[dict exists $kind_names $kind] ? [dict get $kind_names $kind] : {}}]
+    lappend kind_rows [list $kind $cell {*}[state_counts $names]]
+}
+lappend kind_rows [list all - {*}[state_counts [dict keys $spare_state]]]
+puts [table {kind cell free claimed neither} $kind_rows]
+
+if {[llength $claimed_rows]} {
+    puts [table {claimed cell first_load loads} [lsort -index 0 $claimed_rows]]
+}
 
 finish

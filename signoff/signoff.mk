@@ -43,11 +43,14 @@ endef
 floorplan-selftest:
 	$(call floorplan_case,flow/settings.tcl,tests/cases/floorplan_bad.def,\
 		utilization slot_orientation directory_place keepout pin_sides supply_pins grid_layers full_scan chains \
-		spare_mix spare_share spare_inputs spare_outputs spare_scan \
+		spare_mix spare_share spare_inputs spare_outputs spare_claims spare_scan \
 		spare_reach_u_ingress spare_reach_u_format_egress spare_reach_u_apb_bridge)
 	$(call floorplan_case,flow/settings.tcl,tests/cases/spares_bad.def,\
-		spare_mix spare_share spare_inputs spare_outputs spare_scan spare_reach_u_lookup,\
+		spare_mix spare_share spare_inputs spare_outputs spare_claims spare_scan spare_reach_u_lookup,\
 		spare_reach_u_ingress spare_reach_u_hit_egress spare_reach_u_apb_bridge)
+	$(call floorplan_case,flow/settings.tcl,tests/cases/spare_claims_bad.def,\
+		spare_claims,\
+		spare_mix spare_inputs spare_outputs spare_scan)
 	$(call floorplan_case,tests/cases/floorplan_settings_bad.tcl,tests/cases/floorplan_bad.def,\
 		settings_utilization settings_layers settings_chains)
 
