@@ -19,6 +19,7 @@ include tools/tools.mk
 -include scripts/liberty.mk
 -include signoff/signoff.mk
 -include signoff/handoff.mk
+-include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -78,24 +78,27 @@ VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .spef \
 	$(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
-# The Liberty views are timed on the sign-off run's own extraction, one corner at a time.
+# The Liberty views are timed on the sign-off run's own extraction, one corner at a time. The views are
+# written from the final layout unless VIEW_SOURCE names another stage folder.
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)/parasitics
-VIEW_ENV = $(FLOW_ENV) STAGE_DIR=$(VIEWS_DIR) START_DB=$(FINAL_DB) START_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
+VIEW_SOURCE ?= $(FINAL_DIR)
+VIEW_DB = $(VIEW_SOURCE)/$(DESIGN).odb
+VIEW_ENV = $(FLOW_ENV) STAGE_DIR=$(VIEWS_DIR) START_DB=$(VIEW_DB) START_SPEF=$(VIEW_SOURCE)/$(DESIGN).spef \
 	SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS)
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/inputs.sha: $(FINAL_DB) FORCE
+$(VIEWS_DIR)/inputs.sha: $(VIEW_DB) FORCE
 	@test -n "$(wildcard $(SIGNOFF_PARASITICS)/*.spef)" || { echo "no sign-off parasitics in $(SIGNOFF_PARASITICS)"; exit 1; }
-	$(call stamp,$(FINAL_DB) $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).v $(SDC_FUNC) $(SDC_SHIFT) \
+	$(call stamp,$(VIEW_DB) $(VIEW_SOURCE)/$(DESIGN).spef $(VIEW_SOURCE)/$(DESIGN).v $(SDC_FUNC) $(SDC_SHIFT) \
 		$(wildcard $(SIGNOFF_PARASITICS)/*.spef) $(FLOW_SETTINGS) flow/views.tcl $(BACKEND_TCL) $(TOOL_FILES))
 
-$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+$(VIEWS_DIR)/$(DESIGN).gds: $(VIEW_SOURCE)/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_DIR)/$(DESIGN).%: $(VIEWS_DIR)/inputs.sha
-	cp $(FINAL_DIR)/$(DESIGN).$* $@
+	cp $(VIEW_SOURCE)/$(DESIGN).$* $@
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/inputs.sha
 	$(call run_logged,$(VIEW_ENV) VIEW=abstract $(PNR_RUN) flow/views.tcl,$(VIEWS_DIR)/abstract.log)

@@ -1,8 +1,12 @@
 # HAND-OFF
 # The views of the layout that the last whole run of the sign-off judged. That run is made again
 # first if its report is missing or any input that it hashed has changed since.
-HANDOFF_DIR := $(BUILD)/handoff
-SIGNOFF_RUN_DIR := $(SIGNOFF_OUT)/$(DESIGN)
+# The layout is the final stage's unless HANDOFF_SOURCE names another stage folder, and a missing or
+# stale run is made again by HANDOFF_REMAKE.
+HANDOFF_DIR ?= $(BUILD)/handoff
+SIGNOFF_RUN_DIR ?= $(SIGNOFF_OUT)/$(DESIGN)
+HANDOFF_SOURCE ?= $(FINAL_DIR)
+HANDOFF_REMAKE ?= signoff
 SIGNOFF_REPORT := $(SIGNOFF_RUN_DIR)/report.json
 HANDOFF_CORNERS := $(foreach corner,slow typ fast,$(call kit_value,$(corner)_corner))
 HANDOFF_FILES := $(addprefix $(DESIGN),.gds .def .lef .v $(HANDOFF_CORNERS:%=_%.spef) \
@@ -12,8 +16,8 @@ HANDOFF_FLAGS ?=
 
 .PHONY: handoff handoff-judged handoff-selftest
 
-handoff-judged: gds
-	@$(PYTHON) scripts/handoff.py judged --report $(SIGNOFF_REPORT) || $(MAKE) --no-print-directory signoff
+handoff-judged: $(HANDOFF_SOURCE)/$(DESIGN).gds
+	@$(PYTHON) scripts/handoff.py judged --report $(SIGNOFF_REPORT) || $(MAKE) --no-print-directory $(HANDOFF_REMAKE)
 	@$(PYTHON) scripts/handoff.py judged --report $(SIGNOFF_REPORT)
 
 # The tables come from the project's own checks on the sign-off run's parasitics. A check that
@@ -29,7 +33,7 @@ handoff: handoff-judged
 	done; \
 	echo "$$status" > $(HANDOFF_DIR)/.checks
 	cp $(CHECKS_DIR)/clock_schedule.rst $(CHECKS_DIR)/hold_buffers.rst $(CHECKS_DIR)/liberty_check.rst $(HANDOFF_DIR)/
-	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).def $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_*.lib \
+	cp $(HANDOFF_SOURCE)/$(DESIGN).gds $(HANDOFF_SOURCE)/$(DESIGN).def $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_*.lib \
 		$(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/
 	cp $(SIGNOFF_RUN_DIR)/layout/final.v $(HANDOFF_DIR)/$(DESIGN).v
 	for corner in $(HANDOFF_CORNERS); do \
@@ -46,7 +50,7 @@ HANDOFF_BAD := $(SELFTEST_DIR)/handoff
 
 handoff-selftest:
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/folder $(HANDOFF_BAD)/run
-	@cp $(HANDOFF_DIR)/* $(HANDOFF_BAD)/folder/ && cp $(FINAL_DIR)/$(DESIGN).v $(HANDOFF_BAD)/folder/$(DESIGN).v
+	@cp $(HANDOFF_DIR)/* $(HANDOFF_BAD)/folder/ && cp $(HANDOFF_SOURCE)/$(DESIGN).v $(HANDOFF_BAD)/folder/$(DESIGN).v
 	@if $(PYTHON) scripts/handoff.py manifest --report $(SIGNOFF_REPORT) --out $(HANDOFF_BAD)/folder --design $(DESIGN) \
 		--corners $(HANDOFF_CORNERS) --allow-changes > $(HANDOFF_BAD)/netlist.log 2>&1; then \
 		echo "manifest accepted the flow's netlist"; exit 1; fi

@@ -56,7 +56,8 @@ floorplan-selftest:
 
 # LANDING CHECKS
 # A step whose layout could not be placed is counted as failed without running it.
-CI_STEPS ?= signoff-bench place equiv early floorplan-check floorplan-selftest checks-selftest feed-selftest
+CI_STEPS ?= signoff-bench eco-signoff-bench place equiv early floorplan-check floorplan-selftest checks-selftest \
+	feed-selftest
 CI_NEEDS_PLACE := equiv early floorplan-check
 
 ci:
@@ -76,7 +77,8 @@ ci:
 	test $$failed -eq 0
 
 # WHOLE RUN
-# Every check on the routed layout, then the project's own scripts. Both run even if one fails. The
+# Every check on the routed layout, then the project's own scripts, then both again on the metal-only change
+# of release 1.2 (eco/eco.mk). Each runs even if one before it fails. The
 # Liberty views are written from the run's parasitics before their check, and the checks that need the
 # layout show their failures on bad inputs here.
 SIGNOFF_SCRIPTS ?= floorplan-check scan-shift four-state clock-schedule hold-share hold-buffers outline \
@@ -110,6 +112,7 @@ signoff: gds power-feed
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # EXTRA DRC RULES
