@@ -139,32 +139,22 @@ diff -ruN a/model/reference_model.sv b/model/reference_model.sv
        logic [47:0] entry;
        int slot;
        entry = request.entry;
-@@ -1317,15 +1391,22 @@
+@@ -1317,11 +1391,12 @@
      endfunction
  
      // The claim check sees the deciding lookup's registered fields, not the directory output: flag set, no
 -    // in-flight match, the window's track and an owner match on a VALID slot.
-+    // in-flight match, the window's track and an owner match on a VALID slot. A hit that CONTROL turns into a
-+    // miss takes no pin, so its own slot is left out. The wait for an entry that no longer names the slot is
-+    // not a hit's effect and stays.
++    // in-flight match, the window's track and an owner match on a VALID slot. A lookup that took hit_disable
++    // as 1 matches no owner, so it holds no start, also where its entry no longer names the owner's slot.
      function void note_likely_pins(lookup_record request, int now);
-+      int disabled_slot;
        likely_pins = 0;
        likely_pin_cycle = now;
-       if (!request.flag || request.inflight_match || request.tag[15:8] != track) begin
+-      if (!request.flag || request.inflight_match || request.tag[15:8] != track) begin
++      if (!request.flag || request.inflight_match || request.tag[15:8] != track || request.hit_disabled) begin
          return;
        end
-+      disabled_slot = -1;
-+      if (request.hit_disabled) begin
-+        void'(decide_entry(request, disabled_slot));
-+      end
        for (int slot = 0; slot < SLOT_COUNT; slot++) begin
--        if (request.owner_match[slot] && slots[slot].state == SLOT_VALID) begin
-+        if (request.owner_match[slot] && slots[slot].state == SLOT_VALID && slot != disabled_slot) begin
-           likely_pins[slot] = 1'b1;
-         end
-       end
-@@ -1336,6 +1417,9 @@
+@@ -1336,6 +1411,9 @@
        int slot;
        lookup_record other;
        int other_slot;
@@ -174,7 +164,7 @@ diff -ruN a/model/reference_model.sv b/model/reference_model.sv
        note_likely_pins(request, now);
        outcome = decide(request, slot);
        request.primary = outcome;
-@@ -1347,6 +1431,7 @@
+@@ -1347,6 +1425,7 @@
          other.entry = request.entry;
          other.flag = request.flag;
          other.owner_match = request.owner_match;
@@ -182,7 +172,7 @@ diff -ruN a/model/reference_model.sv b/model/reference_model.sv
          other.inflight_match = 0;
          request.outcome_mask |= 1 << decide(other, other_slot);
          request.outcome_mask |= 1 << OUTCOME_PENDING;
-@@ -1361,8 +1446,16 @@
+@@ -1361,8 +1440,16 @@
          request.outcome_mask |= 1 << OUTCOME_MISS;
        end
        if (tag_uncertain(request.tag)) begin
@@ -191,16 +181,16 @@ diff -ruN a/model/reference_model.sv b/model/reference_model.sv
 +        if (!request.hit_disabled || request.control_open) begin
 +          request.outcome_mask |= 1 << OUTCOME_HIT;
 +        end
-+      end
+       end
 +      if (request.control_open && request.would_hit) begin
 +        request.outcome_mask |= (1 << OUTCOME_HIT) | (1 << OUTCOME_MISS);
-       end
++      end
 +      request.control_evidence = request.control != null && request.would_hit && !request.inflight_maybe
 +                                 && !request.dual && !request.move_window && !tag_uncertain(request.tag);
        if (outcome == OUTCOME_HIT) begin
          if (slots[slot].image == null) begin
            fail($sformatf("model: hit on slot %0d without data", slot));
-@@ -1456,6 +1549,30 @@
+@@ -1456,6 +1543,30 @@
          fail($sformatf("lookup response id %0d, expected id %0d (tag %h): order or loss", id, request.id, request.tag));
          return;
        end
@@ -231,7 +221,19 @@ diff -ruN a/model/reference_model.sv b/model/reference_model.sv
        if (status == request.primary) begin
          pass_check();
          if (request.hit != null) begin
-@@ -1529,6 +1646,107 @@
+@@ -1464,8 +1575,9 @@
+         return;
+       end
+ 
+-      // the design hit a slot that the model gave to a sector start in the same few cycles
+-      if (status == OUTCOME_HIT && request.hit == null) begin
++      // the design hit a slot that the model gave to a sector start in the same few cycles, which a lookup
++      // that took hit_disable as 1 can never do
++      if (status == OUTCOME_HIT && request.hit == null && (!request.hit_disabled || request.control_open)) begin
+         sector = start_near(request.read_cycle, request.tag, 1);
+         if (sector != null) begin
+           other = choose_victim(1 << sector.slot);
+@@ -1529,6 +1641,107 @@
        end
      endfunction
  
@@ -339,7 +341,7 @@ diff -ruN a/model/reference_model.sv b/model/reference_model.sv
      // An open order that the design settled the other way; the slot numbers may then differ from the model's.
      function void note_flip(int now);
        numbering_uncertain = 1;
-@@ -1976,6 +2194,10 @@
+@@ -1976,6 +2189,10 @@
              dir_data = directory[dir_index];
            end
          end
@@ -350,7 +352,7 @@ diff -ruN a/model/reference_model.sv b/model/reference_model.sv
          REG_IRQ_PENDING: irq_pending = irq_pending & ~data;
          REG_IRQ_ENABLE: irq_enable = data & 32'h000000FF;
          default: begin
-@@ -2116,6 +2338,12 @@
+@@ -2116,6 +2333,12 @@
              mask = 32'hFFFFFFF8;
            end
          end
@@ -398,7 +400,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  .. list-table::
     :header-rows: 1
-@@ -112,6 +115,12 @@
+@@ -112,6 +115,14 @@
       - Members at indices 0 to 254 back to back, a switch to the band of 200 to 255 with members at 255 and 212, and
         a flush, with all eight ACCUMULATED registers read after each step. At about 135,000 cycles it is the longest
         run.
@@ -407,11 +409,13 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       with pending, failed, other-track and rewrite cases. The bit set behind three answered hits, with lookups
 +       waiting at the port. Lookups in every cycle across a write that clears the bit and one that sets it. The bit
 +       set across a window move, through a pclk reset alone (also one that abandons a write of CONTROL) and through
-+       a core reset alone. About 14,000 cycles.
++       a core reset alone. A new sector that evicts the oldest of four copies while a lookup of that copy decides
++       in s, with the bit clear and set, once where the lookup would hit and once where the copy's entry names
++       another slot. About 21,000 cycles.
  
  Named checks
  ------------
-@@ -218,6 +227,35 @@
+@@ -218,6 +229,44 @@
       - accumulated
       - ACCUMULATED holds bits 0 to 254 after the first band, 212 and 255 after the switch and nothing after the
         flush, and both snapshots send P and Q that the model expects
@@ -444,10 +448,19 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +     - control
 +     - a lookup in the cycle that ready rises is accepted, CONTROL reads 0 and a new sector hits without a write of
 +       CONTROL
++   * - ``control_victim_hit``
++     - control
++     - with the bit clear the lookup deciding in s hits, the new tag read in s+1 misses, the new sector takes the
++       slot of the next oldest copy and the oldest copy still hits. With the bit set the lookup misses, the read in
++       s+1 answers pending, the new sector takes the oldest copy's slot and the next oldest copy still hits
++   * - ``control_victim_entry``
++     - control
++     - the same outcomes with the oldest copy's entry naming another slot, except that the lookup deciding in s
++       misses with the bit clear too
  
  Figures
  -------
-@@ -250,6 +288,57 @@
+@@ -250,6 +299,93 @@
    left, the design answered the third with rewrite miss (COMMAND_RESULT 0x3) and never sent it. Once that was
    corrected, the third rewrite still overtook P and Q, which the design held back while a rewrite waited.
  
@@ -472,10 +485,19 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +before w would fill the hit queue and hold the port. It therefore starts two reads ahead of the offset from the
 +access phase to w that the first train found, which leaves three hits before w.
 +
-+The interface specification does not say whether a lookup read with the bit set still holds a sector start for
-+one cycle when its entry no longer names the owner's VALID slot (section Pin against victim choice). That wait is
-+not one of a hit's effects, so the model keeps it and leaves out only the pin of a hit that the bit turns into a
-+miss. No run reaches the case.
++A lookup that takes the bit as 1 matches no slot's owner, so it neither pins a slot nor holds a sector start
++(interface specification, section Pin against victim choice). This covers both waits of that section, the pin of a
++hit and the wait for an entry that no longer names the owner's VALID slot. The model leaves such a lookup out of
++the claim check, and a hit from it is a failure rather than an order to settle by replaying a nearby start.
++
++The two victim checks fill the four slots and send a new sector with a lookup of the oldest copy accepted in a, so
++that the lookup reads in s-1 and decides in s. Lookups of the new tag then read in s+1 and s+2. A start held for
++one cycle makes the new entry visible from s+2, so the read in s+1 misses, while a start in s makes it answer
++pending. Afterwards the bit is cleared, the new sector's slot is read from its entry, and the two oldest copies are
++looked up. For ``control_victim_entry`` the oldest copy's entry is first written through DIR_DATA, DIR_MASK and
++DIR_ACCESS to name the slot with bit 0 inverted, and is written back before those lookups. Every trial must also
++pass without the model settling an open order. In the held trials ``dec_ready`` falls for one cycle, which the run
++prints but does not check. The pin of a hit with the bit clear is also covered by ``R4 filling_slot_not_hit``.
 +
 +On the RTL without CONTROL every check of the control run fails, in both builds. The run below was given
 +``+error_limit=1000`` so that it reaches the end, and the table gives the first line of each part that is not a
@@ -501,6 +523,33 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +     - ``lookup id 11 tag 0601 (request 9387, read 9388): status 0, expected 1 (allowed 0010)``
 +   * - ``control_core_reset``
 +     - ``lookup id 14 tag 0601 (request 10910, read 10911): status 0, expected 1 (allowed 0010)``
++   * - ``control_victim_hit``
++     - ``lookup id 6 tag 0601 (request 60419, read 60420): status 0, expected 1 (allowed 0010)``
++   * - ``control_victim_entry``
++     - ``lookup id 1 tag 066a (request 63468, read 63469): status 1, expected 2 (allowed 0100)``
++
++After ``control_core_reset`` the model still waits for a hit that the old RTL never sends, so the trials with the
++bit clear fail there only as a consequence. Run alone on the old RTL, the trials with the bit clear pass and those
++with the bit set fail in the same way. Each victim check was also run in copies of the patched tree with one rule
++broken, in both builds:
++
++.. list-table::
++   :header-rows: 1
++   :widths: 34 66
++
++   * - Copy
++     - Result
++   * - model with the wait for an entry that no longer names the slot kept for a lookup with the bit set
++     - ``control_victim_hit`` passes, ``control_victim_entry`` fails with ``lookup id 13 tag 066a (request 19985,
++       read 19986): status 2, expected 1 (allowed 0010)``
++   * - slot control given the owner match of a lookup with the bit set
++     - both fail, first with ``lookup id 3 tag 0668 (request 16943, read 16944): status 1, expected 2 (allowed
++       0100)`` and, with the entry trials alone, ``lookup id 6 tag 0668 (request 4240, read 4241): status 1,
++       expected 2 (allowed 0100)``
++   * - claim check without the likely pin
++     - both fail, first with ``lookup id 14 tag 0667 (request 15604, read 15605): status 2, expected 1 (allowed
++       0010)`` and, with the entry trials alone, ``lookup id 1 tag 0667 (request 2672, read 2673): status 2,
++       expected 1 (allowed 0010)``
 +
  Synchronizer checks
  -------------------
@@ -508,7 +557,26 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/sector_cache_runs.svh b/tb/sector_cache_runs.svh
 --- a/tb/sector_cache_runs.svh
 +++ b/tb/sector_cache_runs.svh
-@@ -1128,6 +1128,7 @@
+@@ -22,6 +22,18 @@
+     return (best < 0) ? 16'hFFFF : model.slots[best].owner;
+   endfunction
+ 
++  function automatic logic [15:0] next_oldest_cached(logic [15:0] after);
++    int best;
++    best = -1;
++    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
++      if (model.slots[slot].state == SLOT_VALID && model.slots[slot].owner != after
++          && (best < 0 || model.slots[slot].fill_cycle < model.slots[best].fill_cycle)) begin
++        best = slot;
++      end
++    end
++    return (best < 0) ? 16'hFFFF : model.slots[best].owner;
++  endfunction
++
+   function automatic bit pins_clear();
+     for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+       if (model.slots[slot].pins != 0 || model.slots[slot].state == SLOT_STALE) begin
+@@ -1128,6 +1140,7 @@
      void'(lookup({8'd2, 8'd1}));
      rewrite({8'd2, 8'd2});
      item = send({8'd2, 8'd3});
@@ -516,7 +584,7 @@ diff -ruN a/tb/sector_cache_runs.svh b/tb/sector_cache_runs.svh
      run_cycles(200);
  `ifdef REGISTER_CHECKS
      errors_registers = total_errors();
-@@ -1151,7 +1152,7 @@
+@@ -1151,7 +1164,7 @@
      wait_drained();
      run_cycles(20);
      for (logic [11:0] offset = REG_ID; offset <= REG_DIR_MASK_HIGH; offset += 4) begin
@@ -525,7 +593,7 @@ diff -ruN a/tb/sector_cache_runs.svh b/tb/sector_cache_runs.svh
          apb_check(offset);
        end
      end
-@@ -1316,6 +1317,7 @@
+@@ -1316,6 +1329,7 @@
      apb_check(REG_BAND_NEXT);
      apb_check(REG_BAND_CURRENT);
      apb_check(REG_COMMAND_RESULT);
@@ -533,7 +601,7 @@ diff -ruN a/tb/sector_cache_runs.svh b/tb/sector_cache_runs.svh
      apb_check(REG_DIR_INDEX);
      apb_check(REG_DIR_DATA_LOW);
      apb_check(REG_DIR_DATA_HIGH);
-@@ -1329,7 +1331,7 @@
+@@ -1329,7 +1343,7 @@
      for (int register_index = 0; register_index < 8; register_index++) begin
        apb_check(REG_ACCUMULATED + 12'(4 * register_index));
      end
@@ -542,7 +610,7 @@ diff -ruN a/tb/sector_cache_runs.svh b/tb/sector_cache_runs.svh
      foreach (unused[position]) begin
        apb_write(unused[position], 32'hFFFFFFFF);
        apb_check(unused[position]);
-@@ -1818,3 +1820,307 @@
+@@ -1818,3 +1832,406 @@
      report_check("R7 lookups_answered_once", errors_before,
                   lookups_answered == lookups_accepted && lookups_accepted > 1000 && all_hit && pins_clear());
    endtask
@@ -617,6 +685,89 @@ diff -ruN a/tb/sector_cache_runs.svh b/tb/sector_cache_runs.svh
 +    end
 +  endtask
 +
++  // A new sector evicts the oldest copy, and a lookup of that copy's tag decides in s. With stale_entry the
++  // copy's entry first names another slot, so the lookup matches the victim's owner and still misses. The
++  // start shows at the ports in a lookup of the new tag read in s+1 (miss if the start waited, pending if it
++  // went ahead), in the slot that the new sector takes and in which of the two oldest copies is left.
++  task automatic victim_trial(input bit disabled, input bit stale_entry, inout int next_index, output bit clean);
++    logic [15:0] victim;
++    logic [15:0] next_victim;
++    logic [15:0] tag;
++    logic [47:0] entry;
++    logic [47:0] stale;
++    logic [1:0] victim_slot;
++    logic [1:0] next_slot;
++    logic [1:0] new_slot;
++    decoder_item item;
++    lookup_item deciding;
++    lookup_item read_s1;
++    lookup_item read_s2;
++    lookup_item victim_after;
++    lookup_item next_after;
++    int start;
++    int flips_before;
++    int stalls_before;
++    bit held;
++
++    // only the bit clear holds the start
++    held = !disabled;
++
++    // four copies, the oldest two at slots the design reports
++    fill_free_slots(8'd6, next_index);
++    victim = oldest_cached();
++    next_victim = next_oldest_cached(victim);
++    dir_read(next_victim[7:0], entry);
++    next_slot = entry[5:4];
++    dir_read(victim[7:0], entry);
++    victim_slot = entry[5:4];
++    if (stale_entry) begin
++      stale = entry;
++      stale[5:4] = victim_slot ^ 2'd1;
++      dir_write(victim[7:0], stale, 48'h0000_0000_0030);
++    end
++    apb_write(REG_CONTROL, {31'd0, disabled});
++    run_cycles(20);
++
++    // first beat in a, lookup of the victim read in s-1, the new tag read in s+1 and s+2
++    tag = {8'd6, next_index[7:0]};
++    next_index++;
++    flips_before = model.flips;
++    stalls_before = decoder_stall_cycles;
++    start = cycle + 8;
++    item = send(tag);
++    item.start_at = start;
++    deciding = lookup(victim, start);
++    read_s1 = lookup(tag, start + 2);
++    read_s2 = lookup(tag, start + 3);
++    wait_drained();
++
++    // what the start left, with the entry named again and the bit clear
++    if (disabled) begin
++      apb_write(REG_CONTROL, 32'd0);
++    end
++    if (stale_entry) begin
++      dir_write(victim[7:0], entry, 48'h0000_0000_0030);
++    end
++    dir_read(tag[7:0], entry);
++    new_slot = entry[5:4];
++    run_cycles(20);
++    victim_after = lookup(victim);
++    next_after = lookup(next_victim);
++    wait_drained();
++
++    $display("BENCH control: hit_disable %0d, victim %h in slot %0d%s, a = %0d: lookup in s answered %0d, %h read in s+1 answered %0d and took slot %0d, %0d stall cycles, then %h answered %0d and %h in slot %0d %0d",
++             disabled, victim, victim_slot, stale_entry ? $sformatf(" (entry naming slot %0d)", victim_slot ^ 2'd1) : "",
++             item.first_cycle, deciding.status, tag, read_s1.status, new_slot, decoder_stall_cycles - stalls_before,
++             victim, victim_after.status, next_victim, next_slot, next_after.status);
++    clean = item.first_cycle == start && deciding.accept_cycle == start && read_s1.accept_cycle == start + 2
++            && read_s2.accept_cycle == start + 3 && model.flips == flips_before
++            && deciding.status == ((disabled || stale_entry) ? OUTCOME_MISS : OUTCOME_HIT)
++            && read_s1.status == (held ? OUTCOME_MISS : OUTCOME_PENDING) && read_s2.status == OUTCOME_PENDING
++            && new_slot == (held ? next_slot : victim_slot)
++            && victim_after.status == (held ? OUTCOME_HIT : OUTCOME_MISS)
++            && next_after.status == (held ? OUTCOME_MISS : OUTCOME_HIT);
++  endtask
++
 +  task automatic run_control();
 +    int errors_before;
 +    decoder_item item;
@@ -638,6 +789,9 @@ diff -ruN a/tb/sector_cache_runs.svh b/tb/sector_cache_runs.svh
 +    int offset;
 +    int release_cycle;
 +    int pending_answers;
++    int next_index;
++    bit clear_clean;
++    bit set_clean;
 +
 +    // reset value, bit 0 alone, address bits 1:0 ignored
 +    errors_before = total_errors();
@@ -849,6 +1003,19 @@ diff -ruN a/tb/sector_cache_runs.svh b/tb/sector_cache_runs.svh
 +    apb_check(REG_COUNT_HITS);
 +    report_check("control_core_reset", errors_before, expected && after_reset.accept_cycle == core_ready_cycle
 +                 && after_reset.status == OUTCOME_MISS && probe.status == OUTCOME_HIT);
++
++    // pin against victim choice, a lookup that would hit
++    errors_before = total_errors();
++    next_index = 100;
++    victim_trial(1'b0, 1'b0, next_index, clear_clean);
++    victim_trial(1'b1, 1'b0, next_index, set_clean);
++    report_check("control_victim_hit", errors_before, clear_clean && set_clean);
++
++    // pin against victim choice, an entry that no longer names the victim's slot
++    errors_before = total_errors();
++    victim_trial(1'b0, 1'b1, next_index, clear_clean);
++    victim_trial(1'b1, 1'b1, next_index, set_clean);
++    report_check("control_victim_entry", errors_before, clear_clean && set_clean);
 +  endtask
 diff -ruN a/tb/sector_cache_tb.sv b/tb/sector_cache_tb.sv
 --- a/tb/sector_cache_tb.sv
