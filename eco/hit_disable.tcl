@@ -219,28 +219,7 @@ for {set round 0} {$round < 50} {incr round} {
     set aim $next_aim
 }
 
-# The gates in the order written, each on the free spare of its kind nearest
-# to its aim. The flop is chosen with its clock below.
-set order [lsearch -all -inline -not -exact [dict keys $gates] q]
 set claimed [dict create]
-foreach name $order {
-    lassign [dict get $gates $name] kind
-    lassign [dict get $aim $name] x y
-    set best ""
-    set best_distance Inf
-    foreach inst [dict get $free $kind] {
-        lassign [$inst getLocation] spare_x spare_y
-        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { error "no free $kind spare left for $name" }
-    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
-    dict set claimed $name $best
-    puts [format "claim: %-16s %-5s %-18s %6.1f um from its aim" $name $kind [$best getName] [microns $best_distance]]
-}
 
 # CLOCK AND RESET OF THE FLOP
 # The clock comes from a leaf of the core tree that no clock gate or schedule
@@ -312,6 +291,132 @@ puts [format "claim: %-16s %-5s %-18s %6.1f um from its aim" q flop [$flop getNa
 puts [format "clock: %s, %d sinks %.3f ns from the unscheduled mean at slow, driver %.1f um from the flop" \
     [$leaf getName] [expr {[llength [$leaf getITerms]] - 1}] $leaf_error \
     [microns [expr {abs($x - $flop_x) + abs($y - $flop_y)}]]]
+
+# The gates in the order written, each on the free spare of its kind nearest
+# to its aim. The flop is chosen with its clock below.
+set order [lsearch -all -inline -not -exact [dict keys $gates] q]
+foreach name $order {
+    lassign [dict get $gates $name] kind
+    lassign [dict get $aim $name] x y
+    set best ""
+    set best_distance Inf
+    foreach inst [dict get $free $kind] {
+        lassign [$inst getLocation] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no free $kind spare left for $name" }
+    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+    dict set claimed $name $best
+}
+
+# The nearest spare to each aim leaves some nets running back and forth
+# between clusters, since a cluster holds one gate of a kind: on the first
+# layout the decode reached the read data register through hops of 240 to
+# 430 um. So each gate then moves to any free spare of its kind, or swaps with
+# a gate of its kind, while that shortens the patch's wires: the half
+# perimeter of each new net, and the distance from each existing driver to
+# the gate that it feeds. The flop stays where its clock put it.
+set sources [dict create]
+set readers [dict create]
+dict for {name spec} $gates {
+    lassign $spec kind inputs
+    foreach input $inputs {
+        if {[string index $input 0] eq "@"} {
+            dict lappend readers [string range $input 1 end] $name
+        } else {
+            dict lappend sources $name [driver_location $input]
+        }
+    }
+}
+set fixed_loads [dict create]
+foreach moved $moved_pins {
+    lassign $moved iterm name
+    dict lappend fixed_loads $name [location $iterm]
+}
+
+proc patch_length {places} {
+    set total 0
+    dict for {name place} $places {
+        lassign $place x y
+        set xs [list $x]
+        set ys [list $y]
+        if {[dict exists $::readers $name]} {
+            foreach reader [dict get $::readers $name] {
+                lassign [dict get $places $reader] reader_x reader_y
+                lappend xs $reader_x
+                lappend ys $reader_y
+            }
+        }
+        if {[dict exists $::fixed_loads $name]} {
+            foreach point [dict get $::fixed_loads $name] {
+                lappend xs [lindex $point 0]
+                lappend ys [lindex $point 1]
+            }
+        }
+        set total [expr {$total + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[dict exists $::sources $name]} {
+            foreach point [dict get $::sources $name] {
+                set total [expr {$total + abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            }
+        }
+    }
+    return $total
+}
+
+set places [dict create]
+dict for {name inst} $claimed { dict set places $name [$inst getLocation] }
+set length [patch_length $places]
+set greedy_length $length
+for {set pass 0} {$pass < 20} {incr pass} {
+    set improved 0
+    foreach name $order {
+        set kind [lindex [dict get $gates $name] 0]
+        set current [dict get $claimed $name]
+        set options [dict get $free $kind]
+        foreach other $order {
+            if {$other ne $name && [lindex [dict get $gates $other] 0] eq $kind} { lappend options [dict get $claimed $other] }
+        }
+        set best ""
+        set best_length $length
+        foreach option $options {
+            set trial $places
+            dict set trial $name [$option getLocation]
+            dict for {other inst} $claimed {
+                if {$inst eq $option} { dict set trial $other [$current getLocation] }
+            }
+            set trial_length [patch_length $trial]
+            if {$trial_length < $best_length - $dbu} {
+                set best $option
+                set best_length $trial_length
+            }
+        }
+        if {$best eq ""} continue
+        set owner ""
+        dict for {other inst} $claimed { if {$inst eq $best} { set owner $other } }
+        if {$owner ne ""} {
+            dict set claimed $owner $current
+            dict set places $owner [$current getLocation]
+        } else {
+            dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+            dict lappend free $kind $current
+        }
+        dict set claimed $name $best
+        dict set places $name [$best getLocation]
+        set length $best_length
+        set improved 1
+    }
+    if {!$improved} break
+}
+puts [format "claims: patch wires %.0f um after the nearest choice, %.0f um after %d passes" \
+    [microns $greedy_length] [microns $length] $pass]
+dict for {name inst} $claimed {
+    puts [format "claim: %-16s %-5s %s" $name [lindex [dict get $gates $name] 0] [$inst getName]]
+}
 
 # The reset follows the nearest register of the register file, among those
 # within reach the one whose reset net has the fewest loads.

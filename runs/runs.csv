@@ -57,3 +57,5 @@ spares_final,finish,0.449,0.000,0.105,,0,650671,place_spares.rst
 clean_checkout_release_1_1,signoff,0.318,0.000,0.109,,0,652903,signoff_release_1_1.rst
 release_home_1_1,signoff,0.318,0.000,0.109,,0,652903,signoff_release_1_1.rst
 clean_checkout_5513e7f,signoff,0.562,0.000,0.108,,0,649570,schedule_spines.rst
+eco_first_layout,eco,0.318,0.000,0.109,,0,652903,eco_hit_disable.rst
+eco_fixed_layout,eco,0.318,0.000,0.110,,0,652903,eco_hit_disable.rst

@@ -14,12 +14,13 @@ gds = "build/eco/final/sector_cache.gds"
 extra_rules = false
 
 # BASE LAYERS
-# Only metal and via layers up to Metal5 may change. The claimed flop is a new sink of the core clock tree.
+# The change reroutes on Metal1 to Metal5 and Via1 to Via4, so the contacts, the grid's TopVia1 and TopMetal1 and the
+# chip's TopVia2 and TopMetal2 must stay as released. The claimed flop is a new sink of the core clock tree.
 [frozen]
 start = "build/final/sector_cache.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["TopMetal1", "TopVia1"]
-except = ["spare_c54_flop0"]
+layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_c43_flop0"]
 reason = "the claimed spare flop that holds CONTROL.hit_disable joins a leaf of the core clock tree"
 
 # A metal-only change adds, removes, moves and resizes no cell.
