@@ -274,3 +274,81 @@ the flow and the views.
      - minor
      - No arc can express it. The integration notes tell the chip not to read that bound from the view.
      - Liberty check (listed difference)
+
+Review of the metal-only change of version 1.2
+-----------------------------------------------
+
+CONTROL.hit_disable changes the lookup rules, so the change was reviewed before its layout was released by a reviewer
+who had no part in it. The reviewer had the requirements, the changed sections of the interface specification and of
+the specification, and the plan of the patch: the RTL patch, the gate list with the claimed spares and their places,
+the clock leaf and reset net of the flop, and the timing of the new paths on the first layout of the change. The
+plan then named the nearest leaf with room, which had one sink.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The bench of release 1.1 writes 0xFFFFFFFF to 0x01C as an unused address and expects 0. On the patched RTL the
+       write sets hit_disable, the read gives 1, and every later lookup misses.
+     - serious
+     - The bench patch moves the unused address to 0x03C, models CONTROL in the reference model and adds the
+       control run.
+     - registers, control, and the change's sign-off bench and netlist runs
+   * - E2
+     - Four slots VALID, the victim T the oldest. A lookup of T reads in a+1 with the bit set. The owner match is
+       captured as 0, slot control sees no likely pin, and U takes T's slot in s. The interface said the start
+       waits one cycle and that the slots are unchanged.
+     - minor
+     - Pin against victim choice states that neither wait applies to a lookup that takes the bit as 1, and the
+       note on CONTROL says that its slot can be chosen as after any miss.
+     - control (control_victim_hit, control_victim_entry)
+   * - E3
+     - The integration notes list what firmware writes again after a core reset, without CONTROL, so diagnostic
+       reads are served from the cache again after one.
+     - minor
+     - CONTROL is in that list, with its reset value.
+     - control (control_core_reset)
+   * - E4
+     - The decode of the first layout ran between clusters with hops of 240 to 430 um, a slew of 1.30 ns and 7.3 ns
+       of data path, which left the read data register 0.335 ns of setup slack at slow, the second worst path.
+     - minor
+     - After the nearest choice, gates move to other spares of their kind while that shortens the patch's wires.
+     - sign-off slack of the change, runs/eco_hit_disable.rst
+   * - E5
+     - The first leaf fed only a clock gate, so the new flop became the earliest unscheduled sink and the skew rose
+       from 0.289 to 0.495 ns at slow.
+     - minor
+     - The flop takes a leaf whose sinks see the edge within 30 ps of the unscheduled mean, trying free flops
+       outwards from its aim.
+     - clock schedule check of the change
+   * - E6
+     - CONTROL was defined by 0x01C in the address register, but address bits 1:0 are ignored, so writes to 0x01D to
+       0x01F also reach it.
+     - minor
+     - The interface defines the write cycle by address bits 11:2.
+     - control (control_register)
+   * - E7
+     - Writing 1 and reading it back to find CONTROL leaves hits disabled on a version 1.2 block.
+     - minor
+     - The interface says to write the wanted value afterwards.
+     - none (firmware)
+   * - E8
+     - The plan said that only the touched nets were routed again, but the router redrew 14 neighbouring nets as
+       well, none of them a clock net.
+     - minor
+     - The run record counts the nets that changed from the sign-off's frozen check.
+     - frozen check of the change (nets_rerouted)
+
+The lookup pipeline's protocol model needs no new case. A forced miss takes the decision's existing last branch,
+which pushes a miss response with no pin and no hit, and the model already reaches that branch through a true owner
+mismatch, when another sector has claimed the slot that the directory still names. No property of the model looks
+at why a decision missed. The one new hazard, a pin without a likely pin, lies outside the model's abstraction, and
+the RTL rules it out because both read the same masked register. A variant of the model with a free forced-miss
+input in every cycle passed its properties (4,438,894 states against 3,894,476) in a scratch run, which the
+project does not keep.

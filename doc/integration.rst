@@ -131,8 +131,9 @@ Resets
 
 Both resets are asserted asynchronously and can be released at any time, since the block synchronizes each in its own
 domain. A reset of one domain alone is allowed. After ``rst_core_n`` the decoder and lookup ports stay not ready for
-the directory sweep, and firmware waits for ``init_done`` and then writes the window, the band and the
-interrupt enables again. After ``presetn`` alone the core keeps running with its configuration, and firmware reads
+the directory sweep, and firmware waits for ``init_done`` and then writes the window, the band, the
+interrupt enables and CONTROL again. CONTROL clears to 0 in a core reset, so hits are served again until firmware sets
+hit_disable once more. After ``presetn`` alone the core keeps running with its configuration, and firmware reads
 back any register whose write may have been abandoned.
 
 Test
@@ -145,6 +146,9 @@ Test
   where a chain passes between the two trees. ``scan_en`` also drives the test enable of every clock gate.
 * Shift is timed in the shift mode's constraints at 40 ns with 40% of the period outside the block on each side.
   Capture is one scan_clk pulse with ``scan_en`` low and is not timed at speed.
+* The CONTROL register of version 1.2 sits on a spare flop that is on no chain. It is clocked in shift and
+  capture like every core flop, so its value after a test session is unknown, and the shift test neither loads nor
+  observes it.
 * Both resets are applied after a test session before functional use.
 
 Physical

@@ -312,7 +312,8 @@ be unique. The status means:
      - A good copy is held. Its 512 words follow on the hit stream.
    * - 1 miss
      - Nothing usable is held. This covers a sector not recorded since the last window move, another track, a copy
-       that was evicted, an entry without a slot, and a slot that another sector has just taken.
+       that was evicted, an entry without a slot, and a slot that another sector has just taken. While
+       CONTROL.hit_disable is set, a lookup that would hit also answers miss.
    * - 2 pending
      - The sector has a retry outstanding or is being received.
    * - 3 failed
@@ -406,6 +407,11 @@ writes to read-only registers. Unused bits read 0. All registers live in the cor
      - RO
      - 0
      - 0 done, 1 rewrite miss, 2 rewrite queued. Cleared when a command is accepted.
+   * - 0x01C
+     - CONTROL (new in 1.2)
+     - RW
+     - 0
+     - 0 hit_disable. While set, a lookup that would hit answers miss instead. See Lookups around a CONTROL write.
    * - 0x020
      - DIR_INDEX
      - RW
@@ -501,6 +507,13 @@ Notes on the registers:
   pass has ended and P and Q wait for the formatter.
 * A rewrite hits under the rules of a lookup hit, with two differences. It does not consult the in-flight table, so it
   sends the copy that is VALID at its decision, and anything that is not a hit is a miss.
+* CONTROL.hit_disable stops hits for diagnostic reads that must come from the media, without moving the window. A
+  lookup that would hit answers miss and has none of a hit's effects: its slot is not pinned, nothing is sent on the
+  hit stream and COUNT_HITS does not count it. COUNT_LOOKUPS counts it as before. Because it takes no pin, its slot
+  can be chosen as a victim as after any miss (section Pin against victim choice). Pending and failed answers, the
+  directory and the in-flight table are unchanged, and rewrite commands hit as before. With the bit clear the block
+  behaves as version 1.1, latency and throughput included. ID is unchanged in version 1.2, so firmware finds CONTROL
+  by writing 1, reading back bit 0 (0 on version 1.1) and then writing the value it wants.
 * An APB write at an index sets its window flag. An entry written by APB still hits only when slot control holds a
   VALID copy of that tag in the named slot, so a wrong entry gives a miss and never another sector's data.
 
@@ -532,7 +545,7 @@ Resets at the ports
 
 After a core reset, ``init_done`` is set in the first cycle after the sweep, and ``dec_ready`` and ``lkp_req_ready``
 rise in the next cycle, at most 264 clk_core cycles after ``rst_core_n`` rises. A beat or a lookup in that cycle is
-served normally. Every lookup then misses until sectors arrive, and the window, bands and interrupt enables must be
+served normally. Every lookup then misses until sectors arrive, and the window, bands, interrupt enables and CONTROL must be
 written again. From the sixth pclk cycle after ``rst_core_n`` rises, APB transfers are served normally. Earlier ones
 may still end with the error, and the order is free.
 
@@ -642,6 +655,37 @@ answers pending by itself, which is why r = s can answer miss. A failed notice a
 from r = L+4. While an APB directory access waits, it can take the port ahead of any lookup or ingress update and
 delay it by one cycle, and the bench allows for that.
 
+Lookups around a CONTROL write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let w be the clk_core cycle in which the core carries out a CONTROL write. It is the one cycle of the APB transfer's
+wait states in which ``u_apb_bridge.reg_request_q`` and ``u_apb_bridge.reg_write_q`` are 1 with 0x007 in bits 11:2
+of ``u_apb_bridge.reg_address_q`` (bits 1:0 are ignored, so byte addresses 0x01C to 0x01F all reach CONTROL). ``u_registers.hit_disable_q`` holds the new value from cycle w+1. A lookup takes the
+value of the bit in its cycle r, the cycle of its directory read as defined above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - r
+     - Outcome
+   * - r <= w
+     - The value before the write
+   * - r >= w+1
+     - The value written
+
+A lookup whose directory read is in exactly cycle w therefore follows the old value, and the first to follow the new
+one reads in cycle w+1. Uncontended, that is a lookup whose request transfer is in cycle w. The bit only turns a hit
+into a miss. A hit that was answered before the bit took effect sends its 512 words, and clearing the bit does not
+bring back a hit that was answered miss.
+
+Seen at the ports, w lies after the rising pclk edge that starts the transfer's access phase and before the rising
+pclk edge at which ``apb_pready`` rises. A lookup whose r lies before the first of those edges follows the old value,
+one whose r lies after the second follows the new value, and in between the outcome changes once, at w.
+
+A core reset clears the bit, like every register, and a pclk reset alone leaves it as it was. A CONTROL write that the
+pclk reset abandoned may or may not have been carried out, so firmware reads CONTROL back after such a reset.
+
 Re-read of a cached sector
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -666,6 +710,9 @@ sector and the new sector's start waits one cycle for a fresh victim, which also
 The start also waits one cycle, with no pin taken, when the lookup deciding in s has a window flag set, no pending
 entry, the window's track and the owner of the VALID victim slot, but an entry that no longer names that slot. This
 follows a failed re-read of that tag or an APB write of its entry.
+
+Neither wait applies to a lookup that takes CONTROL.hit_disable as 1 in its read (section Lookups around a CONTROL
+write). Such a lookup matches no slot's owner, so it pins nothing and the start goes ahead in s.
 
 Rewrite against eviction
 ~~~~~~~~~~~~~~~~~~~~~~~~

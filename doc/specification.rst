@@ -1380,26 +1380,121 @@ is a scan flop or on a chain.
 Claiming a spare
 ~~~~~~~~~~~~~~~~
 
-A metal-only change starts from the new RTL's synthesized netlist and the released layout. We copy the changed logic
-into the layout gate by gate, each on a spare of the cluster nearest to the cells that it connects:
+A metal-only change starts from the new RTL's synthesized netlist and the released layout. The netlist is the
+reference of the equivalence proof and shows the new registers and the logic around them, but synthesis restructures
+the whole design, so its gates are not copied one for one. We build the same functions from the mix, gate by gate,
+each on a free spare of its kind nearest to the cells that it connects:
 
+* Lift the dont_touch mark of the claimed spares, which bars any edit, and put it back on the gates afterwards.
 * Disconnect the spare's inputs from its ``spare_<cluster>_low`` net. The tie cell stays and keeps the other spares
   of the cluster tied. A NAND2 or NOR2 used as an inverter takes the signal on both inputs, because the clusters have
   no tie-high.
 * Connect the inputs to their drivers' nets and the output to its loads. Other functions are built from the mix, such
-  as an AND2 from the NAND2 and an inverter.
-* A spare flop takes its clock from a leaf net of its own tree (``clknet_leaf_*``) within reach that drives fewer than
-  8 sinks, below the clock gate of its register group if it has one. The new sink joins the unscheduled group, so the
-  clock schedule is measured again. Its reset comes from the ``RESET_B`` net of a neighbouring register of the same
-  domain, which follows the reset synchronizer and its test-mode bypass. A flop that needs no reset takes a high
-  level on ``RESET_B`` from a spare inverter whose input stays on the tie.
-* Route the touched nets as an ECO: incremental global route, the wires of every changed net removed, and a detailed
-  route. No cell is added, moved or resized, so the claimed spares stay dont_touch and hold and setup must be met
-  with the spares as they stand, the BUF_2 included.
+  as an AND2 from the NAND2 and an inverter, or from a MUX2 whose A1 input carries a signal that is low whenever its
+  select is high.
+* Aim each gate at the centre of the existing pins that it connects, and a gate that connects only other new gates
+  at the centre of theirs, and take the free spare of its kind nearest to that aim. Then let gates move to other
+  free spares or swap with gates of their kind while that shortens the patch's wires. A register whose loads lie in
+  two units far apart (the address registers at the north edge and the lookup unit 700 um away) needs wires longer
+  than the reach, so the slew and timing of every new net are checked in the sign-off.
+* A spare flop takes its clock from a leaf net of its own tree (``clknet_leaf_*``) within reach that drives at most
+  six sinks, so the new sink keeps it under the fanout limit of 8. The leaf must hang below the clock gate of the
+  register's group if it has one, and otherwise below tree buffers alone, with no clock gate and no schedule cell up
+  to the root. The new sink joins the unscheduled group, so the leaf's sinks must see the edge within 30 ps of that
+  group's mean at slow, and the clock schedule is measured again. A flop with no such leaf in reach is passed over
+  for the next free flop outwards from its aim. Its reset comes
+  from the ``RESET_B`` net of a register of the same unit within reach, the one with the fewest loads, which follows
+  the reset synchronizer and its test-mode bypass. A flop that needs no reset takes a high level on ``RESET_B`` from
+  a spare inverter whose input stays on the tie.
+* Route the touched nets as an ECO: incremental global route, the wires of every net that gained or lost a pin
+  removed, and a detailed route. The router also redraws some neighbouring wires. No cell is added, moved or
+  resized, so hold and setup must be met with the spares as they stand, the BUF_2 included. The router's top layer
+  cannot be lowered on a routed layout, so the change may touch every layer from Metal1 to Metal5.
 * Run the sign-off against the released layout with the base layers frozen, the equivalence check against the new
-  synthesized netlist, and the clock schedule, hold and scan shift checks.
+  synthesized netlist, and the project's checks on the changed layout.
 
-A claimed flop is not on a scan chain, so its state is not covered by the shift test and the tester cannot load it.
+A spare is free when every input is on a tie of its own cluster and its output is open, and claimed when no input is
+on a tie, every input is driven and its output has a load, or when it is an inverter on its tie that drives only the
+``RESET_B`` pins of spare flops. The floorplan check fails any spare between the two, a claimed flop whose clock is
+not a net of the clock tree, and a tie that feeds anything but spares, and it counts free and claimed spares by unit
+and by kind. A claimed flop is not on a scan chain, so its state is not covered by the
+shift test and the tester cannot load it.
+
+Metal-only change of version 1.2
+--------------------------------
+
+Version 1.2 adds the CONTROL register of the interface specification, whose bit hit_disable turns a lookup that would
+hit into a miss. It is made in the metal layers of the release 1.1 layout, on its spare cells, so the base layers,
+pins, outline and clock tree stay as released. The RTL of release 1.1 stays as it is, and the change is a patch to a
+copy of it (eco/rtl.patch, with the bench's patch beside it), synthesized with the unchanged script.
+
+RTL
+~~~
+
+* ``control_registers`` holds ``hit_disable_q``, reset with the core reset, loaded with write data bit 0 by a write
+  to 0x01C and read back there. It is clocked by the ungated core clock, like the access sequence.
+* ``lookup_unit`` takes the bit where stage 1 advances into stage 2, in the cycle r of the directory read. A lookup
+  that enters while the bit is set captures ``stage2_owner_match_q`` as 0, and a rewrite keeps its owner match.
+
+The bit acts on the owner match rather than on the decision because the decision follows the directory macro's
+output and is the slow path of stage 2, while the capture of the owner match had 3.75 ns of setup slack on the 1.1
+layout. A lookup with no owner match is decided miss by the existing hit rule, after the pending and failed cases,
+so those answers stay as they were. Slot control's likely pin reads the same registers, so such a lookup neither
+pins nor holds a start, exactly as a lookup whose slot has passed to another tag. The lookup pipeline's protocol
+model already reaches that miss through an owner mismatch, so it needs no new case (section Design review of the
+change in the design review).
+
+Synthesis of the patched RTL adds exactly one register to the 5,380 of release 1.1, ``u_registers.hit_disable_q``,
+and the change script stops if the patched netlist adds or drops any other.
+
+Gates
+~~~~~
+
+The script ``eco/hit_disable.tcl`` builds the logic from 28 spare gates and the spare flop. Registers are found by
+their RTL names, and a spare by its kind and place. The decode of 0x01C takes address bits 11 to 2 of the APB
+bridge's address register through nine NAND2 and NOR2 gates and three inverters. The write path is a NAND2 and a
+NOR2 of the request and write registers and the decode, and a MUX2 that loads write data bit 0 or holds the flop.
+
+The read data register ``u_registers.read_data_q[0]`` gets a MUX2 ahead of its D pin, which passes the bit while an
+idle access sequence reads 0x01C and the released logic otherwise. Release 1.1 loads 0 there on such a read, so the
+mux changes nothing else. Each ``u_lookup.stage2_owner_match_q[s]`` loads through an AO21 whose B1 term is the
+advance with the slot's owner match. A MUX2 on that term passes it, or passes ``keep`` while the bit masks the
+lookup, and ``keep`` is low exactly then, because the clusters have no tie-high.
+
+Each gate is first aimed at the centre of the existing pins that it connects, and a gate between other new gates at
+the centre of theirs. The nearest free spare of its kind to the aim is taken, and then gates move to other free
+spares or swap with gates of their kind while that shortens the patch's wires. On the first layout of the change,
+with the nearest choice alone, the decode zigzagged between clusters with hops of 240 to 430 um and left the read
+data register 0.335 ns of setup slack at slow. The moves took the patch's wires from 10,233 to 8,293 um, and the
+register keeps 1.706 ns (2.029 ns on release 1.1). The owner-match registers keep 2.86 to 3.49 ns, the flop's
+input 2.41 ns, and the new paths keep at least 0.29 ns of hold slack at fast.
+
+Clock and reset of the flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flop hangs on a leaf of the core tree that feeds no clock gate and no schedule cell, within 200 um of the flop
+and with at most six sinks. The leaf's sinks must see the clock edge within 30 ps of the mean of the unscheduled
+flops at slow, since the flop joins that group. The free flops are tried from the nearest to the flop's aim
+outwards. The nearest leaf of the first layout had one sink, 0.34 ns ahead of the mean, which raised the unscheduled
+skew from 0.29 to 0.49 ns. The flop now stands in cluster c43 on ``clknet_leaf_56__00681_`` (five sinks, 14 ps from
+the mean), and its reset is the ``RESET_B`` net of a register of ``u_registers`` within reach.
+
+Test
+~~~~
+
+The flop is on no chain. It is clocked in shift and capture, so its value in a test session is unknown and the
+tester can neither load nor observe it. By count, the 29 claimed cells carry 88 connected pins, whose 176 stuck-at
+faults are 0.07% of the 254,292 on the connected pins of the changed netlist's 34,672 logic cells. Faults on the
+decode and write logic and on the flop can no longer be observed, and those on the read and lookup muxes only where
+the unknown bit lets them through. No ATPG was run on either netlist, so these are counts and not coverage figures.
+
+Layers
+~~~~~~
+
+The router's top layer cannot be lowered on a routed layout: with Metal2 to Metal4 alone the ECO route ended with
+4,459 violations and no parasitics. The change therefore routes on Metal2 to Metal5 like the base layout, and its
+nets touch Metal1 to Metal5 and Via1 to Via4. TopMetal1, TopVia1 and the grid are unchanged, as are every cell and
+its place. Figures of the changed layout are in runs/eco_hit_disable.rst.
 
 Sizing
 ------
