@@ -156,3 +156,16 @@ eco-handoff: eco-gds
 	$(MAKE) --no-print-directory handoff $(ECO_CHECK_VARS) HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_SOURCE=$(ECO_FINAL_DIR) \
 		HANDOFF_REMAKE=eco-signoff SIGNOFF_RUN_DIR=$(ECO_RUN_DIR) ECO_PARASITICS=$(ECO_RUN_DIR)/parasitics \
 		-o $(ECO_DB) -o $(ECO_GDS)
+
+# PICTURE
+# A close view of the change: claimed spares and the patch's nets over the cells, with the signal wiring hidden.
+ECO_PICTURE_AREA := 950 600 1800 1420
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_DB)
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) DEF=$(ECO_FINAL_DIR)/$(DESIGN).def CLAIMS=$(ECO_FINAL_DIR)/claims.txt \
+		PICTURE=doc/images/$(ECO_NAME).png PICTURE_WIDTH=700 PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+		PICTURE_NETS='hit_disable_*' openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl \
+		> $(ECO_DIR)/picture.log 2>&1

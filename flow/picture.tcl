@@ -5,15 +5,39 @@ read_lef $cell_lef
 foreach lef $sram_lefs { read_lef $lef }
 read_def $::env(DEF)
 
+# Claimed spares of a metal-only change, from its claims table (fourth column)
+set claimed {}
+if {[info exists ::env(CLAIMS)] && $::env(CLAIMS) ne ""} {
+    set handle [open $::env(CLAIMS)]
+    foreach line [lrange [split [read $handle] \n] 1 end] {
+        if {[llength $line] >= 3} { lappend claimed [lindex $line 2] }
+    }
+    close $handle
+}
+
 # Supply wiring and names are left out so that cells and macros stay visible.
-# Spare cells are highlighted in yellow. Highlights exist only in a GUI
-# session, so the image is saved from a hidden one.
+# Spare cells are highlighted in yellow and claimed ones in red. Highlights
+# exist only in a GUI session, so the image is saved from a hidden one.
 set picture_width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
 gui::show {
     select -type Inst -name spare_* -highlight 1
-    save_image -width $picture_width \
-        -display_option {Nets/Power false} \
-        -display_option {Nets/Ground false} \
-        -display_option {Misc/Instances/names false} \
-        $::env(PICTURE)
+    foreach name $claimed { select -type Inst -name $name -highlight 3 }
+    if {[info exists ::env(PICTURE_AREA)]} {
+        # A close view of a change shows its claimed cells and the new nets
+        # alone, over the cells and macros.
+        select -type Net -name $::env(PICTURE_NETS) -highlight 3
+        save_image -width $picture_width -area $::env(PICTURE_AREA) \
+            -display_option {Nets/Power false} \
+            -display_option {Nets/Ground false} \
+            -display_option {Nets/Signal false} \
+            -display_option {Nets/Clock false} \
+            -display_option {Misc/Instances/names false} \
+            $::env(PICTURE)
+    } else {
+        save_image -width $picture_width \
+            -display_option {Nets/Power false} \
+            -display_option {Nets/Ground false} \
+            -display_option {Misc/Instances/names false} \
+            $::env(PICTURE)
+    }
 } false
