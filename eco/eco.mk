@@ -112,7 +112,10 @@ $(ECO_GDS): $(ECO_FINAL_DIR)/gds.sha
 ECO_CONFIG := signoff/$(DESIGN)_hit_disable.toml
 ECO_NAME := $(DESIGN)_hit_disable
 ECO_SIGNOFF_RUN = signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES)
-ECO_PARASITICS := $(BUILD)/signoff/$(ECO_NAME)/parasitics
+# The project's checks read the parasitics and netlist of the run in ECO_RUN_DIR, the whole run's folder
+# unless a release run's folder is named.
+ECO_RUN_DIR ?= $(BUILD)/signoff/$(ECO_NAME)
+ECO_PARASITICS = $(ECO_RUN_DIR)/parasitics
 ECO_CHECK_VARS = CHECKS_DIR=$(ECO_DIR)/checks SIGNOFF_OUT=$(ECO_DIR)/checks \
 	SCAN_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v FOUR_STATE_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v \
 	CHECK_RTL="$(ECO_RTL_FILES)" SCHEDULE_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def SCHEDULE_SPEF=$(ECO_PARASITICS) \
@@ -121,7 +124,7 @@ ECO_CHECK_VARS = CHECKS_DIR=$(ECO_DIR)/checks SIGNOFF_OUT=$(ECO_DIR)/checks \
 	OUTLINE_NETLIST=$(ECO_SYNTH_NETLIST) PLACED_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def \
 	VIEW_SOURCE=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_DIR)/views \
 	SIGNOFF_PARASITICS=$(ECO_PARASITICS) LIBERTY_VIEWS_DIR=$(ECO_DIR)/views \
-	LIBERTY_NETLIST=$(BUILD)/signoff/$(ECO_NAME)/layout/final.v LIBERTY_PARASITICS=$(ECO_PARASITICS)
+	LIBERTY_NETLIST=$(ECO_RUN_DIR)/layout/final.v LIBERTY_PARASITICS=$(ECO_PARASITICS)
 
 .PHONY: eco-signoff eco-checks eco-signoff-bench eco-extra-rules
 
@@ -146,16 +149,13 @@ eco-extra-rules: eco-gds
 	signoff run $(ECO_EXTRA_RULES_CONFIG) -j $(SIGNOFF_CORES) --only drc --out $(SIGNOFF_OUT)/eco_extra_rules
 
 # HAND-OFF OF THE CHANGE
-# The views of the changed layout, from the run in ECO_RUN_DIR (the release run's folder, say), with the
-# project's checks on that run's parasitics.
-ECO_RUN_DIR ?= $(BUILD)/signoff/$(ECO_NAME)
-
+# The views of the changed layout, from the run in ECO_RUN_DIR, with the project's checks on that run's
+# parasitics.
 .PHONY: eco-handoff
 
 eco-handoff: eco-gds
 	$(MAKE) --no-print-directory handoff $(ECO_CHECK_VARS) HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_SOURCE=$(ECO_FINAL_DIR) \
-		HANDOFF_REMAKE=eco-signoff SIGNOFF_RUN_DIR=$(ECO_RUN_DIR) ECO_PARASITICS=$(ECO_RUN_DIR)/parasitics \
-		-o $(ECO_DB) -o $(ECO_GDS)
+		HANDOFF_REMAKE=eco-signoff SIGNOFF_RUN_DIR=$(ECO_RUN_DIR) -o $(ECO_DB) -o $(ECO_GDS)
 
 # PICTURE
 # A close view of the change: claimed spares and the patch's nets over the cells, with the signal wiring hidden.
