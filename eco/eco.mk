@@ -155,7 +155,8 @@ eco-extra-rules: eco-gds
 
 eco-handoff: eco-gds
 	$(MAKE) --no-print-directory handoff $(ECO_CHECK_VARS) HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_SOURCE=$(ECO_FINAL_DIR) \
-		HANDOFF_REMAKE=eco-signoff SIGNOFF_RUN_DIR=$(ECO_RUN_DIR) -o $(ECO_DB) -o $(ECO_GDS)
+		HANDOFF_REMAKE=eco-signoff SIGNOFF_RUN_DIR=$(ECO_RUN_DIR) HANDOFF_OTHER_DEF=$(FINAL_DIR)/$(DESIGN).def \
+		-o $(ECO_DB) -o $(ECO_GDS)
 
 # PICTURE
 # A close view of the change: claimed spares and the patch's nets over the cells, with the signal wiring hidden.

@@ -59,10 +59,13 @@ def judged_faults(report, root):
     return faults
 
 
-def judged_input(report, suffix):
-    names = [name for name in report["inputs"] if name.endswith(suffix) and "/final/" in name]
+# A run of a metal-only change also hashes the layout that it started from,
+# so the layout is the input that lies in the hand-off's own layout folder.
+def judged_input(report, suffix, layout):
+    folder = os.path.normpath(layout) + os.sep
+    names = [name for name in report["inputs"] if name.endswith(suffix) and os.path.normpath(name).startswith(folder)]
     if len(names) != 1:
-        raise SystemExit(f"FAIL report: {len(names)} final {suffix} inputs in the report")
+        raise SystemExit(f"FAIL report: {len(names)} {suffix} inputs of {layout} in the report")
     return names[0]
 
 
@@ -98,8 +101,8 @@ def command_manifest(arguments):
 
     # Files that must equal what the run judged or wrote.
     pairs = {
-        f"{arguments.design}.gds": os.path.join(arguments.root, judged_input(report, ".gds")),
-        f"{arguments.design}.def": os.path.join(arguments.root, judged_input(report, ".def")),
+        f"{arguments.design}.gds": os.path.join(arguments.root, judged_input(report, ".gds", arguments.layout)),
+        f"{arguments.design}.def": os.path.join(arguments.root, judged_input(report, ".def", arguments.layout)),
         f"{arguments.design}.v": os.path.join(run_dir, "layout", "final.v"),
     }
     for corner in arguments.corners:
@@ -193,6 +196,7 @@ def main():
     manifest.add_argument("--out", required=True)
     manifest.add_argument("--design", required=True)
     manifest.add_argument("--corners", nargs="+", required=True)
+    manifest.add_argument("--layout", required=True, help="the layout's stage folder, as the report names it")
     manifest.add_argument("--expect", nargs="+", default=[])
     manifest.add_argument("--checks", nargs="*", default=[], help="NAME=passed or NAME=failed")
     manifest.add_argument("--allow-changes", action="store_true")

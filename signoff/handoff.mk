@@ -39,24 +39,33 @@ handoff: handoff-judged
 	for corner in $(HANDOFF_CORNERS); do \
 		cp $(SIGNOFF_RUN_DIR)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef; done
 	$(PYTHON) scripts/handoff.py manifest --report $(SIGNOFF_REPORT) --out $(HANDOFF_DIR) --design $(DESIGN) \
-		--corners $(HANDOFF_CORNERS) --expect $(HANDOFF_FILES) --checks $$(cat $(HANDOFF_DIR)/.checks) $(HANDOFF_FLAGS)
+		--layout $(HANDOFF_SOURCE) --corners $(HANDOFF_CORNERS) --expect $(HANDOFF_FILES) --checks $$(cat $(HANDOFF_DIR)/.checks) $(HANDOFF_FLAGS)
 	rm -f $(HANDOFF_DIR)/.checks
 	$(MAKE) --no-print-directory handoff-selftest
 
 # SELF-TEST
 # The manifest must refuse a hand-off whose netlist is the flow's own rather than the one that the run
-# wrote, and a run whose report does not say PASS.
+# wrote, one whose DEF is another layout's (the routed stage's, or for a metal-only change its base), and
+# a run whose report does not say PASS.
 HANDOFF_BAD := $(SELFTEST_DIR)/handoff
+HANDOFF_OTHER_DEF ?= $(ROUTE_DIR)/$(DESIGN).def
 
 handoff-selftest:
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/folder $(HANDOFF_BAD)/run
 	@cp $(HANDOFF_DIR)/* $(HANDOFF_BAD)/folder/ && cp $(HANDOFF_SOURCE)/$(DESIGN).v $(HANDOFF_BAD)/folder/$(DESIGN).v
 	@if $(PYTHON) scripts/handoff.py manifest --report $(SIGNOFF_REPORT) --out $(HANDOFF_BAD)/folder --design $(DESIGN) \
-		--corners $(HANDOFF_CORNERS) --allow-changes > $(HANDOFF_BAD)/netlist.log 2>&1; then \
+		--layout $(HANDOFF_SOURCE) --corners $(HANDOFF_CORNERS) --allow-changes > $(HANDOFF_BAD)/netlist.log 2>&1; then \
 		echo "manifest accepted the flow's netlist"; exit 1; fi
 	@grep -q "^FAIL manifest: $(DESIGN).v differs" $(HANDOFF_BAD)/netlist.log \
 		|| { echo "manifest failed for another reason, see $(HANDOFF_BAD)/netlist.log"; exit 1; }
 	@echo "handoff netlist case failed as it must: $$(grep '^FAIL' $(HANDOFF_BAD)/netlist.log)"
+	@cp $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_BAD)/folder/ && cp $(HANDOFF_OTHER_DEF) $(HANDOFF_BAD)/folder/$(DESIGN).def
+	@if $(PYTHON) scripts/handoff.py manifest --report $(SIGNOFF_REPORT) --out $(HANDOFF_BAD)/folder --design $(DESIGN) \
+		--layout $(HANDOFF_SOURCE) --corners $(HANDOFF_CORNERS) --allow-changes > $(HANDOFF_BAD)/layout.log 2>&1; then \
+		echo "manifest accepted another layout's DEF"; exit 1; fi
+	@grep -q "^FAIL manifest: $(DESIGN).def differs" $(HANDOFF_BAD)/layout.log \
+		|| { echo "manifest failed for another reason, see $(HANDOFF_BAD)/layout.log"; exit 1; }
+	@echo "handoff layout case failed as it must: $$(grep '^FAIL' $(HANDOFF_BAD)/layout.log)"
 	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["verdict"] = "FAIL"; \
 		json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_REPORT) $(HANDOFF_BAD)/run/report.json
 	@if $(PYTHON) scripts/handoff.py judged --report $(HANDOFF_BAD)/run/report.json > $(HANDOFF_BAD)/verdict.log 2>&1; then \
