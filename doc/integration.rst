@@ -5,7 +5,10 @@ sector_cache integration notes
 whole sign-off run judged, and refuses to write the manifest if any view differs from what that run judged or wrote.
 The ports and registers are specified in the interface specification, and the figures behind these notes are
 derived in the specification. Figures quoted here come from the whole sign-off run of release 1.1
-(runs/signoff_release_1_1.rst) unless a line names another run.
+(runs/signoff_release_1_1.rst) unless a line names another run. Release 1.2 is a metal-only change of that layout
+(runs/signoff_release_1_2.rst). Its hand-off, from ``make eco-handoff``, has the same outline, pins and ports, a LEF
+whose obstructions follow the new wires, and Liberty views within 2 ps of release 1.1's in every figure of the
+Liberty check. Its SDC names another register near the mean clock arrival as the port budgets' reference pin.
 
 Hand-off
 --------

@@ -9,16 +9,20 @@ which leave on the write formatter's stream. Every stream moves one 64-bit word 
 
 The block is one flat level in IHP SG13G2 at 118 MHz (8.47 ns) at the slow corner (1.08 V, 125 C), with about
 30,000 cells and nine SRAM macros, two functional clocks (clk_core, pclk) plus scan_clk, and two modes (func and
-scan shift).
+scan shift). Version 1.2 adds the CONTROL register, whose bit hit_disable stops read-ahead hits for diagnostic reads
+from the media without moving the window. It is a metal-only change on the base layers of release 1.1, made on that
+layout's spare cells.
 
 ![Routed layout](doc/images/sector_cache.png)
 
-The picture shows the layout of release 1.1 (die 2179.68 by 1564.92 um): the slot bank two by two against the north
-edge, the parity bank in the south-west corner, the directory at the east end of the middle band, and the logic in
-the channels between them. The spare cells are the yellow marks spread over the logic. The placement is below, its
-standard cells in grey between the macros. `make readme-picture` draws both again.
+The picture shows the layout of release 1.1 (die 2179.68 by 1564.92 um), whose base layers version 1.2 keeps: the
+slot bank two by two against the north edge, the parity bank in the south-west corner, the directory at the east end
+of the middle band, and the logic in the channels between them. The spare cells are the yellow marks spread over
+the logic. The close view below covers 850 by 820 um from (950, 600) um with the signal wiring hidden: the 29 spares
+that version 1.2 claims are magenta and its new nets pink, from the APB bridge's address registers at the top to the
+lookup unit at the bottom right. `make readme-picture` and `make eco-picture` draw them again.
 
-![Placed layout](doc/images/sector_cache_placed.png)
+![Metal-only change of version 1.2](doc/images/sector_cache_hit_disable.png)
 
 ## Releases
 
@@ -26,113 +30,168 @@ standard cells in grey between the macros. `make readme-picture` draws both agai
 |---|---|---|---|
 | 1.0 | 22a7058 | SIGNOFF PASS, 28 checks in a clean checkout, 30 in the release run; clock schedule margin open | `runs/signoff_release.rst` |
 | 1.1 | 7f88d36 | SIGNOFF PASS, 28 checks in a clean checkout, 30 in the release run; loop_capture margin open | `runs/signoff_release_1_1.rst` |
+| 1.2 | dcbaa69 | 1.1 level and change: SIGNOFF PASS in a clean checkout; change's release run SIGNOFF PASS, 31 checks; loop_capture margin open | `runs/signoff_release_1_2.rst` |
 
 Releases are named by commit; the repository holds no tags. To rebuild a release, clone the repository, check out
-its commit and run `make signoff` (or `make gds` for the layout alone) with an empty `build/`. Release 1.0 was
-rebuilt so with the installed tools in a fresh clone of 22a7058 (`make gds THREADS=4`): its routed DEF is the same
-file, byte for byte, as the one of its hand-off, and its GDS holds the same geometry (KLayout's layout comparison),
-the stream's time stamps aside.
+its commit and run `make signoff` (or `make gds` for the layout alone) with an empty `build/`.
+
+- Release 1.1: at commit 7f88d36, or at any later commit, since `rtl/` and the flow of the 1.1 level stay as released:
+  `make gds` builds it, and its routed DEF is the same file, byte for byte, as that of the 1.1 hand-off (sha256
+  30db0b1f..., also in `eco/base_layout.sha256`).
+- Release 1.2: at commit dcbaa69, `make signoff` builds the 1.1 level, then applies `eco/rtl.patch` and
+  `eco/bench.patch` to a copy of the project under `build/eco`, synthesizes it with the unchanged script, runs the
+  change script `eco/hit_disable.tcl` on the 1.1 layout (`make eco-layout`; it refuses any other base) and signs
+  off both. `make eco-handoff` writes the hand-off of the changed layout.
+
+Release 1.0 was rebuilt so with the installed tools in a fresh clone of 22a7058 (`make gds THREADS=4`): its routed
+DEF is the same file, byte for byte, as the one of its hand-off, and its GDS holds the same geometry.
 
 ## Targets and results
 
-Figures are from the whole run of `make signoff` in a clean checkout of commit 7f88d36, the release of version 1.1,
-recorded in `runs/signoff_release_1_1.rst` with an excerpt of its report in `runs/signoff_report.txt`, except where
-a row names another run. The schedule rows are measured on that run's own parasitics of each corner.
+Figures are from the change's whole run of `make signoff` in a clean checkout of commit 3c1f86c, whose flow inputs
+are those of commit dcbaa69, the release of version 1.2. They are recorded in `runs/signoff_release_1_2.rst`, with an
+excerpt of the report in `runs/signoff_report.txt`, except where a row names another run. The schedule rows are
+measured on that run's own parasitics of each corner.
 
 | Target | Limit | Result |
 |---|---|---|
 | clk_core setup at slow (1.08 V, 125 C), 5% derate, 0.25 ns uncertainty | >= 0 | +0.318 ns in sign-off (both modes, three corners) |
-| Hold at slow and fast (1.32 V, -40 C) | >= 0 | +0.109 ns in func and in shift, in sign-off (three corners) |
+| Hold at slow and fast (1.32 V, -40 C) | >= 0 | +0.110 ns in func and in shift, in sign-off (three corners) |
 | Port budgets (decoder 5.5, buffer manager 3.8, formatter 3.4, lookup 4.2, APB 10 ns) | from the mean arrival | sign-off sdc, constrained and clocks checks passed |
-| Placed setup, ideal clocks, slow | >= -0.42 ns | +0.385 ns (place stage of the release) |
-| Insertion delay, scheduled sinks included | <= 2.7 ns | 2.164 ns at slow |
+| Metal-only change (goals of the change) | 0 cells added, removed, moved, resized | 0, 0, 0, 0; base layers, pins, pin order, outline, ports and clock tree frozen; 83 nets changed |
+| Layers kept | Cont, TopVia1, TopMetal1, TopVia2, TopMetal2 | unchanged; Metal1 to Metal5 and Via1 to Via4 touched |
+| Equivalence of the changed netlist | proved | with the patched synthesis in sign-off (5,381 registers), and with the patched RTL in the project's own proof |
+| Insertion delay, scheduled sinks included | <= 2.7 ns | 2.165 ns at slow |
 | Skew among unscheduled flops | <= 0.6 ns | 0.291 ns at slow, 0.196 ns at fast |
 | sram_clock offset (plan -0.25 ns) | within 150 ps of plan at both corners | met: -0.316 ns slow, -0.179 ns fast (mean), every sink inside |
 | sram_clock margin | every sink 25 ps inside its window | met: 47 ps (slow), 43 ps (fast) |
 | loop_capture offset (plan +0.25 ns) | within 150 ps of plan at both corners | met: +0.348 ns slow, +0.146 ns fast (mean), every sink inside |
-| loop_capture margin | every sink 25 ps inside its window | **missed at fast**: 28 ps (slow), 23 ps (fast) |
+| loop_capture margin | every sink 25 ps inside its window | **missed at fast**: 27 ps (slow), 22 ps (fast) |
 | Hold buffers | < 8% of cell area | 973 cells, 1.72% (SRAM inputs 0.86%, loop_capture 0.48%, other 0.38%) |
-| Spare cells | 1% to 2% of cell area, every unit within reach | 71 clusters, 710 cells, 1.42% of the final cell area; every unit's logic within 172 um of a cluster (reach 200 um) |
-| Static IR drop per rail | <= 3% | 0.068% VDD, 0.047% VSS at 55.1 mW, fed at the chip strap crossings |
+| Spare cells | 1% to 2% of cell area, every unit within reach | 71 clusters, 710 cells, 1.42% of the cell area; 29 claimed by the change, 539 of 568 gates and flops free |
+| Static IR drop per rail | <= 3% | 0.068% VDD, 0.047% VSS at 55.2 mW, fed at the chip strap crossings |
 | DRC and LVS (kit decks, no waiver) | clean | 0 DRC markers from 590 rules, LVS 12 of 12 items passed |
-| DRC with the kit's extra rules | clean | not run on release 1.1; 0 markers from 862 rules on release 1.0 |
-| Liberty views against flat timing | within 20 ps, or listed | 72 of 72 items passed; outputs 34 to 118 ps pessimistic (reconvergence credit), apb_irq and reset bounds listed |
-| Mutants | 26 of 30, control 14 of 20 | 30 of 30, control 20 of 20 |
-| Sustained throughput (ingress, hit, format) | <= 512.5 cycles per sector | 512, 512, 512 (bench workload) |
+| DRC with the kit's extra rules | clean | 0 markers from 862 rules on the changed layout (`make eco-extra-rules` in the home, 51 min) |
+| Liberty views against flat timing | within 20 ps, or listed | 72 of 72 items passed; the wrapper figures lie within 2 ps of release 1.1's |
+| Mutants of the patched copy | 26 of 30, control 14 of 20 | 30 of 30, control 19 of 20 (the survivor changes no output; see Status) |
+| Sustained throughput (ingress, hit, format) with hit_disable clear | <= 512.5 cycles per sector | 512, 512, 512 (bench workload) |
 | First hit word | <= 8 cycles | 7 cycles |
-| Size | about 30,000 cells, INFLIGHT_DEPTH 48 to 96 | 28,075 cells at depth 82 (29,989 at the first synthesis, before the clock gates; `runs/synth_sizing.rst`) |
+| Size | about 30,000 cells, INFLIGHT_DEPTH 48 to 96 | 28,075 cells at depth 82 in release 1.1's synthesis, 28,559 in the patched copy's |
 | Die area and shape (locked goals) | 3,390,000 to 3,420,000 um², width over height 1.38 to 1.42 | 3,410,985 um², 1.393 |
-| Floorplan | 1.4:1, 53% at sizing | fixed outline: die 2179.68 by 1564.92 um, core 2159.52 by 1542.24 um (1.400 to 1), 52.9% at sizing |
-| Scan | eight chains, full scan | 672 or 673 flops a chain, two lockup latches; shift simulation passes on all eight on the final netlist |
+| Scan | eight chains, full scan | 672 or 673 flops a chain, two lockup latches; shift simulation passes on all eight; the CONTROL flop is on no chain |
 
-The clock schedule, per group and corner with planned and achieved latency:
+The clock schedule of the changed layout, per group and corner with planned and achieved latency:
 
 | Group | Corner | Sinks | Planned offset | Planned latency | Achieved latency (mean, lowest, highest) | Achieved offset (mean, lowest, highest) | Margin |
 |---|---|---|---|---|---|---|---|
-| sram_clock | slow | 13 | -0.25 | 1.541 | 1.476, 1.439, 1.530 | -0.316, -0.353, -0.261 | 47 ps |
-| sram_clock | fast | 13 | -0.25 | 0.570 | 0.641, 0.575, 0.677 | -0.179, -0.245, -0.143 | 43 ps |
-| loop_capture | slow | 156 | +0.25 | 2.041 | 2.140, 2.106, 2.164 | +0.348, +0.315, +0.372 | 28 ps |
-| loop_capture | fast | 156 | +0.25 | 1.070 | 0.967, 0.943, 0.985 | +0.146, +0.123, +0.165 | 23 ps |
+| sram_clock | slow | 13 | -0.25 | 1.542 | 1.476, 1.439, 1.531 | -0.316, -0.353, -0.261 | 47 ps |
+| sram_clock | fast | 13 | -0.25 | 0.570 | 0.641, 0.575, 0.677 | -0.179, -0.246, -0.143 | 43 ps |
+| loop_capture | slow | 156 | +0.25 | 2.042 | 2.140, 2.107, 2.165 | +0.348, +0.315, +0.373 | 27 ps |
+| loop_capture | fast | 156 | +0.25 | 1.070 | 0.967, 0.943, 0.985 | +0.146, +0.122, +0.165 | 22 ps |
 
-Times are in ns. The planned latency is the mean arrival at the unscheduled clk_core flops (1.791 ns at slow, 0.820
-ns at fast) plus the planned offset. The hold buffers split by where they sit, with the worst fast hold slack into
-each class:
+Times are in ns. The planned latency is the mean arrival at the 5,141 unscheduled clk_core flops (1.792 ns at slow,
+0.820 ns at fast), the CONTROL flop among them, plus the planned offset. The hold buffers split by where they sit,
+with the worst fast hold slack into each class:
 
 | Class | Buffers | Share of cell area | Worst hold at fast, func | Worst hold at fast, shift |
 |---|---|---|---|---|
-| SRAM data, address, mask and enable inputs | 424 | 0.86% | 0.109 ns | 0.109 ns |
+| SRAM data, address, mask and enable inputs | 424 | 0.86% | 0.110 ns | 0.110 ns |
 | loop_capture data pins | 276 | 0.48% | 0.112 ns | 0.112 ns |
 | everything else | 273 | 0.38% | 0.110 ns | 0.110 ns |
-| total | 973 | 1.72% | 0.109 ns | 0.109 ns |
+| total | 973 | 1.72% | 0.110 ns | 0.110 ns |
 
-Both tables are files of the hand-off (`clock_schedule.rst`, `hold_buffers.rst`), written by the project's checks.
+Both tables are files of the change's hand-off (`clock_schedule.rst`, `hold_buffers.rst`), written by the project's
+checks.
 
 ## Status
 
-`make signoff` in a clean checkout of commit 7f88d36 ends **SIGNOFF PASS**: every check of the sign-off command
-passed, the two outline goals included (the lock check is not applicable outside the project's home). A release run
-of the command (`--release`) in the project's home on the same commit ends **SIGNOFF PASS** with 30 checks passed,
-the lock and record checks included. Of the project's own checks, every one passes except the clock schedule check,
-which misses its 25 ps margin for loop_capture at fast by 2 ps; that miss stands in `signoff/pending` with its figure
-and cause. The block is therefore **not fully signed off**.
+Release 1.2 is commit dcbaa69. Its flow inputs are those of commit 3c1f86c, where `make signoff` in a clean checkout
+ends **SIGNOFF PASS** for the 1.1 level (28 checks) and for the metal-only change (29 checks); the lock check is not
+applicable outside the project's home. The change's frozen check passes with base_layers, pins, pin_order, outline,
+ports and clock_tree kept, and its four cell goals are 0. A release run of the change's configuration (`--release`)
+in the project's home at commit 40846a5 (the recorded figures added) ends **SIGNOFF PASS** with 31 checks passed, the
+lock and record checks included. `make eco-handoff` wrote the hand-off of the changed layout from that run at
+commit dcbaa69, whose one further change is to the hand-off script. Of the project's own checks, every one passes on
+both layouts except the clock schedule check, which misses its 25 ps margin for loop_capture at fast by 2 ps on the
+1.1 level and by 3 ps on the change; that miss stands in `signoff/pending` with its figure and cause. The block is
+therefore **not fully signed off**.
 
 Closed:
-- RTL, testbench (eleven runs, two simulators), reference model and the two protocol models (`make model`, both
-  pass); coverage at 99.6% of lines and 98.6% of branches; mutants 30 of 30 and 20 of 20 in control logic. The
-  interface specification states every synchronizer stage's value in reset and each domain's release edge, and the
-  bench checks both at the registers and, in test mode, at the ports.
-- Flow from synthesis to GDS; equivalence of the placed netlist; DRC, LVS, timing, clocks, electrical, crossings,
-  power and IR in the whole run.
-- Spare cells: 71 clusters of NAND2, NOR2, XNOR2, two inverters, a mux, a buffer and a flop with reset, tied and
-  open, named `spare_*`, out of the scan chains and every repair step. The floorplan check counts them per unit and
-  fails a layout without them; the specification (Spare cells) tells how a metal-only change claims them.
-- sram_clock: each column of macros is clocked through a spine of repeaters from the core tree, and every SRAM clock
-  pin lies at least 43 ps inside its window at both corners (13 ps at fast on release 1.0).
-- The data ports keep their buffers beside their pins, and the Liberty views agree with flat timing within 20 ps
-  for every port group but the listed ones (72 of 72 items).
-- The hand-off: `make handoff` builds GDS, DEF, LEF, netlist, SPEF of each corner, SDC of both modes, Liberty at
-  slow, typical and fast, the clock schedule and hold buffer tables and the Liberty check, with a manifest that names
-  the commit and the passing sign-off run and fails if any view differs from what that run judged or wrote.
-- The flow extracts as the sign-off does (the kit's via resistance, corner capacitance), so its schedule trim works
-  on the figures that the sign-off sees (`runs/signoff_extraction.rst`).
-- The outline is fixed, derived in the specification (Floorplan, Outline).
-- RTL freeze at commit 1917f42, with one change after it (commit 59178ec) for three faults that new bench checks found.
+- Version 1.2 as a metal-only change: CONTROL.hit_disable on 29 claimed spares, equivalent to the patched RTL in the
+  sign-off and in the project's own proof, DRC (also the kit's extra rules) and LVS clean, every corner and mode met.
+  The base layout is checked to be release 1.1's byte for byte before the change is made.
+- The change's review (design review, Review of the metal-only change of version 1.2): eight findings, each with
+  its fix and test; the lookup pipeline's protocol model needs no new case for a forced miss.
+- Tests of the change in the bench patch: the control run (nine checks: register, hits disabled, mid-traffic, the
+  exact write cycle, window move, each reset alone, and the start against a lookup that the bit turns into a miss),
+  each seen failing on the RTL without the change; the bench of release 1.1 is unchanged and passes.
+- The floorplan check tells free from claimed spares, counts them by unit and kind, and fails a spare between the
+  two (`tests/cases/spare_claims_bad.def`).
+- RTL, testbench, reference model and the two protocol models; coverage 99.6% of lines and 98.7% of branches on the
+  patched copy; the flow from synthesis to GDS; equivalence of the placed netlist; DRC, LVS, timing, clocks,
+  electrical, crossings, power and IR in both whole runs; the hand-off with its manifest; the fixed outline.
 
 Open:
 - **loop_capture margin.** On the sign-off parasitics the loop_capture sinks nearest their window's edge lie 23 ps
-  inside at fast, against the 25 ps that the check asks (28 ps at slow). They hang on the smaller of the two delay
-  cells, and the larger would take them out of the window at slow, with no node within reach between. Five changes
-  were tried for the group: a bound on the tree's skew, a tree of buf_4 and larger (kept), a wider reach for the
-  trim (kept), the group's registers off the tree while it is built, and two changes to the trim's last rounds
-  (`runs/schedule_spines.rst`). Its spread narrowed from 73 to 57 ps at slow.
+  inside at fast on the 1.1 level and 22 ps on the change, against the 25 ps that the check asks. They hang on the
+  smaller of the two delay cells, the larger would take them out of the window at slow, and no node within reach
+  lies between (`runs/schedule_spines.rst`). A metal-only change cannot resize them.
+- Mutant 90 of the change's draw survives: it writes the ingress skid buffer's status into both places, the added
+  one is always written again before it is read, and the sign-off's proof of that timed out. The skid_status check
+  was written for it and catches the fault when only the first place is wrong.
+- The CONTROL flop is on no scan chain: by count, the 176 stuck-at faults on the claimed cells' pins (0.07% of the
+  netlist's) are no longer reliably tested. No ATPG was run on either netlist.
+- Weaknesses of the change's tests, listed in the bench patch's tb/README.rst: without the register checks the
+  sign-off's bench sees only the port-level window of a CONTROL write; a pin wrongly taken by a disabled lookup
+  shows only through the next eviction; a CONTROL write abandoned by a pclk reset is tested at one timing.
 - Stand-ins, listed as deviations in the integration notes: the kit ships its fast SRAM views at -55 C only, and they
-  stand in for the -40 C corner in the flow, the sign-off and the block's fast Liberty view; the two-port parity
-  macro has no Liberty view named in the sign-off configuration, so the command reads the kit's own views of it.
-- The decks' density rules were not run: the block carries no metal fill, and density is left to the chip's fill.
-  The kit's extra DRC rules were not run on release 1.1.
+  stand in for the -40 C corner; the two-port parity macro has no Liberty view named in the sign-off configuration.
+- The decks' density rules were not run: the block carries no metal fill. The kit's extra DRC rules were not run on
+  the 1.1 level of this release (0 markers on release 1.0 and on the changed layout).
 - The reset inputs' bound reads 1.74 ns too optimistic from the Liberty view at slow, which a Liberty arc cannot
   express; the integration notes tell the chip not to read that bound from the view.
 - Duplicated code between the two egress units and between the two protocol models is not refactored.
+
+## Release 1.2
+
+Version 1.2 is commit dcbaa69. Against release 1.1 (commit 7f88d36), the base layers are the same and the RTL of
+`rtl/` is unchanged; the change is `eco/rtl.patch` with its bench in `eco/bench.patch`.
+
+- Function: CONTROL at 0x01C, bit 0 hit_disable (interface specification, Register port and Lookups around a
+  CONTROL write). A lookup that would hit answers miss with none of a hit's effects; pending, failed and rewrites
+  are unchanged. The lookup takes the bit in its directory read: with the write in cycle w, reads up to w follow the
+  old value and reads from w+1 the new.
+- Spares claimed, by kind: 8 NAND2, 8 NOR2, 6 inverters, 6 MUX2 and 1 flop, 29 of the 710, in 14 clusters: c30
+  (inverter, mux), c31 (mux), c43 (flop), c44 (NOR2), c45 (mux), c46 (inverter, mux, NAND2), c53 (mux, NAND2, NOR2),
+  c54 (inverter, NAND2), c57 (inverter, NAND2, NOR2), c58 (inverter, mux, NAND2, NOR2), c59 (NAND2, NOR2), c65
+  (NOR2), c66 (inverter, NAND2, NOR2), c67 (NAND2, NOR2). The flop `spare_c43_flop0` holds `u_registers.hit_disable_q`
+  on `clknet_leaf_56__00681_`; no XNOR2 or BUF_2 was needed.
+- Nets: the change script routed 70 nets again, every net that gained or lost a pin, and the frozen check counts 83
+  nets changed, the rest being neighbours that the router redrew. The masks to remake are Metal1 to Metal5 and Via1
+  to Via4.
+- The bench gains the control run (nine checks) and the skid_status check in collisions; the specification gains
+  the section Metal-only change of version 1.2 and the design review the review of the change.
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Setup slack (slow) | +0.318 ns | +0.318 ns |
+| Hold slack (fast) | +0.109 ns | +0.110 ns |
+| sram_clock offset, slow and fast (mean) | -0.316, -0.179 ns | -0.316, -0.179 ns |
+| sram_clock margin, slow and fast | 47, 43 ps | 47, 43 ps |
+| loop_capture offset, slow and fast (mean) | +0.348, +0.146 ns | +0.348, +0.146 ns |
+| loop_capture margin, slow and fast | 28, 23 ps | 27, 22 ps |
+| Insertion delay, skew at slow | 2.164, 0.291 ns | 2.165, 0.291 ns |
+| Hold buffers | 973, 1.72% | 973, 1.72% (none added) |
+| Cell area | 652,903 um² | 652,903 um² (no cell added, moved or resized) |
+| Power | 55.14 mW | 55.16 mW |
+| Static IR drop, VDD and VSS | 0.068%, 0.047% | 0.068%, 0.047% |
+| DRC with the kit's extra rules | not run | 0 markers from 862 rules |
+| Mutants, all and control | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 |
+| Registers | 5,380 | 5,381 |
+
+The new paths on the sign-off's own database: `u_registers.read_data_q[0]` keeps 1.706 ns of setup slack at slow
+(2.029 ns on release 1.1), the owner-match registers 2.86 to 3.49 ns (3.76 to 4.41 ns), the CONTROL flop's input
+2.41 ns, and every new path at least 0.29 ns of hold slack at fast (`runs/eco_hit_disable.rst`).
 
 ## Release 1.1
 
@@ -165,21 +224,25 @@ The worst setup path now runs from the P high parity macro's read data into `u_p
 
 ## Building and testing
 
-The test command is `make ci` (`.ci/run` calls it): the bench on the RTL with its mutants, the flow through
-placement, the equivalence proof of the placed netlist, the early sign-off of the placed layout and the floorplan
-check. It took 4 min 52 s on 8 threads in a fresh clone of commit 7f88d36, with an empty HOME: 8 passed, 0 failed.
+The test command is `make ci` (`.ci/run` calls it): the bench on the RTL with its mutants, the same on the patched
+copy of version 1.2 (`--only lock,design,bench,mutants` of the change's configuration), the flow through placement,
+the equivalence proof of the placed netlist, the early sign-off of the placed layout and the floorplan check with
+its self-tests. It took 8 min 18 s on 8 threads in a fresh clone of commit dcbaa69, with an empty HOME: 9 passed,
+0 failed.
 
 | Target | What it does |
 |---|---|
-| `make bench` | every bench run, in two-state and four-state simulation |
+| `make bench` | every bench run of release 1.1, in two-state and four-state simulation |
+| `make eco-bench` | every bench run of the patched copy (version 1.2) |
 | `make model` | the two protocol models (outside CI, about 6 minutes) |
 | `make synth`, `floorplan`, `place` | synthesis, floorplan with scan flops and power grid, placement with scan chains |
 | `make cts`, `route`, `finish`, `gds` | clock trees with the scheduled groups, routing, schedule trim and ECO route, GDS |
-| `make signoff` | everything from a clean build, the sign-off command and the project's own checks (about 18 minutes) |
-| `make handoff` | the hand-off folder of the judged layout with its manifest (runs `make signoff` first if needed) |
+| `make eco-synth`, `eco-layout`, `eco-gds` | the patched copy's synthesis, the metal-only change on the 1.1 layout, its GDS |
+| `make signoff` | everything from a clean build, the sign-off command and the project's own checks on the 1.1 level and on the change (about 35 minutes) |
+| `make handoff`, `make eco-handoff` | the hand-off folder of the judged 1.1 layout or of the changed layout, with its manifest |
 | `make views` | LEF, Liberty at slow, typical and fast, and SDC of both modes, from the sign-off run's parasitics |
-| `make equiv` | equivalence of the placed netlist with the RTL |
-| `make signoff-extra-rules` | the kit's extra DRC rules alone on the routed layout, in a run of their own (about 20 minutes) |
+| `make equiv`, `make eco-equiv` | equivalence of the placed netlist with the RTL, and of the changed netlist with the patched RTL |
+| `make signoff-extra-rules`, `make eco-extra-rules` | the kit's extra DRC rules alone on either routed layout, in a run of their own (about 50 minutes) |
 | `make feed-sensitivity FEED_PITCH=um` | static drop with the chip's TopMetal2 straps at another pitch |
 
 Stages run again only when the content of their inputs changes. `build/` may be a link to a scratch folder.
@@ -203,3 +266,4 @@ KLayout merges the GDS, and the protocol models need Debian's `rumur` package.
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and the records of runs that decided something |
 | `tests/cases/` | bad inputs that the project's own checks must reject, and their generators |
+| `eco/` | the metal-only change of version 1.2: RTL and bench patches, change script, make include |
