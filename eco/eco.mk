@@ -106,8 +106,8 @@ $(ECO_GDS): $(ECO_FINAL_DIR)/gds.sha
 	tail -n 1 $(ECO_FINAL_DIR)/gds.log
 
 # SIGN-OFF OF THE CHANGE
-# The command on the change's own configuration, then the project's checks on
-# the changed layout, each with its inputs moved to the change's build folder.
+# The command on the change's own configuration, then the project's own
+# equivalence proof and checks on the changed layout, each with its inputs moved to the change's build folder.
 # The layout and its GDS are taken as they stand, so no check remakes them.
 ECO_CONFIG := signoff/$(DESIGN)_hit_disable.toml
 ECO_NAME := $(DESIGN)_hit_disable
@@ -134,6 +134,7 @@ eco-checks:
 eco-signoff: eco-gds
 	@status=0; \
 	$(ECO_SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 

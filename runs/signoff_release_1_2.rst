@@ -103,3 +103,7 @@ cases failed as they must:
 
 The 1.1 level's ``make handoff`` in the clean checkout, with the same script change copied in, wrote its 15 files
 and failed its three cases as it must.
+
+The project's own equivalence proof of the changed netlist against the patched RTL, ``make eco-equiv`` on the
+released layout in the home, ended EQUIVALENT in 13 s. It was not part of ``make signoff`` at the release commit;
+the commit after it adds it to the change's whole run.

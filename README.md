@@ -117,8 +117,10 @@ both layouts except the clock schedule check, which misses its 25 ps margin for 
 therefore **not fully signed off**.
 
 Closed:
-- Version 1.2 as a metal-only change: CONTROL.hit_disable on 29 claimed spares, equivalent to the patched RTL in the
-  sign-off and in the project's own proof, DRC (also the kit's extra rules) and LVS clean, every corner and mode met.
+- Version 1.2 as a metal-only change: CONTROL.hit_disable on 29 claimed spares, equivalent to the patched synthesis
+  in the sign-off and to the patched RTL in the project's own proof (`make eco-equiv` on the released layout, 13 s,
+  EQUIVALENT; `make signoff` runs it from the commit after the release on), DRC (also the kit's extra rules) and LVS
+  clean, every corner and mode met.
   The base layout is checked to be release 1.1's byte for byte before the change is made.
 - The change's review (design review, Review of the metal-only change of version 1.2): eight findings, each with
   its fix and test; the lookup pipeline's protocol model needs no new case for a forced miss.
