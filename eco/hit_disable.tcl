@@ -162,8 +162,6 @@ foreach slot {0 1 2 3} {
 # SPARES
 # Free spares by kind. A spare is free while every input is on a tie net of
 # its own cluster and its output is open.
-set kind_masters [dict create]
-foreach {kind master count} $spare_mix { dict set kind_masters $kind $master }
 set free [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^spare_([^_]+)_([a-z]+)\d+$} [$inst getName] -> cluster kind] || $kind eq "tie"} continue
@@ -176,25 +174,36 @@ foreach inst [$block getInsts] {
     if {$open} { dict lappend free $kind $inst }
 }
 
-# Each gate is aimed at the centre of the pins that it connects. A gate that
-# connects only other gates of the patch follows theirs, so the aims settle
-# over a few rounds before the spares are chosen.
-set fixed [dict create]
+# What each gate connects: the drivers of its inputs from the layout
+# (sources), the gates that read its output (readers), and the existing pins
+# that move onto its output (fixed loads).
+set sources [dict create]
+set readers [dict create]
 set links [dict create]
 dict for {name spec} $gates {
     lassign $spec kind inputs
     foreach input $inputs {
         if {[string index $input 0] eq "@"} {
+            dict lappend readers [string range $input 1 end] $name
             dict lappend links $name [string range $input 1 end]
             dict lappend links [string range $input 1 end] $name
         } else {
-            dict lappend fixed $name [driver_location $input]
+            dict lappend sources $name [driver_location $input]
         }
     }
 }
+set fixed_loads [dict create]
 foreach moved $moved_pins {
     lassign $moved iterm name
-    dict lappend fixed $name [location $iterm]
+    dict lappend fixed_loads $name [location $iterm]
+}
+
+# Each gate is aimed at the centre of the pins that it connects. A gate that
+# connects only other gates of the patch follows theirs, so the aims settle
+# over a few rounds before the spares are chosen.
+set fixed $sources
+dict for {name points} $fixed_loads {
+    foreach point $points { dict lappend fixed $name $point }
 }
 set aim [dict create]
 dict for {name spec} $gates {
@@ -293,7 +302,7 @@ puts [format "clock: %s, %d sinks %.3f ns from the unscheduled mean at slow, dri
     [microns [expr {abs($x - $flop_x) + abs($y - $flop_y)}]]]
 
 # The gates in the order written, each on the free spare of its kind nearest
-# to its aim. The flop is chosen with its clock below.
+# to its aim. The flop was chosen with its clock above.
 set order [lsearch -all -inline -not -exact [dict keys $gates] q]
 foreach name $order {
     lassign [dict get $gates $name] kind
@@ -320,24 +329,6 @@ foreach name $order {
 # a gate of its kind, while that shortens the patch's wires: the half
 # perimeter of each new net, and the distance from each existing driver to
 # the gate that it feeds. The flop stays where its clock put it.
-set sources [dict create]
-set readers [dict create]
-dict for {name spec} $gates {
-    lassign $spec kind inputs
-    foreach input $inputs {
-        if {[string index $input 0] eq "@"} {
-            dict lappend readers [string range $input 1 end] $name
-        } else {
-            dict lappend sources $name [driver_location $input]
-        }
-    }
-}
-set fixed_loads [dict create]
-foreach moved $moved_pins {
-    lassign $moved iterm name
-    dict lappend fixed_loads $name [location $iterm]
-}
-
 proc patch_length {places} {
     set total 0
     dict for {name place} $places {
