@@ -51,13 +51,13 @@ ECO_SCRIPT := eco/hit_disable.tcl
 
 eco-layout: $(ECO_DB)
 
-$(ECO_FINAL_DIR)/inputs.sha: $(FINAL_DB) eco-synth FORCE
-	$(call stamp,$(FINAL_DB) $(FINAL_DIR)/$(DESIGN).spef $(SYNTH_DIR)/registers.tsv $(ECO_DIR)/synth/registers.tsv \
-		$(ECO_BASE) $(ECO_SCRIPT) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SETTINGS) $(BACKEND_TCL) $(TOOL_FILES))
-
 # A metal-only change starts from the released layout, so the base must be
 # the routed layout of release 1.1, byte for byte.
 ECO_BASE := eco/base_layout.sha256
+
+$(ECO_FINAL_DIR)/inputs.sha: $(FINAL_DB) eco-synth FORCE
+	$(call stamp,$(FINAL_DB) $(FINAL_DIR)/$(DESIGN).spef $(SYNTH_DIR)/registers.tsv $(ECO_DIR)/synth/registers.tsv \
+		$(ECO_BASE) $(ECO_SCRIPT) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SETTINGS) $(BACKEND_TCL) $(TOOL_FILES))
 
 $(ECO_DB): $(ECO_FINAL_DIR)/inputs.sha
 	rm -f $@
@@ -99,16 +99,13 @@ $(ECO_FINAL_DIR)/gds.sha: $(ECO_DB) FORCE
 	$(call stamp,$(ECO_FINAL_DIR)/$(DESIGN).def flow/gds.py $(FLOW_SETTINGS) $(KIT_MAP) $(KIT_LEFS) $(KIT_GDS))
 
 $(ECO_GDS): $(ECO_FINAL_DIR)/gds.sha
-	rm -f $@
-	$(call run_logged,klayout -zz -r flow/gds.py -rd def_file=$(ECO_FINAL_DIR)/$(DESIGN).def -rd gds_file=$@ \
-		-rd top=$(DESIGN) -rd map_file=$(KIT_MAP) -rd lef_files="$(KIT_LEFS)" \
-		-rd cell_gds_files="$(KIT_GDS)",$(ECO_FINAL_DIR)/gds.log)
-	tail -n 1 $(ECO_FINAL_DIR)/gds.log
+	$(call gds_merge,$(ECO_FINAL_DIR))
 
 # SIGN-OFF OF THE CHANGE
 # The command on the change's own configuration, then the project's own
-# equivalence proof and checks on the changed layout, each with its inputs moved to the change's build folder.
-# The layout and its GDS are taken as they stand, so no check remakes them.
+# equivalence proof and checks on the changed layout, each with its inputs
+# moved to the change's build folder. The layout and its GDS are taken as they
+# stand, so no check remakes them.
 ECO_CONFIG := signoff/$(DESIGN)_hit_disable.toml
 ECO_NAME := $(DESIGN)_hit_disable
 ECO_SIGNOFF_RUN = signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES)

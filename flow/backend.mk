@@ -66,12 +66,17 @@ gds: $(FINAL_GDS)
 $(FINAL_DIR)/gds.sha: $(FINAL_DB) FORCE
 	$(call stamp,$(FINAL_DIR)/$(DESIGN).def flow/gds.py $(FLOW_SETTINGS) $(KIT_MAP) $(KIT_LEFS) $(KIT_GDS))
 
-$(FINAL_GDS): $(FINAL_DIR)/gds.sha
+# Arguments: the stage folder whose DEF is merged; the GDS is the target.
+define gds_merge
 	rm -f $@
-	$(call run_logged,klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DIR)/$(DESIGN).def -rd gds_file=$@ \
+	$(call run_logged,klayout -zz -r flow/gds.py -rd def_file=$1/$(DESIGN).def -rd gds_file=$@ \
 		-rd top=$(DESIGN) -rd map_file=$(KIT_MAP) -rd lef_files="$(KIT_LEFS)" \
-		-rd cell_gds_files="$(KIT_GDS)",$(FINAL_DIR)/gds.log)
-	tail -n 1 $(FINAL_DIR)/gds.log
+		-rd cell_gds_files="$(KIT_GDS)",$1/gds.log)
+	tail -n 1 $1/gds.log
+endef
+
+$(FINAL_GDS): $(FINAL_DIR)/gds.sha
+	$(call gds_merge,$(FINAL_DIR))
 
 # HAND-OFF VIEWS
 VIEW_CORNERS := slow typ fast
