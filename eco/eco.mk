@@ -70,7 +70,9 @@ $(ECO_DB): $(ECO_FINAL_DIR)/inputs.sha
 
 # EQUIVALENCE
 # The changed layout's netlist against the patched RTL, with the hints of the
-# patched synthesis.
+# patched synthesis. The three folders are private to the proof's own recipe:
+# inherited by its prerequisites, they would also move the change stage's base
+# registers to the patched synthesis.
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv
 ECO_EQUIV_RESULT := $(ECO_EQUIV_DIR)/equiv.txt
 
@@ -82,9 +84,9 @@ $(ECO_EQUIV_DIR)/inputs.sha: $(ECO_DB) FORCE
 	$(call stamp,$(ECO_FINAL_DIR)/$(DESIGN).v $(ECO_DIR)/synth/hints/hints.lec $(ECO_RTL_SOURCES) $(EQUIV_TEMPLATE) \
 		tools/equiv/drop_ports.py,$(SYNTH_PARAMETERS))
 
-$(ECO_EQUIV_RESULT): EQUIV_DIR = $(ECO_EQUIV_DIR)
-$(ECO_EQUIV_RESULT): SYNTH_DIR = $(ECO_DIR)/synth
-$(ECO_EQUIV_RESULT): PLACE_DIR = $(ECO_FINAL_DIR)
+$(ECO_EQUIV_RESULT): private EQUIV_DIR = $(ECO_EQUIV_DIR)
+$(ECO_EQUIV_RESULT): private SYNTH_DIR = $(ECO_DIR)/synth
+$(ECO_EQUIV_RESULT): private PLACE_DIR = $(ECO_FINAL_DIR)
 $(ECO_EQUIV_RESULT): $(ECO_EQUIV_DIR)/inputs.sha
 	$(EQUIV_RECIPE)
 
