@@ -189,6 +189,11 @@ a netlist no longer fills the core within 51% to 55%.
 
 * Inside the block, signals use Metal1 to Metal5 and the grid uses Metal5 and TopMetal1. TopMetal2 is free for the
   chip over the whole block.
+* The abstract gives antenna figures for the nets inside the block: a gate area on each of the 168 inputs that reach a
+  gate and a diffusion area on each of the 222 outputs (counted in the LEFs that ``make views`` wrote of the 1.1 level
+  and of the change at commit b211ec2, alike). ``apb_paddr[1:0]`` reach no gate and carry none. The chip's antenna
+  check can therefore judge the nets that cross the block's edge from the LEF; the chip's own wiring to the pins is
+  the chip's to repair.
 * The block carries fill cells but no metal fill. The kit's density rules were not run on it, and its metal density
   is left to the chip's fill and density check.
 
