@@ -59,3 +59,10 @@ release_home_1_1,signoff,0.318,0.000,0.109,,0,652903,signoff_release_1_1.rst
 clean_checkout_5513e7f,signoff,0.562,0.000,0.108,,0,649570,schedule_spines.rst
 eco_first_layout,eco,0.318,0.000,0.109,,0,652903,eco_hit_disable.rst
 eco_fixed_layout,eco,0.318,0.000,0.110,,0,652903,eco_hit_disable.rst
+clean_checkout_release_1_2,signoff,0.318,0.000,0.110,,0,652903,signoff_release_1_2.rst
+release_home_1_2,signoff,0.318,0.000,0.110,,0,652903,signoff_release_1_2.rst
+home_ed6a024_proof_stopped,signoff,0.318,0.000,0.110,,0,652903,signoff_release_1_2.rst
+clean_checkout_b211ec2_base,signoff,0.318,0.000,0.109,,0,652903,signoff_release_1_2.rst
+clean_checkout_b211ec2_change,signoff,0.318,0.000,0.110,,0,652903,signoff_release_1_2.rst
+extra_rules_base_ed6a024,drc,,,,,0,,signoff_release_1_2.rst
+extra_rules_change_ed6a024,drc,,,,,0,,signoff_release_1_2.rst

@@ -107,3 +107,56 @@ and failed its three cases as it must.
 The project's own equivalence proof of the changed netlist against the patched RTL, ``make eco-equiv`` on the
 released layout in the home, ended EQUIVALENT in 13 s. It was not part of ``make signoff`` at the release commit;
 the commit after it adds it to the change's whole run.
+
+Whole run after the release
+---------------------------
+
+The change's own equivalence proof joined ``make signoff`` at commit fa5324c, after the release; this is the first
+whole run with it that the records hold. On another machine of the same kind, with the same tool versions
+(tools/README.rst), we ran ``make signoff THREADS=8`` in the project's home at commit ed6a024 with an empty build
+folder. The 1.1 level rebuilt to the released DEF (sha256 30db0b1f...), and its run ended SIGNOFF PASS with 30 checks,
+the lock and record checks included. The change rebuilt to the released changed DEF (sha256 80008239...), and its run
+ended SIGNOFF PASS with 31 checks. Then the whole run failed where it should not have:
+
+::
+
+    build/eco/final/inputs.sha: inputs changed
+    Error: hit_disable.tcl, 53 the guide netlist adds {} and drops {}, where this change adds
+      u_registers.hit_disable_q alone
+    FAIL input: cannot read build/eco/views/sector_cache_slow.lib
+
+The proof's target set its synthesis, placement and proof folders for its own recipe, and make passed them down to
+its prerequisites: the change stage's stamp then named the patched synthesis's registers as the base's, the stage
+ran again, found no register added and stopped, and left the change's views and Liberty check without a database.
+Commit b211ec2 makes the three folders private to the proof's recipe. In the home, ``make eco-equiv`` then rebuilt
+the change stage to the same DEF (sha256 80008239...) and proved it EQUIVALENT; a second ``make eco-equiv`` remade
+nothing; ``make eco-checks`` passed every check of the change but the clock schedule, whose one miss is the pending
+row.
+
+We then ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit b211ec2, with an empty build
+folder: 32 min 13 s in all.
+
+::
+
+    SIGNOFF PASS sector_cache: 28 passed; not applicable: lock, frozen, rebuilt,
+      levels, faults, record
+    SIGNOFF PASS sector_cache_hit_disable: 29 passed; not applicable: lock, rebuilt,
+      levels, faults, record
+    Verdict: EQUIVALENT (exit 0)        (make eco-equiv, inside the whole run)
+
+* The two DEFs are the released ones, byte for byte (sha256 30db0b1f... and 80008239...).
+* The record rewrote runs/signoff.csv with the same figures, so the clone stayed clean: setup +0.318 ns on both
+  layouts, hold +0.109 ns (1.1 level) and +0.110 ns (change), power 55.142 and 55.156 mW, 28,075 and 28,559
+  synthesized cells.
+* The project's checks gave the table of the release above on both layouts: floorplan 49 of 49 (568 free spares;
+  539 free and 29 claimed), scan shift 8 of 8, four-state 12 and 12, hold share 2 of 2, hold buffers 12 of 12,
+  outline 5 of 5, Liberty check 72 of 72, the six self-test cases failing as they must on each layout, and the
+  clock schedule 15 passed with loop_capture_margin_fast failed at 23 ps (1.1 level) and 22 ps (change), the
+  pending row.
+
+In the home at commit ed6a024, on the same two layouts (DEF sha256 30db0b1f... and 80008239...), ``make
+signoff-extra-rules`` and ``make eco-extra-rules`` ran the kit's extra DRC rules side by side, one core each: 862
+rules and 0 markers on each layout, in 18 min 51 s and 18 min 46 s. The 1.1 level has so had the extra rules too.
+
+CI (``.ci/run`` with an empty HOME, in a fresh clone of commit 181f281): 9 passed, 0 failed, 7 min 30 s. A fresh
+clone of ed6a024 on the same machine gave the same count in 7 min 36 s.

@@ -48,10 +48,12 @@ DEF is the same file, byte for byte, as the one of its hand-off, and its GDS hol
 
 ## Targets and results
 
-Figures are from the change's whole run of `make signoff` in a clean checkout of commit 3c1f86c, whose flow inputs
-are those of commit dcbaa69, the release of version 1.2. They are recorded in `runs/signoff_release_1_2.rst`, with an
+Figures are from the change's whole run of `make signoff` in a clean checkout of commit 3c1f86c, whose flow inputs are
+those of commit dcbaa69, the release of version 1.2. They are recorded in `runs/signoff_release_1_2.rst`, with an
 excerpt of the report in `runs/signoff_report.txt`, except where a row names another run. The schedule rows are
-measured on that run's own parasitics of each corner.
+measured on that run's own parasitics of each corner. A later whole run, in a fresh clone of commit b211ec2 on another
+machine of the same kind, rebuilt both layouts byte for byte and gave the same figures
+(`runs/signoff_release_1_2.rst`, section Whole run after the release).
 
 | Target | Limit | Result |
 |---|---|---|
@@ -71,7 +73,7 @@ measured on that run's own parasitics of each corner.
 | Spare cells | 1% to 2% of cell area, every unit within reach | 71 clusters, 710 cells, 1.42% of the cell area; 29 claimed by the change, 539 of 568 gates and flops free |
 | Static IR drop per rail | <= 3% | 0.068% VDD, 0.047% VSS at 55.2 mW, fed at the chip strap crossings |
 | DRC and LVS (kit decks, no waiver) | clean | 0 DRC markers from 590 rules, LVS 12 of 12 items passed |
-| DRC with the kit's extra rules | clean | 0 markers from 862 rules on the changed layout (`make eco-extra-rules` in the home, 51 min) |
+| DRC with the kit's extra rules | clean | 0 markers from 862 rules on the changed layout and on the 1.1 level (`make eco-extra-rules` and `make signoff-extra-rules` in the home at commit ed6a024, 19 min each) |
 | Liberty views against flat timing | within 20 ps, or listed | 72 of 72 items passed; the wrapper figures lie within 2 ps of release 1.1's |
 | Mutants of the patched copy | 26 of 30, control 14 of 20 | 30 of 30, control 19 of 20 (the survivor changes no output; see Status) |
 | Sustained throughput (ingress, hit, format) with hit_disable clear | <= 512.5 cycles per sector | 512, 512, 512 (bench workload) |
@@ -116,11 +118,17 @@ both layouts except the clock schedule check, which misses its 25 ps margin for 
 1.1 level and by 3 ps on the change; that miss stands in `signoff/pending` with its figure and cause. The block is
 therefore **not fully signed off**.
 
+From commit fa5324c on, `make signoff` also runs the change's own equivalence proof. The first whole run with it, in
+the home at commit ed6a024, passed both sign-off runs and then stopped in that proof, which made the change stage
+run again on the wrong base registers; commit b211ec2 mends the make rule. In a fresh clone of commit b211ec2,
+`make signoff` ends SIGNOFF PASS for the 1.1 level (28 checks) and the change (29 checks), proves the changed
+netlist EQUIVALENT to the patched RTL, and gives every project check as above, in 32 min 13 s.
+
 Closed:
 - Version 1.2 as a metal-only change: CONTROL.hit_disable on 29 claimed spares, equivalent to the patched synthesis
   in the sign-off and to the patched RTL in the project's own proof (`make eco-equiv` on the released layout, 13 s,
-  EQUIVALENT; `make signoff` runs it from the commit after the release on), DRC (also the kit's extra rules) and LVS
-  clean, every corner and mode met.
+  EQUIVALENT; `make signoff` runs it from commit b211ec2 on), DRC (also the kit's extra rules, on both layouts) and
+  LVS clean, every corner and mode met.
   The base layout is checked to be release 1.1's byte for byte before the change is made.
 - The change's review (design review, Review of the metal-only change of version 1.2): eight findings, each with
   its fix and test; the lookup pipeline's protocol model needs no new case for a forced miss.
@@ -148,8 +156,7 @@ Open:
   shows only through the next eviction; a CONTROL write abandoned by a pclk reset is tested at one timing.
 - Stand-ins, listed as deviations in the integration notes: the kit ships its fast SRAM views at -55 C only, and they
   stand in for the -40 C corner; the two-port parity macro has no Liberty view named in the sign-off configuration.
-- The decks' density rules were not run: the block carries no metal fill. The kit's extra DRC rules were not run on
-  the 1.1 level of this release (0 markers on release 1.0 and on the changed layout).
+- The decks' density rules were not run: the block carries no metal fill.
 - The reset inputs' bound reads 1.74 ns too optimistic from the Liberty view at slow, which a Liberty arc cannot
   express; the integration notes tell the chip not to read that bound from the view.
 - Duplicated code between the two egress units and between the two protocol models is not refactored.
@@ -187,7 +194,7 @@ Version 1.2 is commit dcbaa69. Against release 1.1 (commit 7f88d36), the base la
 | Cell area | 652,903 um² | 652,903 um² (no cell added, moved or resized) |
 | Power | 55.14 mW | 55.16 mW |
 | Static IR drop, VDD and VSS | 0.068%, 0.047% | 0.068%, 0.047% |
-| DRC with the kit's extra rules | not run | 0 markers from 862 rules |
+| DRC with the kit's extra rules | 0 markers from 862 rules (run at commit ed6a024) | 0 markers from 862 rules |
 | Mutants, all and control | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 |
 | Registers | 5,380 | 5,381 |
 
@@ -229,7 +236,7 @@ The worst setup path now runs from the P high parity macro's read data into `u_p
 The test command is `make ci` (`.ci/run` calls it): the bench on the RTL with its mutants, the same on the patched
 copy of version 1.2 (`--only lock,design,bench,mutants` of the change's configuration), the flow through placement,
 the equivalence proof of the placed netlist, the early sign-off of the placed layout and the floorplan check with
-its self-tests. It took 8 min 18 s on 8 threads in a fresh clone of commit dcbaa69, with an empty HOME: 9 passed,
+its self-tests. It took 7 min 30 s on 8 threads in a fresh clone of commit 181f281, with an empty HOME: 9 passed,
 0 failed.
 
 | Target | What it does |
@@ -244,7 +251,7 @@ its self-tests. It took 8 min 18 s on 8 threads in a fresh clone of commit dcbaa
 | `make handoff`, `make eco-handoff` | the hand-off folder of the judged 1.1 layout or of the changed layout, with its manifest |
 | `make views` | LEF, Liberty at slow, typical and fast, and SDC of both modes, from the sign-off run's parasitics |
 | `make equiv`, `make eco-equiv` | equivalence of the placed netlist with the RTL, and of the changed netlist with the patched RTL |
-| `make signoff-extra-rules`, `make eco-extra-rules` | the kit's extra DRC rules alone on either routed layout, in a run of their own (about 50 minutes) |
+| `make signoff-extra-rules`, `make eco-extra-rules` | the kit's extra DRC rules alone on either routed layout, in a run of their own (19 to 51 minutes seen) |
 | `make feed-sensitivity FEED_PITCH=um` | static drop with the chip's TopMetal2 straps at another pitch |
 
 Stages run again only when the content of their inputs changes. `build/` may be a link to a scratch folder.
