@@ -66,3 +66,4 @@ clean_checkout_b211ec2_base,signoff,0.318,0.000,0.109,,0,652903,signoff_release_
 clean_checkout_b211ec2_change,signoff,0.318,0.000,0.110,,0,652903,signoff_release_1_2.rst
 extra_rules_base_ed6a024,drc,,,,,0,,signoff_release_1_2.rst
 extra_rules_change_ed6a024,drc,,,,,0,,signoff_release_1_2.rst
+release_home_e4df96f,signoff,0.318,0.000,0.110,,0,652903,signoff_release_1_2.rst

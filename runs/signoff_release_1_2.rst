@@ -158,5 +158,11 @@ In the home at commit ed6a024, on the same two layouts (DEF sha256 30db0b1f... a
 signoff-extra-rules`` and ``make eco-extra-rules`` ran the kit's extra DRC rules side by side, one core each: 862
 rules and 0 markers on each layout, in 18 min 51 s and 18 min 46 s. The 1.1 level has so had the extra rules too.
 
+In the home at commit e4df96f, on the same changed layout, ``signoff run signoff/sector_cache_hit_disable.toml
+--release -j 8 --out build/signoff/eco_release`` ended SIGNOFF PASS with 31 checks, the lock and record checks
+included, in 10 min 57 s. ``make eco-handoff ECO_RUN_DIR=build/signoff/eco_release`` then wrote the 15 files with a
+manifest of that run (``manifest: 15 files of commit e4df96fea63c, judged by PASS run``), and its three self-test
+cases failed as they must.
+
 CI (``.ci/run`` with an empty HOME, in a fresh clone of commit 181f281): 9 passed, 0 failed, 7 min 30 s. A fresh
 clone of ed6a024 on the same machine gave the same count in 7 min 36 s.

@@ -122,7 +122,9 @@ From commit fa5324c on, `make signoff` also runs the change's own equivalence pr
 the home at commit ed6a024, passed both sign-off runs and then stopped in that proof, which made the change stage
 run again on the wrong base registers; commit b211ec2 mends the make rule. In a fresh clone of commit b211ec2,
 `make signoff` ends SIGNOFF PASS for the 1.1 level (28 checks) and the change (29 checks), proves the changed
-netlist EQUIVALENT to the patched RTL, and gives every project check as above, in 32 min 13 s.
+netlist EQUIVALENT to the patched RTL, and gives every project check as above, in 32 min 13 s. A release run of the
+change's configuration in the home at commit e4df96f ends SIGNOFF PASS with 31 checks, and `make eco-handoff` wrote
+the hand-off of the changed layout from it.
 
 Closed:
 - Version 1.2 as a metal-only change: CONTROL.hit_disable on 29 claimed spares, equivalent to the patched synthesis
