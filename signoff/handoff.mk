@@ -50,22 +50,24 @@ handoff: handoff-judged
 HANDOFF_BAD := $(SELFTEST_DIR)/handoff
 HANDOFF_OTHER_DEF ?= $(ROUTE_DIR)/$(DESIGN).def
 
+# One file of a good hand-off replaced by a wrong one: the case name, the file's suffix, the wrong file and
+# what the manifest would have accepted. The good file is put back after the case.
+define handoff_file_case
+	@cp $3 $(HANDOFF_BAD)/folder/$(DESIGN).$2
+	@if $(PYTHON) scripts/handoff.py manifest --report $(SIGNOFF_REPORT) --out $(HANDOFF_BAD)/folder --design $(DESIGN) \
+		--layout $(HANDOFF_SOURCE) --corners $(HANDOFF_CORNERS) --allow-changes > $(HANDOFF_BAD)/$1.log 2>&1; then \
+		echo "manifest accepted $4"; exit 1; fi
+	@grep -q "^FAIL manifest: $(DESIGN).$2 differs" $(HANDOFF_BAD)/$1.log \
+		|| { echo "manifest failed for another reason, see $(HANDOFF_BAD)/$1.log"; exit 1; }
+	@echo "handoff $1 case failed as it must: $$(grep '^FAIL' $(HANDOFF_BAD)/$1.log)"
+	@cp $(HANDOFF_DIR)/$(DESIGN).$2 $(HANDOFF_BAD)/folder/
+endef
+
 handoff-selftest:
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/folder $(HANDOFF_BAD)/run
-	@cp $(HANDOFF_DIR)/* $(HANDOFF_BAD)/folder/ && cp $(HANDOFF_SOURCE)/$(DESIGN).v $(HANDOFF_BAD)/folder/$(DESIGN).v
-	@if $(PYTHON) scripts/handoff.py manifest --report $(SIGNOFF_REPORT) --out $(HANDOFF_BAD)/folder --design $(DESIGN) \
-		--layout $(HANDOFF_SOURCE) --corners $(HANDOFF_CORNERS) --allow-changes > $(HANDOFF_BAD)/netlist.log 2>&1; then \
-		echo "manifest accepted the flow's netlist"; exit 1; fi
-	@grep -q "^FAIL manifest: $(DESIGN).v differs" $(HANDOFF_BAD)/netlist.log \
-		|| { echo "manifest failed for another reason, see $(HANDOFF_BAD)/netlist.log"; exit 1; }
-	@echo "handoff netlist case failed as it must: $$(grep '^FAIL' $(HANDOFF_BAD)/netlist.log)"
-	@cp $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_BAD)/folder/ && cp $(HANDOFF_OTHER_DEF) $(HANDOFF_BAD)/folder/$(DESIGN).def
-	@if $(PYTHON) scripts/handoff.py manifest --report $(SIGNOFF_REPORT) --out $(HANDOFF_BAD)/folder --design $(DESIGN) \
-		--layout $(HANDOFF_SOURCE) --corners $(HANDOFF_CORNERS) --allow-changes > $(HANDOFF_BAD)/layout.log 2>&1; then \
-		echo "manifest accepted another layout's DEF"; exit 1; fi
-	@grep -q "^FAIL manifest: $(DESIGN).def differs" $(HANDOFF_BAD)/layout.log \
-		|| { echo "manifest failed for another reason, see $(HANDOFF_BAD)/layout.log"; exit 1; }
-	@echo "handoff layout case failed as it must: $$(grep '^FAIL' $(HANDOFF_BAD)/layout.log)"
+	@cp $(HANDOFF_DIR)/* $(HANDOFF_BAD)/folder/
+	$(call handoff_file_case,netlist,v,$(HANDOFF_SOURCE)/$(DESIGN).v,the flow's netlist)
+	$(call handoff_file_case,layout,def,$(HANDOFF_OTHER_DEF),another layout's DEF)
 	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["verdict"] = "FAIL"; \
 		json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_REPORT) $(HANDOFF_BAD)/run/report.json
 	@if $(PYTHON) scripts/handoff.py judged --report $(HANDOFF_BAD)/run/report.json > $(HANDOFF_BAD)/verdict.log 2>&1; then \
