@@ -20,6 +20,7 @@ include tools/tools.mk
 -include signoff/signoff.mk
 -include signoff/handoff.mk
 -include eco/eco.mk
+-include compact/compact.mk
 
 clean:
 	rm -rf $(BUILD)/*

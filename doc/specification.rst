@@ -1496,6 +1496,178 @@ The router's top layer cannot be lowered on a routed layout: with Metal2 to Meta
 nets touch Metal1 to Metal5 and Via1 to Via4. TopMetal1, TopVia1 and the grid are unchanged, as are every cell and
 its place. Figures of the changed layout are in runs/eco_hit_disable.rst.
 
+Compact derivative (release 2.0)
+--------------------------------
+
+Release 2.0 is a derivative of the block for a smaller outline, a new hard macro and not a drop-in replacement for
+release 1.x. Its function is that of release 1.2 (the RTL with the patch of the metal-only change and the bench
+with its patch), taken through the whole flow from synthesis. The top module, clocks, modes, port names, port
+budgets, pin edges and targets are those of the block. The CONTROL flop is an ordinary register on a scan chain.
+The flow builds the derivative in a copy of the project under ``build/compact``, with both patches applied and the
+settings of ``compact/settings.tcl`` read after the block's own, so releases 1.1 and 1.2 build as released.
+
+Outline
+~~~~~~~
+
+The outline is fixed like the block's, from the derivative's own synthesis (the unchanged script on the patched RTL,
+28,568 cells at INFLIGHT_DEPTH 82), so that cells and macros fill 65% of a core 1.4 times as wide as it is tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - standard cells of the synthesized netlist, before scan flops and repair
+     - 490,120 um²
+   * - macros, as for the block
+     - 1,273,860 um²
+   * - cells and macros at 65%
+     - 1,763,980 / 0.65 = 2,713,815 um²
+   * - core height, sqrt(2,713,815 / 1.4) = 1,392.26 um, rounded up to whole rows
+     - 369 rows, 1,394.82 um
+   * - core width, 1.4 x 1,394.82 = 1,952.75 um, rounded up to whole sites
+     - 4,069 sites, 1,953.12 um
+   * - core area and utilization at sizing
+     - 2,724,241 um², 64.8%
+   * - core margins, as for the block
+     - 10.08 um east and west, 11.34 um north and south
+   * - die
+     - 1,973.28 by 1,417.50 um, 2,797,124 um², width over height 1.392
+
+The floorplan stops if a later netlist fills the fixed core outside 63% to 67%. Macros take 46.8% of the core, so
+the standard cells must live at about 50% density in what the macros and their 20 um halos leave, against 38% in
+the block.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The block's banks cannot be scaled. Its slot bank needs a core 1,889 um wide, and its two banks with the middle band
+stack to about 1,500 um, against 1,395 um here. The derivative's arrangement follows the data flow instead:
+
+* Sectors enter at the west and their words go both to the slots and to the parity engine.
+* The slots feed hit egress at the east and format egress at the south, and take the parity snapshot.
+* The directory serves the lookup unit beside the lookup port at the east.
+* Format egress reads the slots and the parity bank and leaves at the south.
+
+The macros therefore stand in two columns against the west and east edges, with the logic in a column between them.
+Each column holds two mirrored pairs, the lower macro MX with its pins north and the upper one R0 with its pins
+south, sharing a channel of about 120 um, so that every SRAM pin edge faces a channel. Each channel opens at both
+ends, into the logic column and into a corridor along the die's edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Part
+     - Place
+     - Reason
+   * - parity column (``u_p_low`` MX under ``u_p_high`` R0, ``u_q_low`` MX under ``u_q_high`` R0)
+     - west, 30 um in from the core edge; P pair on the south edge, Q pair on the north edge
+     - the parity engine takes every decoder word, which enters at the west; each channel holds one whole sum
+       register; P lies next to format egress
+   * - west band
+     - between the parity pairs, about 230 um high
+     - ingress beside the ``dec_`` pins, and the decoder words' split to both channels
+   * - slot column (``u_slot3`` MX under ``u_slot1`` R0, ``u_slot2`` MX under ``u_slot0`` R0)
+     - east, 60 um in from the core edge, pairs on the south and north edges
+     - the slots feed hit egress at the east and format egress at the south
+   * - east band
+     - between the slot pairs, about 350 um high
+     - the directory (R0, pins south) at its top, one halo in from the east edge, with the lookup unit and hit egress
+       below it beside the ``lkp_`` and ``bm_`` pins
+   * - logic column
+     - between the columns, about 380 um wide and the core's full height
+     - in-flight table, slot control, the APB bridge and registers at its north end, format egress at its south end
+   * - corridors
+     - 30 um west of the parity column, 60 um east of the slot column
+     - vertical wires between each channel and its band, past the upper or lower macro
+
+Vertical wires cannot cross an SRAM, because the macros block Metal1 to Metal4 and their own Metal5 straps run across
+them. Metal5 runs east to west, and over each SRAM 16 um of every 20 um lies between the grid's straps, so
+horizontal wires may cross the columns on Metal5. Everything that runs north to south passes the logic column, the
+bands or the corridors. The corridors came from the first placements of this arrangement, which routed about 50
+wires over the 10 um strip between the parity column and the die edge and about 250 over the strip beside the slot
+column (runs/compact_floorplan.rst).
+
+The study judged this arrangement against the block's two-by-two banks on the same outline, with the slot bank
+spanning the north edge and the remaining width in its gap, at placement and at global route (runs/compact_floorplan.rst).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 40 10
+
+   * - Edge
+     - Ports
+     - Span
+     - Layer
+   * - west
+     - ``dec_*`` (85)
+     - the west band, one halo in from each parity pair
+     - Metal3
+   * - east
+     - ``bm_*`` and ``lkp_*`` (117)
+     - the east band, one halo in from each slot pair
+     - Metal3
+   * - south
+     - ``fmt_*`` (85)
+     - the logic column
+     - Metal4
+   * - north
+     - ``apb_*`` (82)
+     - the west half of the logic column
+     - Metal4
+   * - north
+     - clocks, resets, ``test_mode`` and ``scan_*`` (23)
+     - the east half of the logic column, near the middle of the edge
+     - Metal4
+
+Power grid
+~~~~~~~~~~
+
+The grid is the block's: Metal1 rails, TopMetal1 straps of 4 um with one VDD and one VSS in every 90 um carrying
+the supply pins, and Metal5 straps over the SRAMs, 2 um wide with each net every 20 um, crossing their Metal4 supply
+pins. Metal5 stays out of the cell area. The chip's TopMetal2 straps are taken to run east to west, VDD at
+y = 100 + 200m um and VSS at y = 200 + 200m um from the die's south edge, and the block is fed where they cross its
+TopMetal1 straps of the same net, about 150 points for each net on this outline.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells follow the block's rules (section Spare cells): 1.5% of the placed cell area in clusters of the same
+mix, one for every bin of 180 um that holds at least 1,000 um² of logic and the rest by each bin's share, and every
+unit's logic within 200 um of a cluster.
+
+Clock plan
+~~~~~~~~~~
+
+The root enters at the middle of the north edge, at the north end of the logic column, and the tree is the block's:
+balanced, with the two scheduled groups kept apart. Each group is kept or dropped by what its paths need on the
+derivative's own placement, with ideal clocks, where the schedule is not yet in the slack.
+
+* sram_clock stays at -0.25 ns. The read paths out of the 512-word macros end in a register or an XOR within a few
+  hundred um of the pins, and their access time of 6.4 to 6.9 ns at slow leaves them little room with balanced
+  clocks. The 13 pins fall into five clusters, one for each pair's channel and the directory, each with its own
+  spine.
+* loop_capture stays at +0.25 ns while any path into ``p_sum_q``, ``q_sum_q``, ``decision_q``, ``pin_count_q`` or
+  ``victim_q`` keeps less than 0.6 ns at placement with ideal clocks, the loss that the block saw from placement to
+  global route. On the placement of release 1.1 these paths kept 0.40 to 0.82 ns, all from an SRAM's output through
+  an XOR or compare.
+* Offsets stay within 150 ps of plan at both corners, with each sink 25 ps inside its window. Where a group misses
+  the guard, its cells are changed at the cause: the step between the delay cells (about 80 ps at slow between
+  dlygate4sd1_1 and dlygate4sd2_1 in the block) and the spread between the corners of the cells that make the offset.
+* Insertion delay at most 2.7 ns at slow with the scheduled sinks, skew at most 0.6 ns among the unscheduled flops,
+  and hold buffers under 8% of the standard-cell area, split by the block's three classes.
+
+Scan
+~~~~
+
+Eight chains of 672 or 673 flops, the CONTROL flop among them, stitched by place after the first placement, with a
+lockup latch where a chain passes between the clk_core and pclk trees. Clock gates take scan_en at their test
+enable, as in the block.
+
 Sizing
 ------
 

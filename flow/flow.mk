@@ -73,7 +73,7 @@ floorplan: $(FLOORPLAN_DB)
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(SDC_FUNC) $(FLOW_SETTINGS) flow/floorplan.tcl flow/scan_replace.tcl \
-		flow/pdn.tcl flow/macros.tcl $(TOOL_FILES))
+		flow/pdn.tcl flow/macros.tcl flow/macro_place.tcl $(TOOL_FILES))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
 	rm -f $@

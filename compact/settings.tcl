@@ -1,0 +1,31 @@
+
+# COMPACT DERIVATIVE
+# These settings follow the block's own in the derivative's copy of the flow,
+# and replace those that the smaller outline changes.
+
+# FLOORPLAN
+# Cells and macros of the patched netlist fill 65% of a core 1.4 times as
+# wide as it is tall: 369 rows of 4,069 sites, with the block's margins
+# (specification, section Compact derivative, Outline).
+proc compact_outline {rows sites} {
+    set margin_x 10.08
+    set margin_y 11.34
+    set right [expr {$margin_x + $sites * 0.48}]
+    set top [expr {$margin_y + $rows * 3.78}]
+    set ::core_outline [list $margin_x $margin_y $right $top]
+    set ::die_outline [list 0 0 [expr {$right + $margin_x}] [expr {$top + $margin_y}]]
+}
+compact_outline 369 4069
+set target_utilization 0.65
+set utilization_limits {0.63 0.67}
+
+# The macros stand in two columns, the parity bank west and the slot bank
+# east, each as two mirrored pairs that share a channel, with the logic in
+# the column between them.
+set arrangement columns
+# Corridors between the columns and the core's west and east edges carry the
+# wires between each pair's channel and the band beside it. Without them the
+# first placement routed 50 wires over the 10 um strip beside the parity
+# column and 250 beside the slot column.
+set west_corridor 30.0
+set east_corridor 60.0

@@ -1,0 +1,2 @@
+# The block's two-by-two banks on the same outline.
+set arrangement banks
