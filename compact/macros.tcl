@@ -4,10 +4,11 @@ source $::env(FLOW_DIR)/macro_place.tcl
 # A pair shares one channel: the lower macro is mirrored, pins north, and the
 # upper one faces its pins south. Returns the lower edge of the pair and the
 # upper edge of its top macro, as placed.
-proc put_pair {master lower upper x bottom} {
+proc put_pair {master lower upper x bottom {orientations {MX R0}}} {
     set height [expr {[[[ord::get_db] findMaster $master] getHeight] / double($::dbu)}]
-    set bottom [lindex [put_macro [macro_of $master $lower] $x $bottom MX] 1]
-    set top [lindex [put_macro [macro_of $master $upper] $x [expr {$bottom + $height + $::bank_channel}] R0] 1]
+    set bottom [lindex [put_macro [macro_of $master $lower] $x $bottom [lindex $orientations 0]] 1]
+    set top [lindex [put_macro [macro_of $master $upper] $x [expr {$bottom + $height + $::bank_channel}] \
+        [lindex $orientations 1]] 1]
     list $bottom [expr {$top + $height}]
 }
 
@@ -28,13 +29,21 @@ if {$arrangement eq "columns"} {
 
     # Slot column against the east edge, beside the buffer manager's port.
     set slot_x [snap [expr {$core_right - $east_corridor - $slot_width}] $core_left $site_width]
-    lassign [put_pair $slot_master *u_slot3* *u_slot1* $slot_x $core_bottom] - east_band_bottom
-    lassign [put_pair $slot_master *u_slot2* *u_slot0* $slot_x [top_pair_bottom $slot_master]] east_band_top -
+    # With slot_band_faces, the inner macro of each pair faces the east band
+    # and the outer one has the channel to itself.
+    set south_orients [expr {$slot_band_faces ? {MX MX} : {MX R0}}]
+    set north_orients [expr {$slot_band_faces ? {R0 R0} : {MX R0}}]
+    lassign [put_pair $slot_master *u_slot3* *u_slot1* $slot_x $core_bottom $south_orients] - east_band_bottom
+    lassign [put_pair $slot_master *u_slot2* *u_slot0* $slot_x [top_pair_bottom $slot_master] $north_orients] \
+        east_band_top -
 
     # Directory at the top of the east band, pins south to the lookup unit. It
-    # stands one halo in from the east edge, which keeps the band's pins free.
-    set directory_x [expr {$core_right - $macro_halo - $directory_width}]
+    # keeps the corridor clear, as the slot column does.
+    set directory_x [expr {$slot_x + $slot_width - $directory_width}]
     set directory_y [expr {$east_band_top - 2 * $macro_halo - $directory_height}]
+    if {$slot_band_faces} {
+        set directory_y [expr {($east_band_bottom + $east_band_top - $directory_height) / 2}]
+    }
     set directory_y [lindex [put_macro [macro_of $directory_master *u_directory*] $directory_x $directory_y R0] 1]
 
     set column_west [expr {$parity_east + $macro_halo}]

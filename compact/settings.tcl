@@ -29,3 +29,4 @@ set arrangement columns
 # column and 250 beside the slot column.
 set west_corridor 30.0
 set east_corridor 60.0
+set slot_band_faces 0

@@ -135,8 +135,10 @@ proc spare_sites {cells count} {
 }
 
 # A site inside a macro's halo moves to the nearest side of the halo that
-# lies in the core, with room for half a cluster across and a row up.
-proc clear_of_macros {x y} {
+# lies in the core, with room for half a cluster across and a row up. Where
+# two halos touch, a side already tried is passed over, or the site would
+# move back and forth between them.
+proc clear_of_macros {x y {visited {}}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set room_x [expr {$::cluster_width / 2 + 4 * $dbu}]
     set room_y [expr {4 * $dbu}]
@@ -150,9 +152,10 @@ proc clear_of_macros {x y} {
             [list [expr {$y1 - $y}] $x $y1]]
         foreach move [lsort -integer -index 0 $moves] {
             lassign $move distance new_x new_y
+            if {[list $new_x $new_y] in $visited} continue
             if {$new_x - $room_x >= [$::core xMin] && $new_x + $room_x <= [$::core xMax] &&
                 $new_y >= [$::core yMin] && $new_y + $room_y <= [$::core yMax]} {
-                return [clear_of_macros $new_x $new_y]
+                return [clear_of_macros $new_x $new_y [linsert $visited end [list $x $y]]]
             }
         }
     }
