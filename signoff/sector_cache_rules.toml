@@ -1,5 +1,6 @@
 # Modes, port budgets, macros, crossings, scan and allowances of the design, shared by the configurations of
-# release 1.1 (sector_cache_common.toml) and of the metal-only change of release 1.2 (sector_cache_hit_disable.toml).
+# release 1.1 (sector_cache_common.toml), of the metal-only change of release 1.2 (sector_cache_hit_disable.toml)
+# and of the compact derivative of release 2.0 (sector_cache_compact.toml).
 # MODES
 [[mode]]
 name = "func"

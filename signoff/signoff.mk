@@ -55,22 +55,27 @@ floorplan-selftest:
 		settings_utilization settings_layers settings_chains)
 
 # LANDING CHECKS
-# A step whose layout could not be placed is counted as failed without running it.
+# A step whose layout could not be placed is counted as failed without running it. The derivative of
+# release 2.0 adds its bench, placement and early sign-off.
 CI_STEPS ?= signoff-bench eco-signoff-bench place equiv early floorplan-check floorplan-selftest checks-selftest \
-	feed-selftest
+	feed-selftest compact-bench compact-place compact-early
 CI_NEEDS_PLACE := equiv early floorplan-check
+CI_NEEDS_COMPACT_PLACE := compact-early compact-floorplan-check compact-floorplan-selftest
 
 ci:
-	@passed=0; failed=0; placed=1; \
+	@passed=0; failed=0; placed=1; compact_placed=1; \
 	for step in $(CI_STEPS); do \
 		if [ $$placed -eq 0 ] && echo " $(CI_NEEDS_PLACE) " | grep -q " $$step "; then \
 			echo "ci: $$step not run, placement failed"; failed=$$((failed + 1)); continue; fi; \
+		if [ $$compact_placed -eq 0 ] && echo " $(CI_NEEDS_COMPACT_PLACE) " | grep -q " $$step "; then \
+			echo "ci: $$step not run, the derivative's placement failed"; failed=$$((failed + 1)); continue; fi; \
 		echo "ci: $$step"; \
 		if $(MAKE) --no-print-directory $$step; then \
 			passed=$$((passed + 1)); \
 		else \
 			echo "ci: $$step FAILED"; failed=$$((failed + 1)); \
 			if [ $$step = place ]; then placed=0; fi; \
+			if [ $$step = compact-place ]; then compact_placed=0; fi; \
 		fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
