@@ -25,8 +25,10 @@ set utilization_limits {0.63 0.67}
 set arrangement columns
 # Corridors between the columns and the core's west and east edges carry the
 # wires between each pair's channel and the band beside it. Without them the
-# first placement routed 50 wires over the 10 um strip beside the parity
-# column and 250 beside the slot column.
+# first placement routed about 50 wires over the 10 um strip beside the parity
+# column and 250 beside the slot column. The inner slot of each pair faces the
+# east band and the outer one has its channel to itself, which halves the
+# traffic between each channel and the band.
 set west_corridor 30.0
-set east_corridor 60.0
-set slot_band_faces 0
+set east_corridor 80.0
+set slot_band_faces 1

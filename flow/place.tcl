@@ -275,6 +275,11 @@ foreach line [split [read $congestion] \n] {
     }
 }
 close $congestion
+with_output_to_variable wire_report { report_wire_length -summary -global_route }
+set wire_length 0.0
+foreach {line length} [regexp -all -inline {Metal[0-9]+\s+([0-9.]+)um} $wire_report] {
+    set wire_length [expr {$wire_length + $length}]
+}
 
 # SUMMARY
 set block [ord::get_db_block]
@@ -308,6 +313,7 @@ puts $summary [format "utilization             %.1f %%" [expr {100.0 * ($cell_ar
 puts $summary [format "setup WNS (slow)        %.3f ns" $setup_wns]
 puts $summary [format "setup TNS (slow)        %.3f ns" $setup_tns]
 puts $summary [format "route overflow          %d tracks on %d gcell edges" $overflow $overflow_edges]
+puts $summary [format "global route wire       %.0f um" $wire_length]
 puts $summary [format "spare cells             %d in %d clusters, %.1f um2, %.2f %% of cell area" $spare_count \
     $cluster_index $spare_area [expr {100.0 * $spare_area / $cell_area}]]
 puts $summary [format "scan chains             %s flops, %d lockup latches" [join $lengths /] $lockup_count]

@@ -1,3 +1,5 @@
-# No corridors beside the columns, as first placed.
+# The arrangement as first placed: no corridors beside the columns, and each slot pair sharing one
+# channel.
 set west_corridor 0.0
 set east_corridor 0.0
+set slot_band_faces 0

@@ -1,2 +1,0 @@
-# A wider corridor beside the slot column, for the read data of both slot channels on its way to hit egress.
-set east_corridor 200.0
