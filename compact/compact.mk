@@ -12,7 +12,7 @@ COMPACT_SETTINGS := compact/settings.tcl $(if $(COMPACT_STUDY),compact/study/$(C
 COMPACT_DESIGN := $(COMPACT_DIR)/design.json
 COMPACT_MAKE = $(MAKE) --no-print-directory -C $(COMPACT_SOURCES) BUILD=$(abspath $(COMPACT_DIR)) THREADS=$(THREADS)
 
-.PHONY: compact-sources compact-bench compact-early compact-floorplan-check compact-power-feed compact-signoff \
+.PHONY: compact-sources compact-bench compact-early compact-floorplan-check compact-floorplan-selftest compact-power-feed compact-signoff \
 	compact-checks compact-handoff compact-extra-rules compact-picture compact-not-judged
 
 # PATCHED COPY
@@ -49,8 +49,21 @@ compact-early:
 	@test -f $(COMPACT_DIR)/place/$(DESIGN).def || { echo "compact-early: no placed design in $(COMPACT_DIR)/place"; exit 1; }
 	$(COMPACT_SIGNOFF_RUN) --early $(COMPACT_DIR)/place/$(DESIGN).def --out $(SIGNOFF_OUT)/compact_early
 
+# The floorplan check holds the derivative's settings to its own utilization.
+compact-floorplan-check compact-floorplan-selftest compact-checks: export FLOORPLAN_TARGET_UTILIZATION = 0.65
+
 compact-floorplan-check: $(COMPACT_DESIGN)
 	$(COMPACT_MAKE) floorplan-check
+
+# The columns of the derivative, on a copy of its placement with four macros out of place.
+compact-floorplan-selftest: $(COMPACT_DESIGN)
+	@mkdir -p $(COMPACT_DIR)/checks
+	$(PYTHON) tests/cases/compact_floorplan_bad.py --def $(COMPACT_DIR)/place/$(DESIGN).def \
+		--out $(COMPACT_DIR)/checks/compact_floorplan_bad.def
+	$(call floorplan_case,$(COMPACT_SOURCES)/flow/settings.tcl,$(COMPACT_DIR)/checks/compact_floorplan_bad.def,\
+		slot_column parity_orientation directory_place parity_channel,\
+		settings_utilization utilization macro_count parity_column parity_edges slot_edges slot_orientation \
+		slot_channel directory_orientation logic_column keepout macro_spacing pin_sides clock_pins)
 
 # WHOLE RUN
 # The command writes its report where the copy's own checks look for the

@@ -32,3 +32,8 @@ set arrangement columns
 set west_corridor 30.0
 set east_corridor 80.0
 set slot_band_faces 1
+
+# CLOCK TREE
+# The root stands beside the north slot, so the straight line from a tree
+# node to a slot cluster's root crosses the macro.
+set spine_clear_of_macros 1

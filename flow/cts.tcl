@@ -148,6 +148,39 @@ proc remove_spine {spine} {
     }
 }
 
+# A repeater whose place falls on a macro or its halo moves to the nearest
+# side of the halo inside the core, so that the spine is sized where the
+# legal placement will leave it.
+proc outside_macros {x y} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] sign {-1 -1 1 1} {
+            expr {$value / double($::dbu) + $sign * ($::macro_halo + 2.0)}
+        }]
+    }
+    set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / double($::dbu)} }]
+    for {set pass 0} {$pass < [llength $boxes]} {incr pass} {
+        set inside [lsearch -inline -all -index 0 -not [lmap box $boxes {
+            lassign $box x0 y0 x1 y1
+            list [expr {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1}] $x0 $y0 $x1 $y1
+        }] 1]
+        if {[llength $inside] == 0} break
+        lassign [lindex $inside 0] - x0 y0 x1 y1
+        lassign $core_box left bottom right top
+        set moves {}
+        foreach {new_x new_y} [list $x0 $y $x1 $y $x $y0 $x $y1] {
+            if {$new_x < $left || $new_x > $right || $new_y < $bottom || $new_y > $top} continue
+            lappend moves [list [expr {abs($new_x - $x) + abs($new_y - $y)}] $new_x $new_y]
+        }
+        lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+    }
+    list $x $y
+}
+
 # Builds a spine of the given number of stages, the root included, from a
 # node's driver to the root's input, with its repeaters evenly spaced on the
 # straight line between them. Returns the repeaters from the node down.
@@ -161,6 +194,7 @@ proc build_spine {root net stages cell} {
     for {set step [expr {$stages - 1}]} {$step >= 1} {incr step -1} {
         set share [expr {double($step) / $stages}]
         set location [list [expr {$from_x + ($to_x - $from_x) * $share}] [expr {$from_y + ($to_y - $from_y) * $share}]]
+        if {$::spine_clear_of_macros} { set location [outside_macros {*}$location] }
         set inst [odb_inst [insert_buffer -buffer_cell $cell -load_pins $load \
             -buffer_name sram_clock_spine -net_name sram_clock_spine -location $location]]
         set spine [linsert $spine 0 $inst]

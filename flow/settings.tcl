@@ -106,6 +106,11 @@ set spare_bin_floor 1000.0              ;# um2 of logic that earns a bin a clust
 set spare_reach 200.0                   ;# um, Manhattan, from any unit's cell to a cluster
 set spare_tie_fanout 8
 
+# CLOCK TREE
+# The SRAM clock spines of release 1.1 stand where their straight lines put
+# them. A derivative whose spines cross a macro moves each repeater off it.
+set spine_clear_of_macros 0
+
 # ROUTING
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 

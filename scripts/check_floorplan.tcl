@@ -31,7 +31,15 @@ set dbu [$block getDbUnitsPerMicron]
 verdict input 1 "[file tail $::env(FLOORPLAN_DEF)], [llength [$block getInsts]] instances"
 
 # SETTINGS
-verdict settings_utilization [expr {abs($target_utilization - 0.53) < 1e-6}] "target_utilization $target_utilization (target 0.53)"
+# A derivative sizes its core for another share and names it in FLOORPLAN_TARGET_UTILIZATION.
+set expected_utilization 0.53
+if {[info exists ::env(FLOORPLAN_TARGET_UTILIZATION)]} { set expected_utilization $::env(FLOORPLAN_TARGET_UTILIZATION) }
+if {[string is double -strict $expected_utilization]} {
+    verdict settings_utilization [expr {abs($target_utilization - $expected_utilization) < 1e-6}] \
+        "target_utilization $target_utilization (target $expected_utilization)"
+} else {
+    verdict settings_utilization 0 "FLOORPLAN_TARGET_UTILIZATION $expected_utilization is not a number"
+}
 verdict settings_aspect [expr {abs($aspect_ratio - 1.4) < 1e-6}] "aspect_ratio $aspect_ratio (target 1.4)"
 lassign [split $signal_layers -] low_layer high_layer
 verdict settings_layers [expr {$high_layer eq "Metal5" && $low_layer in {Metal1 Metal2}}] "signal_layers $signal_layers (Metal1 to Metal5 at most)"
@@ -65,11 +73,15 @@ foreach inst [$block getInsts] {
 }
 verdict placed [expr {[llength $unplaced] == 0}] "[llength $unplaced] unplaced instances [lrange $unplaced 0 4]"
 
-# The core is sized for 53% of the synthesized cells and macros. Scan flops and placement repair
-# may add up to 9 points before the clock tree, and a core under 52% is oversized.
+# The core is sized for target_utilization of the synthesized cells and macros. Scan flops and
+# placement repair may add up to 9 points before the clock tree, and a core more than a point
+# under the target is oversized.
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-verdict utilization [expr {$utilization >= $target_utilization - 0.01 && $utilization <= $target_utilization + 0.09}] \
-    [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2; allowed 52%% to 62%%)" [expr {100 * $utilization}] $cell_area $macro_area]
+set lowest [expr {$target_utilization - 0.01}]
+set highest [expr {$target_utilization + 0.09}]
+verdict utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
+    [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2; allowed %.0f%% to %.0f%%)" [expr {100 * $utilization}] \
+    $cell_area $macro_area [expr {100 * $lowest}] [expr {100 * $highest}]]
 
 # MACROS
 set core_middle_x [expr {($core_x0 + $core_x1) / 2}]
@@ -85,74 +97,203 @@ foreach inst $macros {
 verdict macro_count [expr {[llength $bank(slot)] == 4 && [llength $bank(parity)] == 4 && [llength $bank(directory)] == 1 && [llength $macros] == 9}] \
     "[llength $bank(slot)] slot, [llength $bank(parity)] parity, [llength $bank(directory)] directory, [llength $macros] macros in all"
 
-# Two-by-two bank: rows by y, columns by x. Pins lie on the macro's lower edge in R0, so R0 faces
-# south and MX faces north.
-proc bank_shape {kind members} {
-    if {[llength $members] != 4} { return [list 0 "$kind bank has [llength $members] macros"] }
-    set rows [lsort -integer -unique [lmap inst $members { [$inst getBBox] yMin }]]
-    set columns [lsort -integer -unique [lmap inst $members { [$inst getBBox] xMin }]]
-    if {[llength $rows] != 2 || [llength $columns] != 2} { return [list 0 "$kind bank is not two by two"] }
-    set lower {}
-    set upper {}
-    foreach inst $members {
-        if {[[$inst getBBox] yMin] == [lindex $rows 0]} { lappend lower $inst } else { lappend upper $inst }
+# The block's two-by-two banks unless the settings name another arrangement
+if {![info exists arrangement]} { set arrangement banks }
+set arrangement_fault ""
+if {$arrangement ni {banks columns}} {
+    set arrangement_fault "arrangement $arrangement is neither banks nor columns"
+} elseif {$arrangement eq "columns"} {
+    foreach name {west_corridor east_corridor slot_band_faces} {
+        if {![info exists $name] || ![string is double -strict [set $name]]} {
+            set arrangement_fault "the columns need $name in the settings as a number"
+            break
+        }
     }
-    set upper_orients [lsort -unique [lmap inst $upper { $inst getOrient }]]
-    set lower_orients [lsort -unique [lmap inst $lower { $inst getOrient }]]
-    set channel [expr {[[[lindex $upper 0] getBBox] yMin] - [[[lindex $lower 0] getBBox] yMax]}]
-    set west [lindex [lsort -integer [lmap inst $members { [$inst getBBox] xMax }]] 0]
-    set east [lindex $columns 1]
-    return [list 1 $upper_orients $lower_orients $channel $west $east $lower $upper]
-}
-
-set upper_row(slot) {u_slot0 u_slot1}
-set upper_row(parity) {u_p_high u_q_high}
-foreach kind {slot parity} {
-    set shape [bank_shape $kind $bank($kind)]
-    if {![lindex $shape 0]} {
-        verdict ${kind}_bank 0 [lindex $shape 1]
-        continue
-    }
-    lassign $shape - upper_orients lower_orients channel west east lower upper
-    if {$kind eq "slot"} {
-        set reach [expr {$core_y1 - [lindex [lsort -integer [lmap inst $upper { [$inst getBBox] yMax }]] 0]}]
-        set edge north
-    } else {
-        set reach [expr {[lindex [lsort -integer -decreasing [lmap inst $lower { [$inst getBBox] yMin }]] 0] - $core_y0}]
-        set edge south
-    }
-    set bank_top($kind) [lindex [lsort -integer [lmap inst $upper { [$inst getBBox] yMax }]] end]
-    set bank_bottom($kind) [lindex [lsort -integer [lmap inst $lower { [$inst getBBox] yMin }]] 0]
-    set upper_names [lsort [lmap inst $upper { regsub {^.*\.(u_[a-z_0-9]+)\.u_macro$} [$inst getName] {\1} }]]
-    set ok [expr {$upper_orients eq "R0" && $lower_orients eq "MX" && $upper_names eq $upper_row($kind)}]
-    verdict ${kind}_orientation $ok "upper row $upper_names $upper_orients, lower row $lower_orients (upper row $upper_row($kind) R0 over MX, pins into the channel)"
-    verdict ${kind}_edge [expr {$reach >= 0 && $reach <= $halo}] [format "%.1f um from the %s core edge (at most %.1f)" [microns $reach] $edge $macro_halo]
-    # Rows snap the channel and the gap by up to a row, so 5% of the setting is allowed.
-    verdict ${kind}_channel [expr {abs([microns $channel] - $bank_channel) <= 0.05 * $bank_channel}] [format "channel %.1f um (setting %.1f +/- 5%%)" [microns $channel] $bank_channel]
-    set gap [expr {$east - $west}]
-    verdict ${kind}_gap [expr {abs([microns $gap] - $column_gap) <= 0.05 * $column_gap}] [format "column gap %.1f um (setting %.1f +/- 5%%)" [microns $gap] $column_gap]
-
-    # The slot bank's gap takes the clock entry at the middle of the north edge. The parity bank
-    # stands at the west end, so format egress gets the south-east corner.
-    if {$kind eq "slot"} {
-        verdict slot_centre [expr {$west < $core_middle_x && $east > $core_middle_x}] [format "gap from %.1f to %.1f um, core middle at %.1f" [microns $west] [microns $east] [microns $core_middle_x]]
-    } else {
-        set west_edge [lindex [lsort -integer [lmap inst $bank(parity) { [$inst getBBox] xMin }]] 0]
-        verdict parity_west [expr {$west_edge - $core_x0 <= $halo}] [format "%.1f um from the west core edge (at most %.1f)" [microns [expr {$west_edge - $core_x0}]] $macro_halo]
+    if {$arrangement_fault eq "" && $slot_band_faces ni {0 1}} {
+        set arrangement_fault "slot_band_faces $slot_band_faces is neither 0 nor 1"
     }
 }
 
-if {[llength $bank(directory)] == 1 && [info exists bank_bottom(slot)] && [info exists bank_top(parity)]} {
-    set directory [lindex $bank(directory) 0]
-    set box [$directory getBBox]
-    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set east_third [expr {$core_x1 - ($core_x1 - $core_x0) / 3}]
-    set between [expr {[$box yMax] <= $bank_bottom(slot) - $halo && [$box yMin] >= $bank_top(parity) + $halo}]
-    verdict directory_place [expr {$centre_x >= $east_third && $between && [$box yMin] >= $core_middle_y - ([$box yMax] - [$box yMin])}] \
-        [format "at x %.1f, y %.1f to %.1f um (east third, middle band under the slot bank)" [microns $centre_x] [microns [$box yMin]] [microns [$box yMax]]]
-    verdict directory_orientation [expr {[$directory getOrient] eq "R0"}] "[$directory getOrient] (R0, pins facing south)"
+if {$arrangement_fault ne ""} {
+    verdict arrangement 0 $arrangement_fault
+} elseif {$arrangement eq "banks"} {
+    # Two-by-two bank: rows by y, columns by x. Pins lie on the macro's lower edge in R0, so R0 faces
+    # south and MX faces north.
+    proc bank_shape {kind members} {
+        if {[llength $members] != 4} { return [list 0 "$kind bank has [llength $members] macros"] }
+        set rows [lsort -integer -unique [lmap inst $members { [$inst getBBox] yMin }]]
+        set columns [lsort -integer -unique [lmap inst $members { [$inst getBBox] xMin }]]
+        if {[llength $rows] != 2 || [llength $columns] != 2} { return [list 0 "$kind bank is not two by two"] }
+        set lower {}
+        set upper {}
+        foreach inst $members {
+            if {[[$inst getBBox] yMin] == [lindex $rows 0]} { lappend lower $inst } else { lappend upper $inst }
+        }
+        set upper_orients [lsort -unique [lmap inst $upper { $inst getOrient }]]
+        set lower_orients [lsort -unique [lmap inst $lower { $inst getOrient }]]
+        set channel [expr {[[[lindex $upper 0] getBBox] yMin] - [[[lindex $lower 0] getBBox] yMax]}]
+        set west [lindex [lsort -integer [lmap inst $members { [$inst getBBox] xMax }]] 0]
+        set east [lindex $columns 1]
+        return [list 1 $upper_orients $lower_orients $channel $west $east $lower $upper]
+    }
+
+    set upper_row(slot) {u_slot0 u_slot1}
+    set upper_row(parity) {u_p_high u_q_high}
+    foreach kind {slot parity} {
+        set shape [bank_shape $kind $bank($kind)]
+        if {![lindex $shape 0]} {
+            verdict ${kind}_bank 0 [lindex $shape 1]
+            continue
+        }
+        lassign $shape - upper_orients lower_orients channel west east lower upper
+        if {$kind eq "slot"} {
+            set reach [expr {$core_y1 - [lindex [lsort -integer [lmap inst $upper { [$inst getBBox] yMax }]] 0]}]
+            set edge north
+        } else {
+            set reach [expr {[lindex [lsort -integer -decreasing [lmap inst $lower { [$inst getBBox] yMin }]] 0] - $core_y0}]
+            set edge south
+        }
+        set bank_top($kind) [lindex [lsort -integer [lmap inst $upper { [$inst getBBox] yMax }]] end]
+        set bank_bottom($kind) [lindex [lsort -integer [lmap inst $lower { [$inst getBBox] yMin }]] 0]
+        set upper_names [lsort [lmap inst $upper { regsub {^.*\.(u_[a-z_0-9]+)\.u_macro$} [$inst getName] {\1} }]]
+        set ok [expr {$upper_orients eq "R0" && $lower_orients eq "MX" && $upper_names eq $upper_row($kind)}]
+        verdict ${kind}_orientation $ok "upper row $upper_names $upper_orients, lower row $lower_orients (upper row $upper_row($kind) R0 over MX, pins into the channel)"
+        verdict ${kind}_edge [expr {$reach >= 0 && $reach <= $halo}] [format "%.1f um from the %s core edge (at most %.1f)" [microns $reach] $edge $macro_halo]
+        # Rows snap the channel and the gap by up to a row, so 5% of the setting is allowed.
+        verdict ${kind}_channel [expr {abs([microns $channel] - $bank_channel) <= 0.05 * $bank_channel}] [format "channel %.1f um (setting %.1f +/- 5%%)" [microns $channel] $bank_channel]
+        set gap [expr {$east - $west}]
+        verdict ${kind}_gap [expr {abs([microns $gap] - $column_gap) <= 0.05 * $column_gap}] [format "column gap %.1f um (setting %.1f +/- 5%%)" [microns $gap] $column_gap]
+
+        # The slot bank's gap takes the clock entry at the middle of the north edge. The parity bank
+        # stands at the west end, so format egress gets the south-east corner.
+        if {$kind eq "slot"} {
+            verdict slot_centre [expr {$west < $core_middle_x && $east > $core_middle_x}] [format "gap from %.1f to %.1f um, core middle at %.1f" [microns $west] [microns $east] [microns $core_middle_x]]
+        } else {
+            set west_edge [lindex [lsort -integer [lmap inst $bank(parity) { [$inst getBBox] xMin }]] 0]
+            verdict parity_west [expr {$west_edge - $core_x0 <= $halo}] [format "%.1f um from the west core edge (at most %.1f)" [microns [expr {$west_edge - $core_x0}]] $macro_halo]
+        }
+    }
+
+    if {[llength $bank(directory)] == 1 && [info exists bank_bottom(slot)] && [info exists bank_top(parity)]} {
+        set directory [lindex $bank(directory) 0]
+        set box [$directory getBBox]
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set east_third [expr {$core_x1 - ($core_x1 - $core_x0) / 3}]
+        set between [expr {[$box yMax] <= $bank_bottom(slot) - $halo && [$box yMin] >= $bank_top(parity) + $halo}]
+        verdict directory_place [expr {$centre_x >= $east_third && $between && [$box yMin] >= $core_middle_y - ([$box yMax] - [$box yMin])}] \
+            [format "at x %.1f, y %.1f to %.1f um (east third, middle band under the slot bank)" [microns $centre_x] [microns [$box yMin]] [microns [$box yMax]]]
+        verdict directory_orientation [expr {[$directory getOrient] eq "R0"}] "[$directory getOrient] (R0, pins facing south)"
+    } else {
+        verdict directory_place 0 "the directory or a bank is missing"
+    }
 } else {
-    verdict directory_place 0 "the directory or a bank is missing"
+    # Each column lists its macros south to north, two pairs that share a channel.
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set column(parity) {u_p_low u_p_high u_q_low u_q_high}
+    set column(slot) {u_slot3 u_slot1 u_slot2 u_slot0}
+    set orients(parity) {MX R0 MX R0}
+    set orients(slot) [expr {$slot_band_faces ? {MX MX R0 R0} : {MX R0 MX R0}}]
+    set corridor(parity) $west_corridor
+    set corridor(slot) $east_corridor
+    set named [dict create]
+    foreach inst $macros {
+        dict set named [regsub {^.*\.(u_[a-z_0-9]+)\.u_macro$} [$inst getName] {\1}] $inst
+    }
+
+    foreach kind {parity slot} {
+        set absent {}
+        foreach name $column($kind) {
+            if {![dict exists $named $name]} { lappend absent $name }
+        }
+        if {[llength $absent]} {
+            verdict ${kind}_column 0 "no macro for [join $absent {, }]"
+            continue
+        }
+        set boxes [lmap name $column($kind) { [dict get $named $name] getBBox }]
+        set column_box($kind) $boxes
+
+        # Distance from the core edge
+        if {$kind eq "parity"} {
+            set edge west
+            set offsets [lmap box $boxes { expr {[$box xMin] - $core_x0} }]
+        } else {
+            set edge east
+            set offsets [lmap box $boxes { expr {$core_x1 - [$box xMax]} }]
+        }
+        set aligned [expr {[llength [lsort -unique $offsets]] == 1 && abs([lindex $offsets 0] - $corridor($kind) * $dbu) <= $site_width}]
+        set shown [join [lmap name $column($kind) offset $offsets { format "%s %.1f" $name [microns $offset] }] ", "]
+        verdict ${kind}_column $aligned "from the $edge core edge $shown um (${edge}_corridor $corridor($kind), within a site)"
+
+        # Pairs on the south and north edges
+        set south_reach [expr {[[lindex $boxes 0] yMin] - $core_y0}]
+        set north_reach [expr {$core_y1 - [[lindex $boxes end] yMax]}]
+        verdict ${kind}_edges [expr {$south_reach >= 0 && $south_reach <= $halo && $north_reach >= 0 && $north_reach <= $halo}] \
+            [format "%s %.1f um from the south core edge, %s %.1f um from the north (at most %.1f)" [lindex $column($kind) 0] \
+            [microns $south_reach] [lindex $column($kind) end] [microns $north_reach] $macro_halo]
+
+        # Order and orientation
+        set order [lmap index [lsort -integer -indices [lmap box $boxes { $box yMin }]] { lindex $column($kind) $index }]
+        set found [lmap name $order { string cat $name " " [[dict get $named $name] getOrient] }]
+        set expected [lmap name $column($kind) orient $orients($kind) { string cat $name " " $orient }]
+        set rule [expr {$kind eq "slot" ? " with slot_band_faces $slot_band_faces" : ""}]
+        verdict ${kind}_orientation [expr {$found eq $expected}] "south to north [join $found {, }] (expected${rule}: [join $expected {, }])"
+
+        # With slot_band_faces the inner slot of each pair faces the east band, so the outer one
+        # has the gap to itself. Rows snap each gap by up to a row, so 5% of the setting is allowed.
+        set channels {}
+        set sized 1
+        foreach {low high} {0 1 2 3} {
+            set gap [microns [expr {[[lindex $boxes $high] yMin] - [[lindex $boxes $low] yMax]}]]
+            lappend channels [format %.1f $gap]
+            if {abs($gap - $bank_channel) > 0.05 * $bank_channel} { set sized 0 }
+        }
+        if {$kind eq "slot" && $slot_band_faces} {
+            set use "[lindex $column(slot) 0]'s and [lindex $column(slot) end]'s alone"
+        } else {
+            set use "each shared by its pair"
+        }
+        verdict ${kind}_channel $sized "channels [join $channels { and }] um, $use (setting $bank_channel +/- 5%)"
+    }
+
+    # The directory stands at the top of the east band, or in its middle when the slots face it.
+    if {[llength $bank(directory)] == 1 && [info exists column_box(slot)]} {
+        set directory [lindex $bank(directory) 0]
+        set box [$directory getBBox]
+        lassign $column_box(slot) - south_box north_box -
+        set band_bottom [$south_box yMax]
+        set band_top [$north_box yMin]
+        # Take the east edge that most slots share, so a single stray slot fails slot_column alone.
+        set column_east [lindex [lsort -integer [lmap slot $column_box(slot) { $slot xMax }]] 1]
+        set inset [expr {$column_east - [$box xMax]}]
+        set inside [expr {[$box yMin] > $band_bottom && [$box yMax] < $band_top}]
+        if {$slot_band_faces} {
+            set miss [expr {([$box yMin] + [$box yMax] - $band_bottom - $band_top) / 2.0}]
+            set height_ok [expr {abs($miss) <= $row_height}]
+            set where [format "centre %.1f um from the band's middle (within a row)" [microns $miss]]
+        } else {
+            set under [expr {$band_top - [$box yMax]}]
+            set height_ok [expr {$under >= 2 * $halo && $under <= 2 * $halo + $row_height}]
+            set where [format "top %.1f um under %s (two halos, within a row)" [microns $under] [lindex $column(slot) 2]]
+        }
+        verdict directory_place [expr {abs($inset) <= $site_width && $inside && $height_ok}] \
+            [format "y %.1f to %.1f um in the east band from %.1f to %.1f, east edge %.1f um inside the slot column's, %s" \
+            [microns [$box yMin]] [microns [$box yMax]] [microns $band_bottom] [microns $band_top] [microns $inset] $where]
+        verdict directory_orientation [expr {[$directory getOrient] eq "R0"}] "[$directory getOrient] (R0, pins facing south)"
+    } else {
+        verdict directory_place 0 "the directory or the slot column is missing"
+    }
+
+    # Logic column between the halos
+    if {[llength $bank(parity)] && [llength $bank(slot)]} {
+        set west [tcl::mathfunc::max {*}[lmap inst $bank(parity) { [$inst getBBox] xMax }]]
+        set east [tcl::mathfunc::min {*}[lmap inst $bank(slot) { [$inst getBBox] xMin }]]
+        set width [expr {$east - $west - 2 * $halo}]
+        verdict logic_column [expr {$width >= 4 * $halo}] \
+            [format "%.1f um between the halos of the parity and slot columns (at least %.1f)" [microns $width] [expr {4 * $macro_halo}]]
+    } else {
+        verdict logic_column 0 "the parity or the slot column is missing"
+    }
 }
 
 # KEEP-OUTS
@@ -224,7 +365,8 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr {[llength $misplaced] == 0 && $signal_count > 0}] "$signal_count signal pins, [llength $misplaced] on the wrong edge [lrange $misplaced 0 3]"
 verdict pin_layers [expr {[llength $wrong_layer] == 0}] "[llength $wrong_layer] signal pins off Metal1 to Metal5 [lrange $wrong_layer 0 3]"
 
-# The clock roots enter through the gap between the slot bank's columns.
+# The clock roots enter through the gap between the slot bank's columns, or at the north end of
+# the logic column between the macro columns.
 set die [$block getDieArea]
 set third [expr {([$die xMax] - [$die xMin]) / 3}]
 set centred [expr {[llength $clock_x] == 3}]

@@ -58,7 +58,7 @@ floorplan-selftest:
 # A step whose layout could not be placed is counted as failed without running it. The derivative of
 # release 2.0 adds its bench, placement and early sign-off.
 CI_STEPS ?= signoff-bench eco-signoff-bench place equiv early floorplan-check floorplan-selftest checks-selftest \
-	feed-selftest compact-bench compact-place compact-early
+	feed-selftest compact-bench compact-place compact-early compact-floorplan-check compact-floorplan-selftest
 CI_NEEDS_PLACE := equiv early floorplan-check
 CI_NEEDS_COMPACT_PLACE := compact-early compact-floorplan-check compact-floorplan-selftest
 
