@@ -37,3 +37,10 @@ set slot_band_faces 1
 # The root stands beside the north slot, so the straight line from a tree
 # node to a slot cluster's root crosses the macro.
 set spine_clear_of_macros 1
+
+# FINISH
+# The derivative's first layout left two buffers of the scan_en tree over
+# their capacitance limit in shift mode and one directory mask input over its
+# slew limit, so the finish stage repairs slew and capacitance in both modes
+# before the hold repair.
+set finish_repair_design 1

@@ -352,3 +352,59 @@ at why a decision missed. The one new hazard, a pin without a likely pin, lies o
 the RTL rules it out because both read the same masked register. A variant of the model with a free forced-miss
 input in every cycle passed its properties (4,438,894 states against 3,894,476) in a scratch run, which the
 project does not keep.
+
+Review of the compact derivative of release 2.0
+-----------------------------------------------
+
+The derivative's floorplan, grid and clock plan (specification, section Compact derivative) were read against the
+requirements by a reviewer who did not write them. The reviewer worked the cases from the plan as written and from
+its first placements, which were run before the review, and stopped after three serious and three minor faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - Beside ``u_slot1`` the east corridor, 70.4 um to the die edge, gives 148 tracks of adjusted vertical capacity a
+       gcell row, and 216 to 241 wires cross each row: 2,417 tracks over on 295 edges. 376 nets join the lower slot
+       channel to the east band, the slot read words, the ingress write data and the snapshots among them.
+     - serious
+     - The inner slot of each pair faces the east band and the outer one has its channel to itself, and the corridor
+       is 80 um. A corridor of 100 um moved the overflow into the logic column and the band's mouth (3,015 tracks
+       against 2,404), so 80 um stands.
+     - placement and global route of the derivative, runs/compact_floorplan.rst
+   * - C2
+     - The directory, one halo in from the east edge, left 30.4 um beside it where 113 to 122 wires cross 77 to 79
+       tracks (679 tracks over), and the pins it was to keep free all lie below it.
+     - serious
+     - The directory's east edge is on the slot column's, so the corridor runs on.
+     - placement of the derivative, runs/compact_floorplan.rst
+   * - C3
+     - The clock spine to the north slot cluster ran in a straight line across ``u_slot0``. Six of its repeaters were
+       sized inside the macro, and legal placement then moved them into the channel, leaving the cluster at -0.565
+       ns at slow against the window's -0.40 ns.
+     - serious
+     - A repeater that falls on a macro or its halo moves to the nearest side of the halo before the spine is sized
+       (setting spine_clear_of_macros, which the block leaves off so that release 1.1 builds as released).
+     - clock schedule at the tree stage and the clock schedule check of the derivative
+   * - C4
+     - The plan cited a run record of the floorplan study that was not yet in the repository.
+     - minor
+     - runs/compact_floorplan.rst holds the study with the overflow of every arrangement.
+     - none
+   * - C5
+     - On the first placement the loop_capture sinks reached +0.123 ns at fast against the guarded edge of +0.125 ns,
+       the block's miss again, and the plan named no change that closes it.
+     - minor
+     - See the clock plan of the derivative (specification, section Compact derivative, Clock plan).
+     - clock schedule check of the derivative
+   * - C6
+     - ``scan_in[0]`` drove 1,490 um of wire to its first cell after the placement repair, and ``scan_en`` 422 um.
+     - minor
+     - Port buffers stay dont_touch through repair, as in the block; the placed layout is checked for it.
+     - electrical check of the sign-off (a buffer at each port)

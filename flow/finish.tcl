@@ -415,10 +415,14 @@ if {$worst > [lindex $best_round 0] + 0.001} {
 
 # HOLD REPAIR
 # Hold is repaired again on the extracted wires, in both modes, since the
-# trim moved clock arrivals.
+# trim moved clock arrivals. With finish_repair_design, slew and capacitance
+# are repaired first in both modes: scan_en is a constant in func mode, so
+# no earlier repair saw its buffer tree.
 set before_hold [sta::worst_slack -min -scene fast]
 set before_shift [sta::worst_slack -min -scene shift_fast]
-incr rerouted [eco_route {repair_timing -hold -hold_margin 0.05} {} {}]
+set last_edits {repair_timing -hold -hold_margin 0.05}
+if {$finish_repair_design} { set last_edits "repair_design\n$last_edits" }
+incr rerouted [eco_route $last_edits {} {}]
 set antennas [check_antennas -report_file $out/antenna.txt]
 
 # SAVE

@@ -111,6 +111,10 @@ set spare_tie_fanout 8
 # them. A derivative whose spines cross a macro moves each repeater off it.
 set spine_clear_of_macros 0
 
+# FINISH
+# Release 1.1 repairs only hold after the schedule trim.
+set finish_repair_design 0
+
 # ROUTING
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
