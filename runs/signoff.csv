@@ -21,6 +21,28 @@ sector_cache,setup_slack_ns,0.318221
 sector_cache,synth_cells,28075
 sector_cache,timed_endpoints,39711
 sector_cache,wire_length_um,3.27001e+06
+sector_cache_compact,bench_core_reset_ready_cycles,259
+sector_cache_compact,bench_cycles,9155
+sector_cache_compact,bench_format_cycles_per_sector,512
+sector_cache_compact,bench_hit_cycles_per_sector,512
+sector_cache_compact,bench_ingress_cycles_per_sector,512
+sector_cache_compact,bench_lookup_first_word_cycles,7
+sector_cache_compact,bench_workload_end_ns,76611
+sector_cache_compact,bench_workload_start_ns,2786
+sector_cache_compact,cell_area_um2,661229
+sector_cache_compact,core_area_um2,2.72425e+06
+sector_cache_compact,die_area_um2,2.79712e+06
+sector_cache_compact,die_aspect_ratio,1.39208
+sector_cache_compact,excepted_endpoints,176
+sector_cache_compact,exceptions,16
+sector_cache_compact,hold_slack_ns,0.079561
+sector_cache_compact,max_delays_ns,8
+sector_cache_compact,period_ns,8.47
+sector_cache_compact,power_mw,56.703
+sector_cache_compact,setup_slack_ns,0.382034
+sector_cache_compact,synth_cells,28559
+sector_cache_compact,timed_endpoints,39718
+sector_cache_compact,wire_length_um,3.43039e+06
 sector_cache_hit_disable,bench_core_reset_ready_cycles,259
 sector_cache_hit_disable,bench_cycles,9155
 sector_cache_hit_disable,bench_format_cycles_per_sector,512
