@@ -97,7 +97,8 @@ compact-not-judged:
 	@echo "the derivative's layout has no passing whole run: make compact-signoff first"; exit 1
 
 compact-handoff: compact-gds
-	$(COMPACT_MAKE) handoff HANDOFF_REMAKE=compact-not-judged
+	$(COMPACT_MAKE) handoff HANDOFF_REMAKE=compact-not-judged HANDOFF_ROOT=$(CURDIR) \
+		HANDOFF_LAYOUT=$(COMPACT_DIR)/final
 
 # PICTURE
 compact-picture: compact-gds

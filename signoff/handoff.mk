@@ -7,6 +7,10 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 SIGNOFF_RUN_DIR ?= $(SIGNOFF_OUT)/$(DESIGN)
 HANDOFF_SOURCE ?= $(FINAL_DIR)
 HANDOFF_REMAKE ?= signoff
+# A copy of the project (the derivative's) names the project's root, where the report's paths start, and
+# the layout's folder as the report names it.
+HANDOFF_ROOT ?= .
+HANDOFF_LAYOUT ?= $(HANDOFF_SOURCE)
 SIGNOFF_REPORT := $(SIGNOFF_RUN_DIR)/report.json
 HANDOFF_CORNERS := $(foreach corner,slow typ fast,$(call kit_value,$(corner)_corner))
 HANDOFF_FILES := $(addprefix $(DESIGN),.gds .def .lef .v $(HANDOFF_CORNERS:%=_%.spef) \
@@ -17,8 +21,8 @@ HANDOFF_FLAGS ?=
 .PHONY: handoff handoff-judged handoff-selftest
 
 handoff-judged: $(HANDOFF_SOURCE)/$(DESIGN).gds
-	@$(PYTHON) scripts/handoff.py judged --report $(SIGNOFF_REPORT) || $(MAKE) --no-print-directory $(HANDOFF_REMAKE)
-	@$(PYTHON) scripts/handoff.py judged --report $(SIGNOFF_REPORT)
+	@$(PYTHON) scripts/handoff.py judged --root $(HANDOFF_ROOT) --report $(SIGNOFF_REPORT) || $(MAKE) --no-print-directory $(HANDOFF_REMAKE)
+	@$(PYTHON) scripts/handoff.py judged --root $(HANDOFF_ROOT) --report $(SIGNOFF_REPORT)
 
 # The tables come from the project's own checks on the sign-off run's parasitics. A check that
 # fails still leaves its table, and the manifest names the result of each.
@@ -38,8 +42,8 @@ handoff: handoff-judged
 	cp $(SIGNOFF_RUN_DIR)/layout/final.v $(HANDOFF_DIR)/$(DESIGN).v
 	for corner in $(HANDOFF_CORNERS); do \
 		cp $(SIGNOFF_RUN_DIR)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef; done
-	$(PYTHON) scripts/handoff.py manifest --report $(SIGNOFF_REPORT) --out $(HANDOFF_DIR) --design $(DESIGN) \
-		--layout $(HANDOFF_SOURCE) --corners $(HANDOFF_CORNERS) --expect $(HANDOFF_FILES) --checks $$(cat $(HANDOFF_DIR)/.checks) $(HANDOFF_FLAGS)
+	$(PYTHON) scripts/handoff.py manifest --root $(HANDOFF_ROOT) --report $(SIGNOFF_REPORT) --out $(HANDOFF_DIR) \
+		--design $(DESIGN) --layout $(HANDOFF_LAYOUT) --corners $(HANDOFF_CORNERS) --expect $(HANDOFF_FILES) --checks $$(cat $(HANDOFF_DIR)/.checks) $(HANDOFF_FLAGS)
 	rm -f $(HANDOFF_DIR)/.checks
 	$(MAKE) --no-print-directory handoff-selftest
 
@@ -54,8 +58,8 @@ HANDOFF_OTHER_DEF ?= $(ROUTE_DIR)/$(DESIGN).def
 # what the manifest would have accepted. The good file is put back after the case.
 define handoff_file_case
 	@cp $3 $(HANDOFF_BAD)/folder/$(DESIGN).$2
-	@if $(PYTHON) scripts/handoff.py manifest --report $(SIGNOFF_REPORT) --out $(HANDOFF_BAD)/folder --design $(DESIGN) \
-		--layout $(HANDOFF_SOURCE) --corners $(HANDOFF_CORNERS) --allow-changes > $(HANDOFF_BAD)/$1.log 2>&1; then \
+	@if $(PYTHON) scripts/handoff.py manifest --root $(HANDOFF_ROOT) --report $(SIGNOFF_REPORT) --out $(HANDOFF_BAD)/folder \
+		--design $(DESIGN) --layout $(HANDOFF_LAYOUT) --corners $(HANDOFF_CORNERS) --allow-changes > $(HANDOFF_BAD)/$1.log 2>&1; then \
 		echo "manifest accepted $4"; exit 1; fi
 	@grep -q "^FAIL manifest: $(DESIGN).$2 differs" $(HANDOFF_BAD)/$1.log \
 		|| { echo "manifest failed for another reason, see $(HANDOFF_BAD)/$1.log"; exit 1; }
@@ -70,7 +74,7 @@ handoff-selftest:
 	$(call handoff_file_case,layout,def,$(HANDOFF_OTHER_DEF),another layout's DEF)
 	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["verdict"] = "FAIL"; \
 		json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_REPORT) $(HANDOFF_BAD)/run/report.json
-	@if $(PYTHON) scripts/handoff.py judged --report $(HANDOFF_BAD)/run/report.json > $(HANDOFF_BAD)/verdict.log 2>&1; then \
+	@if $(PYTHON) scripts/handoff.py judged --root $(HANDOFF_ROOT) --report $(HANDOFF_BAD)/run/report.json > $(HANDOFF_BAD)/verdict.log 2>&1; then \
 		echo "a failed run was taken as judged"; exit 1; fi
 	@grep -q "^not judged: the run ended FAIL" $(HANDOFF_BAD)/verdict.log \
 		|| { echo "judged refused for another reason, see $(HANDOFF_BAD)/verdict.log"; exit 1; }
