@@ -13,7 +13,7 @@ COMPACT_DESIGN := $(COMPACT_DIR)/design.json
 COMPACT_MAKE = $(MAKE) --no-print-directory -C $(COMPACT_SOURCES) BUILD=$(abspath $(COMPACT_DIR)) THREADS=$(THREADS)
 
 .PHONY: compact-sources compact-bench compact-early compact-floorplan-check compact-floorplan-selftest compact-power-feed compact-signoff \
-	compact-checks compact-handoff compact-extra-rules compact-picture compact-not-judged
+	compact-checks compact-handoff compact-extra-rules compact-picture compact-not-judged compact-excerpt
 
 # PATCHED COPY
 compact-sources: $(COMPACT_DESIGN)
@@ -105,3 +105,9 @@ compact-picture: compact-gds
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) DEF=$(COMPACT_DIR)/final/$(DESIGN).def PICTURE=doc/images/$(COMPACT_NAME).png \
 		PICTURE_WIDTH=700 openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(COMPACT_DIR)/picture.log 2>&1
+
+# REPORT EXCERPT
+# A short excerpt of the derivative's last whole run, for runs/.
+compact-excerpt:
+	$(PYTHON) scripts/report_excerpt.py $(COMPACT_RUN_DIR)/report.json "$(SIGNOFF_EXCERPT_RUN)" \
+		> runs/signoff_report_compact.txt

@@ -217,6 +217,67 @@ every unit's logic. Each cluster has a NAND2, a NOR2, an XNOR2, two inverters, a
 with their inputs tied low and their outputs open, and every cell is named ``spare_*``. A metal-only change claims
 them as the specification describes (section Spare cells), and the changed block is signed off again in full.
 
+Compact derivative (release 2.0)
+--------------------------------
+
+Release 2.0 is a new hard macro with the function of release 1.2 on a smaller outline, not a drop-in replacement
+for release 1.x. Its ports, port budgets, clocks, modes, pin edges and pin layers are the block's, and so are the
+rules above, the deviations below and the firmware notes, with CONTROL as in release 1.2. ``make compact-handoff``
+writes its hand-off, with the same files as the block's, into ``build/compact/handoff`` from the derivative's last
+whole run. The figures below come from the whole run of the derivative recorded in runs/signoff_release_2_0.rst.
+
+The die is 1,973.28 by 1,417.50 um (2,797,124 um², width over height 1.392), with the core 10.08 um in from the east
+and west edges and 11.34 um from the north and south edges. The macros stand in two columns, the parity macros
+against the west edge and the slot macros against the east edge, with the logic between them (specification,
+section Compact derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 26 40
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+     - Span from the die's lower left corner (um)
+   * - west
+     - Metal3
+     - 85
+     - ``dec_``
+     - y 590.9 to 770.7
+   * - east
+     - Metal3
+     - 117
+     - ``bm_``, ``lkp_``
+     - y 533.0 to 863.1, ``lkp_`` from y 816.9
+   * - south
+     - Metal4
+     - 85
+     - ``fmt_``
+     - x 829.9 to 1,078.6
+   * - north
+     - Metal4
+     - 82
+     - ``apb_``
+     - x 745.4 to 911.5
+   * - north
+     - Metal4
+     - 23
+     - ``scan_``, clocks, resets, ``test_mode``
+     - x 912.5 to 1,078.6, the clocks, resets and ``test_mode`` at x 984.5 to 1,000.8
+
+* The mean arrival at the block's registers is 2.119 ns for clk_core and 1.948 ns for pclk at slow, and 0.919 and
+  0.821 ns at fast, later than the block's by about 0.3 ns at slow, because the root stands at the north end of a
+  narrower logic column and the tree is deeper. The Liberty views hold it.
+* The supply pins are 56 TopMetal1 straps, 4 um wide, one VDD and one VSS in every 90 um, as in the block. With the
+  chip's TopMetal2 straps as assumed above (VDD at y = 100 + 200m um, VSS at y = 200 + 200m um), the block is fed at
+  158 points of VDD and 159 of VSS, and the static drop at 56.7 mW is 0.104% on VDD and 0.061% on VSS.
+* Signals use Metal1 to Metal5 and the grid Metal5 and TopMetal1. TopMetal2 is free for the chip.
+* The abstract gives a gate area on each of the 168 inputs that reach a gate and a diffusion area on each of the 222
+  outputs, as the block's does.
+* The base layers carry 70 clusters of spare cells (700 cells, 1.38% of the cell area), with a cluster within 200 um
+  of every unit's logic. The CONTROL flop is an ordinary register on a scan chain.
+
 Deviations
 ----------
 

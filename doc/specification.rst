@@ -1658,8 +1658,28 @@ derivative's own placement, with ideal clocks, where the schedule is not yet in 
 * Offsets stay within 150 ps of plan at both corners, with each sink 25 ps inside its window. Where a group misses
   the guard, its cells are changed at the cause: the step between the delay cells (about 80 ps at slow between
   dlygate4sd1_1 and dlygate4sd2_1 in the block) and the spread between the corners of the cells that make the offset.
+* A spine repeater that would stand on a macro or its halo is moved to the nearest side of the halo before the
+  spine is sized. The straight line from the root to the north slot's cluster crosses ``u_slot0``, and on the first
+  tree its repeaters were sized inside the macro and then moved by legal placement, 165 ps out of the window.
+
+On the derivative's own placement, with ideal clocks, the paths into the loop_capture registers kept 0.41 ns
+(``q_sum_q``), 0.53 ns (``p_sum_q``), 0.61 ns (``pin_count_q``), 0.94 ns (``decision_q``) and 2.77 ns
+(``victim_q``), each but the last from an SRAM output, so both groups stay. With only the block's rules, the released
+layout keeps every sink inside the guard on the sign-off parasitics: sram_clock 55 ps at slow and 37 ps at fast,
+loop_capture 32 and 28 ps (runs/signoff_release_2_0.rst). The loop_capture sinks spread over 74 ps at slow and 36 ps
+at fast, against 57 and 42 ps in the block, and the lowest fast offset is +0.128 ns against the block's +0.123 ns,
+so no change to the delay cells was needed. The plan's rule stands for a later layout.
 * Insertion delay at most 2.7 ns at slow with the scheduled sinks, skew at most 0.6 ns among the unscheduled flops,
   and hold buffers under 8% of the standard-cell area, split by the block's three classes.
+
+Electrical repair
+~~~~~~~~~~~~~~~~~
+
+In func mode scan_en is a constant, so no repair before the finish stage sees its buffer tree. The first layout of
+the derivative left two of its buffers over their capacitance limit in shift mode (358 and 327 fF against 300 fF)
+and one directory mask input over its slew limit at slow (0.624 against 0.595 ns). The derivative's finish stage
+therefore repairs slew and capacitance in both modes before its last hold repair, which added two buffers and resized
+four cells. The block's finish stage is unchanged.
 
 Scan
 ~~~~

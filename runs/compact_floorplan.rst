@@ -36,7 +36,7 @@ Run                                      WNS     Overflow (tracks    Wire (m)   
 =======================================  ======  ==================  ==========  ============  =============
 columns, no corridors (no_corridors)     +0.426  10,029 on 4,065     3.48        623,854       69.7%
 banks (banks)                            +0.335  6,619 on 2,540      3.38        627,343       69.8%
-columns, corridors 30 and 60             +0.460  3,852 on 834        not taken   622,x         69.6%
+columns, corridors 30 and 60             +0.460  3,852 on 834        not taken   not taken     69.6%
 columns, directory beside the corridor   +0.424  3,515 on 1,019      3.29        622,014       69.6%
   (slots_share_channel)
 inner slots facing the band, 60 um       +0.415  2,772 on 918        3.19        621,392       69.6%
@@ -46,9 +46,29 @@ inner slots facing the band, 100 um      +0.413  3,015 on 1,971      3.30       
 release 1.1 block, for comparison        +0.385  851 on 371          3.12        622,210       56.9%
 =======================================  ======  ==================  ==========  ============  =============
 
-A smaller outline was placed too, at 70% (355 rows by 3,914 sites, a die of 1,898.88 by 1,364.58 um, 2,591,146
-um², with ``COMPACT_STUDY=columns_70``). It kept +0.443 ns but exceeded the adjusted capacity by 4,955 tracks on
-2,538 edges, twice the kept arrangement at 65%, so the 65% outline stands.
+A smaller outline was tried too, at 70% (355 rows by 3,914 sites, a die of 1,898.88 by 1,364.58 um, 2,591,146
+um², ``make compact-gds COMPACT_STUDY=columns_70``, 8 threads). At placement it kept +0.443 ns but exceeded the
+adjusted capacity by 4,955 tracks on 2,538 edges, twice the kept arrangement at 65%. We took it to the finish stage
+all the same, to see where it stops:
+
+=====================================  ==================  ==================
+Figure (flow's own extraction)         65%, kept           70%
+=====================================  ==================  ==================
+over adjusted capacity at route        3,110 on 1,925      8,710 on 4,933
+router DRC markers                     0                   0
+setup WNS (slow)                       +0.290 ns           +0.398 ns
+hold WNS (fast)                        +0.081 ns           +0.102 ns
+hold buffers                           1,420, 2.38%        1,532, 2.49%
+insertion delay at slow                2.489 ns            2.591 ns
+loop_capture offsets, slow             +0.292 to +0.367    +0.266 to +0.376
+loop_capture offsets, fast             +0.126 to +0.162    +0.120 to +0.177
+=====================================  ==================  ==================
+
+Every edge kept free tracks at 70% as well, and timing closed. But the loop_capture sinks nearest the window's edges
+lie 20 ps inside it at fast and 24 ps at slow, under the project's 25 ps guard, before sign-off's extraction, and the
+insertion delay keeps 0.11 ns against its 2.7 ns limit. The 65% outline keeps 26 and 33 ps and 0.21 ns on the same
+estimate. We keep the 65% outline, and did not sign off the 70% layout. Taking it further would mean closing the
+guard there first (the fixes named in the specification's clock plan), which this release leaves open.
 
 The pictures of the two placements are ``doc/images/sector_cache_compact_placed_columns.png`` and
 ``doc/images/sector_cache_compact_placed_banks.png``.

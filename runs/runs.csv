@@ -67,3 +67,16 @@ clean_checkout_b211ec2_change,signoff,0.318,0.000,0.110,,0,652903,signoff_releas
 extra_rules_base_ed6a024,drc,,,,,0,,signoff_release_1_2.rst
 extra_rules_change_ed6a024,drc,,,,,0,,signoff_release_1_2.rst
 release_home_e4df96f,signoff,0.318,0.000,0.110,,0,652903,signoff_release_1_2.rst
+compact_no_corridors,place,0.426,0.000,,10029,,623854,compact_floorplan.rst
+compact_banks,place,0.335,0.000,,6619,,627343,compact_floorplan.rst
+compact_corridors_30_60,place,0.460,0.000,,3852,,,compact_floorplan.rst
+compact_slots_share_channel,place,0.424,0.000,,3515,,622014,compact_floorplan.rst
+compact_band_east_60,place,0.415,0.000,,2772,,621392,compact_floorplan.rst
+compact_band_east_80,place,0.408,0.000,,2404,,622713,compact_floorplan.rst
+compact_band_east_100,place,0.413,0.000,,3015,,,compact_floorplan.rst
+compact_outline_70,place,0.443,0.000,,4955,,624585,compact_floorplan.rst
+compact_route,route,0.290,0.000,0.053,3110,0,658154,compact_floorplan.rst
+compact_outline_70,finish,0.398,0.000,0.102,8710,0,665317,compact_floorplan.rst
+compact_first_whole_run,signoff,,,,,0,661227,signoff_release_2_0.rst
+compact_whole_run_home,signoff,0.382,0.000,0.080,,0,661229,signoff_release_2_0.rst
+compact_release_home,signoff,0.382,0.000,0.080,,0,661229,signoff_release_2_0.rst

@@ -10,19 +10,17 @@ which leave on the write formatter's stream. Every stream moves one 64-bit word 
 The block is one flat level in IHP SG13G2 at 118 MHz (8.47 ns) at the slow corner (1.08 V, 125 C), with about
 30,000 cells and nine SRAM macros, two functional clocks (clk_core, pclk) plus scan_clk, and two modes (func and
 scan shift). Version 1.2 adds the CONTROL register, whose bit hit_disable stops read-ahead hits for diagnostic reads
-from the media without moving the window. It is a metal-only change on the base layers of release 1.1, made on that
-layout's spare cells.
+from the media without moving the window, as a metal-only change on the layout of release 1.1. Release 2.0 is a
+compact derivative for the next SoC floorplan: the function of release 1.2 taken through the whole flow on an
+outline of 2.80 mm², 18% smaller, as a new hard macro rather than a drop-in replacement for release 1.x.
 
-![Routed layout](doc/images/sector_cache.png)
+![Routed layout of release 2.0](doc/images/sector_cache_compact.png)
 
-The picture shows the layout of release 1.1 (die 2179.68 by 1564.92 um), whose base layers version 1.2 keeps: the
-slot bank two by two against the north edge, the parity bank in the south-west corner, the directory at the east end
-of the middle band, and the logic in the channels between them. The spare cells are the yellow marks spread over
-the logic. The close view below covers 850 by 820 um from (950, 600) um with the signal wiring hidden: the 29 spares
-that version 1.2 claims are magenta and its new nets pink, from the APB bridge's address registers at the top to the
-lookup unit at the bottom right. `make readme-picture` and `make eco-picture` draw them again.
-
-![Metal-only change of version 1.2](doc/images/sector_cache_hit_disable.png)
+The picture shows the routed layout of release 2.0 (die 1,973.28 by 1,417.50 um): the parity macros in a column
+against the west edge and the slot macros against the east edge, each column as two pairs with a channel, the
+directory in the band between the slot pairs, and the logic in the column between them. The horizontal wiring
+crosses the macros on Metal5; the spare cells are the yellow marks. `make compact-picture` draws it again. The
+layouts of releases 1.1 and 1.2 are shown in their own sections below.
 
 ## Releases
 
@@ -31,6 +29,7 @@ lookup unit at the bottom right. `make readme-picture` and `make eco-picture` dr
 | 1.0 | 22a7058 | SIGNOFF PASS, 28 checks in a clean checkout, 30 in the release run; clock schedule margin open | `runs/signoff_release.rst` |
 | 1.1 | 7f88d36 | SIGNOFF PASS, 28 checks in a clean checkout, 30 in the release run; loop_capture margin open | `runs/signoff_release_1_1.rst` |
 | 1.2 | dcbaa69 | 1.1 level and change: SIGNOFF PASS in a clean checkout; change's release run SIGNOFF PASS, 31 checks; loop_capture margin open | `runs/signoff_release_1_2.rst` |
+| 2.0 | named in Status once its clean-checkout run is recorded | derivative: SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks; every project check passes | `runs/signoff_release_2_0.rst` |
 
 Releases are named by commit; the repository holds no tags. To rebuild a release, clone the repository, check out
 its commit and run `make signoff` (or `make gds` for the layout alone) with an empty `build/`.
@@ -42,11 +41,204 @@ its commit and run `make signoff` (or `make gds` for the layout alone) with an e
   `eco/bench.patch` to a copy of the project under `build/eco`, synthesizes it with the unchanged script, runs the
   change script `eco/hit_disable.tcl` on the 1.1 layout (`make eco-layout`; it refuses any other base) and signs
   off both. `make eco-handoff` writes the hand-off of the changed layout.
+- Release 2.0: `make compact-signoff` copies the project under `build/compact`, applies both
+  patches of release 1.2 and the derivative's settings (`compact/`), builds it from synthesis to GDS, and runs the
+  sign-off command on `signoff/sector_cache_compact.toml` and the project's own checks on it. `make compact-handoff`
+  writes its hand-off. `make signoff` still builds and signs off releases 1.1 and 1.2 as before.
 
 Release 1.0 was rebuilt so with the installed tools in a fresh clone of 22a7058 (`make gds THREADS=4`): its routed
 DEF is the same file, byte for byte, as the one of its hand-off, and its GDS holds the same geometry.
 
 ## Targets and results
+
+Figures of release 2.0 are from the derivative's whole run, `make compact-signoff SIGNOFF_FLAGS=--record` in the
+project's home at commit bea1b54, recorded in `runs/signoff_release_2_0.rst` with an excerpt of the report in
+`runs/signoff_report_compact.txt`, except where a row names another run. The schedule and hold rows are measured on
+that run's own parasitics of each corner.
+
+| Target | Limit | Result |
+|---|---|---|
+| clk_core setup at slow (1.08 V, 125 C), 5% derate, 0.25 ns uncertainty | >= 0 | +0.382 ns in sign-off (both modes, three corners) |
+| Hold at slow and fast (1.32 V, -40 C) | >= 0 | +0.080 ns in func, +0.105 ns in shift, in sign-off (three corners) |
+| Port budgets (decoder 5.5, buffer manager 3.8, formatter 3.4, lookup 4.2, APB 10 ns) | from the mean arrival | sign-off sdc, constrained and clocks checks passed |
+| Die area (locked goal of the derivative) | <= 2,800,000 um² | 2,797,124 um² (1,973.28 by 1,417.50 um) |
+| Width over height (locked goal) | 1.38 to 1.42 | 1.392 |
+| Insertion delay, scheduled sinks included | <= 2.7 ns | 2.486 ns at slow |
+| Skew among unscheduled flops | <= 0.6 ns | 0.249 ns at slow, 0.114 ns at fast |
+| sram_clock offset (plan -0.25 ns) | within 150 ps of plan at both corners | met: -0.317 ns slow, -0.186 ns fast (mean), every sink inside |
+| loop_capture offset (plan +0.25 ns) | within 150 ps of plan at both corners | met: +0.338 ns slow, +0.146 ns fast (mean), every sink inside |
+| Schedule margin | every sink 25 ps inside its window | met: sram_clock 55 ps (slow), 37 ps (fast); loop_capture 32 ps, 28 ps |
+| Hold buffers | < 8% of cell area | 1,420 cells, 2.38% (SRAM inputs 0.92%, loop_capture 0.45%, other 1.01%) |
+| Spare cells | 1% to 2% of cell area, every unit within reach | 70 clusters, 700 cells, 1.38% of the cell area, every unit within 165 um |
+| Static IR drop per rail | <= 3% | 0.104% VDD, 0.061% VSS at 56.7 mW, fed at the chip strap crossings |
+| DRC and LVS (kit decks, no waiver) | clean | 0 DRC markers from 590 rules, LVS 12 of 12 items passed |
+| DRC with the kit's extra rules | clean | 0 markers from 862 rules (`make compact-extra-rules` in the home at commit bea1b54, 17 min) |
+| Equivalence | proved | sign-off equiv against the patched synthesis; the placed netlist EQUIVALENT to the patched RTL (`make compact-equiv`) |
+| Liberty views against flat timing | within 20 ps, or listed | 72 of 72 items passed |
+| Coverage and mutants of the patched copy | 90% lines and branches; 26 of 30, control 14 of 20 | 99.6%, 98.7%; 30 of 30, control 19 of 20 (mutant 90 survives; see Status) |
+| Sustained throughput (ingress, hit, format) | <= 512.5 cycles per sector | 512, 512, 512 (bench workload) |
+| First hit word | <= 8 cycles | 7 cycles |
+| Size | about 30,000 cells | 28,559 cells in synthesis, 5,381 registers; 38,537 cells placed |
+| Scan | eight chains, full scan | 672 or 673 flops a chain, the CONTROL flop among them, two lockup latches; shift simulation passes on all eight |
+
+The clock schedule of release 2.0, per group and corner with planned and achieved latency:
+
+| Group | Corner | Sinks | Planned offset | Planned latency | Achieved latency (mean, lowest, highest) | Achieved offset (mean, lowest, highest) | Margin |
+|---|---|---|---|---|---|---|---|
+| sram_clock | slow | 13 | -0.25 | 1.869 | 1.802, 1.774, 1.824 | -0.317, -0.345, -0.295 | 55 ps |
+| sram_clock | fast | 13 | -0.25 | 0.669 | 0.733, 0.715, 0.782 | -0.186, -0.204, -0.137 | 37 ps |
+| loop_capture | slow | 156 | +0.25 | 2.369 | 2.457, 2.413, 2.486 | +0.338, +0.294, +0.368 | 32 ps |
+| loop_capture | fast | 156 | +0.25 | 1.169 | 1.065, 1.047, 1.083 | +0.146, +0.128, +0.164 | 28 ps |
+
+Times are in ns. The planned latency is the mean arrival at the 5,141 unscheduled clk_core flops (2.119 ns at slow,
+0.919 ns at fast) plus the planned offset. The hold buffers split by where they sit, with the worst fast hold slack
+into each class:
+
+| Class | Buffers | Share of cell area | Worst hold at fast, func | Worst hold at fast, shift |
+|---|---|---|---|---|
+| SRAM data, address, mask and enable inputs | 502 | 0.92% | 0.127 ns | 0.127 ns |
+| loop_capture data pins | 323 | 0.45% | 0.121 ns | 0.121 ns |
+| everything else | 595 | 1.01% | 0.080 ns | 0.105 ns |
+| total | 1,420 | 2.38% | 0.080 ns | 0.105 ns |
+
+Both tables are files of the derivative's hand-off (`clock_schedule.rst`, `hold_buffers.rst`), written by the
+project's checks.
+
+## Status
+
+In the project's home at commit bea1b54, whose flow inputs are those of this commit, `make compact-signoff` ends
+**SIGNOFF PASS** for the derivative (29 checks; the lock check is not applicable outside the project's home), proves
+the placed netlist EQUIVALENT to the patched RTL, and every project check passes on it: floorplan 48 of 48, scan
+shift on all eight chains, four-state on RTL and netlist, clock schedule with its 25 ps guard, hold share and hold
+buffers by class, outline, and the Liberty views 72 of 72. A release run of its configuration (`--release`) in the
+project's home at commit 9873935 ends **SIGNOFF PASS** with 30 checks, the lock and record checks included, on the
+same layout. `make compact-handoff` wrote its 15-file hand-off with a manifest naming the judged run. The derivative
+is therefore **signed off**. Releases 1.1 and 1.2 build from the head of main as released: in a fresh clone of
+commit 9873935, `make gds eco-layout` rebuilt the 1.1 DEF byte for byte (sha256 30db0b1f...) and the 1.2 change's
+DEF as released (sha256 80008239...). Release 1.1 and 1.2 keep their own open item, the loop_capture margin below.
+
+Closed with release 2.0:
+- The derivative at 65% on 2,797,124 um², two columns of mirrored macro pairs with corridors, judged against the
+  block's banks on the same outline at placement and global route (`runs/compact_floorplan.rst`), with every figure
+  of the table above.
+- The design review of the derivative's plan (design review, Review of the compact derivative of release 2.0):
+  three serious and three minor findings, each with its fix.
+- The floorplan check judges the derivative's columns and fails a copy of its placement with four macros out of
+  place; the outline check takes the derivative's planned utilization.
+- The loop_capture guard, which the block misses by 2 ps, is met on the derivative at both corners.
+
+Open:
+- **A smaller outline.** At 70% (2,591,146 um²) the layout routed with 0 DRC markers and +0.398 ns of setup in the
+  flow's own extraction, but its loop_capture sinks lay 20 ps inside the window at fast and 24 ps at slow, under the
+  25 ps guard, and it was not signed off (`runs/compact_floorplan.rst`).
+- **loop_capture margin of releases 1.1 and 1.2.** On the sign-off parasitics their loop_capture sinks nearest the
+  window's edge lie 23 ps inside at fast on the 1.1 level and 22 ps on the change, against 25 ps (`signoff/pending`,
+  `runs/schedule_spines.rst`). A metal-only change cannot resize them, and release 2.0 does not change them.
+- Mutant 90 survives in both the change and the derivative: it writes the ingress skid buffer's status into both
+  places, the added one is always written again before it is read, and the sign-off's proof of that timed out. The
+  bench is locked, and its skid_status check catches the fault only when the first place alone is wrong.
+- The derivative's global route still exceeds the router's adjusted capacity by 3,110 tracks on 1,925 gcell edges,
+  all with free tracks; the detailed route ended with 0 markers. The first placements of the plan ran before its
+  review.
+- The CONTROL flop of release 1.2 is on no scan chain (176 stuck-at faults lose reliable test, by count); in 2.0 it
+  is an ordinary register on a chain. No ATPG was run on any netlist.
+- Stand-ins, listed as deviations in the integration notes: the kit ships its fast SRAM views at -55 C only, and they
+  stand in for the -40 C corner; the two-port parity macro has no Liberty view named in the sign-off configuration.
+- The decks' density rules were not run: no layout carries metal fill.
+- The reset inputs' bound reads too optimistic from the Liberty view at slow, which a Liberty arc cannot express;
+  the integration notes tell the chip not to read that bound from the view.
+- Duplicated code between the two egress units and between the two protocol models is not refactored.
+
+## Release 2.0
+
+Release 2.0 is the function of release 1.2 (`rtl/` with `eco/rtl.patch`, the bench with
+`eco/bench.patch`) on a new outline, through the whole flow from synthesis. Against release 1.2 (commit dcbaa69):
+
+- Outline: 369 rows by 4,069 sites, cells and macros at 65% of the core of the derivative's own synthesis
+  (specification, section Compact derivative). The floorplan stops if a netlist fills it outside 63% to 67%.
+- Macros: two columns instead of two banks. The parity column stands 30 um in from the west edge and the slot
+  column 80 um in from the east edge; each holds two pairs, the inner slot of each pair facing the band with the
+  directory, and the corridors carry the wires between the channels and the bands. Pins keep their edges.
+- Clock tree: both scheduled groups kept at their plans; spine repeaters are kept off the macros. The finish stage
+  also repairs slew and capacitance in both modes, since scan_en's tree is seen only in shift mode.
+- Scan: the CONTROL flop is on a chain; eight chains of 672 or 673 flops.
+- The flow of releases 1.1 and 1.2 is unchanged in effect: each new step is off in the block's settings.
+
+| Figure | Release 1.2 | Release 2.0 |
+|---|---|---|
+| Die area, width over height | 3,410,985 um², 1.393 | 2,797,124 um², 1.392 |
+| Utilization of the core (cells and macros, final) | 57.9% | 71.0% |
+| Standard-cell density in the rows outside macros and halos | 37.3% (1.750 mm² of rows) | 57.9% (1.141 mm² of rows) |
+| Wire length (sign-off) | 3.28 m | 3.43 m |
+| Setup slack (slow) | +0.318 ns | +0.382 ns |
+| Hold slack (fast) | +0.110 ns | +0.080 ns |
+| Power on the bench workload | 55.16 mW | 56.70 mW |
+| Static IR drop, VDD and VSS | 0.068%, 0.047% | 0.104%, 0.061% |
+| Hold buffers | 973, 1.72% | 1,420, 2.38% |
+| Insertion delay, skew at slow | 2.165, 0.291 ns | 2.486, 0.249 ns |
+| sram_clock margin, slow and fast | 47, 43 ps | 55, 37 ps |
+| loop_capture margin, slow and fast | 27, 22 ps | 32, 28 ps |
+| Cells (synthesis, final), registers | 28,559, 37,361, 5,381 | 28,559, 38,537, 5,381 |
+| Cell area (final) | 652,903 um² | 661,229 um² |
+| Spare cells | 710 in 71 clusters | 700 in 70 clusters |
+
+The worst setup path of release 2.0 runs inside ingress, from `u_ingress.d_data_q[37]` to
+`u_ingress.end_next_q[30]`, and keeps 0.382 ns; the SRAM read paths keep more than that. The clock tree is deeper
+than the block's, so the mean arrival that the port budgets count from is 2.119 ns at slow against 1.803 ns.
+
+## Release 1.2
+
+The layout of release 1.1 (die 2179.68 by 1564.92 um), whose base layers version 1.2 keeps: the slot bank two by
+two against the north edge, the parity bank in the south-west corner, the directory at the east end of the middle
+band, and the logic in the channels between them. The close view below it covers 850 by 820 um from (950, 600) um
+with the signal wiring hidden: the 29 spares that version 1.2 claims are magenta and its new nets pink. `make
+readme-picture` and `make eco-picture` draw them again.
+
+![Routed layout of release 1.1](doc/images/sector_cache.png)
+
+![Metal-only change of version 1.2](doc/images/sector_cache_hit_disable.png)
+
+
+Version 1.2 is commit dcbaa69. Against release 1.1 (commit 7f88d36), the base layers are the same and the RTL of
+`rtl/` is unchanged; the change is `eco/rtl.patch` with its bench in `eco/bench.patch`.
+
+- Function: CONTROL at 0x01C, bit 0 hit_disable (interface specification, Register port and Lookups around a
+  CONTROL write). A lookup that would hit answers miss with none of a hit's effects; pending, failed and rewrites
+  are unchanged. The lookup takes the bit in its directory read: with the write in cycle w, reads up to w follow the
+  old value and reads from w+1 the new.
+- Spares claimed, by kind: 8 NAND2, 8 NOR2, 6 inverters, 6 MUX2 and 1 flop, 29 of the 710, in 14 clusters: c30
+  (inverter, mux), c31 (mux), c43 (flop), c44 (NOR2), c45 (mux), c46 (inverter, mux, NAND2), c53 (mux, NAND2, NOR2),
+  c54 (inverter, NAND2), c57 (inverter, NAND2, NOR2), c58 (inverter, mux, NAND2, NOR2), c59 (NAND2, NOR2), c65
+  (NOR2), c66 (inverter, NAND2, NOR2), c67 (NAND2, NOR2). The flop `spare_c43_flop0` holds `u_registers.hit_disable_q`
+  on `clknet_leaf_56__00681_`; no XNOR2 or BUF_2 was needed.
+- Nets: the change script routed 70 nets again, every net that gained or lost a pin, and the frozen check counts 83
+  nets changed, the rest being neighbours that the router redrew. The masks to remake are Metal1 to Metal5 and Via1
+  to Via4.
+- The bench gains the control run (nine checks) and the skid_status check in collisions; the specification gains
+  the section Metal-only change of version 1.2 and the design review the review of the change.
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Setup slack (slow) | +0.318 ns | +0.318 ns |
+| Hold slack (fast) | +0.109 ns | +0.110 ns |
+| sram_clock offset, slow and fast (mean) | -0.316, -0.179 ns | -0.316, -0.179 ns |
+| sram_clock margin, slow and fast | 47, 43 ps | 47, 43 ps |
+| loop_capture offset, slow and fast (mean) | +0.348, +0.146 ns | +0.348, +0.146 ns |
+| loop_capture margin, slow and fast | 28, 23 ps | 27, 22 ps |
+| Insertion delay, skew at slow | 2.164, 0.291 ns | 2.165, 0.291 ns |
+| Hold buffers | 973, 1.72% | 973, 1.72% (none added) |
+| Cell area | 652,903 um² | 652,903 um² (no cell added, moved or resized) |
+| Power | 55.14 mW | 55.16 mW |
+| Static IR drop, VDD and VSS | 0.068%, 0.047% | 0.068%, 0.047% |
+| DRC with the kit's extra rules | 0 markers from 862 rules (run at commit ed6a024) | 0 markers from 862 rules |
+| Mutants, all and control | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 |
+| Registers | 5,380 | 5,381 |
+
+The new paths on the sign-off's own database: `u_registers.read_data_q[0]` keeps 1.706 ns of setup slack at slow
+(2.029 ns on release 1.1), the owner-match registers 2.86 to 3.49 ns (3.76 to 4.41 ns), the CONTROL flop's input
+2.41 ns, and every new path at least 0.29 ns of hold slack at fast (`runs/eco_hit_disable.rst`).
+
+### Targets and results of release 1.2
 
 Figures are from the change's whole run of `make signoff` in a clean checkout of commit 3c1f86c, whose flow inputs are
 those of commit dcbaa69, the release of version 1.2. They are recorded in `runs/signoff_release_1_2.rst`, with an
@@ -105,7 +297,7 @@ with the worst fast hold slack into each class:
 Both tables are files of the change's hand-off (`clock_schedule.rst`, `hold_buffers.rst`), written by the project's
 checks.
 
-## Status
+### Status of release 1.2
 
 Release 1.2 is commit dcbaa69. Its flow inputs are those of commit 3c1f86c, where `make signoff` in a clean checkout
 ends **SIGNOFF PASS** for the 1.1 level (28 checks) and for the metal-only change (29 checks); the lock check is not
@@ -163,47 +355,6 @@ Open:
   express; the integration notes tell the chip not to read that bound from the view.
 - Duplicated code between the two egress units and between the two protocol models is not refactored.
 
-## Release 1.2
-
-Version 1.2 is commit dcbaa69. Against release 1.1 (commit 7f88d36), the base layers are the same and the RTL of
-`rtl/` is unchanged; the change is `eco/rtl.patch` with its bench in `eco/bench.patch`.
-
-- Function: CONTROL at 0x01C, bit 0 hit_disable (interface specification, Register port and Lookups around a
-  CONTROL write). A lookup that would hit answers miss with none of a hit's effects; pending, failed and rewrites
-  are unchanged. The lookup takes the bit in its directory read: with the write in cycle w, reads up to w follow the
-  old value and reads from w+1 the new.
-- Spares claimed, by kind: 8 NAND2, 8 NOR2, 6 inverters, 6 MUX2 and 1 flop, 29 of the 710, in 14 clusters: c30
-  (inverter, mux), c31 (mux), c43 (flop), c44 (NOR2), c45 (mux), c46 (inverter, mux, NAND2), c53 (mux, NAND2, NOR2),
-  c54 (inverter, NAND2), c57 (inverter, NAND2, NOR2), c58 (inverter, mux, NAND2, NOR2), c59 (NAND2, NOR2), c65
-  (NOR2), c66 (inverter, NAND2, NOR2), c67 (NAND2, NOR2). The flop `spare_c43_flop0` holds `u_registers.hit_disable_q`
-  on `clknet_leaf_56__00681_`; no XNOR2 or BUF_2 was needed.
-- Nets: the change script routed 70 nets again, every net that gained or lost a pin, and the frozen check counts 83
-  nets changed, the rest being neighbours that the router redrew. The masks to remake are Metal1 to Metal5 and Via1
-  to Via4.
-- The bench gains the control run (nine checks) and the skid_status check in collisions; the specification gains
-  the section Metal-only change of version 1.2 and the design review the review of the change.
-
-| Figure | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Setup slack (slow) | +0.318 ns | +0.318 ns |
-| Hold slack (fast) | +0.109 ns | +0.110 ns |
-| sram_clock offset, slow and fast (mean) | -0.316, -0.179 ns | -0.316, -0.179 ns |
-| sram_clock margin, slow and fast | 47, 43 ps | 47, 43 ps |
-| loop_capture offset, slow and fast (mean) | +0.348, +0.146 ns | +0.348, +0.146 ns |
-| loop_capture margin, slow and fast | 28, 23 ps | 27, 22 ps |
-| Insertion delay, skew at slow | 2.164, 0.291 ns | 2.165, 0.291 ns |
-| Hold buffers | 973, 1.72% | 973, 1.72% (none added) |
-| Cell area | 652,903 um² | 652,903 um² (no cell added, moved or resized) |
-| Power | 55.14 mW | 55.16 mW |
-| Static IR drop, VDD and VSS | 0.068%, 0.047% | 0.068%, 0.047% |
-| DRC with the kit's extra rules | 0 markers from 862 rules (run at commit ed6a024) | 0 markers from 862 rules |
-| Mutants, all and control | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 |
-| Registers | 5,380 | 5,381 |
-
-The new paths on the sign-off's own database: `u_registers.read_data_q[0]` keeps 1.706 ns of setup slack at slow
-(2.029 ns on release 1.1), the owner-match registers 2.86 to 3.49 ns (3.76 to 4.41 ns), the CONTROL flop's input
-2.41 ns, and every new path at least 0.29 ns of hold slack at fast (`runs/eco_hit_disable.rst`).
-
 ## Release 1.1
 
 Version 1.1 is commit 7f88d36. Against release 1.0 (commit 22a7058), with the RTL unchanged:
@@ -238,8 +389,8 @@ The worst setup path now runs from the P high parity macro's read data into `u_p
 The test command is `make ci` (`.ci/run` calls it): the bench on the RTL with its mutants, the same on the patched
 copy of version 1.2 (`--only lock,design,bench,mutants` of the change's configuration), the flow through placement,
 the equivalence proof of the placed netlist, the early sign-off of the placed layout and the floorplan check with
-its self-tests. It took 7 min 30 s on 8 threads in a fresh clone of commit 181f281, with an empty HOME: 9 passed,
-0 failed.
+its self-tests; then, for the derivative of release 2.0, its lock, design and bench, its flow through placement,
+its early sign-off and its floorplan check with the self-test.
 
 | Target | What it does |
 |---|---|
@@ -255,6 +406,11 @@ its self-tests. It took 7 min 30 s on 8 threads in a fresh clone of commit 181f2
 | `make equiv`, `make eco-equiv` | equivalence of the placed netlist with the RTL, and of the changed netlist with the patched RTL |
 | `make signoff-extra-rules`, `make eco-extra-rules` | the kit's extra DRC rules alone on either routed layout, in a run of their own (19 to 51 minutes seen) |
 | `make feed-sensitivity FEED_PITCH=um` | static drop with the chip's TopMetal2 straps at another pitch |
+| `make compact-<stage>` | any stage of the flow above for the derivative of release 2.0, in its copy under `build/compact` (`compact-synth`, `compact-place`, `compact-gds`, `compact-equiv` and so on) |
+| `make compact-signoff`, `compact-handoff` | the derivative's whole run and project checks (about 20 minutes from an empty build), and its hand-off |
+| `make compact-bench`, `compact-early`, `compact-floorplan-check`, `compact-floorplan-selftest` | the derivative's landing checks |
+| `make compact-extra-rules`, `compact-picture`, `compact-excerpt` | the kit's extra DRC rules on the derivative, its layout picture, and the report excerpt in `runs/` |
+| `make compact-place COMPACT_STUDY=name` | a placement with the settings of `compact/study/name.tcl` added, in a folder of its own, as in the floorplan study |
 
 Stages run again only when the content of their inputs changes. `build/` may be a link to a scratch folder.
 
@@ -278,3 +434,4 @@ KLayout merges the GDS, and the protocol models need Debian's `rumur` package.
 | `runs/` | table of runs and the records of runs that decided something |
 | `tests/cases/` | bad inputs that the project's own checks must reject, and their generators |
 | `eco/` | the metal-only change of version 1.2: RTL and bench patches, change script, make include |
+| `compact/` | the derivative of release 2.0: its settings, macro arrangement, study settings and make include |
