@@ -57,18 +57,12 @@ if {$arrangement eq "columns"} {
     if {$directory_y - $east_band_bottom < 4 * $macro_halo} {
         error "east band too low for the directory: core height $core_height um"
     }
-    cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-    # PINS
+    # Pin spans: west, east, south, then the north edge's APB and clock parts
     set column_middle [expr {($column_west + $column_east) / 2.0}]
-    set_io_pin_constraint -pin_names [ports_like dec_*] \
-        -region left:[expr {$west_band_bottom + $macro_halo}]-[expr {$west_band_top - $macro_halo}]
-    set_io_pin_constraint -pin_names [ports_like {bm_* lkp_*}] \
-        -region right:[expr {$east_band_bottom + $macro_halo}]-[expr {$east_band_top - $macro_halo}]
-    set_io_pin_constraint -pin_names [ports_like fmt_*] -region bottom:$column_west-$column_east
-    set_io_pin_constraint -pin_names [ports_like apb_*] -region top:$column_west-$column_middle
-    set_io_pin_constraint -pin_names [ports_like {clk_core pclk scan_clk rst_core_n presetn test_mode scan_*}] \
-        -region top:$column_middle-$column_east
+    set pin_spans [list [expr {$west_band_bottom + $macro_halo}] [expr {$west_band_top - $macro_halo}] \
+        [expr {$east_band_bottom + $macro_halo}] [expr {$east_band_top - $macro_halo}] \
+        $column_west $column_east $column_west $column_middle $column_middle $column_east]
 } elseif {$arrangement eq "banks"} {
     # The block's two-by-two banks on the smaller core: the slot bank spans
     # the north edge with all the remaining width in its gap, and the parity
@@ -92,20 +86,24 @@ if {$arrangement eq "columns"} {
     if {$directory_y - $macro_halo < $band_bottom + 2 * $macro_halo} {
         error "middle band too low for the directory: core height $core_height um"
     }
-    cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-    # PINS
+    # Pin spans: west, east, south, then the north edge's APB and clock parts
     set gap_middle [expr {($gap_west + $gap_east) / 2.0}]
-    set_io_pin_constraint -pin_names [ports_like dec_*] \
-        -region left:[expr {$band_bottom + $macro_halo}]-[expr {$slot_lower - $macro_halo}]
-    set_io_pin_constraint -pin_names [ports_like {bm_* lkp_*}] \
-        -region right:[expr {$band_bottom + $macro_halo}]-[expr {$directory_y - $macro_halo}]
-    set_io_pin_constraint -pin_names [ports_like fmt_*] \
-        -region bottom:[expr {$parity_east + $macro_halo}]-[expr {$core_right - $core_margin}]
-    set_io_pin_constraint -pin_names [ports_like apb_*] -region top:$gap_west-$gap_middle
-    set_io_pin_constraint -pin_names [ports_like {clk_core pclk scan_clk rst_core_n presetn test_mode scan_*}] \
-        -region top:$gap_middle-$gap_east
+    set pin_spans [list [expr {$band_bottom + $macro_halo}] [expr {$slot_lower - $macro_halo}] \
+        [expr {$band_bottom + $macro_halo}] [expr {$directory_y - $macro_halo}] \
+        [expr {$parity_east + $macro_halo}] [expr {$core_right - $core_margin}] \
+        $gap_west $gap_middle $gap_middle $gap_east]
 } else {
     error "unknown arrangement $arrangement"
 }
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+lassign $pin_spans west_low west_high east_low east_high south_low south_high apb_low apb_high clock_low clock_high
+set_io_pin_constraint -pin_names [ports_like dec_*] -region left:$west_low-$west_high
+set_io_pin_constraint -pin_names [ports_like {bm_* lkp_*}] -region right:$east_low-$east_high
+set_io_pin_constraint -pin_names [ports_like fmt_*] -region bottom:$south_low-$south_high
+set_io_pin_constraint -pin_names [ports_like apb_*] -region top:$apb_low-$apb_high
+set_io_pin_constraint -pin_names [ports_like {clk_core pclk scan_clk rst_core_n presetn test_mode scan_*}] \
+    -region top:$clock_low-$clock_high
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
