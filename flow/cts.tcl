@@ -176,6 +176,7 @@ proc outside_macros {x y} {
             if {$new_x < $left || $new_x > $right || $new_y < $bottom || $new_y > $top} continue
             lappend moves [list [expr {abs($new_x - $x) + abs($new_y - $y)}] $new_x $new_y]
         }
+        if {[llength $moves] == 0} break
         lassign [lindex [lsort -real -index 0 $moves] 0] - x y
     }
     list $x $y
