@@ -90,7 +90,7 @@ compact-extra-rules: compact-gds
 	signoff run $(COMPACT_EXTRA_RULES_CONFIG) -j $(SIGNOFF_CORES) --only drc --out $(SIGNOFF_OUT)/compact_extra_rules
 
 # HAND-OFF
-# The views and tables of the layout that the last whole run judged. The copy
+# The views, tables and integration notes of the layout that the last whole run judged. The copy
 # cannot run the derivative's sign-off itself, so a missing or stale run stops
 # the hand-off.
 compact-not-judged:
@@ -98,7 +98,7 @@ compact-not-judged:
 
 compact-handoff: compact-gds
 	$(COMPACT_MAKE) handoff HANDOFF_REMAKE=compact-not-judged HANDOFF_ROOT=$(CURDIR) \
-		HANDOFF_LAYOUT=$(COMPACT_DIR)/final
+		HANDOFF_LAYOUT=$(COMPACT_DIR)/final HANDOFF_NOTES=$(CURDIR)/doc/integration.rst
 
 # PICTURE
 compact-picture: compact-gds

@@ -15,6 +15,9 @@ SIGNOFF_REPORT := $(SIGNOFF_RUN_DIR)/report.json
 HANDOFF_CORNERS := $(foreach corner,slow typ fast,$(call kit_value,$(corner)_corner))
 HANDOFF_FILES := $(addprefix $(DESIGN),.gds .def .lef .v $(HANDOFF_CORNERS:%=_%.spef) \
 	$(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc)) clock_schedule.rst hold_buffers.rst liberty_check.rst
+# HANDOFF_NOTES names a document that goes into the folder as integration.rst.
+HANDOFF_NOTES ?=
+HANDOFF_FILES += $(if $(HANDOFF_NOTES),integration.rst)
 # HANDOFF_FLAGS=--allow-changes writes a manifest for a checkout with local changes, while working.
 HANDOFF_FLAGS ?=
 
@@ -37,6 +40,7 @@ handoff: handoff-judged
 	done; \
 	echo "$$status" > $(HANDOFF_DIR)/.checks
 	cp $(CHECKS_DIR)/clock_schedule.rst $(CHECKS_DIR)/hold_buffers.rst $(CHECKS_DIR)/liberty_check.rst $(HANDOFF_DIR)/
+	$(if $(HANDOFF_NOTES),cp $(HANDOFF_NOTES) $(HANDOFF_DIR)/integration.rst)
 	cp $(HANDOFF_SOURCE)/$(DESIGN).gds $(HANDOFF_SOURCE)/$(DESIGN).def $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_*.lib \
 		$(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/
 	cp $(SIGNOFF_RUN_DIR)/layout/final.v $(HANDOFF_DIR)/$(DESIGN).v
