@@ -80,3 +80,5 @@ compact_outline_70,finish,0.398,0.000,0.102,8710,0,665317,compact_floorplan.rst
 compact_first_whole_run,signoff,,,,,0,661227,signoff_release_2_0.rst
 compact_whole_run_home,signoff,0.382,0.000,0.080,,0,661229,signoff_release_2_0.rst
 compact_release_home,signoff,0.382,0.000,0.080,,0,661229,signoff_release_2_0.rst
+compact_clean_checkout_8354b79,signoff,0.382,0.000,0.080,,0,661229,signoff_release_2_0.rst
+compact_release_home_8354b79,signoff,0.382,0.000,0.080,,0,661229,signoff_release_2_0.rst

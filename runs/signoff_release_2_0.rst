@@ -1,6 +1,26 @@
 Sign-off of release 2.0, the compact derivative
 ===============================================
 
+Release 2.0 is commit 8354b79. In a fresh clone of it, with an empty build folder, ``make compact-signoff
+THREADS=7`` rebuilt the derivative from synthesis and ended SIGNOFF PASS with 29 checks (lock not applicable outside
+the project's home), proved the placed netlist EQUIVALENT to the patched RTL, and passed every project check, in 20
+min 33 s while CI ran beside it. Its routed DEF is the home's, byte for byte (sha256 fdec57b1...). The report's
+excerpt is runs/signoff_report_compact.txt.
+
+::
+
+    SIGNOFF PASS sector_cache_compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    figures: ... synth_cells=28559 die_area_um2=2.7971e+06 core_area_um2=2.7243e+06 cell_area_um2=6.6123e+05
+             wire_length_um=3.4304e+06 power_mw=56.703 period_ns=8.47 ...
+
+In the home at the same commit, ``signoff run signoff/sector_cache_compact.toml --release --out
+build/signoff/compact_release`` ended SIGNOFF PASS with 30 checks, lock and record included (8 min 34 s), and ``make
+compact-handoff`` wrote 16 files with the manifest and SHA256SUMS: the judged GDS and DEF, the LEF, the run's
+netlist and SPEF at three corners, Liberty at three corners, SDC of both modes, the schedule, hold and Liberty tables
+and the integration notes. The manifest names commit 8354b79 (clean) and the judged whole run, the home's at commit
+bea1b54 on the same layout and inputs, and its self-test cases failed as they must. CI (``.ci/run`` with an empty
+HOME, fresh clone of 8354b79): 14 passed, 0 failed, 11 min 27 s.
+
 Runs in the project's home
 --------------------------
 
@@ -60,9 +80,9 @@ self-tests of the checks          each failed as it must
 Rebuild of releases 1.1 and 1.2
 -------------------------------
 
-In a fresh clone of commit 9873935, ``make gds eco-layout THREADS=4`` took 8 min 42 s. The 1.1 routed DEF has sha256
-30db0b1f..., the same file as release 1.1's hand-off (eco/base_layout.sha256), and the change's DEF 80008239..., the
-file of release 1.2. The flow changes for the derivative (the macro script split out of the floorplan, the spare
+In fresh clones of commits 9873935 and 8354b79, ``make gds eco-layout THREADS=4`` took 8 min 42 s and 8 min 44 s. In
+both the 1.1 routed DEF has sha256 30db0b1f..., the same file as release 1.1's hand-off (eco/base_layout.sha256),
+and the change's DEF 80008239..., the file of release 1.2. The flow changes for the derivative (the macro script split out of the floorplan, the spare
 site fix, the spine and finish settings) leave the block's layouts as they were.
 
 What was not run: the whole ``make signoff`` of releases 1.1 and 1.2 at this head; the density rules; ATPG.

@@ -29,7 +29,7 @@ layouts of releases 1.1 and 1.2 are shown in their own sections below.
 | 1.0 | 22a7058 | SIGNOFF PASS, 28 checks in a clean checkout, 30 in the release run; clock schedule margin open | `runs/signoff_release.rst` |
 | 1.1 | 7f88d36 | SIGNOFF PASS, 28 checks in a clean checkout, 30 in the release run; loop_capture margin open | `runs/signoff_release_1_1.rst` |
 | 1.2 | dcbaa69 | 1.1 level and change: SIGNOFF PASS in a clean checkout; change's release run SIGNOFF PASS, 31 checks; loop_capture margin open | `runs/signoff_release_1_2.rst` |
-| 2.0 | named in Status once its clean-checkout run is recorded | derivative: SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks; every project check passes | `runs/signoff_release_2_0.rst` |
+| 2.0 | 8354b79 | derivative: SIGNOFF PASS in a clean checkout, 29 checks; release run SIGNOFF PASS, 30 checks; every project check passes | `runs/signoff_release_2_0.rst` |
 
 Releases are named by commit; the repository holds no tags. To rebuild a release, clone the repository, check out
 its commit and run `make signoff` (or `make gds` for the layout alone) with an empty `build/`.
@@ -41,7 +41,7 @@ its commit and run `make signoff` (or `make gds` for the layout alone) with an e
   `eco/bench.patch` to a copy of the project under `build/eco`, synthesizes it with the unchanged script, runs the
   change script `eco/hit_disable.tcl` on the 1.1 layout (`make eco-layout`; it refuses any other base) and signs
   off both. `make eco-handoff` writes the hand-off of the changed layout.
-- Release 2.0: `make compact-signoff` copies the project under `build/compact`, applies both
+- Release 2.0: at commit 8354b79, `make compact-signoff` copies the project under `build/compact`, applies both
   patches of release 1.2 and the derivative's settings (`compact/`), builds it from synthesis to GDS, and runs the
   sign-off command on `signoff/sector_cache_compact.toml` and the project's own checks on it. `make compact-handoff`
   writes its hand-off. `make signoff` still builds and signs off releases 1.1 and 1.2 as before.
@@ -51,8 +51,8 @@ DEF is the same file, byte for byte, as the one of its hand-off, and its GDS hol
 
 ## Targets and results
 
-Figures of release 2.0 are from the derivative's whole run, `make compact-signoff SIGNOFF_FLAGS=--record` in the
-project's home at commit bea1b54, recorded in `runs/signoff_release_2_0.rst` with an excerpt of the report in
+Figures of release 2.0 are from the derivative's whole run, `make compact-signoff` in a clean checkout of commit
+8354b79, the release, recorded in `runs/signoff_release_2_0.rst` with an excerpt of the report in
 `runs/signoff_report_compact.txt`, except where a row names another run. The schedule and hold rows are measured on
 that run's own parasitics of each corner.
 
@@ -106,16 +106,18 @@ project's checks.
 
 ## Status
 
-In the project's home at commit bea1b54, whose flow inputs are those of this commit, `make compact-signoff` ends
-**SIGNOFF PASS** for the derivative (29 checks; the lock check is not applicable outside the project's home), proves
-the placed netlist EQUIVALENT to the patched RTL, and every project check passes on it: floorplan 48 of 48, scan
-shift on all eight chains, four-state on RTL and netlist, clock schedule with its 25 ps guard, hold share and hold
-buffers by class, outline, and the Liberty views 72 of 72. A release run of its configuration (`--release`) in the
-project's home at commit 9873935 ends **SIGNOFF PASS** with 30 checks, the lock and record checks included, on the
-same layout. `make compact-handoff` wrote its 15-file hand-off with a manifest naming the judged run. The derivative
-is therefore **signed off**. Releases 1.1 and 1.2 build from the head of main as released: in a fresh clone of
-commit 9873935, `make gds eco-layout` rebuilt the 1.1 DEF byte for byte (sha256 30db0b1f...) and the 1.2 change's
-DEF as released (sha256 80008239...). Release 1.1 and 1.2 keep their own open item, the loop_capture margin below.
+Release 2.0 is commit 8354b79. In a clean checkout of it, `make compact-signoff` ends **SIGNOFF PASS** for the
+derivative (29 checks; the lock check is not applicable outside the project's home) in 20 min 33 s, proves the
+placed netlist EQUIVALENT to the patched RTL, and every project check passes on it: floorplan 48 of 48, scan shift
+on all eight chains, four-state on RTL and netlist, clock schedule with its 25 ps guard, hold share and hold buffers
+by class, outline, and the Liberty views 72 of 72. Its routed DEF is the home's, byte for byte (sha256 fdec57b1...).
+A release run of its configuration (`--release`) in the project's home at the same commit ends **SIGNOFF PASS**
+with 30 checks, the lock and record checks included. `make compact-handoff` there wrote the 16-file hand-off, the
+integration notes among them, with a manifest of commit 8354b79 naming the judged whole run (the home's at commit
+bea1b54, on the same layout and inputs). The derivative is therefore **signed off**. Releases 1.1 and 1.2 build from the head of main as released: in a fresh clone of commit
+8354b79, `make gds eco-layout` rebuilt the 1.1 DEF byte for byte (sha256 30db0b1f...) and the 1.2 change's DEF as
+released (sha256 80008239...). Releases 1.1 and 1.2 keep their own open item, the loop_capture margin below. Later
+commits change documents only.
 
 Closed with release 2.0:
 - The derivative at 65% on 2,797,124 um², two columns of mirrored macro pairs with corridors, judged against the
@@ -151,7 +153,7 @@ Open:
 
 ## Release 2.0
 
-Release 2.0 is the function of release 1.2 (`rtl/` with `eco/rtl.patch`, the bench with
+Release 2.0 is commit 8354b79: the function of release 1.2 (`rtl/` with `eco/rtl.patch`, the bench with
 `eco/bench.patch`) on a new outline, through the whole flow from synthesis. Against release 1.2 (commit dcbaa69):
 
 - Outline: 369 rows by 4,069 sites, cells and macros at 65% of the core of the derivative's own synthesis
@@ -390,7 +392,8 @@ The test command is `make ci` (`.ci/run` calls it): the bench on the RTL with it
 copy of version 1.2 (`--only lock,design,bench,mutants` of the change's configuration), the flow through placement,
 the equivalence proof of the placed netlist, the early sign-off of the placed layout and the floorplan check with
 its self-tests; then, for the derivative of release 2.0, its lock, design and bench, its flow through placement,
-its early sign-off and its floorplan check with the self-test.
+its early sign-off and its floorplan check with the self-test. It took 11 min 27 s in a fresh clone of commit 8354b79
+with an empty HOME, sharing the machine with a whole run: 14 passed, 0 failed.
 
 | Target | What it does |
 |---|---|
