@@ -66,7 +66,9 @@ loop_capture offsets, fast             +0.126 to +0.162    +0.120 to +0.177
 
 Every edge kept free tracks at 70% as well, and timing closed. But the loop_capture sinks nearest the window's edges
 lie 20 ps inside it at fast and 24 ps at slow, under the project's 25 ps guard, before sign-off's extraction, and the
-insertion delay keeps 0.11 ns against its 2.7 ns limit. The 65% outline keeps 26 and 33 ps and 0.21 ns on the same
+insertion delay keeps 0.11 ns against its 2.7 ns limit. The finish stage's trim stopped improving after its fifth
+round at 0.131 ns from the plan: in the last round 12 schedule cells lay over its aim of 0.11 ns and only two found a
+better size or node, the block's limit again (the step between the delay cells and no node within reach between). The 65% outline keeps 26 and 33 ps and 0.21 ns on the same
 estimate. We keep the 65% outline, and did not sign off the 70% layout. Taking it further would mean closing the
 guard there first (the fixes named in the specification's clock plan), which this release leaves open.
 
