@@ -1,5 +1,8 @@
 # CLOCKS
-create_clock -name clk_core -period 8.47 [get_ports clk_core]
+# clk_core runs at 8.47 ns in releases 1.1 to 2.0. The speed grade of release 2.1 sets
+# CORE_PERIOD_NS to 7.50 in its modes and its flow.
+set core_period [expr {[info exists ::env(CORE_PERIOD_NS)] ? $::env(CORE_PERIOD_NS) : 8.47}]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -84,17 +87,19 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_ports apb_irq]
 set bridge_to_core [get_cells {u_apb_bridge.request_q* u_apb_bridge.held_write_q* u_apb_bridge.held_address_q* u_apb_bridge.held_write_data_q*}]
 set bridge_to_apb [get_cells {u_apb_bridge.ack_q* u_apb_bridge.core_ready_q* u_apb_bridge.held_read_data_q* u_apb_bridge.held_error_q*}]
 
-# Every crossing bound is 8.0 ns, under one clk_core period, so a level that leaves its register
-# has settled before the second edge of the receiving synchronizer.
+# Every crossing bound is the largest whole ns under one clk_core period, at most 8.0 ns (7.0 ns at
+# 7.50 ns), so a level that leaves its register has settled before the second edge of the
+# receiving synchronizer.
+set crossing_bound [expr {min(8.0, ceil($core_period) - 1.0)}]
 
 # The request line crosses through u_request_sync, and the address, write flag and write data it
 # qualifies stay held in pclk registers until the acknowledge returns.
-set_max_delay -ignore_clock_latency 8.0 -from $bridge_to_core -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $crossing_bound -from $bridge_to_core -to [get_clocks clk_core]
 # The two clocks have no fixed phase, so hold across the handshake has no meaning.
 set_false_path -hold -from $bridge_to_core -to [get_clocks clk_core]
 # The acknowledge and the core-ready level cross through u_ack_sync and u_core_ready_sync, and the
 # read data and error they qualify stay held in clk_core registers until the request falls.
-set_max_delay -ignore_clock_latency 8.0 -from $bridge_to_apb -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $crossing_bound -from $bridge_to_apb -to [get_clocks pclk]
 # The two clocks have no fixed phase, so hold across the handshake has no meaning.
 set_false_path -hold -from $bridge_to_apb -to [get_clocks pclk]
 
@@ -104,7 +109,7 @@ set_false_path -hold -from $bridge_to_apb -to [get_clocks pclk]
 set lockups [get_cells -quiet -filter "ref_name == sg13g2_dllrq_1" *]
 if {[llength $lockups]} {
     # Lockup output into the other tree, unused while scan_en is low.
-    set_max_delay -ignore_clock_latency 8.0 -from $lockups
+    set_max_delay -ignore_clock_latency $crossing_bound -from $lockups
     # Hold between the trees is checked in shift mode, where both run on scan_clk.
     set_false_path -hold -from $lockups
 }
@@ -112,6 +117,6 @@ if {[llength $lockups]} {
 # RESETS
 set reset_inputs [get_ports {rst_core_n presetn}]
 # Both resets are asserted at any time and released through a synchronizer of their own domain.
-set_max_delay -ignore_clock_latency 8.0 -from $reset_inputs
+set_max_delay -ignore_clock_latency $crossing_bound -from $reset_inputs
 # Removal is judged at the synchronizers' outputs, so the raw inputs need no hold check.
 set_false_path -hold -from $reset_inputs

@@ -25,12 +25,7 @@ proc worst_slew {pins corner} {
 # CLOCK SCHEDULE
 # Offsets count from the mean arrival at the unscheduled clk_core flops, at
 # the midpoint of early and late arrival, as the port budgets do.
-set schedule_plan {sram_clock -0.25 loop_capture 0.25}
 set schedule_tolerance 0.15
-set loop_capture_cells {
-    u_parity.p_sum_q* u_parity.q_sum_q* u_lookup.decision_q*
-    u_slot_control.pin_count_q* u_slot_control.victim_q*
-}
 
 proc sram_clock_pins {} {
     set pins {}
@@ -46,7 +41,7 @@ proc sram_clock_pins {} {
 
 proc loop_capture_pins {} {
     set pins {}
-    foreach inst [get_cells $::loop_capture_cells] {
+    foreach inst [get_cells $::loop_capture_patterns] {
         if {[get_property $inst ref_name] ni $::sram_masters} {
             lappend pins {*}[get_pins -of_objects $inst -filter "is_register_clock"]
         }

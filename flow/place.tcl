@@ -25,8 +25,47 @@ read_sdc $::env(SDC_FILE)
 repair_tie_fanout -separation 5 [join $tie_low /]
 repair_tie_fanout -separation 5 [join $tie_high /]
 
+# SRAM CAPTURE REGISTERS
+# Each register whose data pin hangs on an SRAM output goes in front of that
+# pin, just outside the halo, and holds its place through the timing-driven
+# placement, which otherwise buffers the long net and pulls the register
+# towards its readers. Legalization spreads them along the channel.
+if {$capture_beside_macros} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set capture_registers {}
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set box [$macro getBBox]
+        foreach pin [$macro getITerms] {
+            set net [$pin getNet]
+            if {![$pin isOutputSignal] || $net eq "NULL"} continue
+            lassign [$pin getAvgXY] found pin_x pin_y
+            foreach sink [$net getITerms] {
+                set inst [$sink getInst]
+                if {$inst eq $macro || ![$sink isInputSignal] || ![[$inst getMaster] isSequential]} continue
+                set width [[$inst getMaster] getWidth]
+                set height [[$inst getMaster] getHeight]
+                if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+                    set y [expr {[$box yMin] - $halo - $height}]
+                } else {
+                    set y [expr {[$box yMax] + $halo}]
+                }
+                $inst setLocation [expr {$pin_x - $width / 2}] $y
+                $inst setPlacementStatus FIRM
+                lappend capture_registers $inst
+            }
+        }
+    }
+    puts "capture registers beside SRAM outputs: [llength $capture_registers]"
+}
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density -skip_initial_place
+foreach inst [expr {$capture_beside_macros ? $capture_registers : {}}] {
+    $inst setPlacementStatus PLACED
+}
 
 # SPARE CELLS
 # They come after the scan stitch and the tie repair, so that neither takes

@@ -87,6 +87,10 @@ set pnr_dont_use {
 }
 set place_density 0.62
 
+# A speed grade puts each register that captures an SRAM output right in
+# front of its pin, where the placer otherwise leaves it near its readers.
+set capture_beside_macros 0
+
 # Spare cells, for metal-only changes. A cluster holds each kind by count,
 # and its inputs are tied low. The mix follows the cells that synthesis uses
 # most: nand2, xnor2 and nor2 lead the two-input gates.
@@ -107,6 +111,17 @@ set spare_reach 200.0                   ;# um, Manhattan, from any unit's cell t
 set spare_tie_fanout 8
 
 # CLOCK TREE
+# clk_core runs at 8.47 ns unless a speed grade sets CORE_PERIOD_NS, as the
+# constraints do.
+set core_period [expr {[info exists ::env(CORE_PERIOD_NS)] ? $::env(CORE_PERIOD_NS) : 8.47}]
+
+# Offsets in ns from the mean arrival at the unscheduled clk_core flops
+set schedule_plan {sram_clock -0.25 loop_capture 0.25}
+set loop_capture_patterns {
+    u_parity.p_sum_q* u_parity.q_sum_q* u_lookup.decision_q*
+    u_slot_control.pin_count_q* u_slot_control.victim_q*
+}
+
 # The SRAM clock spines of release 1.1 stand where their straight lines put
 # them. A derivative whose spines cross a macro moves each repeater off it.
 set spine_clear_of_macros 0

@@ -74,7 +74,8 @@ define schedule_run
 			SCHEDULE_RESULT=$${prefix}_$$corner.txt $(PNR_RUN) scripts/clock_schedule.tcl > $${prefix}_$$corner.log 2>&1 \
 			|| { grep -E '^FAIL ' $${prefix}_$$corner.log; echo "no result at $$corner, see $${prefix}_$$corner.log"; exit 1; }; \
 	done; \
-	SCHEDULE_RESULTS="$${prefix}_slow.txt $${prefix}_fast.txt" SCHEDULE_TABLE=$${prefix}.rst tclsh scripts/clock_schedule.tcl )
+	CHECK_SETTINGS=$(CHECK_SETTINGS) SCHEDULE_RESULTS="$${prefix}_slow.txt $${prefix}_fast.txt" SCHEDULE_TABLE=$${prefix}.rst \
+		tclsh scripts/clock_schedule.tcl )
 endef
 
 clock-schedule:

@@ -1,6 +1,5 @@
 # TARGETS
 # Offsets in ns from the mean arrival at the unscheduled clk_core flops.
-set plan [dict create sram_clock -0.25 loop_capture 0.25]
 set plan_tolerance 0.15
 # Every sink keeps this margin inside its window, so that a different
 # extraction or a small ECO does not move it out.
@@ -12,6 +11,7 @@ set corners {slow fast}
 
 # SINK GROUPS
 source [file join [file dirname [info script]] schedule_groups.tcl]
+set plan $::schedule_plan
 
 set check_name "clock schedule"
 source [file join [file dirname [info script]] check_report.tcl]
@@ -61,7 +61,7 @@ proc measure {corner} {
     foreach port {clk_core pclk test_mode scan_en} {
         if {[get_ports -quiet $port] eq ""} { stop "[file tail $::env(SCHEDULE_DEF)] has no port $port" }
     }
-    create_clock -name clk_core -period 8.47 [get_ports clk_core]
+    create_clock -name clk_core -period $::core_period [get_ports clk_core]
     create_clock -name pclk -period 20.0 [get_ports pclk]
     set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {clk_core pclk}]
     set_case_analysis 0 [get_ports test_mode]

@@ -15,7 +15,8 @@ define hold_buffers_run
 			HOLD_BUFFERS_RESULT=$${prefix}_$$mode.txt $(PNR_RUN) scripts/hold_buffers.tcl > $${prefix}_$$mode.log 2>&1 \
 			|| { grep -E '^FAIL ' $${prefix}_$$mode.log; echo "no result in $$mode mode, see $${prefix}_$$mode.log"; exit 1; }; \
 	done; \
-	HOLD_BUFFERS_RESULTS="$${prefix}_func.txt $${prefix}_shift.txt" HOLD_BUFFERS_TABLE=$(strip $6) tclsh scripts/hold_buffers.tcl )
+	CHECK_SETTINGS=$(CHECK_SETTINGS) HOLD_BUFFERS_RESULTS="$${prefix}_func.txt $${prefix}_shift.txt" HOLD_BUFFERS_TABLE=$(strip $6) \
+		tclsh scripts/hold_buffers.tcl )
 endef
 
 hold-buffers:

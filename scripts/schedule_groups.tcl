@@ -6,8 +6,12 @@ set sram_clock_pins {
     u_parity.u_?_*.u_macro A_CLK 4
     u_parity.u_?_*.u_macro B_CLK 4
 }
-set loop_capture_patterns {
-    u_parity.p_sum_q* u_parity.q_sum_q* u_lookup.decision_q*
-    u_slot_control.pin_count_q* u_slot_control.victim_q*
+
+# The plan and the loop_capture registers are the flow's settings, which the
+# clock tree stage reads too.
+if {![info exists ::env(CHECK_SETTINGS)] || ![file readable $::env(CHECK_SETTINGS)]} {
+    puts "FAIL input: CHECK_SETTINGS does not name readable flow settings"
+    exit 1
 }
+uplevel #0 [list source $::env(CHECK_SETTINGS)]
 
