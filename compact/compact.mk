@@ -1,113 +1,136 @@
-# COMPACT DERIVATIVE
-# Release 2.0 takes the function of release 1.2 through the whole flow on a
-# smaller outline. A copy of the project gets both patches of the change, the
-# derivative's settings after the block's own and its macro arrangement, and
-# make runs in the copy with its build folder here. COMPACT_STUDY names a file
-# of compact/study whose settings follow, for a floorplan study in a folder of
-# its own.
-COMPACT_STUDY ?=
-COMPACT_DIR := $(BUILD)/compact$(if $(COMPACT_STUDY),_$(COMPACT_STUDY))
-COMPACT_SOURCES := $(COMPACT_DIR)/src
-COMPACT_SETTINGS := compact/settings.tcl $(if $(COMPACT_STUDY),compact/study/$(COMPACT_STUDY).tcl)
-COMPACT_DESIGN := $(COMPACT_DIR)/design.json
-COMPACT_MAKE = $(MAKE) --no-print-directory -C $(COMPACT_SOURCES) BUILD=$(abspath $(COMPACT_DIR)) THREADS=$(THREADS)
+# DERIVATIVE LEVELS
+# A level takes the function of release 1.2 through the whole flow on its own
+# outline. A copy of the project gets both patches of the change and the
+# level's own, the level's settings after the block's own and its macro
+# arrangement, and make runs in the copy with its build folder here.
+#
+# A level NAME sets these, then calls $(eval $(call level_rules,NAME)):
+#   NAME_CONFIG       its sign-off configuration
+#   NAME_PATCHES      patches applied to the copy, in order
+#   NAME_SETTINGS     settings appended to the block's flow settings
+#   NAME_MACROS       its macro arrangement, in place of flow/macros.tcl
+#   NAME_FEED         the power feed that its configuration includes
+#   NAME_UTILIZATION  the utilization that the floorplan check holds it to
+#   NAME_PERIOD       clk_core period in ns, for the copy's design description,
+#                     its flow and the project's checks (empty: the block's)
+#   NAME_DIR          its build folder
+#   NAME_LAYOUT_FILES files whose content changes the layout, for the copy's stamp
+define level_rules
+$(1)_SOURCES := $$($(1)_DIR)/src
+$(1)_DESIGN := $$($(1)_DIR)/design.json
+$(1)_NAME := $$(basename $$(notdir $$($(1)_CONFIG)))
+$(1)_PERIOD_ENV := $$(if $$($(1)_PERIOD),CORE_PERIOD_NS=$$($(1)_PERIOD))
+$(1)_MAKE = $$($(1)_PERIOD_ENV) $$(MAKE) --no-print-directory -C $$($(1)_SOURCES) BUILD=$$(abspath $$($(1)_DIR)) THREADS=$$(THREADS)
+$(1)_RUN = signoff run $$($(1)_CONFIG) -j $$(SIGNOFF_CORES)
+$(1)_RUN_DIR := $$($(1)_DIR)/signoff/$$(DESIGN)
+$(1)_CI_CHECKS ?= lock,design,bench
 
-.PHONY: compact-sources compact-bench compact-early compact-floorplan-check compact-floorplan-selftest compact-power-feed compact-signoff \
-	compact-checks compact-handoff compact-extra-rules compact-picture compact-not-judged compact-excerpt
+.PHONY: $(1)-sources $(1)-bench $(1)-early $(1)-floorplan-check $(1)-power-feed $(1)-signoff $(1)-checks \
+	$(1)-handoff $(1)-extra-rules $(1)-picture $(1)-not-judged $(1)-excerpt
 
 # PATCHED COPY
-compact-sources: $(COMPACT_DESIGN)
+$(1)-sources: $$($(1)_DESIGN)
 
-$(COMPACT_DIR)/sources.sha: FORCE
-	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES) eco/design_json.py $(COMPACT_SETTINGS) compact/macros.tcl)
+$$($(1)_DIR)/sources.sha: FORCE
+	$$(call stamp,$$(ECO_COPIED) $$($(1)_PATCHES) eco/design_json.py $$($(1)_LAYOUT_FILES),$$($(1)_PERIOD))
 
-$(COMPACT_DESIGN): $(COMPACT_DIR)/sources.sha
-	rm -rf $(COMPACT_SOURCES)
-	mkdir -p $(COMPACT_SOURCES)
-	cp --parents $(ECO_COPIED) $(COMPACT_SOURCES)
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(COMPACT_SOURCES) < $$patch || exit 1; done
-	cat flow/settings.tcl $(COMPACT_SETTINGS) > $(COMPACT_SOURCES)/flow/settings.tcl
-	cp compact/macros.tcl $(COMPACT_SOURCES)/flow/macros.tcl
-	$(PYTHON) eco/design_json.py $(COMPACT_SOURCES)/design.json $(COMPACT_SOURCES) > $@
-
-# FLOW STAGES
-# Each stage of the block's flow, in the copy: compact-synth, compact-place,
-# compact-gds, compact-equiv and so on.
-compact-%: $(COMPACT_DESIGN)
-	$(COMPACT_MAKE) $*
+$$($(1)_DESIGN): $$($(1)_DIR)/sources.sha
+	rm -rf $$($(1)_SOURCES)
+	mkdir -p $$($(1)_SOURCES)
+	cp --parents $$(ECO_COPIED) $$($(1)_SOURCES)
+	for patch in $$($(1)_PATCHES); do patch -s -p1 -d $$($(1)_SOURCES) < $$$$patch || exit 1; done
+	cat flow/settings.tcl $$($(1)_SETTINGS) > $$($(1)_SOURCES)/flow/settings.tcl
+	cp $$($(1)_MACROS) $$($(1)_SOURCES)/flow/macros.tcl
+	$$(PYTHON) eco/design_json.py $$($(1)_SOURCES)/design.json $$($(1)_SOURCES) $$($(1)_PERIOD) > $$@
 
 # LANDING CHECKS
-COMPACT_CONFIG := signoff/$(DESIGN)_compact.toml
-COMPACT_NAME := $(DESIGN)_compact
-COMPACT_SIGNOFF_RUN = signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES)
-COMPACT_CI_CHECKS ?= lock,design,bench
+$(1)-bench: $$($(1)_DESIGN)
+	$$($(1)_RUN) --only $$($(1)_CI_CHECKS) --out $$(SIGNOFF_OUT)/$(1)_bench
 
-compact-bench: $(COMPACT_DESIGN)
-	$(COMPACT_SIGNOFF_RUN) --only $(COMPACT_CI_CHECKS) --out $(SIGNOFF_OUT)/compact_bench
+$(1)-early:
+	@test -f $$($(1)_DIR)/place/$$(DESIGN).def || { echo "$(1)-early: no placed design in $$($(1)_DIR)/place"; exit 1; }
+	$$($(1)_RUN) --early $$($(1)_DIR)/place/$$(DESIGN).def --out $$(SIGNOFF_OUT)/$(1)_early
 
-compact-early:
-	@test -f $(COMPACT_DIR)/place/$(DESIGN).def || { echo "compact-early: no placed design in $(COMPACT_DIR)/place"; exit 1; }
-	$(COMPACT_SIGNOFF_RUN) --early $(COMPACT_DIR)/place/$(DESIGN).def --out $(SIGNOFF_OUT)/compact_early
+# The floorplan check holds the level's settings to its own utilization.
+$(1)-floorplan-check $(1)-checks: export FLOORPLAN_TARGET_UTILIZATION = $$($(1)_UTILIZATION)
 
-# The floorplan check holds the derivative's settings to its own utilization.
-compact-floorplan-check compact-floorplan-selftest compact-checks: export FLOORPLAN_TARGET_UTILIZATION = 0.65
-
-compact-floorplan-check: $(COMPACT_DESIGN)
-	$(COMPACT_MAKE) floorplan-check
-
-# The columns of the derivative, on a copy of its placement with four macros out of place.
-compact-floorplan-selftest: $(COMPACT_DESIGN)
-	@mkdir -p $(COMPACT_DIR)/checks
-	$(PYTHON) tests/cases/compact_floorplan_bad.py --def $(COMPACT_DIR)/place/$(DESIGN).def \
-		--out $(COMPACT_DIR)/checks/compact_floorplan_bad.def
-	$(call floorplan_case,$(COMPACT_SOURCES)/flow/settings.tcl,$(COMPACT_DIR)/checks/compact_floorplan_bad.def,\
-		slot_column parity_orientation directory_place parity_channel,\
-		settings_utilization utilization macro_count parity_column parity_edges slot_edges slot_orientation \
-		slot_channel directory_orientation logic_column keepout macro_spacing pin_sides clock_pins)
+$(1)-floorplan-check: $$($(1)_DESIGN)
+	$$($(1)_MAKE) floorplan-check
 
 # WHOLE RUN
 # The command writes its report where the copy's own checks look for the
 # run's parasitics and netlist, so they need no other paths.
-COMPACT_RUN_DIR := $(COMPACT_DIR)/signoff/$(DESIGN)
-COMPACT_FEED := signoff/power_feed_compact.toml
+$(1)-power-feed: $(1)-gds
+	$$(PYTHON) scripts/feed_points.py $$($(1)_DIR)/final/$$(DESIGN).def $$($(1)_FEED)
 
-compact-power-feed: compact-gds
-	$(PYTHON) scripts/feed_points.py $(COMPACT_DIR)/final/$(DESIGN).def $(COMPACT_FEED)
+$(1)-checks: $$($(1)_DESIGN)
+	$$($(1)_MAKE) -k $$(SIGNOFF_SCRIPTS)
 
-compact-checks: $(COMPACT_DESIGN)
-	$(COMPACT_MAKE) -k $(SIGNOFF_SCRIPTS)
-
-compact-signoff: compact-power-feed
+$(1)-signoff: $(1)-power-feed
 	@status=0; \
-	$(COMPACT_SIGNOFF_RUN) --out $(COMPACT_RUN_DIR) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory compact-equiv || status=1; \
-	$(MAKE) --no-print-directory compact-checks || status=1; \
-	exit $$status
+	$$($(1)_RUN) --out $$($(1)_RUN_DIR) $$(SIGNOFF_FLAGS) || status=1; \
+	$$(MAKE) --no-print-directory $(1)-equiv || status=1; \
+	$$(MAKE) --no-print-directory $(1)-checks || status=1; \
+	exit $$$$status
 
-COMPACT_EXTRA_RULES_CONFIG := signoff/$(COMPACT_NAME)_extra_rules.toml
-
-compact-extra-rules: compact-gds
-	signoff run $(COMPACT_EXTRA_RULES_CONFIG) -j $(SIGNOFF_CORES) --only drc --out $(SIGNOFF_OUT)/compact_extra_rules
+$(1)-extra-rules: $(1)-gds
+	signoff run signoff/$$($(1)_NAME)_extra_rules.toml -j $$(SIGNOFF_CORES) --only drc --out $$(SIGNOFF_OUT)/$(1)_extra_rules
 
 # HAND-OFF
 # The views, tables and integration notes of the layout that the last whole run judged. The copy
-# cannot run the derivative's sign-off itself, so a missing or stale run stops
-# the hand-off.
-compact-not-judged:
-	@echo "the derivative's layout has no passing whole run: make compact-signoff first"; exit 1
+# cannot run the level's sign-off itself, so a missing or stale run stops the hand-off.
+$(1)-not-judged:
+	@echo "the layout of $(1) has no passing whole run: make $(1)-signoff first"; exit 1
 
-compact-handoff: compact-gds
-	$(COMPACT_MAKE) handoff HANDOFF_REMAKE=compact-not-judged HANDOFF_ROOT=$(CURDIR) \
-		HANDOFF_LAYOUT=$(COMPACT_DIR)/final HANDOFF_NOTES=$(CURDIR)/doc/integration.rst
+$(1)-handoff: $(1)-gds
+	$$($(1)_MAKE) handoff HANDOFF_REMAKE=$(1)-not-judged HANDOFF_ROOT=$$(CURDIR) \
+		HANDOFF_LAYOUT=$$($(1)_DIR)/final HANDOFF_NOTES=$$(CURDIR)/doc/integration.rst
 
 # PICTURE
-compact-picture: compact-gds
+$(1)-picture: $(1)-gds
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) DEF=$(COMPACT_DIR)/final/$(DESIGN).def PICTURE=doc/images/$(COMPACT_NAME).png \
-		PICTURE_WIDTH=700 openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(COMPACT_DIR)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen $$(FLOW_ENV) DEF=$$($(1)_DIR)/final/$$(DESIGN).def PICTURE=doc/images/$$($(1)_NAME).png \
+		PICTURE_WIDTH=700 openroad -threads $$(THREADS) -no_init -no_splash -exit flow/picture.tcl > $$($(1)_DIR)/picture.log 2>&1
 
 # REPORT EXCERPT
-# A short excerpt of the derivative's last whole run, for runs/.
-compact-excerpt:
-	$(PYTHON) scripts/report_excerpt.py $(COMPACT_RUN_DIR)/report.json "$(SIGNOFF_EXCERPT_RUN)" \
-		> runs/signoff_report_compact.txt
+# A short excerpt of the level's last whole run, for runs/.
+$(1)-excerpt:
+	$$(PYTHON) scripts/report_excerpt.py $$($(1)_RUN_DIR)/report.json "$$(SIGNOFF_EXCERPT_RUN)" \
+		> runs/signoff_report_$(1).txt
+
+# FLOW STAGES
+# Each stage of the block's flow, in the copy: NAME-synth, NAME-place,
+# NAME-gds, NAME-equiv and so on.
+$(1)-%: $$($(1)_DESIGN)
+	$$($(1)_MAKE) $$*
+endef
+
+# COMPACT DERIVATIVE
+# Release 2.0 takes the function of release 1.2 through the whole flow on a
+# smaller outline. COMPACT_STUDY names a file of compact/study whose settings
+# follow, for a floorplan study in a folder of its own.
+COMPACT_STUDY ?=
+compact_CONFIG := signoff/$(DESIGN)_compact.toml
+compact_PATCHES = $(ECO_PATCHES)
+compact_SETTINGS := compact/settings.tcl $(if $(COMPACT_STUDY),compact/study/$(COMPACT_STUDY).tcl)
+compact_MACROS := compact/macros.tcl
+compact_FEED := signoff/power_feed_compact.toml
+compact_UTILIZATION := 0.65
+compact_PERIOD :=
+compact_DIR := $(BUILD)/compact$(if $(COMPACT_STUDY),_$(COMPACT_STUDY))
+compact_LAYOUT_FILES = $(compact_SETTINGS) $(compact_MACROS)
+$(eval $(call level_rules,compact))
+
+.PHONY: compact-floorplan-selftest
+
+compact-floorplan-selftest: export FLOORPLAN_TARGET_UTILIZATION = $(compact_UTILIZATION)
+
+# The columns of the derivative, on a copy of its placement with four macros out of place.
+compact-floorplan-selftest: $(compact_DESIGN)
+	@mkdir -p $(compact_DIR)/checks
+	$(PYTHON) tests/cases/compact_floorplan_bad.py --def $(compact_DIR)/place/$(DESIGN).def \
+		--out $(compact_DIR)/checks/compact_floorplan_bad.def
+	$(call floorplan_case,$(compact_SOURCES)/flow/settings.tcl,$(compact_DIR)/checks/compact_floorplan_bad.def,\
+		slot_column parity_orientation directory_place parity_channel,\
+		settings_utilization utilization macro_count parity_column parity_edges slot_edges slot_orientation \
+		slot_channel directory_orientation logic_column keepout macro_spacing pin_sides clock_pins)

@@ -1,7 +1,7 @@
 # The kit's extra DRC rules on the derivative's routed layout, in a run of their own with `--only drc`
 # (make compact-extra-rules). Everything else is the derivative's whole run.
 name = "sector_cache_compact"
-include = ["signoff/sector_cache_compact.limits.toml", "signoff/sector_cache_rules.toml",
+include = ["signoff/sector_cache_compact.limits.toml", "signoff/sector_cache_modes.toml", "signoff/sector_cache_rules.toml",
     "signoff/power_feed_compact.toml"]
 design = "build/compact/design.json"
 

@@ -1,7 +1,7 @@
 # The metal-only change of release 1.2 (CONTROL.hit_disable) on the routed layout of release 1.1: the patched RTL and
 # bench, the patched RTL's synthesized netlist as the reference of equivalence, and the changed layout.
 name = "sector_cache_hit_disable"
-include = ["signoff/sector_cache.limits.toml", "signoff/sector_cache_rules.toml", "signoff/power_feed.toml"]
+include = ["signoff/sector_cache.limits.toml", "signoff/sector_cache_modes.toml", "signoff/sector_cache_rules.toml", "signoff/power_feed.toml"]
 design = "build/eco/design.json"
 
 [files]

@@ -1,7 +1,7 @@
 # The kit's extra DRC rules on the changed layout of release 1.2, in a run of their own with `--only drc`
 # (make eco-extra-rules). Everything else is the change's whole configuration.
 name = "sector_cache_hit_disable"
-include = ["signoff/sector_cache.limits.toml", "signoff/sector_cache_rules.toml", "signoff/power_feed.toml"]
+include = ["signoff/sector_cache.limits.toml", "signoff/sector_cache_modes.toml", "signoff/sector_cache_rules.toml", "signoff/power_feed.toml"]
 design = "build/eco/design.json"
 
 [files]

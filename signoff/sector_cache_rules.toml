@@ -1,14 +1,8 @@
-# Modes, port budgets, macros, crossings, scan and allowances of the design, shared by the configurations of
-# release 1.1 (sector_cache_common.toml), of the metal-only change of release 1.2 (sector_cache_hit_disable.toml)
-# and of the compact derivative of release 2.0 (sector_cache_compact.toml).
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/sector_cache_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sector_cache_shift.sdc"]
+# Port budgets of the scan ports, macros, crossings, scan and allowances of the design, shared by the
+# configurations of release 1.1 (sector_cache_common.toml), of the metal-only change of release 1.2
+# (sector_cache_hit_disable.toml), of the compact derivative of release 2.0 (sector_cache_compact.toml)
+# and of its speed grade of release 2.1 (sector_cache_fast.toml). The modes stand apart, since the speed
+# grade gives them its own clk_core period.
 
 # SCAN PORT BUDGETS
 # The tester drives and samples on scan_clk with 40% of the period outside. In functional mode the
