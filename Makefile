@@ -21,6 +21,7 @@ include tools/tools.mk
 -include signoff/handoff.mk
 -include eco/eco.mk
 -include compact/compact.mk
+-include fast/fast.mk
 
 clean:
 	rm -rf $(BUILD)/*
