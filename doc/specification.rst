@@ -1688,6 +1688,218 @@ Eight chains of 672 or 673 flops, the CONTROL flop among them, stitched by place
 lockup latch where a chain passes between the clk_core and pclk trees. Clock gates take scan_en at their test
 enable, as in the block.
 
+Speed grade (release 2.1)
+-------------------------
+
+Release 2.1 is the compact derivative with clk_core at 7.50 ns (133 MHz) at the slow corner, on the outline, pins and
+macro arrangement of release 2.0 and with the function of release 1.2. pclk, scan_clk, the modes, the derates and
+uncertainty and the port budgets in ns are unchanged, so the block's share of every clk_core port shrinks by the
+whole 0.97 ns. The flow builds the grade in a copy under ``build/fast``: the copy of release 2.0, the grade's RTL
+patch ``fast/rtl.patch`` applied after the patch of release 1.2, and ``fast/settings.tcl`` read after the
+derivative's settings. The constraints, the flow and the project's checks take the period from ``CORE_PERIOD_NS``,
+which the grade sets to 7.5. The bench, its coverage and gate-level runs and the power workload run at 7.50 ns,
+from the period in the copy's design description.
+
+Timing study
+~~~~~~~~~~~~
+
+We timed the routed layout of release 2.0 on its sign-off parasitics and its placement at 7.50 ns, with the 5%
+derates and 0.25 ns of setup uncertainty of the constraints (``make fast-study-2.0``). Endpoints are grouped by the
+first class that matches the path: an SRAM read by its start, the rest by the unit of the endpoint.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Class
+     - Routed (failing, worst ns)
+     - Placed (failing, worst ns)
+     - Worst path on the routed layout
+   * - slot read
+     - 77, -0.419
+     - 92, -0.507
+     - ``A_DOUT`` into ``g_read[s].word_q`` through a buffer and 0.17 pF of wire
+   * - parity read
+     - 117, -0.411
+     - 256, -0.562
+     - ``A_DOUT``, XOR and three hold buffers into ``q_sum_q``
+   * - directory read
+     - 19, -0.228
+     - 23, -0.356
+     - ``A_DOUT`` through a compare into ``response_status_q`` and ``pin_count_q``
+   * - ingress, other
+     - 32, -0.587
+     - 2, -0.468
+     - ``d_data_q`` at 0.9 ns slew into ``end_next_q``
+   * - lookup
+     - 1, -0.387
+     - 1, -0.319
+     - ``stage1_tag_q`` against 82 in-flight tags into ``stage2_inflight_q``
+   * - registers and bridge
+     - 3, -0.297
+     - 1, -0.086
+     - ``reg_address_q`` into ``read_data_q``
+   * - slot control
+     - 7, -0.206
+     - 0, +0.388
+     - ``d_status_q`` into ``state_q``
+   * - parity, other
+     - 1, -0.198
+     - 0, +0.895
+     - slot read return into ``stage1_data_q``
+   * - ingress CRC
+     - 1, -0.142
+     - 0, +0.643
+     - ``d_data_q`` into ``event_crc_error``
+   * - ports in
+     - 13, -0.083
+     - 1, -0.168
+     - ``lkp_rsp_ready`` into ``ready_q``
+   * - other, SRAM inputs
+     - 4, -0.039
+     - 0, +0.595
+     - ``read_index_q`` into a slot address
+   * - reset, ports out, in-flight, egress, P and Q sums, directory logic
+     - 0, +0.035 or more
+     - 0, +0.524 or more
+     -
+
+Hold at the fast corner and shift mode does not depend on the clk_core period, and both were clean (worst +0.080 ns
+in func, at an APB input). The release 2.0 layout was repaired for 8.47 ns, so some of the logic classes above are
+only sizing. Placed again with repair at 7.50 ns and the RTL unchanged, every class but the three SRAM reads and
+one ingress path (-0.035 ns) passed at placement; the reads stayed at -0.264 (slot), -0.472 (parity) and -0.262 ns
+(directory). The reads are the grade's real problem.
+
+Read budget
+~~~~~~~~~~~
+
+A read starts at the SRAM's clock pin, s ns from the mean arrival at the unscheduled flops (the sram_clock offset,
+negative), and ends at a register clocked c ns from it (the loop_capture offset, or zero). With the 5% late derate on
+the access time t and uncertainty U,
+
+    slack = T + c - s - (1.05 t + wire + setup + U) - clock-path derates
+
+where T is 7.50 ns and U is 0.25 ns. The scan flop's setup at D is 0.30 to 0.40 ns at slow, by the slew at its pin.
+The clock-path derates take about 0.15 ns on these trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Read
+     - 1.05 t (ns)
+     - Left at s = c = 0
+     - Budget
+   * - slot, 512x64, into ``word_q``
+     - 6.74
+     - 0.16 ns
+     - register at the pin, sram_clock offset
+   * - parity, 2P 512x32, into a register
+     - 6.89
+     - 0.01 ns
+     - register at the pin, sram_clock and loop_capture offsets
+   * - directory, 256x48, into a compare
+     - 5.52
+     - 1.38 ns
+     - wire and compare, sram_clock and loop_capture offsets
+
+Each class is fixed at its cause, RTL first, then the clock schedule, then the floorplan, and sizing last.
+
+* Slot read: the RTL already registers ``A_DOUT`` in ``word_q``, with nothing between. The register sat up to
+  0.17 pF of wire from the pin, because each bit feeds three readers' multiplexers across the slot column, and the
+  placer pulled it towards them. The floorplan fixes it: every register whose data pin hangs on an SRAM output is put
+  in front of its pin, outside the halo, and held there through the timing-driven placement
+  (``capture_beside_macros``). On the unchanged RTL this took the slot reads from -0.264 to +0.149 ns at placement.
+* Parity read: the XOR after ``A_DOUT`` no longer fits. The patch puts read registers ``p_read_q`` and ``q_read_q``
+  right at the pins and moves the XOR into a fourth pipeline stage (below). The read registers stand in front of the
+  pins like the slot's and take the loop_capture clock from the sum registers.
+* Directory read: the compare after ``A_DOUT`` stays, with the sram_clock offset in front and ``pin_count_q`` and
+  ``decision_q`` in loop_capture. The RTL shortens the compare where it can without a lookup cycle.
+* Directory read, second part: ``response_status_q`` drives the lookup port about 600 um from the directory's
+  pins, with the compare between. The bench requires each response two cycles after the read, so no register fits
+  at the pin. The status registers join loop_capture, which their output port can afford (+0.9 ns at placement).
+* Logic classes: the flow's repair at 7.50 ns closes most of them. The RTL shortens the ones that stayed close at
+  placement (ingress end and band compares, the lookup's in-flight compare, the register read multiplexer, the
+  lookup and buffer-manager ready inputs).
+
+Clock plan
+~~~~~~~~~~
+
+Both groups are kept. Their offsets are made of cells whose delay changes between the corners, and every sink must
+stay within 150 ps of the plan at both corners with 25 ps to spare, so within 0.125 ns. If a group's offset is s at
+slow and r s at fast, with sinks spread by d_s and d_f on the sides that bind, a plan exists only while
+
+    |s| (1 - r) <= 0.25 - d_s - d_f
+
+On release 2.0's tree sram_clock reached -0.317 ns at slow and -0.186 ns at fast (r = 0.587), with its sinks 28 ps
+and 49 ps from the mean on the binding sides. That bounds |s| at (0.25 - 0.028 - 0.049) / 0.413 = 0.42 ns at slow,
+with a plan of at most -0.32 ns, so the offset can grow by about 0.10 ns at slow at best. loop_capture reached +0.338
+and +0.146 ns (r = 0.432, 30 and 18 ps) and is bounded at (0.25 - 0.030 - 0.018) / 0.568 = 0.36 ns, the +0.25 ns
+that it has now. The 0.8 ns offset limit does not bind either group; the corner ratio does. The grade keeps both plans
+at -0.25 and +0.25 ns and takes its margin from the RTL and the floorplan, which leaves the schedule's guard as in
+release 2.0.
+
+* sram_clock: the 13 SRAM clock pins, as before. An earlier SRAM clock costs the SRAM inputs. Their setup at slow is
+  about -0.74 ns at the address and -0.94 ns at data and mask, but +0.31 ns at A_WEN and +0.32 ns at A_MEN, which
+  come from registers in the slot, directory and parity units.
+* loop_capture: ``p_read_q``, ``q_read_q``, ``decision_q``, ``response_status_q``, ``pin_count_q`` and
+  ``victim_q``. The sum registers
+  leave the group, since after the patch their paths keep over 2 ns at placement, and the late clock would cost
+  their path into port B and add hold buffers.
+* Insertion delay at most 2.7 ns at slow with the scheduled sinks, skew at most 0.6 ns among the unscheduled flops,
+  and hold buffers under 8% of the standard-cell area, split by the three classes. A later SRAM input or an earlier
+  read register changes hold at fast, so both are timed on every layout.
+
+RTL changes
+~~~~~~~~~~~
+
+The patch keeps every port's cycle behaviour that the bench checks, the streams at 512 cycles per sector and the
+first hit word at 7 cycles after the lookup (the goal allows 8). INFLIGHT_DEPTH stays 82.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Change
+   * - parity engine
+     - Read registers at the parity macros' outputs. The pipeline grows from three stages to four: port A reads in
+       stage 2, the read and operand registers load in stage 3, the sums in stage 4, and port B writes the sums
+       in the following cycle. A direct write masks the old word ahead of the sum registers, so the write
+       multiplexer and its registers go. The snapshot copy loads from the read registers, so its writes and
+       ``pass_done`` keep their cycle. ``words_in_flight`` covers stage 4, so ``cancel_done`` and
+       ``pipeline_empty`` come one cycle later. The power of the cancel coefficient is looked up once when the
+       cancel starts.
+   * - slot bank
+     - The last stage of the read return is a registered one-hot select with the valid folded in, so
+       ``read_data`` is an AND-OR from flops and zero when not valid. Read latency is unchanged.
+   * - ingress
+     - The CRC of each word is formed from the next beat's data and stored with it, and the CRC register holds
+       the old value advanced over a zero word and the residue, so the check after ``d_data_q`` is one XOR and a
+       compare. The in-flight table's raw answers are registered before their correction, the search key comes
+       from one-hot selects and copies of the input and decision tags, the skid buffer is a two-place ring, the
+       256-way accumulated lookup moves one cycle earlier into ``d_accumulated_q``, and ``dec_valid`` enters
+       ``ready_q`` in its last gate. No logic is added between a ``dec_*`` input and its first register.
+   * - lookup unit and slot control
+     - The port-driven next values of the lookup are formed for each outcome of accept and pop, so the ports
+       only select. The in-flight match flags are captured without the advance enable. The decision is
+       rewritten with the track compare as its last term and carries a one-hot pin vector, so the pin count's
+       adder moves behind ``decision_q``. The slot state register forms its kept state from every event but the
+       late take from ingress, which selects last.
+   * - registers
+     - The address of a read is decoded in the request cycle into one registered flag per register, and the read
+       data is an AND-OR of those flags, so the decode and the multiplexer never share a cycle. The bridge takes
+       the data at the same answer edge as before. Writes keep their request cycle.
+   * - stream FIFOs, hit and format egress
+     - Two output registers in place of one, so the ready input reaches only the pop logic, the valid flags and
+       the front select, which is copied per 16-bit lane. The egress queues are rings with head, tail and read
+       pointers, and the lock request and slot come from registers, so the slot bank's grant reaches only the
+       read pointer.
+
+A word is written back to a parity macro four cycles after its read. The same word is read again at the earliest
+when the next member of its band arrives, 512 beats later, or when a cancel reads it back; on the bench the closest
+same-word reads were 11 cycles apart.
+
 Sizing
 ------
 
