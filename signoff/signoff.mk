@@ -56,19 +56,23 @@ floorplan-selftest:
 
 # LANDING CHECKS
 # A step whose layout could not be placed is counted as failed without running it. The derivative of
-# release 2.0 adds its bench, placement and early sign-off.
+# release 2.0 and its speed grade of release 2.1 add their bench, placement and early sign-off.
 CI_STEPS ?= signoff-bench eco-signoff-bench place equiv early floorplan-check floorplan-selftest checks-selftest \
-	feed-selftest compact-bench compact-place compact-early compact-floorplan-check compact-floorplan-selftest
+	feed-selftest compact-bench compact-place compact-early compact-floorplan-check compact-floorplan-selftest \
+	fast-bench fast-place fast-early
 CI_NEEDS_PLACE := equiv early floorplan-check
 CI_NEEDS_COMPACT_PLACE := compact-early compact-floorplan-check compact-floorplan-selftest
+CI_NEEDS_FAST_PLACE := fast-early
 
 ci:
-	@passed=0; failed=0; placed=1; compact_placed=1; \
+	@passed=0; failed=0; placed=1; compact_placed=1; fast_placed=1; \
 	for step in $(CI_STEPS); do \
 		if [ $$placed -eq 0 ] && echo " $(CI_NEEDS_PLACE) " | grep -q " $$step "; then \
 			echo "ci: $$step not run, placement failed"; failed=$$((failed + 1)); continue; fi; \
 		if [ $$compact_placed -eq 0 ] && echo " $(CI_NEEDS_COMPACT_PLACE) " | grep -q " $$step "; then \
 			echo "ci: $$step not run, the derivative's placement failed"; failed=$$((failed + 1)); continue; fi; \
+		if [ $$fast_placed -eq 0 ] && echo " $(CI_NEEDS_FAST_PLACE) " | grep -q " $$step "; then \
+			echo "ci: $$step not run, the speed grade's placement failed"; failed=$$((failed + 1)); continue; fi; \
 		echo "ci: $$step"; \
 		if $(MAKE) --no-print-directory $$step; then \
 			passed=$$((passed + 1)); \
@@ -76,6 +80,7 @@ ci:
 			echo "ci: $$step FAILED"; failed=$$((failed + 1)); \
 			if [ $$step = place ]; then placed=0; fi; \
 			if [ $$step = compact-place ]; then compact_placed=0; fi; \
+			if [ $$step = fast-place ]; then fast_placed=0; fi; \
 		fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
