@@ -8,10 +8,10 @@
 # wide as it is tall: 369 rows of 4,069 sites, with the block's margins
 # (specification, section Compact derivative, Outline).
 proc compact_outline {rows sites} {
-    set margin_x 10.08
-    set margin_y 11.34
-    set right [expr {$margin_x + $sites * 0.48}]
-    set top [expr {$margin_y + $rows * 3.78}]
+    lassign $::core_outline margin_x margin_y
+    lassign $::site_size site_width row_height
+    set right [expr {$margin_x + $sites * $site_width}]
+    set top [expr {$margin_y + $rows * $row_height}]
     set ::core_outline [list $margin_x $margin_y $right $top]
     set ::die_outline [list 0 0 [expr {$right + $margin_x}] [expr {$top + $margin_y}]]
 }

@@ -28,6 +28,7 @@ foreach master $sram_masters { lappend fast_libs $sram_dir/lib/${master}_$sram_f
 
 set rc_script $platform_dir/setRC.tcl
 set site CoreSite
+set site_size {0.48 3.78}                ;# um, width and row height of CoreSite
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 

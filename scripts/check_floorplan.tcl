@@ -31,14 +31,10 @@ set dbu [$block getDbUnitsPerMicron]
 verdict input 1 "[file tail $::env(FLOORPLAN_DEF)], [llength [$block getInsts]] instances"
 
 # SETTINGS
-# A derivative sizes its core for another share and names it in FLOORPLAN_TARGET_UTILIZATION.
-set expected_utilization 0.53
-if {[info exists ::env(FLOORPLAN_TARGET_UTILIZATION)]} { set expected_utilization $::env(FLOORPLAN_TARGET_UTILIZATION) }
-if {[string is double -strict $expected_utilization]} {
+set expected_utilization [planned_utilization settings_utilization]
+if {$expected_utilization ne ""} {
     verdict settings_utilization [expr {abs($target_utilization - $expected_utilization) < 1e-6}] \
         "target_utilization $target_utilization (target $expected_utilization)"
-} else {
-    verdict settings_utilization 0 "FLOORPLAN_TARGET_UTILIZATION $expected_utilization is not a number"
 }
 verdict settings_aspect [expr {abs($aspect_ratio - 1.4) < 1e-6}] "aspect_ratio $aspect_ratio (target 1.4)"
 lassign [split $signal_layers -] low_layer high_layer

@@ -23,6 +23,19 @@ proc stop {message} {
     finish
 }
 
+# PLANNED UTILIZATION
+# The block's core is sized for 53% of cells and macros, and a derivative names its own share in
+# FLOORPLAN_TARGET_UTILIZATION. A share that is not a number fails the item and gives an empty string.
+proc planned_utilization {item} {
+    set share 0.53
+    if {[info exists ::env(FLOORPLAN_TARGET_UTILIZATION)]} { set share $::env(FLOORPLAN_TARGET_UTILIZATION) }
+    if {![string is double -strict $share]} {
+        verdict $item 0 "FLOORPLAN_TARGET_UTILIZATION $share is not a number"
+        return ""
+    }
+    return $share
+}
+
 # TABLES
 proc table_row {widths row} {
     string trimright [join [lmap width $widths cell $row { format "%-*s" $width $cell }] "  "]

@@ -1,7 +1,4 @@
 # TARGETS
-# A derivative sizes its core for another share and names it in FLOORPLAN_TARGET_UTILIZATION.
-set utilization_target 0.53
-if {[info exists ::env(FLOORPLAN_TARGET_UTILIZATION)]} { set utilization_target $::env(FLOORPLAN_TARGET_UTILIZATION) }
 set utilization_tolerance 0.01
 set aspect_target 1.4
 set aspect_tolerance 0.02   ;# share of the target
@@ -32,10 +29,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SETTINGS
-if {![string is double -strict $utilization_target]} {
-    verdict settings_plan 0 "FLOORPLAN_TARGET_UTILIZATION $utilization_target is not a number"
-    finish
-}
+set utilization_target [planned_utilization settings_plan]
+if {$utilization_target eq ""} { finish }
 set limit_low [format %.2f [expr {$utilization_target - 0.02}]]
 set limit_high [format %.2f [expr {$utilization_target + 0.02}]]
 verdict settings_plan [expr {abs($target_utilization - $utilization_target) < 1e-6 && abs($aspect_ratio - $aspect_target) < 1e-6
