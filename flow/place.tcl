@@ -58,6 +58,33 @@ if {$capture_beside_macros} {
             }
         }
     }
+    foreach {pattern macro_name} $capture_near_macros {
+        set macro [$block findInst $macro_name]
+        set box [$macro getBBox]
+        set pin_xs {}
+        set pin_ys {}
+        foreach pin [$macro getITerms] {
+            if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+            lassign [$pin getAvgXY] found pin_x pin_y
+            lappend pin_xs $pin_x
+            lappend pin_ys $pin_y
+        }
+        set pin_x [expr {[tcl::mathop::+ {*}$pin_xs] / [llength $pin_xs]}]
+        set pin_y [expr {[tcl::mathop::+ {*}$pin_ys] / [llength $pin_ys]}]
+        foreach cell [get_cells $pattern] {
+            set inst [$block findInst [get_full_name $cell]]
+            if {![[$inst getMaster] isSequential]} continue
+            set height [[$inst getMaster] getHeight]
+            if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+                set y [expr {[$box yMin] - $halo - $height}]
+            } else {
+                set y [expr {[$box yMax] + $halo}]
+            }
+            $inst setLocation [expr {round($pin_x) - [[$inst getMaster] getWidth] / 2}] $y
+            $inst setPlacementStatus FIRM
+            lappend capture_registers $inst
+        }
+    }
     puts "capture registers beside SRAM outputs: [llength $capture_registers]"
 }
 

@@ -91,6 +91,9 @@ set place_density 0.62
 # A speed grade puts each register that captures an SRAM output right in
 # front of its pin, where the placer otherwise leaves it near its readers.
 set capture_beside_macros 0
+# Registers that an SRAM output reaches through logic, by pattern and macro,
+# go in front of that macro's output pins as well.
+set capture_near_macros {}
 
 # Spare cells, for metal-only changes. A cluster holds each kind by count,
 # and its inputs are tied low. The mix follows the cells that synthesis uses
