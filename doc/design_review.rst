@@ -408,3 +408,82 @@ its first placements, which were run before the review, and stopped after three 
      - minor
      - Port buffers stay dont_touch through repair, as in the block; the placed layout is checked for it.
      - electrical check of the sign-off (a buffer at each port)
+
+Review of the speed grade of release 2.1
+----------------------------------------
+
+The speed grade's plan (specification, section Speed grade) was read against the requirements by a reviewer who did
+not write it: the timing study, the read budgets, the RTL patch, the clock plan and the capture-register placement.
+The study of release 2.0 and the grade's first placements, which ran before the review, were its evidence. The
+reviewer ran the bench on the patched RTL at 7.50 ns (all runs pass) and timed the first placement, and stopped
+after five serious faults. The first clock tree and route of the grade ran before the findings came back. Their
+result is in runs/fast_closure.rst, and every fix below was made before the layout that was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The stream FIFO of the patch drove ``bm_tdata``, ``bm_tvalid``, ``bm_tlast`` and the ``fmt_`` equivalents
+       through a 2:1 select of two output places, and the egress rings drove ``bm_tuser``, ``bm_tid``, ``fmt_kind``
+       and ``fmt_tag`` through a 4:1 select, so 170 outputs no longer came from a register.
+     - serious
+     - The stream FIFO and egress changes are withdrawn from the patch, so every output comes from a register as in
+       release 2.0. The buffer-manager and formatter ready inputs keep the repair at 7.50 ns.
+     - bench at 7.50 ns, ports in and out of the whole run
+   * - F2
+     - ``response_status_q`` joined loop_capture, but it drives ``lkp_rsp_status``, so a port register was clocked
+       0.3 ns late, against the rule that no port path touches a scheduled sink.
+     - serious
+     - The status registers stay on the balanced clock and are placed at the directory's output pins
+       (``capture_near_macros``), so the 600 um wire lies on the port's side.
+     - clock schedule check, setup of the directory read class and the clocks item of the whole run
+   * - F3
+     - The read budget table left out the clock-path derates and took the access times at the lightest load and
+       slew: -0.07 (slot), -0.22 (parity) and +1.08 ns (directory) with balanced clocks, not +0.16, +0.01 and
+       +1.38 ns.
+     - serious
+     - The table gives the access at the flow's slew and load and the derates, and the need of each read from the
+       sram_clock offset in ns. The reads are judged with propagated clocks only.
+     - timing study of the routed layouts, runs/fast_closure.rst
+   * - F4
+     - The plan swapped the free-running sum registers for read registers behind one clock gate up to 1,570 um
+       away, kept ``pin_count_q`` without a reason, and assumed the 25 ps guard.
+     - serious
+     - On the first tree the read registers reached +0.096 ns at fast against +0.33 ns at slow, outside the window,
+       so they stay on the balanced clock. loop_capture keeps ``decision_q`` and ``victim_q``.
+     - clock schedule check on the sign-off parasitics
+   * - F5
+     - The specification and the protocol models did not follow the patch: the pin total, the four-stage parity
+       loop (port B writes in s+4, three cycles after the read, not four), ``captured_p_q`` gone.
+     - serious
+     - The speed grade section gives the parity cycles and the pin total. The total shows a pin from the cycle after
+       the decision edge, as ``pin_count_q`` did, so the models' rule stands, and both models were run again.
+     - ``make model``, bench at 7.50 ns
+   * - F6
+     - ``search_tag_q`` pulled the ``dec_tag`` input registers about 549 um in from the west pins (slack +0.64 ns).
+     - minor
+     - Not changed. Listed as open.
+     - none
+   * - F7
+     - Capture registers move after the scan stitch, so their scan wires average 121 um against 39 um.
+     - minor
+     - Not changed. Listed as open.
+     - scan shift simulation of the grade
+   * - F8
+     - The crossing bound is 7.0 ns at 7.50 ns, while the integration notes say 8.0 ns, and the register read now
+       samples in the answer cycle.
+     - minor
+     - Both are stated in the speed grade sections of the specification and the integration notes.
+     - none
+   * - F9
+     - The bench's random run fails on some seeds other than its own with a directory entry mismatch, on the
+       release 2.0 RTL as well.
+     - minor
+     - The bench is locked. Listed as open.
+     - none

@@ -278,6 +278,24 @@ section Compact derivative).
 * The base layers carry 70 clusters of spare cells (700 cells, 1.38% of the cell area), with a cluster within 200 um
   of every unit's logic. The CONTROL flop is an ordinary register on a scan chain.
 
+Speed grade (release 2.1)
+-------------------------
+
+Release 2.1 is the compact derivative with clk_core at 7.50 ns at slow. Its outline, macro arrangement, pins, pin
+layers, supply straps, ports, port budgets in ns, pclk, scan_clk and modes are those of release 2.0, so it drops into
+a floorplan made for release 2.0. ``make fast-handoff`` writes its hand-off, with the same files, into
+``build/fast/handoff`` from the grade's last whole run (runs/signoff_release_2_1.rst), which also holds the figures
+below.
+
+* The SDC of func mode creates clk_core at 7.50 ns, and the crossing bounds of the APB bridge, the lockup latches
+  and the resets are 7.0 ns, the largest whole ns under one period. ``apb_irq`` keeps its 8.0 ns bound.
+* The block's share of each clk_core port budget is 0.97 ns smaller than in release 2.0, because the budgets outside
+  stay in ns. The Liberty views carry the arcs at 7.50 ns.
+* loop_capture holds only ``decision_q`` and ``victim_q``, and no port register is scheduled. The 13 SRAM clock pins
+  stay about 0.25 ns early.
+* A register read is answered at the same pclk edge as before, but the register's value is sampled in the core's
+  answer cycle rather than its request cycle.
+
 Deviations
 ----------
 

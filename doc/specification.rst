@@ -1780,28 +1780,33 @@ the access time t and uncertainty U,
     slack = T + c - s - (1.05 t + wire + setup + U) - clock-path derates
 
 where T is 7.50 ns and U is 0.25 ns. The scan flop's setup at D is 0.30 to 0.40 ns at slow, by the slew at its pin.
-The clock-path derates take about 0.15 ns on these trees.
+The clock-path derates take about 0.15 ns on these trees. The access t is taken at the clock slew and output load
+that the flow gives the macros, which adds about 0.2 ns to the kit's lightest-load figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 16 38
+   :widths: 30 18 20 32
 
    * - Read
-     - 1.05 t (ns)
-     - Left at s = c = 0
-     - Budget
+     - Left with balanced clocks
+     - With sram_clock at -0.33 ns (slow)
+     - Fix
    * - slot, 512x64, into ``word_q``
-     - 6.74
-     - 0.16 ns
+     - -0.07 ns
+     - +0.26 ns, less the wire
      - register at the pin, sram_clock offset
    * - parity, 2P 512x32, into a register
-     - 6.89
-     - 0.01 ns
-     - register at the pin, sram_clock and loop_capture offsets
+     - -0.22 ns
+     - +0.11 ns, less the wire
+     - register at the pin, sram_clock offset
    * - directory, 256x48, into a compare
-     - 5.52
-     - 1.38 ns
-     - wire and compare, sram_clock and loop_capture offsets
+     - +1.08 ns
+     - +1.41 ns for wire and compare
+     - register beside the pins, sram_clock offset, loop_capture for ``decision_q``
+
+The slot and parity reads therefore close only with the SRAM clock early by about 0.3 ns, and with nothing but a
+short wire between the pin and the register. They are judged with propagated clocks after the tree and the route,
+never at placement, where the access is taken at an ideal clock.
 
 Each class is fixed at its cause, RTL first, then the clock schedule, then the floorplan, and sizing last.
 
@@ -1812,15 +1817,17 @@ Each class is fixed at its cause, RTL first, then the clock schedule, then the f
   (``capture_beside_macros``). On the unchanged RTL this took the slot reads from -0.264 to +0.149 ns at placement.
 * Parity read: the XOR after ``A_DOUT`` no longer fits. The patch puts read registers ``p_read_q`` and ``q_read_q``
   right at the pins and moves the XOR into a fourth pipeline stage (below). The read registers stand in front of the
-  pins like the slot's and take the loop_capture clock from the sum registers.
-* Directory read: the compare after ``A_DOUT`` stays, with the sram_clock offset in front and ``pin_count_q`` and
-  ``decision_q`` in loop_capture. The RTL shortens the compare where it can without a lookup cycle.
-* Directory read, second part: ``response_status_q`` drives the lookup port about 600 um from the directory's
-  pins, with the compare between. The bench requires each response two cycles after the read, so no register fits
-  at the pin. The status registers join loop_capture, which their output port can afford (+0.9 ns at placement).
+  pins like the slot's, on the balanced clock.
+* Directory read: the compare after ``A_DOUT`` stays, with the sram_clock offset in front and ``decision_q`` in
+  loop_capture. The RTL moves the pin count's adder behind ``decision_q`` and shortens the compare where it can
+  without a lookup cycle.
+* Directory read, second part: ``response_status_q`` drives the lookup port, with the compare between. The bench
+  requires each response two cycles after the read, so no register fits at the pin, and a port register must not
+  be scheduled. The status registers are placed at the directory's output pins instead
+  (``capture_near_macros``), so the wire of about 600 um lies on the port's side, which has over 1.8 ns.
 * Logic classes: the flow's repair at 7.50 ns closes most of them. The RTL shortens the ones that stayed close at
-  placement (ingress end and band compares, the lookup's in-flight compare, the register read multiplexer, the
-  lookup and buffer-manager ready inputs).
+  placement (ingress end and band compares, the lookup's in-flight compare, the register read multiplexer and the
+  lookup's ready input).
 
 Clock plan
 ~~~~~~~~~~
@@ -1836,16 +1843,17 @@ and 49 ps from the mean on the binding sides. That bounds |s| at (0.25 - 0.028 -
 with a plan of at most -0.32 ns, so the offset can grow by about 0.10 ns at slow at best. loop_capture reached +0.338
 and +0.146 ns (r = 0.432, 30 and 18 ps) and is bounded at (0.25 - 0.030 - 0.018) / 0.568 = 0.36 ns, the +0.25 ns
 that it has now. The 0.8 ns offset limit does not bind either group; the corner ratio does. The grade keeps both plans
-at -0.25 and +0.25 ns and takes its margin from the RTL and the floorplan, which leaves the schedule's guard as in
-release 2.0.
+at -0.25 and +0.25 ns and takes its margin from the RTL and the floorplan. If the extra delay were made of cells
+alone, the bound would be nearer 0.07 ns.
 
 * sram_clock: the 13 SRAM clock pins, as before. An earlier SRAM clock costs the SRAM inputs. Their setup at slow is
   about -0.74 ns at the address and -0.94 ns at data and mask, but +0.31 ns at A_WEN and +0.32 ns at A_MEN, which
   come from registers in the slot, directory and parity units.
-* loop_capture: ``p_read_q``, ``q_read_q``, ``decision_q``, ``response_status_q``, ``pin_count_q`` and
-  ``victim_q``. The sum registers
-  leave the group, since after the patch their paths keep over 2 ns at placement, and the late clock would cost
-  their path into port B and add hold buffers.
+* loop_capture: ``decision_q`` and ``victim_q``. The sum registers leave the group, since after the patch their paths
+  keep over 2 ns at placement, and so does ``pin_count_q``, which no longer follows the directory's output. On the
+  grade's first tree the new read registers, in the group, reached +0.33 ns at slow but only +0.096 ns at fast,
+  outside the window, because their delay cells in the parity channels scale worse than the tree. They stay on the
+  balanced clock. No port register is scheduled.
 * Insertion delay at most 2.7 ns at slow with the scheduled sinks, skew at most 0.6 ns among the unscheduled flops,
   and hold buffers under 8% of the standard-cell area, split by the three classes. A later SRAM input or an earlier
   read register changes hold at fast, so both are timed on every layout.
@@ -1889,16 +1897,21 @@ first hit word at 7 cycles after the lookup (the goal allows 8). INFLIGHT_DEPTH 
    * - registers
      - The address of a read is decoded in the request cycle into one registered flag per register, and the read
        data is an AND-OR of those flags, so the decode and the multiplexer never share a cycle. The bridge takes
-       the data at the same answer edge as before. Writes keep their request cycle.
-   * - stream FIFOs, hit and format egress
-     - Two output registers in place of one, so the ready input reaches only the pop logic, the valid flags and
-       the front select, which is copied per 16-bit lane. The egress queues are rings with head, tail and read
-       pointers, and the lock request and slot come from registers, so the slot bank's grant reaches only the
-       read pointer.
+       the data at the same answer edge as before, and the register's value is now sampled in the answer cycle
+       rather than the request cycle. Writes keep their request cycle.
 
-A word is written back to a parity macro four cycles after its read. The same word is read again at the earliest
-when the next member of its band arrives, 512 beats later, or when a cancel reads it back; on the bench the closest
-same-word reads were 11 cycles apart.
+A beat given to the parity engine in cycle s is read on port A in s+1, registered at the end of s+2, summed at the
+end of s+3 and written on port B in s+4, three cycles after its read. Its snapshot word is still written to the slot
+in s+4. The same word is read again at the earliest when the next member of its band arrives, 512 beats later, or
+when a cancel reads it back, and on the bench the closest same-word reads were 11 cycles apart. The bench does not
+fail if stage 4 is left out of ``words_in_flight``, so that margin rests on this argument.
+
+The pin of a hit enters the slot's count one cycle after the decision edge, and every user reads the total of the
+count and the registered pin, so a pin is visible from the same cycle as before and wins over a victim choice at
+that edge, as the protocol models assume.
+
+With clk_core at 7.50 ns the crossing bounds of the constraints are 7.0 ns. The scan ports keep 3.4 ns outside in
+func mode, now 45% of the period, which is tighter than the 40% share that the sign-off asks.
 
 Sizing
 ------
