@@ -295,6 +295,13 @@ below.
   stay about 0.25 ns early.
 * A register read is answered at the same pclk edge as before, but the register's value is sampled in the core's
   answer cycle rather than its request cycle.
+* The mean arrival at the block's registers is 2.073 ns for clk_core and 1.915 ns for pclk at slow, and 0.863 and
+  0.814 ns at fast, within 50 ps of release 2.0's. The Liberty views hold it.
+* Power on the bench workload at 7.50 ns is 65.3 mW, against 56.7 mW at 8.47 ns. With the chip's TopMetal2 straps
+  as assumed above, the block is fed at the same 158 points of VDD and 159 of VSS, and the static drop is 0.109% on
+  VDD and 0.062% on VSS.
+* Setup keeps +0.138 ns at slow (a parity macro's read into its register) and hold +0.100 ns at fast, in the
+  grade's whole run.
 
 Deviations
 ----------

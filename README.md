@@ -12,15 +12,17 @@ The block is one flat level in IHP SG13G2 at 118 MHz (8.47 ns) at the slow corne
 scan shift). Version 1.2 adds the CONTROL register, whose bit hit_disable stops read-ahead hits for diagnostic reads
 from the media without moving the window, as a metal-only change on the layout of release 1.1. Release 2.0 is a
 compact derivative for the next SoC floorplan: the function of release 1.2 taken through the whole flow on an
-outline of 2.80 mm², 18% smaller, as a new hard macro rather than a drop-in replacement for release 1.x.
+outline of 2.80 mm², 18% smaller, as a new hard macro rather than a drop-in replacement for release 1.x. Release 2.1
+is the 133 MHz speed grade of the derivative: clk_core at 7.50 ns at slow on the same outline, pins and function.
 
-![Routed layout of release 2.0](doc/images/sector_cache_compact.png)
+![Routed layout of release 2.1](doc/images/sector_cache_fast.png)
 
-The picture shows the routed layout of release 2.0 (die 1,973.28 by 1,417.50 um): the parity macros in a column
-against the west edge and the slot macros against the east edge, each column as two pairs with a channel, the
-directory in the band between the slot pairs, and the logic in the column between them. The horizontal wiring
-crosses the macros on Metal5; the spare cells are the yellow marks. `make compact-picture` draws it again. The
-layouts of releases 1.1 and 1.2 are shown in their own sections below.
+The picture shows the routed layout of release 2.1 (die 1,973.28 by 1,417.50 um, as release 2.0): the parity macros
+in a column against the west edge and the slot macros against the east edge, each column as two pairs with a
+channel, the directory in the band between the slot pairs, and the logic in the column between them. The
+horizontal wiring crosses the macros on Metal5; the spare cells are the yellow marks. `make fast-picture` draws it
+again. The layouts of releases 1.1, 1.2 and 2.0 are shown in their own sections or files
+(`doc/images/sector_cache_compact.png` for 2.0).
 
 ## Releases
 
@@ -30,6 +32,7 @@ layouts of releases 1.1 and 1.2 are shown in their own sections below.
 | 1.1 | 7f88d36 | SIGNOFF PASS, 28 checks in a clean checkout, 30 in the release run; loop_capture margin open | `runs/signoff_release_1_1.rst` |
 | 1.2 | dcbaa69 | 1.1 level and change: SIGNOFF PASS in a clean checkout; change's release run SIGNOFF PASS, 31 checks; loop_capture margin open | `runs/signoff_release_1_2.rst` |
 | 2.0 | 8354b79 | derivative: SIGNOFF PASS in a clean checkout, 29 checks; release run SIGNOFF PASS, 30 checks; every project check passes | `runs/signoff_release_2_0.rst` |
+| 2.1 | cce721b | speed grade: SIGNOFF PASS in a clean checkout, 29 checks; release run SIGNOFF PASS, 30 checks; loop_capture margin open | `runs/signoff_release_2_1.rst` |
 
 Releases are named by commit; the repository holds no tags. To rebuild a release, clone the repository, check out
 its commit and run `make signoff` (or `make gds` for the layout alone) with an empty `build/`.
@@ -45,13 +48,18 @@ its commit and run `make signoff` (or `make gds` for the layout alone) with an e
   patches of release 1.2 and the derivative's settings (`compact/`), builds it from synthesis to GDS, and runs the
   sign-off command on `signoff/sector_cache_compact.toml` and the project's own checks on it. `make compact-handoff`
   writes its hand-off. `make signoff` still builds and signs off releases 1.1 and 1.2 as before.
+- Release 2.1: at commit cce721b, `make fast-signoff` builds the derivative's copy under `build/fast` with
+  `fast/rtl.patch` after the patches of release 1.2, the derivative's settings and `fast/settings.tcl`, and
+  clk_core at 7.50 ns (`CORE_PERIOD_NS`), then runs the sign-off command on `signoff/sector_cache_fast.toml` and the
+  project's own checks. `make fast-handoff` writes its hand-off. Releases 1.1, 1.2 and 2.0 still build as released
+  from this commit (see Status).
 
 Release 1.0 was rebuilt so with the installed tools in a fresh clone of 22a7058 (`make gds THREADS=4`): its routed
 DEF is the same file, byte for byte, as the one of its hand-off, and its GDS holds the same geometry.
 
 ## Targets and results
 
-Figures of release 2.0 are from the derivative's whole run, `make compact-signoff` in a clean checkout of commit
+The figures of release 2.1 are in its own section below. Figures of release 2.0 are from the derivative's whole run, `make compact-signoff` in a clean checkout of commit
 8354b79, the release, recorded in `runs/signoff_release_2_0.rst` with an excerpt of the report in
 `runs/signoff_report_compact.txt`, except where a row names another run. The schedule and hold rows are measured on
 that run's own parasitics of each corner.
@@ -106,18 +114,44 @@ project's checks.
 
 ## Status
 
-Release 2.0 is commit 8354b79. In a clean checkout of it, `make compact-signoff` ends **SIGNOFF PASS** for the
-derivative (29 checks; the lock check is not applicable outside the project's home) in 20 min 33 s, proves the
-placed netlist EQUIVALENT to the patched RTL, and every project check passes on it: floorplan 48 of 48, scan shift
-on all eight chains, four-state on RTL and netlist, clock schedule with its 25 ps guard, hold share and hold buffers
-by class, outline, and the Liberty views 72 of 72. Its routed DEF is the home's, byte for byte (sha256 fdec57b1...).
-A release run of its configuration (`--release`) in the project's home at the same commit ends **SIGNOFF PASS**
-with 30 checks, the lock and record checks included. `make compact-handoff` there wrote the 16-file hand-off, the
-integration notes among them, with a manifest of commit 8354b79 naming the judged whole run (the home's at commit
-bea1b54, on the same layout and inputs). The derivative is therefore **signed off**. Releases 1.1 and 1.2 build from the head of main as released: in a fresh clone of commit
-8354b79, `make gds eco-layout` rebuilt the 1.1 DEF byte for byte (sha256 30db0b1f...) and the 1.2 change's DEF as
-released (sha256 80008239...). Releases 1.1 and 1.2 keep their own open item, the loop_capture margin below. Later
-commits change documents only.
+Release 2.1 is commit cce721b. In the project's home, `make fast-signoff SIGNOFF_FLAGS=--record` at that commit
+ended **SIGNOFF PASS** (29 checks; record not applicable while writing its rows) with setup +0.138 ns and hold
++0.100 ns, proved the placed netlist EQUIVALENT to the grade's patched RTL, and every project check but one passed:
+floorplan 48 of 48, scan shift on all eight chains, four-state 12 and 12, hold share and hold buffers by class,
+outline 5 of 5, Liberty views 72 of 72. The clock schedule check misses its 25 ps guard on loop_capture (24 ps at
+slow, 22 ps at fast), which stands in `signoff/pending`. The kit's extra DRC rules found 0 markers
+(`make fast-extra-rules`, 20 min). `make fast-handoff` wrote the 16-file hand-off with a manifest of cce721b naming
+that run. The clean-checkout run, the release run and CI are recorded in `runs/signoff_release_2_1.rst`. At commit
+b7db193, whose flow and settings the later commits change only by a setting that the other levels leave empty, a
+fresh clone rebuilt the 1.1 DEF (sha256 30db0b1f...), the 1.2 change's DEF (80008239...) and the 2.0 DEF
+(fdec57b1...) byte for byte.
+
+Closed with release 2.1:
+- clk_core at 7.50 ns at slow on the derivative's outline, with SIGNOFF PASS in func and shift at every corner and
+  every path class passing (table in Release 2.1).
+- The timing study of release 2.0 at 7.50 ns, the read budgets and the clock plan's bound from the corner ratio
+  (specification, section Speed grade; `runs/fast_timing_study.rst`).
+- The design review of the grade's plan: five serious and four minor findings (design review, Review of the speed
+  grade of release 2.1). F1 to F5 are fixed in the signed-off layout, and F8 in the documents.
+- One helper reads FLOORPLAN_TARGET_UTILIZATION for both checks, and the derivative's outline takes the block's
+  margins and site size.
+
+Open with release 2.1:
+- **loop_capture margin of the grade.** The 16 sinks of `decision_q` and `victim_q` lie 24 ps inside the window at
+  slow and 22 ps at fast, against the 25 ps guard (`signoff/pending`). Their paths keep about 1.7 and 2.7 ns on the
+  balanced clock, so the fix is to drop the group from the grade, which the tree stage and the checks do not yet
+  allow for a plan without it.
+- The control mutant that survives on the grade is mutant 90 in the new lookup logic (`rewrite_wait_next`, bit 1
+  inverted); the bench is locked.
+- Review findings left open: F6 (the `dec_tag` input registers now stand about 549 um in from the west pins, with
+  +0.64 ns), F7 (capture registers move after the scan stitch, so their scan wires are longer), F9 (the bench's
+  random run fails on some seeds other than its own, on release 2.0's RTL as well). The bench does not fail if the
+  parity engine's fourth stage is left out of `words_in_flight`; the same-word distance rests on an argument
+  (specification, section Speed grade).
+- The grade's first clock tree and route ran before the review's findings came back; the signed-off layout came
+  after them.
+- The grade's global route exceeds the adjusted capacity by 5,663 tracks on 1,933 edges, all with free tracks, and
+  detailed routing ended with 0 markers.
 
 Closed with release 2.0:
 - The derivative at 65% on 2,797,124 um², two columns of mirrored macro pairs with corridors, judged against the
@@ -150,6 +184,67 @@ Open:
 - The reset inputs' bound reads too optimistic from the Liberty view at slow, which a Liberty arc cannot express;
   the integration notes tell the chip not to read that bound from the view.
 - Duplicated code between the two egress units and between the two protocol models is not refactored.
+
+## Release 2.1
+
+Release 2.1 is commit cce721b: the derivative of release 2.0 with clk_core at 7.50 ns (133 MHz) at slow, on the
+same outline, macro arrangement, pins and power straps, with the function of release 1.2. pclk, scan_clk, the modes,
+the derates and uncertainty and the port budgets in ns are unchanged, so the block's share of each clk_core port is
+0.97 ns smaller. Its plan is in the specification (section Speed grade), its review in the design review (Review of
+the speed grade of release 2.1, F1 to F9), its timing study in `runs/fast_timing_study.rst` and its three layouts in
+`runs/fast_closure.rst`. Against release 2.0 (commit 8354b79):
+
+- RTL: `fast/rtl.patch`, applied after the patch of release 1.2. Read registers at the parity macros' outputs with
+  a fourth parity stage, a shorter ingress CRC check and search, lookup and slot-control logic with the track
+  compare and the pin count's adder moved off the directory's output, and a pre-decoded register read. No port
+  cycle changes, the first hit word stays at 7 cycles and INFLIGHT_DEPTH stays 82; 40 registers more (5,421).
+- Floorplan: every register whose data pin hangs on an SRAM output, and the lookup's status registers, are placed in
+  front of their macro's pins (`capture_beside_macros`, `capture_near_macros`). The outline is unchanged.
+- Clock plan: sram_clock stays at -0.25 ns. loop_capture keeps only `decision_q` and `victim_q`; no port register
+  and no new register is scheduled.
+- Flow, constraints and checks take the period from `CORE_PERIOD_NS`. Each new step is off in the other levels'
+  settings, and releases 1.1, 1.2 and 2.0 rebuild byte for byte.
+
+The path classes at 7.50 ns at slow, worst slack in ns, before (release 2.0's routed layout on its sign-off
+parasitics, `make fast-study-2.0`) and after (the grade's final layout with the flow's extraction), with each fix:
+
+| Class | Release 2.0 at 7.50 ns | Release 2.1 | Fix |
+|---|---|---|---|
+| slot read | -0.419 (77 failing) | +0.369 | read registers placed at the pins |
+| parity read | -0.411 (117 failing) | +0.121 | read registers at the pins (RTL), placed at the pins |
+| directory read | -0.228 (19 failing) | +0.170 | logic moved behind `decision_q`, status registers at the pins |
+| ingress other | -0.587 (32 failing) | +0.076 | CRC and search restructured, repair at 7.50 ns |
+| lookup | -0.387 | +0.294 | match flags captured without the enable, repair |
+| registers and bridge | -0.297 | +1.004 | read address pre-decoded into flags |
+| slot control | -0.206 | +0.550 | late take selects last |
+| parity other | -0.198 | +0.925 | one-hot read return, power looked up at cancel start |
+| ingress CRC | -0.142 | +0.245 | CRC of each word formed a beat ahead |
+| ports in | -0.083 | +0.403 | repair at 7.50 ns |
+| SRAM inputs, other | -0.014, -0.039 | +1.486, +0.507 | repair at 7.50 ns |
+
+| Figure | Release 2.0 | Release 2.1 |
+|---|---|---|
+| clk_core period at slow | 8.47 ns | 7.50 ns |
+| Setup slack (slow), worst path | +0.382 ns | +0.138 ns, parity `A_DOUT` to `q_read_q[4]` |
+| Hold slack (fast), func and shift | +0.080, +0.105 ns | +0.100, +0.104 ns |
+| Registers, cells in synthesis | 5,381, 28,559 | 5,421 (+40), 28,479 |
+| Cells and cell area (final) | 38,537, 661,229 um² | 37,834, 659,614 um² |
+| Utilization of the core (cells and macros) | 71.0% | 71.0% |
+| Standard-cell density in the rows outside macros and halos | 57.9% | 57.8% (same 1.141 mm² of rows) |
+| Wire length (sign-off) | 3.43 m | 3.36 m |
+| Global route over the adjusted capacity | 3,110 tracks | 5,663 tracks on 1,933 edges, all with free tracks |
+| Power on the bench workload | 56.70 mW at 8.47 ns | 65.33 mW at 7.50 ns |
+| Static IR drop, VDD and VSS | 0.104%, 0.061% | 0.109%, 0.062% |
+| Hold buffers | 1,420, 2.38% | 1,168, 1.89% (SRAM inputs 0.92%, loop_capture 0.03%, other 0.94%) |
+| Insertion delay, skew at slow | 2.486, 0.249 ns | 2.445, 0.245 ns |
+| sram_clock offset (slow, fast), margin | -0.317, -0.186 ns; 55, 37 ps | -0.338, -0.168 ns; 33, 38 ps |
+| loop_capture offset (slow, fast), margin | +0.338, +0.146 ns; 32, 28 ps | +0.348, +0.138 ns; 24, 22 ps (guard 25 ps missed) |
+| Coverage, mutants | 99.6%, 98.7%; 30 of 30, control 19 of 20 | 99.7%, 98.7%; 30 of 30, control 19 of 20 |
+
+Figures of release 2.1 are from the whole run in the project's home at cce721b (`make fast-signoff
+SIGNOFF_FLAGS=--record`), the same layout as the clean-checkout run in `runs/signoff_release_2_1.rst`, with an
+excerpt in `runs/signoff_report_fast.txt`. The density is the final cell area over the rows that release 2.0's
+figure counted.
 
 ## Release 2.0
 
