@@ -82,3 +82,13 @@ compact_whole_run_home,signoff,0.382,0.000,0.080,,0,661229,signoff_release_2_0.r
 compact_release_home,signoff,0.382,0.000,0.080,,0,661229,signoff_release_2_0.rst
 compact_clean_checkout_8354b79,signoff,0.382,0.000,0.080,,0,661229,signoff_release_2_0.rst
 compact_release_home_8354b79,signoff,0.382,0.000,0.080,,0,661229,signoff_release_2_0.rst
+fast_release_1_2_rtl,place,-0.472,-55.934,,2283,,623442,fast_timing_study.rst
+fast_capture_registers,place,-0.244,-29.534,,2445,,,fast_timing_study.rst
+fast_parity_read_registers,place,0.004,0.000,,3872,,622637,fast_timing_study.rst
+fast_whole_patch,place,0.005,0.000,,2803,,643767,fast_timing_study.rst
+fast_run1,finish,0.146,0.000,0.099,4045,0,674146,fast_closure.rst
+fast_run2,finish,0.076,0.000,0.099,,0,674295,fast_closure.rst
+fast_run3,finish,0.076,0.000,0.101,5663,0,659614,fast_closure.rst
+fast_whole_run_home,signoff,0.138,0.000,0.100,,0,659614,signoff_release_2_1.rst
+fast_clean_checkout_cce721b,signoff,0.138,0.000,0.100,,0,659614,signoff_release_2_1.rst
+fast_release_home_cce721b,signoff,0.138,0.000,0.100,,0,659614,signoff_release_2_1.rst

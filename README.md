@@ -121,7 +121,10 @@ floorplan 48 of 48, scan shift on all eight chains, four-state 12 and 12, hold s
 outline 5 of 5, Liberty views 72 of 72. The clock schedule check misses its 25 ps guard on loop_capture (24 ps at
 slow, 22 ps at fast), which stands in `signoff/pending`. The kit's extra DRC rules found 0 markers
 (`make fast-extra-rules`, 20 min). `make fast-handoff` wrote the 16-file hand-off with a manifest of cce721b naming
-that run. The clean-checkout run, the release run and CI are recorded in `runs/signoff_release_2_1.rst`. At commit
+that run. In a clean checkout of cce721b, `make fast-signoff` ended **SIGNOFF PASS** with 29 checks in 19 min 49 s,
+with the same routed DEF, byte for byte (sha256 ba677f4e...), and a release run (`--release`) in the home ended
+**SIGNOFF PASS** with 30 checks, lock and record included. CI passed 17 of 17 in 16 min 53 s. The grade is therefore
+**signed off**, with the loop_capture guard open (`runs/signoff_release_2_1.rst`). At commit
 b7db193, whose flow and settings the later commits change only by a setting that the other levels leave empty, a
 fresh clone rebuilt the 1.1 DEF (sha256 30db0b1f...), the 1.2 change's DEF (80008239...) and the 2.0 DEF
 (fdec57b1...) byte for byte.
