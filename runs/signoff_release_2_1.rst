@@ -52,7 +52,8 @@ At cce721b, ``make fast-signoff THREADS=12 SIGNOFF_FLAGS=--record`` ended SIGNOF
 applicable while it writes the rows of runs/signoff.csv), on the same layout. ``make fast-extra-rules`` (3 cores,
 20 min) ran the kit's extra DRC rules on its GDS: 0 markers. ``make fast-handoff`` wrote 16 files with the manifest
 and SHA256SUMS, naming commit cce721b (clean) and that run, with the clock schedule check shown as failed; its
-self-test cases failed as they must. In the home at cce721b, ``signoff run signoff/sector_cache_fast.toml --release
+self-test cases failed as they must. It was written again at 6425d7b, from the same run and layout, so that
+its integration notes carry the grade's power and feed. In the home at cce721b, ``signoff run signoff/sector_cache_fast.toml --release
 -j 6 --out build/signoff/fast_release`` ended SIGNOFF PASS with 30 checks, lock and record included (16 min 11 s).
 
 Other runs behind the release

@@ -121,7 +121,8 @@ floorplan 48 of 48, scan shift on all eight chains, four-state 12 and 12, hold s
 outline 5 of 5, Liberty views 72 of 72. The clock schedule check misses its 25 ps guard on loop_capture (24 ps at
 slow, 22 ps at fast), which stands in `signoff/pending`. The kit's extra DRC rules found 0 markers
 (`make fast-extra-rules`, 20 min). `make fast-handoff` wrote the 16-file hand-off with a manifest of cce721b naming
-that run. In a clean checkout of cce721b, `make fast-signoff` ended **SIGNOFF PASS** with 29 checks in 19 min 49 s,
+that run, and again at 6425d7b, on the same run and layout, so that its integration notes carry the grade's power
+and feed. In a clean checkout of cce721b, `make fast-signoff` ended **SIGNOFF PASS** with 29 checks in 19 min 49 s,
 with the same routed DEF, byte for byte (sha256 ba677f4e...), and a release run (`--release`) in the home ended
 **SIGNOFF PASS** with 30 checks, lock and record included. CI passed 17 of 17 in 16 min 53 s. The grade is therefore
 **signed off**, with the loop_capture guard open (`runs/signoff_release_2_1.rst`). At commit
