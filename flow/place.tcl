@@ -30,6 +30,18 @@ repair_tie_fanout -separation 5 [join $tie_high /]
 # pin, just outside the halo, and holds its place through the timing-driven
 # placement, which otherwise buffers the long net and pulls the register
 # towards its readers. Legalization spreads them along the channel.
+proc place_in_front {inst macro x y halo} {
+    set box [$macro getBBox]
+    set master [$inst getMaster]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+        set row_y [expr {[$box yMin] - $halo - [$master getHeight]}]
+    } else {
+        set row_y [expr {[$box yMax] + $halo}]
+    }
+    $inst setLocation [expr {round($x) - [$master getWidth] / 2}] $row_y
+    $inst setPlacementStatus FIRM
+}
+
 if {$capture_beside_macros} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -37,7 +49,6 @@ if {$capture_beside_macros} {
     set capture_registers {}
     foreach macro [$block getInsts] {
         if {![[$macro getMaster] isBlock]} continue
-        set box [$macro getBBox]
         foreach pin [$macro getITerms] {
             set net [$pin getNet]
             if {![$pin isOutputSignal] || $net eq "NULL"} continue
@@ -45,22 +56,13 @@ if {$capture_beside_macros} {
             foreach sink [$net getITerms] {
                 set inst [$sink getInst]
                 if {$inst eq $macro || ![$sink isInputSignal] || ![[$inst getMaster] isSequential]} continue
-                set width [[$inst getMaster] getWidth]
-                set height [[$inst getMaster] getHeight]
-                if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
-                    set y [expr {[$box yMin] - $halo - $height}]
-                } else {
-                    set y [expr {[$box yMax] + $halo}]
-                }
-                $inst setLocation [expr {$pin_x - $width / 2}] $y
-                $inst setPlacementStatus FIRM
+                place_in_front $inst $macro $pin_x $pin_y $halo
                 lappend capture_registers $inst
             }
         }
     }
     foreach {pattern macro_name} $capture_near_macros {
         set macro [$block findInst $macro_name]
-        set box [$macro getBBox]
         set pin_xs {}
         set pin_ys {}
         foreach pin [$macro getITerms] {
@@ -74,14 +76,7 @@ if {$capture_beside_macros} {
         foreach cell [get_cells $pattern] {
             set inst [$block findInst [get_full_name $cell]]
             if {![[$inst getMaster] isSequential]} continue
-            set height [[$inst getMaster] getHeight]
-            if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
-                set y [expr {[$box yMin] - $halo - $height}]
-            } else {
-                set y [expr {[$box yMax] + $halo}]
-            }
-            $inst setLocation [expr {round($pin_x) - [[$inst getMaster] getWidth] / 2}] $y
-            $inst setPlacementStatus FIRM
+            place_in_front $inst $macro $pin_x $pin_y $halo
             lappend capture_registers $inst
         }
     }
