@@ -60,27 +60,28 @@ floorplan-selftest:
 CI_STEPS ?= signoff-bench eco-signoff-bench place equiv early floorplan-check floorplan-selftest checks-selftest \
 	feed-selftest compact-bench compact-place compact-early compact-floorplan-check compact-floorplan-selftest \
 	fast-bench fast-place fast-early
-CI_NEEDS_PLACE := equiv early floorplan-check
-CI_NEEDS_COMPACT_PLACE := compact-early compact-floorplan-check compact-floorplan-selftest
-CI_NEEDS_FAST_PLACE := fast-early
+CI_PLACE_STEPS := place compact-place fast-place
+CI_NEEDS_place := equiv early floorplan-check
+CI_NEEDS_compact-place := compact-early compact-floorplan-check compact-floorplan-selftest
+CI_NEEDS_fast-place := fast-early
+# Each place step with the steps that need it, as STEP:NEED,NEED
+CI_SKIP_RULES := $(foreach place,$(CI_PLACE_STEPS),$(place):$(subst $(space),$(comma),$(strip $(CI_NEEDS_$(place)))))
 
 ci:
-	@passed=0; failed=0; placed=1; compact_placed=1; fast_placed=1; \
+	@passed=0; failed=0; unplaced=; \
 	for step in $(CI_STEPS); do \
-		if [ $$placed -eq 0 ] && echo " $(CI_NEEDS_PLACE) " | grep -q " $$step "; then \
-			echo "ci: $$step not run, placement failed"; failed=$$((failed + 1)); continue; fi; \
-		if [ $$compact_placed -eq 0 ] && echo " $(CI_NEEDS_COMPACT_PLACE) " | grep -q " $$step "; then \
-			echo "ci: $$step not run, the derivative's placement failed"; failed=$$((failed + 1)); continue; fi; \
-		if [ $$fast_placed -eq 0 ] && echo " $(CI_NEEDS_FAST_PLACE) " | grep -q " $$step "; then \
-			echo "ci: $$step not run, the speed grade's placement failed"; failed=$$((failed + 1)); continue; fi; \
+		skip=; \
+		for rule in $(CI_SKIP_RULES); do \
+			case " $$unplaced " in *" $${rule%%:*} "*) \
+				case ",$${rule#*:}," in *",$$step,"*) skip=$${rule%%:*};; esac;; esac; \
+		done; \
+		if [ -n "$$skip" ]; then echo "ci: $$step not run, $$skip failed"; failed=$$((failed + 1)); continue; fi; \
 		echo "ci: $$step"; \
 		if $(MAKE) --no-print-directory $$step; then \
 			passed=$$((passed + 1)); \
 		else \
 			echo "ci: $$step FAILED"; failed=$$((failed + 1)); \
-			if [ $$step = place ]; then placed=0; fi; \
-			if [ $$step = compact-place ]; then compact_placed=0; fi; \
-			if [ $$step = fast-place ]; then fast_placed=0; fi; \
+			case " $(CI_PLACE_STEPS) " in *" $$step "*) unplaced="$$unplaced $$step";; esac; \
 		fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
