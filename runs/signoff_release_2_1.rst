@@ -66,4 +66,4 @@ Other runs behind the release
 * At commit b7db193, in a fresh clone, ``make gds eco-layout`` rebuilt the 1.1 DEF (30db0b1f...) and the 1.2
   change's DEF (80008239...) byte for byte in 10 min 42 s, and ``make compact-gds`` the 2.0 DEF (fdec57b1...) in
   11 min 41 s. The commits after it change the flow only by the setting ``capture_near_macros``, empty for those
-  levels.
+  levels, and by a procedure of the capture step, which is off for them.

@@ -125,8 +125,11 @@ that run, and again at 6425d7b, on the same run and layout, so that its integrat
 and feed. In a clean checkout of cce721b, `make fast-signoff` ended **SIGNOFF PASS** with 29 checks in 19 min 49 s,
 with the same routed DEF, byte for byte (sha256 ba677f4e...), and a release run (`--release`) in the home ended
 **SIGNOFF PASS** with 30 checks, lock and record included. CI passed 17 of 17 in 16 min 53 s. The grade is therefore
-**signed off**, with the loop_capture guard open (`runs/signoff_release_2_1.rst`). At commit
-b7db193, whose flow and settings the later commits change only by a setting that the other levels leave empty, a
+**signed off**, with the loop_capture guard open (`runs/signoff_release_2_1.rst`). After the release, commits 0248c48
+and 216db04 restructure the capture step and the CI loop without changing their behaviour: the grade's placed DEF
+is the same file (sha256 da2cb424...), and a failed placement still skips the steps that need it. At commit
+b7db193, whose flow and settings the later commits change only by a setting that the other levels leave empty and
+by a procedure of the capture step, which is off for them, a
 fresh clone rebuilt the 1.1 DEF (sha256 30db0b1f...), the 1.2 change's DEF (80008239...) and the 2.0 DEF
 (fdec57b1...) byte for byte.
 
