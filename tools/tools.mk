@@ -58,6 +58,7 @@ sim_check = $(SIM_FOUR_STATE) --threads $(THREADS) --build-threads $(THREADS) --
 # The bench is compiled once in two-state form and also run in four states,
 # so that an unknown on an output shows in the second run.
 SIM_THREADS ?= 4
+SIM_BUILD_THREADS ?= # empty: the simulator chooses
 SIM_SEED ?= 1
 SIM_INCLUDE = -I
 SIM_LIBRARY = -v
@@ -66,4 +67,4 @@ SIM_BENCH_BUILD = $(SIM_VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fa
 	--x-initial unique --x-assign unique -DFUNCTIONAL -j $(SIM_THREADS) --top-module $(SIM_TOP) -Mdir $(SIM_OUT)
 SIM_BENCH_PLUSARGS = +verilator+seed+$(SIM_SEED)
 SIM_BENCH_FOUR_STATE = $(SIM_FOUR_STATE) --timescale 1ns/1ps -DFUNCTIONAL --threads $(SIM_THREADS) \
-	--seed $(SIM_SEED) --top $(SIM_TOP)
+	$(if $(SIM_BUILD_THREADS),--build-threads $(SIM_BUILD_THREADS)) --seed $(SIM_SEED) --top $(SIM_TOP)
