@@ -12,6 +12,7 @@ all: place
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
+-include tests/regress.mk
 -include flow/flow.mk
 -include flow/backend.mk
 -include scripts/checks.mk

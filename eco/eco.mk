@@ -40,6 +40,11 @@ eco-synth: $(ECO_DESIGN)
 eco-bench: $(ECO_DESIGN)
 	$(ECO_MAKE) bench
 
+.PHONY: eco-regress
+
+eco-regress: $(ECO_DESIGN)
+	$(ECO_MAKE) regress
+
 # CHANGE ON THE ROUTED LAYOUT
 # The script claims the spares, connects them and routes the touched nets on
 # the released layout, which stays otherwise as it is.
