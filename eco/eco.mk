@@ -21,11 +21,16 @@ eco-sources: $(ECO_DESIGN)
 $(ECO_DIR)/sources.sha: FORCE
 	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES) eco/design_json.py)
 
+# The tracked files copied to folder $1, with the patches $2 applied in order.
+define patched_copy
+	rm -rf $1
+	mkdir -p $1
+	cp --parents $(ECO_COPIED) $1
+	for patch in $2; do patch -s -p1 -d $1 < $$patch || exit 1; done
+endef
+
 $(ECO_DESIGN): $(ECO_DIR)/sources.sha
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp --parents $(ECO_COPIED) $(ECO_SOURCES)
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	$(call patched_copy,$(ECO_SOURCES),$(ECO_PATCHES))
 	$(PYTHON) eco/design_json.py $(ECO_SOURCES)/design.json $(ECO_SOURCES) > $@
 
 # PATCHED SYNTHESIS
@@ -121,14 +126,16 @@ ECO_SIGNOFF_RUN = signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES)
 # unless a release run's folder is named.
 ECO_RUN_DIR ?= $(BUILD)/signoff/$(ECO_NAME)
 ECO_PARASITICS = $(ECO_RUN_DIR)/parasitics
-ECO_CHECK_VARS = CHECKS_DIR=$(ECO_DIR)/checks SIGNOFF_OUT=$(ECO_DIR)/checks \
+ECO_CHECKS_DIR ?= $(ECO_DIR)/checks
+ECO_VIEWS_DIR ?= $(ECO_DIR)/views
+ECO_CHECK_VARS = CHECKS_DIR=$(ECO_CHECKS_DIR) SIGNOFF_OUT=$(ECO_CHECKS_DIR) \
 	SCAN_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v FOUR_STATE_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v \
 	CHECK_RTL="$(ECO_RTL_FILES)" SCHEDULE_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def SCHEDULE_SPEF=$(ECO_PARASITICS) \
 	HOLD_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def HOLD_BUFFERS_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def \
 	HOLD_BUFFERS_SPEF=$(ECO_PARASITICS)/fast_1p32V_m40C.spef OUTLINE_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def \
 	OUTLINE_NETLIST=$(ECO_SYNTH_NETLIST) PLACED_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def \
-	VIEW_SOURCE=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_DIR)/views \
-	SIGNOFF_PARASITICS=$(ECO_PARASITICS) LIBERTY_VIEWS_DIR=$(ECO_DIR)/views \
+	VIEW_SOURCE=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	SIGNOFF_PARASITICS=$(ECO_PARASITICS) LIBERTY_VIEWS_DIR=$(ECO_VIEWS_DIR) \
 	LIBERTY_NETLIST=$(ECO_RUN_DIR)/layout/final.v LIBERTY_PARASITICS=$(ECO_PARASITICS)
 
 .PHONY: eco-signoff eco-checks eco-signoff-bench eco-extra-rules
