@@ -303,6 +303,26 @@ below.
 * Setup keeps +0.138 ns at slow (a parity macro's read into its register) and hold +0.100 ns at fast, in the
   grade's whole run.
 
+Reference corrections (release 1.3)
+-----------------------------------
+
+Release 1.3 keeps the RTL and the layout of release 1.2: its GDS, DEF, LEF, netlist, parasitics, Liberty views and
+SDC are those files unchanged, and nothing changes for the chip. It corrects the bench's reference model and the
+specification where they disagreed with the design (runs/release_1_3_causes.rst), so firmware written from the
+earlier text must follow these rules, which the design has always had:
+
+* A sector whose re-read ends with a CRC or length error, after an earlier good copy was accumulated into the
+  current band, records status 3 with band_member 1. P and Q hold that copy once, and firmware does not read the
+  sector again for the band.
+* A member that ends bad after it was accumulated holds its slot for a cancel pass of about 520 cycles, and the next
+  member waits for it. While members keep ending bad, members arrive at about half the usual rate.
+* The core carries out a register access two or three clk_core cycles after the APB request, about ten cycles before
+  the transfer completes. A read returns the value of that cycle, so a read that crosses a band switch may still
+  show the old band, and an event from that cycle on keeps its IRQ_PENDING bit set against a write of 1 in the same
+  transfer. A bit still set after its clear is therefore a new event, not a failed write.
+
+``make reference-handoff`` writes the release's hand-off into ``build/reference/handoff`` from its last whole run.
+
 Deviations
 ----------
 

@@ -261,11 +261,11 @@ transfer has one of the outcomes below. Counters are 16 bits and wrap.
      - COUNT_SECTORS_GOOD
      - none
    * - CRC error, 512 beats
-     - Entry with status 3, slot freed, cancel pass if it was accumulated
+     - Entry with status 3, slot freed, or held for the cancel pass if it was accumulated
      - COUNT_CRC_ERRORS
      - crc_error
    * - short or long sector
-     - Entry with status 3 and length_error, slot freed, cancel pass if it was accumulated
+     - Entry with status 3 and length_error, slot freed, or held for the cancel pass if it was accumulated
      - COUNT_LENGTH_ERRORS
      - length_error
    * - retry-pending notice
@@ -290,6 +290,11 @@ transfer has one of the outcomes below. Counters are 16 bits and wrap.
      - band_switched
 
 A sector with both a length and a CRC error counts as a length error only.
+
+A member that ended bad after it was accumulated is removed from P and Q by a cancel pass of about 520 cycles, whose
+cycles the specification gives (section Parity engine). The next member waits for it at its start, with ``dec_ready``
+low once the skid buffer is full, while sectors that are not members go on. While members keep ending bad, members
+therefore arrive at about half the rate, and the rate of 512 cycles per sector holds for good sectors only.
 
 The decoder keeps at most INFLIGHT_DEPTH - 1 retries outstanding (81 at the default depth of 82). A retry notice for a
 tag that has no entry is accepted only while two entries are free, so with 81 retries outstanding and no sector open,
@@ -498,8 +503,12 @@ writes to read-only registers. Unused bits read 0. All registers live in the cor
 
 Notes on the registers:
 
-* An event in the same cycle as a write of 1 to its IRQ_PENDING bit leaves the bit set. format_done is set at the last
-  word of every formatter transfer and init_done at the end of the sweep.
+* The core carries out an access in one clk_core cycle, two or three cycles after the bridge's request register
+  rises and about ten cycles before the transfer completes (specification, section APB bridge). A read returns the
+  register's value in that cycle, and a write takes effect from it. An event in that cycle or later, while the
+  transfer is still open, leaves its IRQ_PENDING bit set against a write of 1, and a read that crosses a change (a
+  band switch, for example) may return the old value. format_done is set at the last word of every formatter
+  transfer and init_done at the end of the sweep.
 * A WINDOW write while a move is pending replaces the pending track. The move takes effect once ingress is idle, as
   the specification states under Bands and the window, and window_move_pending clears then.
 * A rewrite waits for a place in the format queue that no pass has reserved, and then enters the lookup pipeline in a
@@ -693,7 +702,9 @@ Lookups follow the table above. Until the re-read ends, the older copy answers h
 When the re-read ends good, the older copy's slot is freed, or made STALE if pinned, and hits from then on return the
 new copy. When it ends bad, the entry records the error, lookups answer failed and the older copy can no longer be
 reached. Its slot leaves by eviction, or is freed when a later copy ends good. A band member whose accumulated bit is
-set is stored and recorded with band_member 1 but not accumulated again.
+set is stored and recorded with band_member 1 but not accumulated again. A re-read of such a sector that ends bad
+records status 3 with band_member 1, because P and Q still hold the earlier good copy once. Firmware so never reads it
+again for the band, and may rebuild it from P and Q if it cannot be read again.
 
 A re-read may follow its own sector directly, with its first beat in L+1. It takes an in-flight entry of its own,
 so every lookup from r = s+1 of the first copy to r = L+2 of the second answers pending, with no gap between the two,
@@ -775,7 +786,8 @@ Member during a snapshot
 
 A member that starts while a flush is pending or running waits, with ``dec_ready`` low, until the pass has ended,
 and is then accumulated onto the zeros written behind it. After a band switch, the next member waits only while the
-pass still writes zeros after a short switching member. Once the switching member has supplied word 511, the next
+pass still writes zeros after a short switching member. Such a member ends with a length error, so the next member
+then also waits for its cancel pass, about 530 cycles from the short member's last beat in all. Once the switching member has supplied word 511, the next
 member starts without a bubble. A new switching member waits until the pass has ended. Sectors that are not members
 go on during any pass.
 
@@ -800,12 +812,23 @@ Band closed by a window move
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After a move, sectors of the new track are stored and recorded with band_member 0 and are not accumulated until the
-switch, even where their index lies in the old band. ACCUMULATED keeps the bits of the closed band until that switch.
+switch, even where their index lies in the old band. After a move to the same track, a sector whose index the closed
+band had accumulated is recorded with band_member 1, also when it ends bad, because the closed band's P and Q still
+hold that copy. ACCUMULATED keeps the bits of the closed band until that switch.
 For example, with BAND_NEXT {0, 1}, a good sector {0, 0} switches the band and is accumulated. WINDOW is then written
 with 1 and BAND_NEXT with {0, 0}. A good sector {1, 1} is recorded with band_member 0, and ACCUMULATED0 bit 0 stays 1.
 A good sector {1, 0} then switches the band, and the P and Q with ``fmt_tag`` {0, 0} hold sector {0, 0} alone.
 ACCUMULATED is cleared at that switch, and bit 0 is set again when {1, 0} ends good as the first member of the new
 band.
+
+Sector start against a cancel pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot of a member that ended bad after it was accumulated stays CANCEL, neither a victim nor hittable, until the
+cancel pass ends, and is FREE from the next cycle. A sector start registers its victim candidates in a+1 from the slot
+states at the start of that cycle. A start whose a+1 lies before the FREE cycle evicts another copy, or waits if no
+slot can be taken, and one whose a+1 is the FREE cycle or later takes the freed slot and keeps the other copies. Which
+copy a later lookup finds therefore depends on that cycle, and the bench checks it in both directions.
 
 Return to an earlier track
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

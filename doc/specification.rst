@@ -160,7 +160,9 @@ The directory holds one 48-bit entry per index.
      - Slot number
    * - 6
      - band_member
-     - The sector was accumulated into the band that was current at its completion, or had been already.
+     - P and Q of the band that was current at the sector's completion hold a good copy of the index: this sector
+       was accumulated, or an earlier good copy had been. A sector that was deferred or cancelled, or lies outside
+       the current band or its track, records 0.
    * - 14:7
      - track
      - Track of the tag
@@ -186,9 +188,12 @@ Every update is one masked write. There is no read-modify-write anywhere.
      - Bits 25:0: valid 1, status from ``dec_status``, slot_valid 1, slot, band_member, track, length_error 0,
        beat_count 512
    * - CRC error
-     - Bits 25:0: valid 1, status 3, slot_valid 0, slot 0, band_member 0, track, length_error 0, beat_count 512
+     - Bits 25:0: valid 1, status 3, slot_valid 0, slot 0, band_member as for a good sector that is not a member
+       (1 when an earlier good copy of the index was accumulated into the current band), track, length_error 0,
+       beat_count 512
    * - length error
-     - Bits 25:0: valid 1, status 3, slot_valid 0, slot 0, band_member 0, track, length_error 1, beat_count
+     - Bits 25:0: valid 1, status 3, slot_valid 0, slot 0, band_member as for a CRC error, track, length_error 1,
+       beat_count
    * - failed notice
      - Bits 25:0: valid 1, status 2, slot_valid 0, slot 0, band_member 0, track, length_error 0, beat_count 0
    * - retry-pending notice
@@ -467,10 +472,18 @@ A pass with a snapshot reserves two places of the format queue when it starts an
 rewrite takes only a place that is free and not reserved, otherwise it waits. So the P and Q of a pass always find
 their places, even when ``fmt_ready`` is held low for the whole pass.
 
-A cancel pass follows an accumulated member that ended with a CRC or length error. Once the accumulate pipeline and
-any snapshot pass are empty, it reads the accumulated words (0 up to the smaller of the beat count and 512, less one)
-from the member's slot and accumulates them again with the same k, which removes the member from P and Q. The slot is
-then freed. A cancel takes up to about 520 cycles.
+A cancel pass follows an accumulated member that ended with a CRC or length error. The member records
+band_member 0. Once the accumulate pipeline is empty and any pass has ended, with or without a snapshot, the cancel
+pass reads the accumulated words (0 up to the smaller of the beat count and 512, less one) from the member's slot and
+accumulates them again with the same k, which removes the member from P and Q. The slot is then freed.
+
+The cycles of a cancel pass are fixed. With the member's update presented in cycle u, the pass starts in u+1, but not
+before four cycles after the member's last accumulated word was given to the parity engine, and not before the
+cycle after a pass ends. It ends (``cancel_done``) eight cycles after its start plus one cycle for each word, so 520
+cycles for a whole sector, and the slot is FREE from the next cycle. A member start waiting for the pass, and a
+sector start that finds the slot FREE, follow from that cycle. Behind a short switching member the pass first writes
+the missing zero words, one a cycle from the member's last beat, so decoder gaps inside the member move the cancel
+pass too.
 
 Hit and format egress
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1877,7 +1890,9 @@ first hit word at 7 cycles after the lookup (the goal allows 8). INFLIGHT_DEPTH 
        multiplexer and its registers go. The snapshot copy loads from the read registers, so its writes and
        ``pass_done`` keep their cycle. ``words_in_flight`` covers stage 4, so ``cancel_done`` and
        ``pipeline_empty`` come one cycle later. The power of the cancel coefficient is looked up once when the
-       cancel starts.
+       cancel starts. Measured with the bench of release 1.3 over 200 random runs, a cancel pass ends one cycle
+       (65 of 442 passes) or two cycles (377) after the cycle that section Parity engine gives, so the cycles of
+       the grade's cancel pass are not yet stated. The next release of the grade states them.
    * - slot bank
      - The last stage of the read return is a registered one-hot select with the valid folded in, so
        ``read_data`` is an AND-OR from flops and zero when not valid. Read latency is unchanged.
