@@ -487,3 +487,65 @@ result is in runs/fast_closure.rst, and every fix below was made before the layo
      - minor
      - The bench is locked. Listed as open.
      - none
+
+Review of the reference corrections of release 1.3
+--------------------------------------------------
+
+The random run of the bench failed on some seeds in every release. Each kind was traced to the first cycle in which
+the design and the reference model part, and every one was decided against the model or a check of the bench
+(runs/release_1_3_causes.rst). The traces, the decisions against the specification and the corrected model and bench
+were read against the requirements by a reviewer who did not write them, before the release's sign-off run. The
+reviewer ran the corrected bench in the project's build and in sign-off's build, tried two RTL mutants, and found
+three serious and three minor faults. F9 of the review above is closed by this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The first correction of IRQ_PENDING left a bit open for any event between the access phase and the end of
+       the transfer and took it from the next read. An RTL mutant that masks events for eight cycles after the
+       write lost 9 of 20 events in ``irq_clear_race`` and passed.
+     - serious
+     - In the project's build the model takes the core's access cycle from the bridge and decides every bit
+       exactly. In sign-off's build a bit stays open only for an event in the two candidate cycles of the
+       specification, section APB bridge.
+     - irq_clear_race, checked at every offset, in both builds
+   * - R2
+     - The interface specification said "slot freed" for a bad member that was accumulated, and gave neither the
+       victim of a start during its cancel pass nor the wait of the next member, although both show at the ports.
+     - serious
+     - The decoder stream table and a new section, Sector start against a cancel pass, give both, and the rate of
+       members while members keep ending bad.
+     - cancel_victim, swept from two cycles before to two after the FREE cycle, in both builds
+   * - R3
+     - The specification calls the cycles of a cancel pass fixed, but on release 2.1 the pass ends one or two
+       cycles later, so the corrected model fails there.
+     - serious
+     - The speed grade section gives the measured spread and leaves the grade's rule to its next release. The 2.1
+       copy keeps its released bench and stays open in the regression.
+     - fast-regress, open
+   * - R4
+     - Every register read was matched against any value of the whole transfer, not that of the core's access
+       cycle.
+     - minor
+     - As R1, for every read.
+     - band_read_race and the regression, in both builds
+   * - R5
+     - A stale comment in cancel_victim, and the traces of kinds A to D were taken with the simulator's seed held at
+       1, not in the regression's form.
+     - minor
+     - The comment follows the model. The run record gives both seed forms, and every failing seed of the
+       regression passes after the correction.
+     - regression on the 1.3 copy
+   * - R6
+     - After a window move to the same track the design and the model record band_member 1 for an index that the
+       closed band accumulated, while the interface specification said 0 for every sector after a move.
+     - minor
+     - The interface specification, section Band closed by a window move, gives the same-track case.
+     - reread_error with a move to the same track
