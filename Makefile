@@ -21,6 +21,7 @@ include tools/tools.mk
 -include signoff/signoff.mk
 -include signoff/handoff.mk
 -include eco/eco.mk
+-include eco/reference.mk
 -include compact/compact.mk
 -include fast/fast.mk
 

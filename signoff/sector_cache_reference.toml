@@ -1,0 +1,47 @@
+# Release 1.3: the bench's reference model and checks corrected after those of release 1.2. The RTL is release 1.2's,
+# so the layout is a copy of the changed layout of release 1.2, the reference of equivalence is the change's
+# synthesis, and the copy brings only its bench and model.
+name = "sector_cache_reference"
+include = ["signoff/sector_cache.limits.toml", "signoff/sector_cache_modes.toml", "signoff/sector_cache_rules.toml", "signoff/power_feed.toml"]
+design = "build/reference/design.json"
+
+[files]
+synth = "build/eco/synth/sector_cache.v"
+def = "build/reference/final/sector_cache.def"
+gds = "build/reference/final/sector_cache.gds"
+
+# The kit's extra rules run in a run of their own on the same GDS (sector_cache_hit_disable_extra_rules.toml).
+[decks]
+extra_rules = false
+
+# UNCHANGED LAYOUT
+# No cell, wire or via differs from the changed layout of release 1.2.
+[frozen]
+start = "build/eco/final/sector_cache.def"
+keep = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["Cont", "Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+[[goal]]
+figure = "cells_added"
+min = 0
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+min = 0
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+min = 0
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+min = 0
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 0
+max = 0
