@@ -42,13 +42,16 @@ reference-signoff-bench: $(REFERENCE_DESIGN)
 
 # LAYOUT
 # The changed layout of release 1.2, copied as it stands into this
-# release's folder, where the frozen check compares it with its start.
+# release's folder and checked against the DEF of release 1.2. The
+# sign-off's frozen check compares it with the base layers of release 1.1,
+# as for release 1.2.
 REFERENCE_FINAL_DIR := $(REFERENCE_DIR)/final
 REFERENCE_LAYOUT := $(addprefix $(DESIGN),.def .gds .odb .v .spef)
 
 reference-layout: eco-gds
 	@mkdir -p $(REFERENCE_FINAL_DIR)
 	cp $(addprefix $(ECO_FINAL_DIR)/,$(REFERENCE_LAYOUT)) $(REFERENCE_FINAL_DIR)/
+	@sha256sum --quiet -c eco/reference_layout.sha256 || { echo "the layout is not the changed layout of release 1.2"; exit 1; }
 
 # SIGN-OFF
 # The command on the release's configuration, then the change's equivalence

@@ -336,3 +336,28 @@ Not checked
 * The four-state simulator ran only the marked subset (30 random, 10 lookups and 4 seeds of every other run).
 * Sign-off builds the bench without REGISTER_CHECKS. That build was not run over the seeds.
 * Only the 1.2 copy ran the CI set, and the regression has not run in CI.
+
+After the corrections (release 1.3)
+-----------------------------------
+
+Every kind above was a fault of the bench's reference model or of a bench check (``runs/release_1_3_causes.rst``),
+and ``eco/reference.patch`` corrects them after the patches of release 1.2. The copy of release 1.3 holds the RTL of
+release 1.2 with that bench. Its regression adds the five directed runs of the patch (reread_error, cancel_victim,
+short_switch, irq_clear_race, band_read_race), which take the seeds of the ``*`` lines.
+
+==================================================  ===========  =====================  =================
+Copy and build                                      Command      Runs                   Result
+==================================================  ===========  =====================  =================
+release 1.3, project build, at commit a7c9b3c       see below    800 (16 runs)          800 passed
+release 1.3, build without REGISTER_CHECKS          see below    800                    800 passed
+==================================================  ===========  =====================  =================
+
+The first row is ``make reference-regress THREADS=6`` in the home at commit 34176e8, whose patch is that of a7c9b3c
+(2 min 55 s). The second is the same copy's ``make regress TB_DEFINES=`` on the patch's working copy, the form that
+sign-off builds. The random run passes all 300 seeds in both, so every seed that failed above now passes.
+
+The copies of releases 1.1, 1.2 and 2.0 keep their released benches and their counts above. The RTL of release 2.0
+is that of release 1.2, so the bench of release 1.3 stands for it too, and release 2.0 stays listed open until a
+release of the derivative carries the corrected bench. The copy of release 2.1 fails with the corrected bench, since
+its cancel pass ends one or two cycles after the cycle that the model works out (section Release 2.1 copy of the
+causes record); it too stays open.
