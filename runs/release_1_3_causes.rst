@@ -137,9 +137,12 @@ The copy of release 2.1 fails on 27 of 300 seeds at 7.50 ns, in kinds A, B, C, D
 that of release 1.2 and its ingress builds band_member in the same way, so A is the same model fault. With the
 corrected model its cancel passes end one cycle (65 of 442 over bench seeds 1 to 200) or two cycles (377) after the
 computed cycle, because ``words_in_flight`` covers the fourth accumulate stage that release 2.1 added (specification,
-section Speed grade), so the exact check fails there. The next release of the derivative needs the cancel rule of
-its own pipeline in the specification and the model. We did not build the corrected bench into the 2.0 or 2.1
-levels.
+section Speed grade), so the exact check fails there. The copy of release 2.1 with ``eco/reference.patch`` applied
+(``make regress`` with CORE_PERIOD_NS=7.5, at commit 34176e8) passed 341 of its 800 runs: 435 failures are a cancel
+pass that has not ended in the computed cycle, and the 24 runs of band_read_race fail because the grade's register
+read takes its value one cycle later (specification, section Speed grade, control registers). The next release of
+the derivative needs the grade's cancel and register-read cycles in the specification and the model. We did not
+build the corrected bench into the 2.0 or 2.1 levels.
 
 What was not done
 -----------------

@@ -87,3 +87,25 @@ sector_cache_hit_disable,setup_slack_ns,0.318197
 sector_cache_hit_disable,synth_cells,28559
 sector_cache_hit_disable,timed_endpoints,39715
 sector_cache_hit_disable,wire_length_um,3.27768e+06
+sector_cache_reference,bench_core_reset_ready_cycles,259
+sector_cache_reference,bench_cycles,9155
+sector_cache_reference,bench_format_cycles_per_sector,512
+sector_cache_reference,bench_hit_cycles_per_sector,512
+sector_cache_reference,bench_ingress_cycles_per_sector,512
+sector_cache_reference,bench_lookup_first_word_cycles,7
+sector_cache_reference,bench_workload_end_ns,76611
+sector_cache_reference,bench_workload_start_ns,2786
+sector_cache_reference,cell_area_um2,652903
+sector_cache_reference,core_area_um2,3.3305e+06
+sector_cache_reference,die_area_um2,3.41102e+06
+sector_cache_reference,die_aspect_ratio,1.39284
+sector_cache_reference,excepted_endpoints,176
+sector_cache_reference,exceptions,16
+sector_cache_reference,hold_slack_ns,0.109677
+sector_cache_reference,max_delays_ns,8
+sector_cache_reference,period_ns,8.47
+sector_cache_reference,power_mw,55.1557
+sector_cache_reference,setup_slack_ns,0.318197
+sector_cache_reference,synth_cells,28559
+sector_cache_reference,timed_endpoints,39715
+sector_cache_reference,wire_length_um,3.27768e+06
