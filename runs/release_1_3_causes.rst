@@ -149,5 +149,6 @@ What was not done
 
 * The kinds were traced on the 1.2 copy. On the block (``rtl/``) the same seeds fail with the same messages, and we
   did not trace them again.
-* The protocol models of the specification were not run again: the corrections change the specification's text on
-  the cancel pass and the APB access cycle, not a rule that the models hold.
+* The corrections change the specification's text on the cancel pass and the APB access cycle, not a rule that the
+  protocol models hold. ``make model`` at commit a1a74a6 ran both again: no error found in either (the lookup
+  pipeline's 3,894,476 states in 197 s).

@@ -14,6 +14,9 @@ from the media without moving the window, as a metal-only change on the layout o
 compact derivative for the next SoC floorplan: the function of release 1.2 taken through the whole flow on an
 outline of 2.80 mm², 18% smaller, as a new hard macro rather than a drop-in replacement for release 1.x. Release 2.1
 is the 133 MHz speed grade of the derivative: clk_core at 7.50 ns at slow on the same outline, pins and function.
+Release 1.3 keeps the RTL and layout of release 1.2 and corrects the bench's reference model and the specification,
+after a seed regression of the bench found every release's random run failing on some seeds and each failure was
+traced to the model, not the design.
 
 ![Routed layout of release 2.1](doc/images/sector_cache_fast.png)
 
@@ -33,6 +36,7 @@ again. The layouts of releases 1.1, 1.2 and 2.0 are shown in their own sections 
 | 1.2 | dcbaa69 | 1.1 level and change: SIGNOFF PASS in a clean checkout; change's release run SIGNOFF PASS, 31 checks; loop_capture margin open | `runs/signoff_release_1_2.rst` |
 | 2.0 | 8354b79 | derivative: SIGNOFF PASS in a clean checkout, 29 checks; release run SIGNOFF PASS, 30 checks; every project check passes | `runs/signoff_release_2_0.rst` |
 | 2.1 | cce721b | speed grade: SIGNOFF PASS in a clean checkout, 29 checks; release run SIGNOFF PASS, 30 checks; loop_capture margin open | `runs/signoff_release_2_1.rst` |
+| 1.3 | a1a74a6 | release 1.2's layout with the corrected bench: SIGNOFF PASS in a clean checkout, 30 checks; release run SIGNOFF PASS, 31 checks; loop_capture margin of 1.2 open | `runs/signoff_release_1_3.rst` |
 
 Releases are named by commit; the repository holds no tags. To rebuild a release, clone the repository, check out
 its commit and run `make signoff` (or `make gds` for the layout alone) with an empty `build/`.
@@ -53,6 +57,12 @@ its commit and run `make signoff` (or `make gds` for the layout alone) with an e
   clk_core at 7.50 ns (`CORE_PERIOD_NS`), then runs the sign-off command on `signoff/sector_cache_fast.toml` and the
   project's own checks. `make fast-handoff` writes its hand-off. Releases 1.1, 1.2 and 2.0 still build as released
   from this commit (see Status).
+
+- Release 1.3: at commit a1a74a6, `make reference-signoff` builds the 1.1 level and the change of release 1.2 as
+  above, copies the changed layout into `build/reference/final` and checks it against the DEF of release 1.2, applies
+  `eco/reference.patch` after the patches of release 1.2 to a copy under `build/reference`, and runs the sign-off
+  command on `signoff/sector_cache_reference.toml` with the equivalence proof and the project's checks.
+  `make reference-regress` runs the seed regression on that copy, and `make reference-handoff` writes its hand-off.
 
 Release 1.0 was rebuilt so with the installed tools in a fresh clone of 22a7058 (`make gds THREADS=4`): its routed
 DEF is the same file, byte for byte, as the one of its hand-off, and its GDS holds the same geometry.
@@ -113,6 +123,51 @@ Both tables are files of the derivative's hand-off (`clock_schedule.rst`, `hold_
 project's checks.
 
 ## Status
+
+Release 1.3 is commit a1a74a6. In the project's home, `make reference-signoff SIGNOFF_FLAGS=--record` ended
+**SIGNOFF PASS** (30 checks; record not applicable while writing its rows) on the copy of the 1.2 layout with the
+corrected bench, with the frozen check and the change's goals passing against the base layers of release 1.1, the
+layout's netlist EQUIVALENT to the RTL, and every project check as for release 1.2: floorplan 49 of 49, scan shift
+on all eight chains, four-state 12 and 12, hold share and hold buffers by class, outline 5 of 5, Liberty views 72 of
+72, and the clock schedule's loop_capture guard missed by 3 ps at fast, the row that release 1.2 already has in
+`signoff/pending`. In a clean checkout of a1a74a6, `make reference-signoff THREADS=8`
+rebuilt the 1.1 layout and the 1.2 change byte for byte (DEF sha256 30db0b1f... and 80008239...) and ended
+**SIGNOFF PASS** with 30 checks (lock not applicable outside the home) and the same project checks, in 39 min from
+an empty build. A release run (`--release`) in the home ended **SIGNOFF PASS** with 31 checks, lock and record
+included (28 min), and `make reference-handoff` wrote the 16-file hand-off with a manifest of a1a74a6 (clean) naming
+that run. Release 1.3 is therefore **signed off**, with release 1.2's loop_capture guard open. The seed regression passes 800 of 800 runs on the release's copy, in the project's
+build and without the register checks, where every earlier release copy failed on 27 to 35 random seeds of 300
+(section Release 1.3). The releases 2.0 and 2.1, rebuilt from commits 34176e8 and 9c7e485 with their DEFs byte for
+byte (sha256 fdec57b1... and ba677f4e...), keep their released benches and stay open in the regression.
+
+Closed with release 1.3:
+- The seed regression (`make regress` and the levels' targets), its counts before any change on the copies of
+  releases 1.1, 1.2, 2.0 and 2.1, and its CI subset on the release's copy.
+- The seven kinds of random-run failure, each traced to its first divergence and decided against the
+  specification: all in the reference model or a bench check, none in the RTL (`runs/release_1_3_causes.rst`),
+  with a directed run for each that failed on the earlier model, and the specification corrected where it
+  disagreed with itself or was silent.
+- The review of the corrections (design review, Review of the reference corrections of release 1.3): three serious
+  and three minor findings, each fixed with its test. Review finding F9 of release 2.1 is closed for releases 1.x.
+- The change script of release 1.2 split into shared parts (`eco/change_start.tcl`, `change_claim.tcl`,
+  `change_finish.tcl`) for a later change on the same layout; the 1.2 DEF rebuilds byte for byte from it.
+
+Open with release 1.3:
+- **Releases 2.0 and 2.1 in the regression.** Their released benches fail on 35 and 27 random seeds of 300. The RTL of
+  2.0 is that of release 1.2, so the corrected bench holds for it, but no release of the derivative carries it yet.
+  On 2.1 the corrected bench fails 459 of 800 runs: its cancel pass ends one or two cycles after the cycle that the
+  specification gives for the block, and its register read one cycle later (specification, section Speed grade).
+  The next release of the derivative needs both cycles stated and the model to follow them.
+- In sign-off's build, which cannot see the core's access cycle, the first APB transfer after a pclk or core reset
+  is matched over the cycles up to its completion, not the two candidate cycles (tb/README.rst, Register access
+  cycle). The project's build is exact there.
+- The model takes the cycle in which four interrupt sources reach IRQ_PENDING from the design; the specification
+  gives only that they take effect at the end of their deciding cycle.
+- Mutant 90 survives as in release 1.2, and the bench's mutants took 23 minutes with the new runs, so CI runs the
+  release copy's bench without them and the whole runs judge them.
+- Carried from release 1.2: the loop_capture margin (`signoff/pending`), the CONTROL flop on no scan chain, no ATPG,
+  the SRAM fast views at -55 C and the two-port macro without a named Liberty view, no density rules, the reset
+  bound in the Liberty view, and the duplicated egress and protocol-model code.
 
 Release 2.1 is commit cce721b. In the project's home, `make fast-signoff SIGNOFF_FLAGS=--record` at that commit
 ended **SIGNOFF PASS** (29 checks; record not applicable while writing its rows) with setup +0.138 ns and hold
@@ -191,6 +246,79 @@ Open:
 - The reset inputs' bound reads too optimistic from the Liberty view at slow, which a Liberty arc cannot express;
   the integration notes tell the chip not to read that bound from the view.
 - Duplicated code between the two egress units and between the two protocol models is not refactored.
+
+## Release 1.3
+
+Release 1.3 corrects the bench's reference model and checks, which had judged every earlier release on one seed of
+the random run. The seed regression (`make regress`, `runs/seed_regression.rst`) found the random run failing on 27
+to 35 of 300 seeds of every release copy, in seven kinds. Each was traced to the first cycle in which the design and
+the model part (`runs/release_1_3_causes.rst`), and each was a fault of the model or of a check of the bench: the
+RTL followed the specification every time. Release 1.3 therefore keeps the RTL of release 1.2 and its layout, byte
+for byte, and is the patch `eco/reference.patch` after those of release 1.2 with the corrected specification.
+Against release 1.2 (commit dcbaa69):
+
+| Kind | Symptom | Failing seeds before (regression form) | Cause | Side | Fix | Directed case |
+|---|---|---|---|---|---|---|
+| A | a status-3 entry holds band_member 1, model expects 0 | 14 of 300 (7, 13, 22, 41, 65, ...) | a bad re-read of an index whose earlier good copy P and Q hold; the specification's write table disagreed with the field's definition | model and specification | band_member as for a good non-member (1 here); write table corrected | reread_error |
+| B | an entry holds another slot | 105, 218, 296 | the model freed a cancel slot up to 40 cycles after the design, so a start took another victim | model | the cancel pass's cycles worked out from the specification, which now states them | cancel_victim, swept across the FREE cycle |
+| C | a lookup hits where the model expects a miss, then "hit data of another tag" | 10 of 300 (11, 20, 33, 51, ...) | as B: the design kept a copy that the model had evicted; every hit carried the data of the tag looked up | model | as B | cancel_victim |
+| D | `dec_ready` low with no stall pending | 90 (1.2 copy) | the model counted the pass behind a short switching member from its first beat, ignoring decoder gaps | model and stall check | as B | short_switch |
+| E | IRQ_PENDING bit set where the model has it clear | 74, 140, 152, 203, 286 | the model cleared at the transfer's completion; the core clears in its access cycle, and a later event stays set | model | the access cycle, exact in the project's build, its two candidates in sign-off's | irq_clear_race |
+| F | BAND_CURRENT reads 0 early | 48 | the read's value is that of the core's access cycle, not of completion | bench check | as E | band_read_race |
+| G | a lookup answers failed where the model expects pending | 99 | as D | model | as B | short_switch |
+
+- Spares claimed: none. Nets changed: none. Masks to remake: none; the GDS is that of release 1.2.
+- The sign-off configuration `signoff/sector_cache_reference.toml` names a copy of the changed layout of release 1.2,
+  which `make reference-layout` checks against the DEF of release 1.2 (sha256 80008239...). Its frozen table and
+  goals are those of release 1.2, against the base layers of release 1.1, because the frozen check refuses a start
+  that is the final layout itself.
+- The specification gains the cycles of a cancel pass and band_member of a bad re-read; the interface specification
+  the core's access cycle for reads and IRQ_PENDING clears, the slot held by a cancel pass and the victim of a start
+  against it, the next member's wait, and band_member after a move to the same track. Firmware notes are in the
+  integration notes, section Reference corrections.
+- The design review (Review of the reference corrections of release 1.3) found three serious and three minor faults
+  in the first corrections; each is fixed, with the test that covers it.
+- No picture of a change: no cell or wire differs from release 1.2, whose picture and close view are in the section
+  Release 1.2.
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Setup slack (slow) | +0.318 ns | +0.318 ns |
+| Hold slack (fast) | +0.110 ns | +0.110 ns |
+| sram_clock offset, slow and fast (mean) | -0.316, -0.179 ns | -0.316, -0.179 ns |
+| sram_clock margin, slow and fast | 47, 43 ps | 47, 43 ps |
+| loop_capture offset, slow and fast (mean) | +0.348, +0.146 ns | +0.348, +0.146 ns |
+| loop_capture margin, slow and fast | 27, 22 ps | 27, 22 ps |
+| Insertion delay, skew at slow | 2.165, 0.291 ns | 2.165, 0.291 ns |
+| Hold buffers | 973, 1.72% | 973, 1.72% |
+| Cell area | 652,903 um² | 652,903 um² (the same layout) |
+| Power | 55.16 mW | 55.16 mW |
+| DRC with the kit's extra rules | 0 markers from 862 rules | the same GDS: 0 errors from the maximal rule set (`make eco-extra-rules`, home, 95 min on one core); the other decks still running at this commit |
+| Mutants, all and control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (mutant 90 survives, as before) |
+| Coverage, lines and branches | 99.64%, 98.66% | 99.64%, 98.66% |
+| Bench runs | 12 | 17 (reread_error, cancel_victim, short_switch, irq_clear_race, band_read_race) |
+| Random run over 300 seeds (seed regression) | 265 passed | 300 passed |
+| Registers | 5,381 | 5,381 |
+
+Figures of release 1.3 are from `make reference-signoff SIGNOFF_FLAGS=--record THREADS=8` in the home at commit
+9c7e485 (the flow inputs of commit a1a74a6, which adds the recorded rows), recorded in `runs/signoff_release_1_3.rst`
+with an excerpt of the report in `runs/signoff_report_reference.txt`. The release 1.2 column is that of its
+release record.
+
+The seed regression on every release copy, random run over 300 seeds and every other run over 20 (or 100 for
+lookups), two-state with a four-state subset:
+
+| Copy | Period | Random passed | Other runs | State |
+|---|---|---|---|---|
+| 1.1 (`rtl/`, its released bench) | 8.47 ns | 266 of 300 | all pass | released bench kept; its RTL less CONTROL is judged by 1.3 |
+| 1.2 (its released bench) | 8.47 ns | 265 of 300 | all pass | released bench kept; superseded by 1.3 |
+| 1.3 (RTL of 1.2, corrected bench) | 8.47 ns | 300 of 300 | all pass, 800 of 800 runs, also without the register checks | closed |
+| 2.0 (its released bench) | 8.47 ns | 265 of 300 | all pass | **open** until a release of the derivative carries the corrected bench; its RTL is 1.2's |
+| 2.1 (its released bench) | 7.50 ns | 273 of 300 | all pass | **open**; with the corrected bench 341 of 800 runs pass, because its cancel pass and register read end one or two cycles later |
+
+Counts before the correction are from `runs/seed_regression.rst` at commit 84954dc; the 1.3 count is from `make
+reference-regress THREADS=6` in the home at commit 34176e8, and the 2.1 count with the corrected bench from its
+copy's regression at the same commit (`runs/release_1_3_causes.rst`).
 
 ## Release 2.1
 
@@ -490,17 +618,21 @@ The worst setup path now runs from the P high parity macro's read data into `u_p
 
 ## Building and testing
 
-The test command is `make ci` (`.ci/run` calls it): the bench on the RTL with its mutants, the same on the patched
-copy of version 1.2 (`--only lock,design,bench,mutants` of the change's configuration), the flow through placement,
-the equivalence proof of the placed netlist, the early sign-off of the placed layout and the floorplan check with
-its self-tests; then, for the derivative of release 2.0, its lock, design and bench, its flow through placement,
-its early sign-off and its floorplan check with the self-test. It took 11 min 27 s in a fresh clone of commit 8354b79
-with an empty HOME, sharing the machine with a whole run: 14 passed, 0 failed.
+The test command is `make ci` (`.ci/run` calls it): the bench on the RTL with its coverage and mutants; the lock,
+design and bench of release 1.3's copy (`--only lock,design,bench` of its configuration) and the CI subset of its
+seed regression (50 random seeds, 10 of lookups and 3 of every other run); the flow through placement, the
+equivalence proof of the placed netlist, the early sign-off of the placed layout and the floorplan check with its
+self-tests; then, for the derivative of release 2.0 and the grade of release 2.1, their lock, design and bench, flow
+through placement and early sign-off, and the derivative's floorplan check with its self-test. In a fresh clone of
+commit a1a74a6 with an empty HOME, sharing the machine with a one-core DRC run, it passed 18 of 18 in 23 min 8 s.
+The mutants of release 1.3's copy take over 20 minutes with its new runs, so the whole runs judge them.
 
 | Target | What it does |
 |---|---|
 | `make bench` | every bench run of release 1.1, in two-state and four-state simulation |
 | `make eco-bench` | every bench run of the patched copy (version 1.2) |
+| `make regress`, `eco-regress`, `reference-regress`, `compact-regress`, `fast-regress` | every bench run over the seeds of `tests/cases/regression_seeds.txt` at the level's period, on the block, the copies of releases 1.2 and 1.3, the derivative and the grade (`REGRESS_SET=ci` for the CI subset) |
+| `make reference-signoff`, `reference-handoff` | release 1.3: the sign-off command, equivalence and the project's checks on its copy of the 1.2 layout with the corrected bench, and its hand-off |
 | `make model` | the two protocol models (outside CI, about 6 minutes) |
 | `make synth`, `floorplan`, `place` | synthesis, floorplan with scan flops and power grid, placement with scan chains |
 | `make cts`, `route`, `finish`, `gds` | clock trees with the scheduled groups, routing, schedule trim and ECO route, GDS |
@@ -538,5 +670,5 @@ KLayout merges the GDS, and the protocol models need Debian's `rumur` package.
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and the records of runs that decided something |
 | `tests/cases/` | bad inputs that the project's own checks must reject, and their generators |
-| `eco/` | the metal-only change of version 1.2: RTL and bench patches, change script, make include |
+| `eco/` | the metal-only change of version 1.2: RTL and bench patches, change script and its shared parts, make include; release 1.3's bench patch, make include and layout hash |
 | `compact/` | the derivative of release 2.0: its settings, macro arrangement, study settings and make include |
