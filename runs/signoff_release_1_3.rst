@@ -89,4 +89,5 @@ Extra rules
 
 ``make eco-extra-rules THREADS=1`` in the home ran the kit's extra DRC rules on the GDS that release 1.3 hands off
 (the change's GDS of the 1.2 DEF). Its maximal rule set ended with ``Number of DRC errors for maximum rule set: 0``
-after 5,679 s. The run's front-end and back-end decks were still running when this record was written.
+after 5,679 s, and the whole run ended ``PASS  drc  3 of 3 items passed`` with 862 KLayout rules and 0 markers, in
+2 h 2 min on one core while the other runs shared the machine.

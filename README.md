@@ -293,7 +293,7 @@ Against release 1.2 (commit dcbaa69):
 | Hold buffers | 973, 1.72% | 973, 1.72% |
 | Cell area | 652,903 um² | 652,903 um² (the same layout) |
 | Power | 55.16 mW | 55.16 mW |
-| DRC with the kit's extra rules | 0 markers from 862 rules | the same GDS: 0 errors from the maximal rule set (`make eco-extra-rules`, home, 95 min on one core); the other decks still running at this commit |
+| DRC with the kit's extra rules | 0 markers from 862 rules | 0 markers from 862 rules on the same GDS (`make eco-extra-rules` in the home at commit a1a74a6, 2 h 2 min on one core) |
 | Mutants, all and control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (mutant 90 survives, as before) |
 | Coverage, lines and branches | 99.64%, 98.66% | 99.64%, 98.66% |
 | Bench runs | 12 | 17 (reread_error, cancel_victim, short_switch, irq_clear_race, band_read_race) |
