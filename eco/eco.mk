@@ -56,7 +56,6 @@ eco-regress: $(ECO_DESIGN)
 ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_DB := $(ECO_FINAL_DIR)/$(DESIGN).odb
 ECO_SCRIPT := eco/hit_disable.tcl
-CHANGE_PARTS := eco/change_start.tcl eco/change_claim.tcl eco/change_finish.tcl
 
 .PHONY: eco-layout
 
@@ -68,7 +67,7 @@ ECO_BASE := eco/base_layout.sha256
 
 $(ECO_FINAL_DIR)/inputs.sha: $(FINAL_DB) eco-synth FORCE
 	$(call stamp,$(FINAL_DB) $(FINAL_DIR)/$(DESIGN).spef $(SYNTH_DIR)/registers.tsv $(ECO_DIR)/synth/registers.tsv \
-		$(ECO_BASE) $(ECO_SCRIPT) $(CHANGE_PARTS) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SETTINGS) $(BACKEND_TCL) $(TOOL_FILES))
+		$(ECO_BASE) $(ECO_SCRIPT) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SETTINGS) $(BACKEND_TCL) $(TOOL_FILES))
 
 $(ECO_DB): $(ECO_FINAL_DIR)/inputs.sha
 	rm -f $@

@@ -149,8 +149,6 @@ Closed with release 1.3:
   disagreed with itself or was silent.
 - The review of the corrections (design review, Review of the reference corrections of release 1.3): three serious
   and three minor findings, each fixed with its test. Review finding F9 of release 2.1 is closed for releases 1.x.
-- The change script of release 1.2 split into shared parts (`eco/change_start.tcl`, `change_claim.tcl`,
-  `change_finish.tcl`) for a later change on the same layout; the 1.2 DEF rebuilds byte for byte from it.
 
 Open with release 1.3:
 - **Releases 2.0 and 2.1 in the regression.** Their released benches fail on 35 and 27 random seeds of 300. The RTL of
@@ -670,5 +668,5 @@ KLayout merges the GDS, and the protocol models need Debian's `rumur` package.
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and the records of runs that decided something |
 | `tests/cases/` | bad inputs that the project's own checks must reject, and their generators |
-| `eco/` | the metal-only change of version 1.2: RTL and bench patches, change script and its shared parts, make include; release 1.3's bench patch, make include and layout hash |
+| `eco/` | the metal-only change of version 1.2: RTL and bench patches, change script, make include; release 1.3's bench patch, make include and layout hash |
 | `compact/` | the derivative of release 2.0: its settings, macro arrangement, study settings and make include |
