@@ -509,6 +509,10 @@ Notes on the registers:
   transfer is still open, leaves its IRQ_PENDING bit set against a write of 1, and a read that crosses a change (a
   band switch, for example) may return the old value. format_done is set at the last word of every formatter
   transfer and init_done at the end of the sweep.
+* On the speed grade (releases 2.1 and 2.2) a read returns the register's value in the cycle after the access
+  cycle, so a change made at the end of the access cycle shows in the read. An IRQ_PENDING bit that an event in the
+  access cycle sets is therefore returned by the read. Writes, and so the clearing of IRQ_PENDING bits, keep the
+  access cycle, and ``apb_pready`` comes at the same pclk edge as on the block.
 * A WINDOW write while a move is pending replaces the pending track. The move takes effect once ingress is idle, as
   the specification states under Bands and the window, and window_move_pending clears then.
 * A rewrite waits for a place in the format queue that no pass has reserved, and then enters the lookup pipeline in a

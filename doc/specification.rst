@@ -1682,6 +1682,7 @@ layout keeps every sink inside the guard on the sign-off parasitics: sram_clock 
 loop_capture 32 and 28 ps (runs/signoff_release_2_0.rst). The loop_capture sinks spread over 74 ps at slow and 36 ps
 at fast, against 57 and 42 ps in the block, and the lowest fast offset is +0.128 ns against the block's +0.123 ns,
 so no change to the delay cells was needed. The plan's rule stands for a later layout.
+
 * Insertion delay at most 2.7 ns at slow with the scheduled sinks, skew at most 0.6 ns among the unscheduled flops,
   and hold buffers under 8% of the standard-cell area, split by the block's three classes.
 
@@ -1701,8 +1702,8 @@ Eight chains of 672 or 673 flops, the CONTROL flop among them, stitched by place
 lockup latch where a chain passes between the clk_core and pclk trees. Clock gates take scan_en at their test
 enable, as in the block.
 
-Speed grade (release 2.1)
--------------------------
+Speed grade (releases 2.1 and 2.2)
+----------------------------------
 
 Release 2.1 is the compact derivative with clk_core at 7.50 ns (133 MHz) at the slow corner, on the outline, pins and
 macro arrangement of release 2.0 and with the function of release 1.2. pclk, scan_clk, the modes, the derates and
@@ -1712,6 +1713,12 @@ patch ``fast/rtl.patch`` applied after the patch of release 1.2, and ``fast/sett
 derivative's settings. The constraints, the flow and the project's checks take the period from ``CORE_PERIOD_NS``,
 which the grade sets to 7.5. The bench, its coverage and gate-level runs and the power workload run at 7.50 ns,
 from the period in the copy's design description.
+
+Release 2.2 replaces release 2.1 on the same outline, pins and floorplan. Its copy takes the corrected reference
+model and bench of release 1.3 (``eco/reference.patch``) before the grade's RTL patch, and one more patch of its own,
+``fast/release_2_2.patch``, after it. That patch gives the cancel pass and the flush the block's cycles again and
+gives the bench the grade's register read (Cycle rules, below). Release 2.2 also plans loop_capture at +0.20 ns
+(Clock plan, below).
 
 Timing study
 ~~~~~~~~~~~~
@@ -1847,12 +1854,12 @@ Clock plan
 
 Both groups are kept. Their offsets are made of cells whose delay changes between the corners, and every sink must
 stay within 150 ps of the plan at both corners with 25 ps to spare, so within 0.125 ns. If a group's offset is s at
-slow and r s at fast, with sinks spread by d_s and d_f on the sides that bind, a plan exists only while
+slow and r s at fast, with sinks spread by d_s and d_f on the sides that bind, a plan exists only while::
 
     |s| (1 - r) <= 0.25 - d_s - d_f
 
 On release 2.0's tree sram_clock reached -0.317 ns at slow and -0.186 ns at fast (r = 0.587), with its sinks 28 ps
-and 49 ps from the mean on the binding sides. That bounds |s| at (0.25 - 0.028 - 0.049) / 0.413 = 0.42 ns at slow,
+and 49 ps from the mean on the binding sides. That bounds ``|s|`` at (0.25 - 0.028 - 0.049) / 0.413 = 0.42 ns at slow,
 with a plan of at most -0.32 ns, so the offset can grow by about 0.10 ns at slow at best. loop_capture reached +0.338
 and +0.146 ns (r = 0.432, 30 and 18 ps) and is bounded at (0.25 - 0.030 - 0.018) / 0.568 = 0.36 ns, the +0.25 ns
 that it has now. The 0.8 ns offset limit does not bind either group; the corner ratio does. The grade keeps both plans
@@ -1871,6 +1878,54 @@ alone, the bound would be nearer 0.07 ns.
   and hold buffers under 8% of the standard-cell area, split by the three classes. A later SRAM input or an earlier
   read register changes hold at fast, so both are timed on every layout.
 
+On release 2.1's layout loop_capture reached +0.348 ns at slow and +0.138 ns at fast (r = 0.397), with its sinks
+28 ps above the mean at slow and 16 ps below it at fast, the sides that bind. The bound above then gives
+(0.25 - 0.028 - 0.016) / 0.603 = 0.34 ns at slow, and the plan of +0.25 ns sat at its edge: the sinks ended 24 and
+22 ps inside the window, against the 25 ps guard.
+
+Release 2.2 takes the plan from the paths that cross the group's boundary, on release 2.1's placed layout with ideal
+clocks and on its routed layout with the flow's extraction and propagated clocks, where its sinks stood at +0.348 ns
+at slow (``scripts/schedule_paths.tcl`` on a clean build of release 2.1, through ``make fast-study-schedule`` with
+``SCHEDULE_STUDY_DEF`` naming its placed layout). Setup is at slow, hold at fast, and D and the scan input SCD both count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Registers
+     - Setup in, placed
+     - Setup out, placed
+     - Setup in, routed
+     - Setup out, routed
+     - Hold in, routed
+   * - ``decision_q`` (7)
+     - +0.190 ns
+     - +0.853 ns
+     - +0.463 ns
+     - +0.507 ns
+     - +0.184 ns
+   * - ``victim_q`` (9)
+     - +1.821 ns
+     - +2.090 ns
+     - +1.587 ns
+     - +1.587 ns
+     - +0.115 ns
+
+The paths in of ``decision_q`` start at the directory's ``A_DOUT``, whose access the placed figure takes at an ideal
+clock (section Read budget), so the routed figures decide. A capture c ns later at slow adds c to the paths in and
+takes it from the paths out, and at fast it takes about r c from hold into the group and adds it to hold out. On
+the routed layout the two sides of ``decision_q`` are equal at 0.348 + (0.507 - 0.463) / 2 = 0.37 ns, so the group
+wants as late a clock as the window allows. The tree step places each delay cell so that the larger of its sinks'
+distances from the plan at the two corners is least. With the spreads above, the sinks then reach s = (2p - 0.012) /
+(1 + r) at slow for a plan p, and their farthest distance from it is s + 0.028 - p. Keeping that within 0.125 ns
+down to r = 0.32, which leaves room for a delay cell that scales worse than the group did, allows p up to
+0.140 / 0.68 = 0.206 ns. The plan is therefore +0.20 ns. The sinks should reach +0.28 to +0.29 ns at slow and +0.09
+to +0.11 ns at fast, 44 ps inside the window at both corners at r = 0.397 and 28 ps at r = 0.32. On release 2.1's
+routed layout that would leave ``decision_q`` about +0.39 ns in and +0.58 ns out, and hold into the group about 0.03
+ns more at fast than the +0.115 ns above (``older_q`` into the scan input of ``victim_q``). Hold into and out of the
+group is timed on every layout of the grade (``make fast-study-schedule-routed``). sram_clock keeps its plan of
+-0.25 ns, since no path into or out of the SRAMs asks for more.
+
 RTL changes
 ~~~~~~~~~~~
 
@@ -1888,11 +1943,11 @@ first hit word at 7 cycles after the lookup (the goal allows 8). INFLIGHT_DEPTH 
        stage 2, the read and operand registers load in stage 3, the sums in stage 4, and port B writes the sums
        in the following cycle. A direct write masks the old word ahead of the sum registers, so the write
        multiplexer and its registers go. The snapshot copy loads from the read registers, so its writes and
-       ``pass_done`` keep their cycle. ``words_in_flight`` covers stage 4, so ``cancel_done`` and
-       ``pipeline_empty`` come one cycle later. The power of the cancel coefficient is looked up once when the
-       cancel starts. Measured with the bench of release 1.3 over 200 random runs, a cancel pass ends one cycle
-       (65 of 442 passes) or two cycles (377) after the cycle that section Parity engine gives, so the cycles of
-       the grade's cancel pass are not yet stated. The next release of the grade states them.
+       ``pass_done`` keep their cycle. The power of the cancel coefficient is looked up once when the cancel
+       starts. In release 2.1 ``words_in_flight`` covered stage 4, so a cancel pass ended one or two cycles later
+       than section Parity engine gives (with the bench of release 1.3 over 200 random runs, one cycle late in 65
+       of 442 passes and two in 377), and a flush could start one cycle later.
+       Release 2.2 leaves stage 4 out (Cycle rules, below).
    * - slot bank
      - The last stage of the read return is a registered one-hot select with the valid folded in, so
        ``read_data`` is an AND-OR from flops and zero when not valid. Read latency is unchanged.
@@ -1917,9 +1972,67 @@ first hit word at 7 cycles after the lookup (the goal allows 8). INFLIGHT_DEPTH 
 
 A beat given to the parity engine in cycle s is read on port A in s+1, registered at the end of s+2, summed at the
 end of s+3 and written on port B in s+4, three cycles after its read. Its snapshot word is still written to the slot
-in s+4. The same word is read again at the earliest when the next member of its band arrives, 512 beats later, or
-when a cancel reads it back, and on the bench the closest same-word reads were 11 cycles apart. The bench does not
-fail if stage 4 is left out of ``words_in_flight``, so that margin rests on this argument.
+in s+4.
+
+Cycle rules (release 2.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parity engine has no bypass, so a word given in s must not be read again on port A before s+5, the cycle after
+its write. A member never revisits a word, and a snapshot pass reads each word in lockstep with its member, so only
+a word that a cancel pass, a flush or the next member gives once the pipeline shows empty can come close. With stage
+4 left out of ``words_in_flight`` the pipeline shows empty from s+4, as in the block, while the write of s+4 is
+still under way:
+
+* A cancel pass starts once the pipeline shows empty, and its first word comes from a slot read, five cycles after
+  the start.
+* A flush starts once the pipeline shows empty, its pass starts in the next cycle, and its first zero word is given
+  in the cycle after that, so at the earliest in s+6, read in s+7.
+* After a cancel pass whose last word was given in c, ``cancel_done`` comes in c+4, in the cycle of that word's
+  write, and the member that waited gives its first word in c+6, since its beat is registered once the pass has
+  ended. After a one-beat bad member that word is word 0, which the cancel pass wrote in c+4.
+
+The closest same-word read therefore comes three cycles after the write, two cycles more than the engine needs. The
+directed run ``parity_word_distance`` drives these cases, and in the project's build the bench fails any port A read
+of a word whose write is still in the pipeline or in the same cycle, and fails the run unless its closest same-word
+read comes within three cycles of the write.
+
+The cancel pass and the flush then keep the cycles of section Parity engine and section Ordering rules. The register
+read keeps the grade's rule of release 2.1, which the bench of release 2.2 follows: the core carries out a read in
+the cycle that section APB bridge gives, two or three clk_core cycles after ``request_q`` rises, and answers at the
+same edge as the block, but the value is that of the register in the next cycle. Writes keep their cycle. Seen from
+APB the two rules differ by one clk_core cycle inside an access whose cycle is already uncertain by one, so firmware
+cannot tell them apart, and the grade keeps the decode that release 2.1 moved into its own cycle. The block's form was
+not timed on the grade's layout.
+
+What this means at the ports, against the requirements:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Behaviour
+     - Release 2.2
+     - Requirement
+   * - ``dec_ready`` wait behind a short switching member
+     - As the block: the pass writes the missing zero words one a cycle from the member's last beat, and its end
+       keeps its cycle, so the next member waits as long as on the block
+     - none stated; one word per cycle on the stream
+   * - ``dec_ready`` wait behind a bad member
+     - As the block: the cancel pass starts and ends in the cycles of section Parity engine (520 cycles for a whole
+       sector); release 2.1 added one or two cycles
+     - none stated; the interface specification gives the wait
+   * - APB read wait
+     - As the block: ``apb_pready`` comes at the same pclk edge; only the sampled value is one clk_core cycle later
+     - none stated
+   * - 512 cycles per sector on each stream
+     - Unchanged: no stream stage is added, and the workload run measures it at 7.50 ns
+     - one word per cycle, 512 cycles per sector
+   * - First hit word
+     - 7 cycles after the lookup, as in release 2.1
+     - within 8 cycles
+   * - Directory update seen by the next cycle's access
+     - Unchanged: the directory has no bypass and its write and read cycles are the block's
+     - a write in t is seen by a read in t+1
 
 The pin of a hit enters the slot's count one cycle after the decision edge, and every user reads the total of the
 count and the registered pin, so a pin is visible from the same cycle as before and wins over a victim choice at
