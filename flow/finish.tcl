@@ -417,10 +417,12 @@ if {$worst > [lindex $best_round 0] + 0.001} {
 # Hold is repaired again on the extracted wires, in both modes, since the
 # trim moved clock arrivals. With finish_repair_design, slew and capacitance
 # are repaired first in both modes: scan_en is a constant in func mode, so
-# no earlier repair saw its buffer tree.
+# no earlier repair saw its buffer tree. With finish_repair_setup, setup is
+# repaired between the two.
 set before_hold [sta::worst_slack -min -scene fast]
 set before_shift [sta::worst_slack -min -scene shift_fast]
 set last_edits {repair_timing -hold -hold_margin 0.05}
+if {$finish_repair_setup} { set last_edits "repair_timing -setup\n$last_edits" }
 if {$finish_repair_design} { set last_edits "repair_design\n$last_edits" }
 incr rerouted [eco_route $last_edits {} {}]
 set antennas [check_antennas -report_file $out/antenna.txt]

@@ -13,23 +13,12 @@ run_hook session
 # Only the scan order depends on it.
 global_placement -density $place_density
 
-# SCAN CHAINS
-# The constraints are read again once the lockup latches exist, because
-# their exceptions name them.
-source $::env(FLOW_DIR)/scan_stitch.tcl
-read_sdc $::env(SDC_FILE)
-
-# TIE CELLS
-# Every tied macro pin gets a tie cell of its own beside it, in place of one
-# tie cell with a buffer tree.
-repair_tie_fanout -separation 5 [join $tie_low /]
-repair_tie_fanout -separation 5 [join $tie_high /]
-
 # SRAM CAPTURE REGISTERS
 # Each register whose data pin hangs on an SRAM output goes in front of that
 # pin, just outside the halo, and holds its place through the timing-driven
 # placement, which otherwise buffers the long net and pulls the register
-# towards its readers. Legalization spreads them along the channel.
+# towards its readers. Legalization spreads them along the channel. They are
+# placed ahead of the scan stitch, so that the scan order follows them.
 proc place_in_front {inst macro x y halo} {
     set box [$macro getBBox]
     set master [$inst getMaster]
@@ -81,7 +70,39 @@ if {$capture_beside_macros} {
         }
     }
     puts "capture registers beside SRAM outputs: [llength $capture_registers]"
+
+    # Input registers named here stand at their port's pin, where the placer
+    # would otherwise pull them towards a copy that feeds wide logic.
+    set core [$block getCoreArea]
+    set port_registers 0
+    foreach pattern $capture_near_ports {
+        foreach cell [get_cells $pattern] {
+            set inst [$block findInst [get_full_name $cell]]
+            set ports [[[$inst findITerm D] getNet] getBTerms]
+            if {[llength $ports] != 1} { error "[$inst getName]: its data pin is not on one port" }
+            set pin [[lindex $ports 0] getBBox]
+            set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+            set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            lappend capture_registers $inst
+            incr port_registers
+        }
+    }
+    puts "input registers at their ports: $port_registers"
 }
+
+# SCAN CHAINS
+# The constraints are read again once the lockup latches exist, because
+# their exceptions name them.
+source $::env(FLOW_DIR)/scan_stitch.tcl
+read_sdc $::env(SDC_FILE)
+
+# TIE CELLS
+# Every tied macro pin gets a tie cell of its own beside it, in place of one
+# tie cell with a buffer tree.
+repair_tie_fanout -separation 5 [join $tie_low /]
+repair_tie_fanout -separation 5 [join $tie_high /]
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density -skip_initial_place

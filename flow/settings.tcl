@@ -94,6 +94,8 @@ set capture_beside_macros 0
 # Registers that an SRAM output reaches through logic, by pattern and macro,
 # go in front of that macro's output pins as well.
 set capture_near_macros {}
+# Input registers, by pattern, that stand at their port's pin.
+set capture_near_ports {}
 
 # Spare cells, for metal-only changes. A cluster holds each kind by count,
 # and its inputs are tied low. The mix follows the cells that synthesis uses
@@ -133,6 +135,8 @@ set spine_clear_of_macros 0
 # FINISH
 # Release 1.1 repairs only hold after the schedule trim.
 set finish_repair_design 0
+# Setup is repaired on the extracted wires only where a level asks for it.
+set finish_repair_setup 0
 
 # ROUTING
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
