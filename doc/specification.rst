@@ -1992,9 +1992,10 @@ still under way:
   ended. After a one-beat bad member that word is word 0, which the cancel pass wrote in c+4.
 
 The closest same-word read therefore comes three cycles after the write, two cycles more than the engine needs. The
-directed run ``parity_word_distance`` drives these cases, and in the project's build the bench fails any port A read
-of a word whose write is still in the pipeline or in the same cycle, and fails the run unless its closest same-word
-read comes within three cycles of the write.
+directed run ``parity_word_distance`` drives these cases: the member behind a one-beat bad member reads word 0 three
+cycles after the cancel pass wrote it, and a flush behind that cancel pass four cycles after. In the project's build
+the bench fails any port A read of a word whose write is still in the pipeline or in the same cycle, and fails the
+run unless its closest same-word read comes within three cycles of the write.
 
 The cancel pass and the flush then keep the cycles of section Parity engine and section Ordering rules. The register
 read keeps the grade's rule of release 2.1, which the bench of release 2.2 follows: the core carries out a read in

@@ -10,6 +10,10 @@ set capture_beside_macros 1
 # track compare and drive the lookup port, so they stand at the directory's
 # pins and the long wire is on the port's side, which has over 1.8 ns.
 set capture_near_macros {u_lookup.response_status_q* u_directory.u_sram.u_macro}
+# The dec_tag input registers stand at their pins. The placer put the low
+# byte 550 um in, beside search_tag_q, its copy for the in-flight search, so
+# the long wire lay inside the decoder's input budget.
+set capture_near_ports {u_ingress.in_tag_q*}
 
 # CLOCK TREE
 # loop_capture keeps decision_q and victim_q. The parity sum registers leave
@@ -22,3 +26,16 @@ set capture_near_macros {u_lookup.response_status_q* u_directory.u_sram.u_macro}
 set loop_capture_patterns {
     u_lookup.decision_q* u_slot_control.victim_q*
 }
+
+# The group's delay cells scale by about 0.4 from slow to fast, so a plan of
+# +0.25 ns left its sinks at the window's edge. At +0.20 ns they should sit
+# about 0.28 ns late at slow and 0.11 ns at fast (specification, section Speed
+# grade, Clock plan).
+set schedule_plan {sram_clock -0.25 loop_capture 0.20}
+
+# FINISH
+# With dec_tag registered at the pins, the low byte's path into the 256-way
+# accumulated lookup crosses 550 um after the register, and the first routed
+# layout missed it by 22 ps behind a small gate driving the long net, so setup
+# is repaired on the extracted wires before the hold repair.
+set finish_repair_setup 1
