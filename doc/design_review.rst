@@ -549,3 +549,89 @@ three serious and three minor faults. F9 of the review above is closed by this r
      - minor
      - The interface specification, section Band closed by a window move, gives the same-track case.
      - reread_error with a move to the same track
+
+Review of release 2.2
+---------------------
+
+Release 2.2 brings the speed grade under the corrected bench and re-plans loop_capture. The cycle decisions
+(runs/release_2_2_cycles.rst), the specification's changes and the clock re-plan were read against the requirements
+by a reviewer who did not write them, before the first layout of the release. The reviewer traced the cancel pass and
+the member behind it cycle by cycle in the grade's RTL, ran the bench with three mutants of ``words_in_flight``,
+recomputed the clock plan, and timed release 2.1's routed layout. The one-line RTL change held: only a mutant that
+leaves every stage out of ``words_in_flight`` let a read meet a pending write. One serious and eight minor faults were
+found. R3 of the review of release 1.3 is closed by this release: the grade's cancel passes end in the block's cycle,
+which the exact check of the project's build tests in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The interface specification still said that a read returns the value of the access cycle, while the grade
+       returns that of the next cycle: a BAND_CURRENT read whose access cycle is a band switch's last old cycle
+       returns the new band on the grade.
+     - serious
+     - The interface specification, Notes on the registers, gives the grade's rule, and that an IRQ_PENDING bit set
+       in the access cycle is returned while clears keep the access cycle.
+     - band_read_race and irq_clear_race on the 2.2 copy, in both builds
+   * - G2
+     - The cycle rules gave the member after a cancel pass its first word in c+5 and a flush in s+5, so a closest
+       same-word read of two cycles; the RTL gives c+6 and s+6, and three cycles. The run's flush case was 512 cycles
+       from any write of its first word, and the bound of the run was not stated.
+     - minor
+     - The specification gives c+6, s+6, three cycles and the bound. The run adds a flush right behind the cancel
+       pass of a one-beat member.
+     - parity_word_distance
+   * - G3
+     - Hold into the group was taken at D pins and inside the group (+0.416 ns), while the worst path that crosses
+       the group's boundary on release 2.1's routed layout is +0.115 ns into the scan input of ``victim_q``.
+     - minor
+     - The study times D and SCD, only across the group's boundary, in and out, setup at slow and hold at both
+       corners, on the placed and the routed layout.
+     - make fast-study-schedule and fast-study-schedule-routed
+   * - G4
+     - The plan was taken from an SRAM read at placement with an ideal clock, which section Read budget rules out;
+       routed, ``decision_q`` balances at +0.37 ns, not +0.33 ns. The pending row of release 2.1 proposed dropping
+       the group on setup figures of the balanced clock that the routed layout does not show.
+     - minor
+     - The Clock plan gives the routed figures beside the placed ones and takes the plan from them. The pending
+       row of the grade is replaced by this release's result.
+     - clock schedule check of the release's whole run
+   * - G5
+     - The trim after routing on release 2.1 put one delay cell on the same node in twelve rounds; legalization
+       moved it 57.8 um each time and it measured 0.128 ns from the plan, not the 0.115 ns foretold.
+     - minor
+     - Not changed. With the plan of +0.20 ns the trim of the release's layout met its aim in two rounds. On the
+       second layout of the release it stopped with the directory's SRAM clock 0.140 ns from the plan at fast,
+       since an SRAM root may only change its size, and that layout was not taken (runs/release_2_2_layout.rst).
+       Both weaknesses of the trim are listed as open.
+     - clock schedule check of the release's whole run
+   * - G6
+     - The register-read decision cited a miss of 0.297 ns that came from release 2.0's layout repaired for
+       8.47 ns, not from the grade.
+     - minor
+     - The figure is dropped. The reason is that firmware cannot tell the two rules apart, and the block's form was
+       not timed on the grade.
+     - none
+   * - G7
+     - The port table set the APB read wait against the APB port budget and the short-member wait against a rate
+       that the requirements do not state, and the integration notes still described release 2.1.
+     - minor
+     - Both rows say that the requirements state none. The integration notes give release 2.2.
+     - none
+   * - G8
+     - The run record had no counts in two rows, the release patch held only the RTL line, and the study's table
+       did not name its layout.
+     - minor
+     - Counts filled, the patch complete, the layout named in the specification.
+     - make fast-regress
+   * - G9
+     - The RTL table said that release 2.1's cancel pass ended one cycle late, and then cited two cycles for most.
+     - minor
+     - One or two cycles.
+     - none

@@ -5,7 +5,8 @@ sector_cache integration notes
 whole sign-off run judged, and refuses to write the manifest if any view differs from what that run judged or wrote.
 The ports and registers are specified in the interface specification, and the figures behind these notes are
 derived in the specification. Figures quoted here come from the whole sign-off run of release 1.1
-(runs/signoff_release_1_1.rst) unless a line names another run. Release 1.2 is a metal-only change of that layout
+(runs/signoff_release_1_1.rst) unless a line names another run; those of release 2.2 come from its whole run
+(runs/signoff_release_2_2.rst). Release 1.2 is a metal-only change of that layout
 (runs/signoff_release_1_2.rst). Its hand-off, from ``make eco-handoff``, has the same outline, pins and ports, a LEF
 whose obstructions follow the new wires, and Liberty views within 2 ps of release 1.1's in every figure of the
 Liberty check. Its SDC names another register near the mean clock arrival as the port budgets' reference pin.
@@ -302,6 +303,33 @@ below.
   VDD and 0.062% on VSS.
 * Setup keeps +0.138 ns at slow (a parity macro's read into its register) and hold +0.100 ns at fast, in the
   grade's whole run.
+
+Speed grade (release 2.2)
+-------------------------
+
+Release 2.2 replaces release 2.1 in place: outline, macro arrangement, pins, pin order and layers, supply straps,
+ports and port budgets are those of release 2.1, and the hand-off holds the same files. What changes for the chip
+is in the views: new timing at every corner (Liberty and SDC from the release's whole run), a new netlist and
+parasitics, and the power figure below. ``make fast-handoff`` writes it into ``build/fast/handoff``.
+
+* loop_capture is planned at +0.20 ns from the mean arrival, not +0.25 ns, and sram_clock stays at -0.25 ns.
+  The clock schedule in the hand-off gives both groups at both corners.
+* The mean arrival at the block's registers is 2.092 ns for clk_core and 1.933 ns for pclk at slow, and 0.918 and
+  0.816 ns at fast, within 25 ps of release 2.1's. The Liberty views hold it.
+* Power on the bench workload at 7.50 ns is 65.25 mW (65.33 mW on release 2.1). With the chip's TopMetal2 straps as
+  assumed above, the block is fed at the same 158 points of VDD and 159 of VSS, and the static drop is 0.178% on
+  VDD and 0.072% on VSS.
+* Setup keeps +0.072 ns at slow and hold +0.106 ns at fast in the release's whole run. The ``dec_tag`` input
+  registers now stand at their pins, so the input paths of ``dec_tag`` are short, as for the other decoder inputs.
+
+For firmware:
+
+* The cancel pass behind a member that ends bad, and a flush, have the block's cycles again (specification, section
+  Parity engine): the next member waits 520 cycles behind a whole bad sector, as on release 1.x, where release 2.1
+  added one or two cycles.
+* A register read returns the register's value in the cycle after the core's access cycle, as on release 2.1
+  (interface specification, Notes on the registers). ``apb_pready`` comes at the same pclk edge as on the block,
+  and writes, IRQ_PENDING clears among them, keep the access cycle.
 
 Reference corrections (release 1.3)
 -----------------------------------

@@ -92,3 +92,7 @@ fast_run3,finish,0.076,0.000,0.101,5663,0,659614,fast_closure.rst
 fast_whole_run_home,signoff,0.138,0.000,0.100,,0,659614,signoff_release_2_1.rst
 fast_clean_checkout_cce721b,signoff,0.138,0.000,0.100,,0,659614,signoff_release_2_1.rst
 fast_release_home_cce721b,signoff,0.138,0.000,0.100,,0,659614,signoff_release_2_1.rst
+fast22_run1,finish,-0.022,-0.022,0.104,2525,0,663697,release_2_2_layout.rst
+fast22_run2,finish,0.058,0.000,0.095,2741,0,665021,release_2_2_layout.rst
+fast22_run3,finish,0.056,0.000,0.104,2525,0,663700,release_2_2_layout.rst
+fast22_whole_run_home,signoff,0.072,0.000,0.106,,0,663700,signoff_release_2_2.rst

@@ -51,20 +51,20 @@ sector_cache_fast,bench_ingress_cycles_per_sector,512
 sector_cache_fast,bench_lookup_first_word_cycles,7
 sector_cache_fast,bench_workload_end_ns,67897
 sector_cache_fast,bench_workload_start_ns,2527
-sector_cache_fast,cell_area_um2,659614
+sector_cache_fast,cell_area_um2,663700
 sector_cache_fast,core_area_um2,2.72425e+06
 sector_cache_fast,die_area_um2,2.79712e+06
 sector_cache_fast,die_aspect_ratio,1.39208
 sector_cache_fast,excepted_endpoints,176
 sector_cache_fast,exceptions,16
-sector_cache_fast,hold_slack_ns,0.099899
+sector_cache_fast,hold_slack_ns,0.106233
 sector_cache_fast,max_delays_ns,15
 sector_cache_fast,period_ns,7.5
-sector_cache_fast,power_mw,65.3309
-sector_cache_fast,setup_slack_ns,0.13753
-sector_cache_fast,synth_cells,28479
+sector_cache_fast,power_mw,65.2545
+sector_cache_fast,setup_slack_ns,0.072463
+sector_cache_fast,synth_cells,28432
 sector_cache_fast,timed_endpoints,39995
-sector_cache_fast,wire_length_um,3.36216e+06
+sector_cache_fast,wire_length_um,3.19922e+06
 sector_cache_hit_disable,bench_core_reset_ready_cycles,259
 sector_cache_hit_disable,bench_cycles,9155
 sector_cache_hit_disable,bench_format_cycles_per_sector,512
