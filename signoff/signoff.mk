@@ -56,13 +56,14 @@ floorplan-selftest:
 
 # LANDING CHECKS
 # A step whose layout could not be placed is counted as failed without running it. The derivative of
-# release 2.0 and its speed grade of release 2.1 add their bench, placement and early sign-off. The bench of
-# release 1.3's copy, which holds the RTL of release 1.2, stands for that of release 1.2, with the CI subset
-# of its seed regression. Its mutants take over 20 minutes with the new runs, so the whole runs judge them.
+# release 2.0 and its speed grade add their bench, placement and early sign-off. The bench of release 1.3's
+# copy, which holds the RTL of release 1.2, stands for that of release 1.2, and it and the grade's copy run
+# the CI subset of their seed regression. Their mutants take over 20 minutes with the new runs, so the whole
+# runs judge them.
 CI_STEPS ?= signoff-bench reference-signoff-bench reference-regress-ci place equiv early floorplan-check \
 	floorplan-selftest checks-selftest \
 	feed-selftest compact-bench compact-place compact-early compact-floorplan-check compact-floorplan-selftest \
-	fast-bench fast-place fast-early
+	fast-bench fast-regress-ci fast-place fast-early
 CI_PLACE_STEPS := place compact-place fast-place
 CI_NEEDS_place := equiv early floorplan-check
 CI_NEEDS_compact-place := compact-early compact-floorplan-check compact-floorplan-selftest
