@@ -4,10 +4,172 @@ sector_cache release notes
 sector_cache is released in two lines, each release named by its commit. The block is one flat level in IHP
 SG13G2 with clk_core at 8.47 ns (118 MHz). Release 1.2 is a metal-only change of the layout of release 1.1, and
 release 1.3 keeps that changed layout and corrects the bench's reference model. Release 2.0 is the compact
-derivative on a smaller outline, and release 2.1 is its speed grade with clk_core at 7.50 ns.
+derivative on a smaller outline, release 2.1 is its speed grade with clk_core at 7.50 ns, and release 2.2 replaces
+release 2.1 under the corrected bench.
 
 Each release is set against the one before it in its line. Every figure names the run that gave it. The verdicts
 and the rebuild commands of all releases are in the README, section Releases.
+
+Release 2.2
+-----------
+
+Release 2.2 replaces release 2.1 on the same outline, macro arrangement, pins, pin order and power straps, with
+clk_core at 7.50 ns. It brings the grade under the corrected bench of release 1.3 and closes its clock schedule.
+Its decisions are in ``runs/release_2_2_cycles.rst``, its plan in the specification (section Speed grade: Clock plan
+and Cycle rules (release 2.2)), its review in the design review (Review of release 2.2, G1 to G9) and its three
+layouts in ``runs/release_2_2_layout.rst``. Against release 2.1 (commit cce721b), by cause:
+
+- Bench: the copy takes ``eco/reference.patch`` before the grade's patch, and the release's own patch
+  ``fast/release_2_2.patch`` after it. On release 2.1's RTL the corrected bench failed 1,218 of 2,000 runs: 1,174 cancel
+  passes that ended one or two cycles late and the 44 runs of ``band_read_race``.
+- Cancel pass and flush (RTL, one line): ``words_in_flight`` no longer covers the fourth accumulate stage, whose only
+  action is the port B write, so a cancel pass and a flush have the block's cycles again. The closest same-word read
+  is then three cycles after its write, two more than the engine needs; the new run ``parity_word_distance`` drives
+  it, and the project's build fails any read that meets a pending write. Review finding R3 of release 1.3 is closed
+  by the exact cancel check of the project's build, which every run now passes.
+- Register read (bench and specification): the grade returns the register's value in the cycle after the core's
+  access cycle, as release 2.1 did, and the bench and the interface specification now say so. The APB wait is the
+  block's.
+- Clock plan: loop_capture is planned at +0.20 ns, not +0.25 ns, from the paths across the group and the corner
+  ratio of its delay cells. Its sinks end 49 ps (slow) and 55 ps (fast) inside the window, against 24 and 22 ps.
+- Floorplan (finding F6): the 16 ``dec_tag`` input registers stand at their pins (``capture_near_ports``), and the
+  finish stage repairs setup on the extracted wires (``finish_repair_setup``), since the tag's low byte now crosses
+  550 um after its register into the 256-way accumulated lookup.
+- Scan (finding F7): the SRAM capture registers are placed before the scan stitch, so the chains follow them: 206,586
+  um of scan wire against 267,933, and 41.8 um per capture link against 151.4.
+- Each new flow step is off in the other levels' settings, and releases 1.1, 1.2, 1.3 and 2.0 rebuild byte for byte
+  from this release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+   * - Setup slack (slow), worst path
+     - +0.138 ns, parity ``A_DOUT`` to ``q_read_q[4]``
+     - +0.072 ns, parity ``A_DOUT`` to ``q_read_q[54]``
+   * - Hold slack (fast), func and shift
+     - +0.100, +0.104 ns
+     - +0.106, +0.110 ns
+   * - Registers, cells in synthesis
+     - 5,421, 28,479
+     - 5,421, 28,432
+   * - Cells and cell area (final)
+     - 37,834, 659,614 um²
+     - 37,932, 663,700 um²
+   * - Wire length (sign-off)
+     - 3.36 m
+     - 3.20 m
+   * - Global route over the adjusted capacity
+     - 5,663 tracks on 1,933 edges, all with free tracks
+     - 2,525 tracks on 1,417 edges, all with free tracks
+   * - Power on the bench workload
+     - 65.33 mW
+     - 65.25 mW
+   * - Static IR drop, VDD and VSS
+     - 0.109%, 0.062%
+     - 0.178%, 0.072%
+   * - Hold buffers
+     - 1,168, 1.89% (SRAM inputs 0.92%, loop_capture 0.03%, other 0.94%)
+     - 1,331, 2.31% (SRAM inputs 1.66%, loop_capture 0.02%, other 0.63%)
+   * - Insertion delay, skew at slow
+     - 2.445, 0.245 ns
+     - 2.394, 0.211 ns
+   * - sram_clock offset (slow, fast), margin
+     - -0.338, -0.168 ns; 33, 38 ps
+     - -0.304, -0.182 ns; 67, 60 ps
+   * - loop_capture plan, offset (slow, fast), margin
+     - +0.25 ns; +0.348, +0.138 ns; 24, 22 ps (guard 25 ps missed)
+     - +0.20 ns; +0.276, +0.119 ns; 49, 55 ps
+   * - Hold into loop_capture (fast, D and SCD)
+     - +0.115 ns
+     - +0.173 ns
+   * - Scan wire, all chains; per capture link
+     - 267,933 um; 151.4 um
+     - 206,586 um; 41.8 um
+   * - Throughput, first hit word
+     - 512 cycles per sector on each stream, 7 cycles
+     - 512 cycles per sector on each stream, 7 cycles
+   * - Coverage, mutants
+     - 99.7%, 98.7%; 30 of 30, control 19 of 20
+     - 99.66%, 98.67%; 30 of 30, control 19 of 20
+
+Figures of release 2.2 are from ``make fast-signoff SIGNOFF_FLAGS=--record THREADS=8`` in the project's home at
+commit a59ff83, whose layout is that of the release commit (``runs/signoff_release_2_2.rst``, excerpt in
+``runs/signoff_report_fast.txt``); the scan wire and the hold into loop_capture of release 2.1 are from its
+layout rebuilt from cce721b. The control mutant that survives is mutant 90 in both releases, bit 1 of
+``rewrite_wait_next`` inverted: by reading, the bench checks what a waiting rewrite does, not the cycle in which its
+wait of 16 cycles forces it into the lookup pipeline, so a counter that reaches 16 at another count is not seen. The
+bench is locked, so it is listed.
+
+The seed regression over the list of this release (random 1 to 1000, lookups 1 to 300, every other run 1 to 40):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - clk_core
+     - Passed
+     - Run
+   * - 1.3 (release 1.2's RTL, corrected bench)
+     - 8.47 ns
+     - 2,000 of 2,000
+     - ``make reference-regress`` at fb5cf9d
+   * - 2.0 with the corrected bench
+     - 8.47 ns
+     - 2,000 of 2,000
+     - by hand in the 2.0 copy with ``eco/reference.patch`` (``runs/release_2_2_cycles.rst``)
+   * - 2.1 with the corrected bench
+     - 7.50 ns
+     - 782 of 2,000
+     - by hand, ``runs/release_2_2_cycles.rst``
+   * - 2.2
+     - 7.50 ns
+     - 2,044 of 2,044 (with ``parity_word_distance``)
+     - ``make fast-regress`` at a59ff83, 7 min 16 s on 6 threads
+
+Status of release 2.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 is commit 0ac04a2. In the project's home, ``make fast-signoff SIGNOFF_FLAGS=--record`` ended **SIGNOFF
+PASS** (29 checks; record not applicable while writing its rows) with setup +0.072 ns and hold +0.106 ns, proved the
+placed netlist EQUIVALENT to the release's patched RTL, and every project check passed: floorplan 48 of 48, scan
+shift on all eight chains, four-state 12 and 12, clock schedule 16 of 16 with both groups at least 49 ps inside their
+windows, hold share and hold buffers by class, outline 5 of 5, Liberty views 72 of 72. In a clean checkout of
+0ac04a2, ``make fast-signoff`` ended **SIGNOFF PASS** with 29 checks and the same routed DEF (sha256 b0d9a100...), and
+the release run (``--release``) in the home ended **SIGNOFF PASS** with 30 checks, lock and record included. The
+kit's extra DRC rules found 0 markers from 862 rules (``make fast-extra-rules``, 38 min on 3 cores) on the home's GDS,
+which differs from the hand-off's only in the date stamps of its library and cell records.
+The hand-off of 16 files was written from the clean-checkout run. Release 2.1 was rebuilt from cce721b (ba677f4e...),
+and releases 1.1, 1.2, 1.3 and 2.0 byte for byte from this release (``runs/signoff_release_2_2.rst``). The grade is
+**signed off** with no pending row.
+
+Closed with release 2.2:
+
+- The grade under the corrected bench: 2,044 of 2,044 runs of the enlarged seed list at 7.50 ns, and 2,000 of 2,000
+  on the 1.3 copy at 8.47 ns.
+- The cancel pass and the flush have the block's cycles on the grade (one RTL line), and the grade's register read
+  is stated in the specification and the interface specification and checked exactly in the project's build.
+- Review finding R3 of release 1.3 (the grade's cancel cycles), by the exact cancel check of every run.
+- The loop_capture guard of the grade at both corners, with a plan of +0.20 ns derived from the group's paths and the
+  corner ratio (specification, section Speed grade, Clock plan); sram_clock keeps 67 and 60 ps.
+- Findings F6 (``dec_tag`` registers at their pins) and F7 (scan order after the capture registers' placement) of
+  release 2.1, and a directed case for the parity engine's same-word distance (``parity_word_distance``).
+- The design review of the release: one serious and eight minor findings, each with its fix or reason (design
+  review, Review of release 2.2).
+
+Open with release 2.2:
+
+- Mutant 90 (``rewrite_wait_next``) survives, as on release 2.1; the bench is locked.
+- The schedule trim may only resize an SRAM root and may repeat a choice whose measurement disagreed with its
+  estimate (G5). Run 2 of the release was left for that reason.
+- Sign-off's build of the bench has no parity port check and matches register reads over the two candidate cycles;
+  the exact checks run in the project's build and in CI's regression subset.
+- The block's form of the register read was not timed on the grade's layout (G6).
+- The global route exceeds the adjusted capacity by 2,525 tracks on 1,417 edges, all with free tracks, and detailed
+  routing ended with 0 markers.
+- The protocol models were not run again for this release.
 
 Release 2.1
 -----------

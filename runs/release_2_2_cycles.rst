@@ -13,14 +13,14 @@ Counts before any change of the grade
 Copy                                     clk_core  Passed      Failing
 =======================================  ========  ==========  ==============================================
 1.3 (release 1.2's RTL)                  8.47 ns   2000/2000   none
-2.0 with the corrected bench             8.47 ns   2000/2000   none (same rtl/, tb/ and model/ as 1.3)
+2.0 with the corrected bench             8.47 ns   2000/2000   none
 2.1 with the corrected bench             7.50 ns   782/2000    cancel end (1,174), band_read_race (44)
 =======================================  ========  ==========  ==============================================
 
 The 1.3 count is ``make reference-regress`` at the commit that enlarged the list (453 s on 6 threads). The copy of
 release 2.0 with ``eco/reference.patch`` applied has the same rtl/, tb/ and model/ folders as the 1.3 copy (``diff
--r``, no difference) and the same clocks in its design description, so its bench runs are the 1.3 copy's runs; it
-was not run a second time. The 2.1 count is ``make regress`` with CORE_PERIOD_NS=7.5 in a copy of release 2.1 with
+-r``, no difference) and the same clocks in its design description; it was run as well, by hand in that copy with
+``make regress`` (658 s on 4 threads). The 2.1 count is ``make regress`` with CORE_PERIOD_NS=7.5 in a copy of release 2.1 with
 ``eco/reference.patch`` applied after the patches of release 1.2 (by hand, outside the project's targets).
 
 Cancel pass

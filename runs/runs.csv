@@ -96,3 +96,5 @@ fast22_run1,finish,-0.022,-0.022,0.104,2525,0,663697,release_2_2_layout.rst
 fast22_run2,finish,0.058,0.000,0.095,2741,0,665021,release_2_2_layout.rst
 fast22_run3,finish,0.056,0.000,0.104,2525,0,663700,release_2_2_layout.rst
 fast22_whole_run_home,signoff,0.072,0.000,0.106,,0,663700,signoff_release_2_2.rst
+fast22_clean_checkout_0ac04a2,signoff,0.072,0.000,0.106,,0,663700,signoff_release_2_2.rst
+fast22_release_home_0ac04a2,signoff,0.072,0.000,0.106,,0,663700,signoff_release_2_2.rst

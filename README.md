@@ -14,13 +14,14 @@ from the media without moving the window, as a metal-only change on the layout o
 compact derivative for the next SoC floorplan: the function of release 1.2 taken through the whole flow on an
 outline of 2.80 mm², 18% smaller, as a new hard macro rather than a drop-in replacement for release 1.x. Release 2.1
 is the 133 MHz speed grade of the derivative: clk_core at 7.50 ns at slow on the same outline, pins and function.
-Release 1.3 keeps the RTL and layout of release 1.2 and corrects the bench's reference model and the specification,
+Release 2.2 replaces it in place, judged by the corrected bench, with the block's cancel-pass cycles and its clock
+schedule closed at both corners. Release 1.3 keeps the RTL and layout of release 1.2 and corrects the bench's reference model and the specification,
 after a seed regression of the bench found every release's random run failing on some seeds and each failure was
 traced to the model, not the design.
 
-![Routed layout of release 2.1](doc/images/sector_cache_fast.png)
+![Routed layout of release 2.2](doc/images/sector_cache_fast.png)
 
-The picture shows the routed layout of release 2.1 (die 1,973.28 by 1,417.50 um, as release 2.0): the parity macros
+The picture shows the routed layout of release 2.2 (die 1,973.28 by 1,417.50 um, as releases 2.0 and 2.1): the parity macros
 in a column against the west edge and the slot macros against the east edge, each column as two pairs with a
 channel, the directory in the band between the slot pairs, and the logic in the column between them. The
 horizontal wiring crosses the macros on Metal5; the spare cells are the yellow marks. `make fast-picture` draws it
@@ -30,38 +31,39 @@ again. The layouts of releases 1.1 and 1.2 are shown in the release notes (secti
 ## Targets and results
 
 The newest release of each line against the project's targets: release 1.3 for the block at 8.47 ns, on the layout
-of release 1.2, and release 2.1 for the derivative's speed grade at 7.50 ns.
+of release 1.2, and release 2.2 for the derivative's speed grade at 7.50 ns.
 
-| Target | Limit | Release 1.3 | Release 2.1 |
+| Target | Limit | Release 1.3 | Release 2.2 |
 |---|---|---|---|
 | Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks |
-| clk_core setup at slow (1.08 V, 125 C), 5% derate, 0.25 ns uncertainty | >= 0 | +0.318 ns | +0.138 ns, parity `A_DOUT` to `q_read_q[4]` |
-| Hold at fast (1.32 V, -40 C) | >= 0 | +0.110 ns | +0.100 ns in func, +0.104 ns in shift |
-| Insertion delay, scheduled sinks included | <= 2.7 ns | 2.165 ns at slow | 2.445 ns at slow |
-| Skew among unscheduled flops | <= 0.6 ns | 0.291 ns at slow | 0.245 ns at slow |
-| sram_clock offset (plan -0.25 ns), slow and fast (mean) | within 150 ps of plan at both corners | -0.316, -0.179 ns | -0.338, -0.168 ns |
-| sram_clock margin, slow and fast | every sink 25 ps inside its window | 47, 43 ps | 33, 38 ps |
-| loop_capture offset (plan +0.25 ns), slow and fast (mean) | within 150 ps of plan at both corners | +0.348, +0.146 ns | +0.348, +0.138 ns |
-| loop_capture margin, slow and fast | every sink 25 ps inside its window | **missed at fast**: 27, 22 ps | **missed**: 24, 22 ps |
-| Hold buffers | < 8% of cell area | 973, 1.72% | 1,168, 1.89% |
-| Static IR drop per rail, VDD and VSS | <= 3% | 0.068%, 0.047% at 55.16 mW | 0.109%, 0.062% at 65.33 mW |
+| clk_core setup at slow (1.08 V, 125 C), 5% derate, 0.25 ns uncertainty | >= 0 | +0.318 ns | +0.072 ns, parity `A_DOUT` to `q_read_q[54]` |
+| Hold at fast (1.32 V, -40 C) | >= 0 | +0.110 ns | +0.106 ns in func, +0.110 ns in shift |
+| Insertion delay, scheduled sinks included | <= 2.7 ns | 2.165 ns at slow | 2.394 ns at slow |
+| Skew among unscheduled flops | <= 0.6 ns | 0.291 ns at slow | 0.211 ns at slow |
+| sram_clock offset (plan -0.25 ns), slow and fast (mean) | within 150 ps of plan at both corners | -0.316, -0.179 ns | -0.304, -0.182 ns |
+| sram_clock margin, slow and fast | every sink 25 ps inside its window | 47, 43 ps | 67, 60 ps |
+| loop_capture offset (plan +0.25 ns for 1.3, +0.20 ns for 2.2), slow and fast (mean) | within 150 ps of plan at both corners | +0.348, +0.146 ns | +0.276, +0.119 ns |
+| loop_capture margin, slow and fast | every sink 25 ps inside its window | **missed at fast**: 27, 22 ps | 49, 55 ps |
+| Hold buffers | < 8% of cell area | 973, 1.72% | 1,331, 2.31% |
+| Static IR drop per rail, VDD and VSS | <= 3% | 0.068%, 0.047% at 55.16 mW | 0.178%, 0.072% at 65.25 mW |
 | Die area, width over height (locked goals) | 3,390,000 to 3,420,000 um² for the block, <= 2,800,000 um² for the derivative; 1.38 to 1.42 | 3,410,985 um², 1.393 | 2,797,124 um², 1.392 |
-| DRC with the kit's extra rules | clean | 0 markers from 862 rules | 0 markers |
-| Equivalence | proved | layout's netlist EQUIVALENT to the RTL | placed netlist EQUIVALENT to the patched RTL |
+| Throughput, first hit word (locked goals) | 512.5 cycles per sector on each stream, 8 cycles | 512, 7 (release 1.2) | 512, 7 |
+| DRC with the kit's extra rules | clean | 0 markers from 862 rules | 0 markers from 862 rules |
+| Equivalence | proved | layout's netlist EQUIVALENT to the RTL | placed netlist EQUIVALENT to the release's patched RTL |
 | Liberty views against flat timing | within 20 ps, or listed | 72 of 72 | 72 of 72 |
-| Coverage, lines and branches | 90% | 99.64%, 98.66% | 99.7%, 98.7% |
+| Coverage, lines and branches | 90% | 99.64%, 98.66% | 99.66%, 98.67% |
 | Mutants, all and control | 26 of 30, control 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Size | about 30,000 cells | 28,559 cells in synthesis, 5,381 registers | 28,479 cells in synthesis, 5,421 registers |
+| Size | about 30,000 cells | 28,559 cells in synthesis, 5,381 registers | 28,432 cells in synthesis, 5,421 registers |
 | Scan | eight chains, full scan | shift passes on all eight | shift passes on all eight |
+| Seed regression (2,000 runs, 2,044 on 2.2) | every run passes | 2,000 of 2,000 | 2,044 of 2,044 |
 
 Release 1.3 figures are from `make reference-signoff SIGNOFF_FLAGS=--record THREADS=8` in the project's home at
 commit 9c7e485, whose flow inputs are those of a1a74a6 (`runs/signoff_release_1_3.rst`). Its layout and parasitics
 are those of release 1.2, and so is every layout figure. Its extra rules ran with `make eco-extra-rules` in the home
-at a1a74a6. Release 2.1 figures are from `make fast-signoff SIGNOFF_FLAGS=--record` in the home at cce721b, its
-extra rules from `make fast-extra-rules`, and its die from the clean-checkout run of cce721b
-(`runs/signoff_release_2_1.rst`). The schedule and hold rows are measured on each run's own parasitics. Throughput
-and the first hit word were last measured on releases 1.2 and 2.0 (release notes, sections Release 1.2 and Release
-2.0), and no later release changes a port cycle.
+at a1a74a6. Release 2.2 figures are from `make fast-signoff SIGNOFF_FLAGS=--record THREADS=8` in the home at
+a59ff83, the layout of the release commit, and its extra rules from `make fast-extra-rules`
+(`runs/signoff_release_2_2.rst`). The schedule and hold rows are measured on each run's own parasitics. The
+regression counts are from `make reference-regress` at fb5cf9d and `make fast-regress` at a59ff83.
 
 ## Releases
 
@@ -73,9 +75,10 @@ and the first hit word were last measured on releases 1.2 and 2.0 (release notes
 | 2.0 | 8354b79 | derivative: SIGNOFF PASS in a clean checkout, 29 checks; release run SIGNOFF PASS, 30 checks; every project check passes | `runs/signoff_release_2_0.rst` |
 | 2.1 | cce721b | speed grade: SIGNOFF PASS in a clean checkout, 29 checks; release run SIGNOFF PASS, 30 checks; loop_capture margin open | `runs/signoff_release_2_1.rst` |
 | 1.3 | a1a74a6 | release 1.2's layout with the corrected bench: SIGNOFF PASS in a clean checkout, 30 checks; release run SIGNOFF PASS, 31 checks; loop_capture margin of 1.2 open | `runs/signoff_release_1_3.rst` |
+| 2.2 | 0ac04a2 | speed grade, replaces 2.1: SIGNOFF PASS in a clean checkout, 29 checks; release run SIGNOFF PASS, 30 checks; every project check passes | `runs/signoff_release_2_2.rst` |
 
 The notes of each release against the one before it, with its figures, closed and open items and the regression
-counts on every copy, are in the release notes (`doc/release_notes.rst`).
+counts on every copy, are in the release notes.
 
 ### Rebuilding a release
 
@@ -103,6 +106,12 @@ its commit and run `make signoff` (or `make gds` for the layout alone) with an e
   `eco/reference.patch` after the patches of release 1.2 to a copy under `build/reference`, and runs the sign-off
   command on `signoff/sector_cache_reference.toml` with the equivalence proof and the project's checks.
   `make reference-regress` runs the seed regression on that copy, and `make reference-handoff` writes its hand-off.
+- Release 2.2: at commit 0ac04a2, or at any later commit that leaves the grade's inputs as they are, `make
+  fast-signoff` builds the grade's copy under `build/fast` with `eco/reference.patch`, `fast/rtl.patch` and
+  `fast/release_2_2.patch` after the patches of release 1.2, and runs the sign-off command and the project's checks.
+  `make fast-regress` runs its seed regression and `make fast-handoff` writes its hand-off. Release 2.1 is rebuilt
+  from its own commit cce721b with `make fast-gds` (DEF sha256 ba677f4e...), and releases 1.1, 1.2, 1.3 and 2.0
+  rebuild byte for byte from this one (release notes, section Release 2.2).
 
 Release 1.0 was rebuilt so with the installed tools in a fresh clone of 22a7058 (`make gds THREADS=4`): its routed
 DEF is the same file, byte for byte, as the one of its hand-off, and its GDS holds the same geometry.
@@ -110,8 +119,13 @@ DEF is the same file, byte for byte, as the one of its hand-off, and its GDS hol
 ## Status
 
 Closed:
+- Release 2.2: the speed grade under the corrected bench, 2,044 of 2,044 runs of the enlarged seed list, with the
+  block's cancel-pass cycles restored by one RTL line and the grade's register read stated
+  (`runs/release_2_2_cycles.rst`); the loop_capture guard at both corners with a plan of +0.20 ns, the `dec_tag`
+  registers at their pins and the scan order following the capture registers (`runs/release_2_2_layout.rst`); review
+  findings R3 of release 1.3 and F6 and F7 of release 2.1.
 - Release 1.3: the seven kinds of random-run failure, each traced to the reference model or a bench check and none
-  to the RTL (`runs/release_1_3_causes.rst`); the seed regression passes 800 of 800 runs on the release's copy.
+  to the RTL (`runs/release_1_3_causes.rst`); the seed regression passes 2,000 of 2,000 runs on the release's copy.
 - Release 2.1: clk_core at 7.50 ns on the derivative's outline with every path class passing
   (`runs/fast_timing_study.rst`, `runs/fast_closure.rst`).
 - Release 2.0: the derivative at 65% on 2,797,124 um², which meets the loop_capture guard at both corners
@@ -120,13 +134,14 @@ Closed:
   (`runs/eco_hit_disable.rst`, `runs/signoff_release_1_2.rst`).
 
 Open:
-- **loop_capture margin.** The sinks nearest the window's edge lie 23 ps inside at fast on release 1.1, 22 ps on
-  the layout of 1.2 and 1.3, and 22 ps on 2.1 (24 ps at slow), against 25 ps (`signoff/pending`, `runs/schedule_spines.rst`).
-- **Releases 2.0 and 2.1 in the seed regression.** Their released benches fail on 35 and 27 random seeds of 300, and
-  the corrected bench fails 459 of 800 runs on 2.1 (`runs/seed_regression.rst`, `runs/release_1_3_causes.rst`).
-- Mutant 90 survives on releases 1.2, 1.3 and 2.0 (the skid status written into both places) and on 2.1
-  (`rewrite_wait_next` in the new lookup logic). The bench is locked (release notes, section Release 2.1).
-- Review findings F6, F7 and F9 of release 2.1 stay open (design review, Review of the speed grade of release 2.1).
+- **loop_capture margin of the block line.** The sinks nearest the window's edge lie 23 ps inside at fast on release
+  1.1 and 22 ps on the layout of 1.2 and 1.3, against 25 ps (`signoff/pending`, `runs/schedule_spines.rst`).
+- Release 2.0's own bench, and release 2.1 (replaced by 2.2), were not judged by the corrected bench; on 2.0's RTL
+  the corrected bench passes every run, as on 1.3 (release notes, section Release 2.2).
+- Mutant 90 survives on releases 1.2, 1.3 and 2.0 (the skid status written into both places) and on 2.1 and 2.2
+  (`rewrite_wait_next` in the lookup logic). The bench is locked (release notes, section Release 2.2).
+- The schedule trim after routing may only resize an SRAM root, and may choose again a node whose measurement
+  disagreed with its estimate (design review, G5); a layout of release 2.2 that it could not mend was not taken.
 - The 70% outline of the derivative (2,591,146 um²) missed the loop_capture guard and was not signed off
   (`runs/compact_floorplan.rst`).
 - The CONTROL flop of release 1.2 is on no scan chain, and no ATPG was run on any netlist (release notes, section
@@ -142,10 +157,11 @@ The test command is `make ci` (`.ci/run` calls it): the bench on the RTL with it
 design and bench of release 1.3's copy (`--only lock,design,bench` of its configuration) and the CI subset of its
 seed regression (50 random seeds, 10 of lookups and 3 of every other run); the flow through placement, the
 equivalence proof of the placed netlist, the early sign-off of the placed layout and the floorplan check with its
-self-tests; then, for the derivative of release 2.0 and the grade of release 2.1, their lock, design and bench, flow
-through placement and early sign-off, and the derivative's floorplan check with its self-test. In a fresh clone of
-commit a1a74a6 with an empty HOME, sharing the machine with a one-core DRC run, it passed 18 of 18 in 23 min 8 s.
-The mutants of release 1.3's copy take over 20 minutes with its new runs, so the whole runs judge them.
+self-tests; then, for the derivative of release 2.0 and the grade of release 2.2, their lock, design and bench, flow
+through placement and early sign-off, the derivative's floorplan check with its self-test, and the CI subset of the
+grade's seed regression. In a fresh clone of commit 1c098df with an empty HOME, sharing the machine with a DRC run and
+a regression, it passed 19 of 19 in 22 min 54 s. The mutants of the copies of releases 1.3 and 2.2 take over 20 minutes with
+their new runs, so the whole runs judge them.
 
 | Target | What it does |
 |---|---|
@@ -168,6 +184,8 @@ The mutants of release 1.3's copy take over 20 minutes with its new runs, so the
 | `make compact-bench`, `compact-early`, `compact-floorplan-check`, `compact-floorplan-selftest` | the derivative's landing checks |
 | `make compact-extra-rules`, `compact-picture`, `compact-excerpt` | the kit's extra DRC rules on the derivative, its layout picture, and the report excerpt in `runs/` |
 | `make compact-place COMPACT_STUDY=name` | a placement with the settings of `compact/study/name.tcl` added, in a folder of its own, as in the floorplan study |
+| `make fast-<stage>`, `fast-signoff`, `fast-handoff`, `fast-extra-rules`, `fast-picture`, `fast-excerpt` | the same for the speed grade (release 2.2) in its copy under `build/fast` |
+| `make fast-study-schedule`, `fast-study-schedule-routed`, `fast-congestion-map` | the paths across the loop_capture group on the placed or routed layout, and the congestion map of the global route |
 
 Stages run again only when the content of their inputs changes. `build/` may be a link to a scratch folder.
 
@@ -192,4 +210,4 @@ KLayout merges the GDS, and the protocol models need Debian's `rumur` package.
 | `tests/cases/` | bad inputs that the project's own checks must reject, and their generators |
 | `eco/` | the metal-only change of version 1.2: RTL and bench patches, change script, make include; release 1.3's bench patch, make include and layout hash |
 | `compact/` | the derivative of release 2.0: its settings, macro arrangement, study settings and make include |
-| `fast/` | the speed grade of release 2.1: RTL patch, settings and make include |
+| `fast/` | the speed grade: the RTL patch of release 2.1, the patch of release 2.2, settings and make include |
