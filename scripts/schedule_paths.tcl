@@ -60,7 +60,9 @@ if {[catch {
 }
 
 # A path inside the group sees the same late clock at both ends, so only
-# paths that cross the group's boundary are counted.
+# paths that cross the group's boundary are counted: into the group from
+# ports and from registers and macros outside it, and out of it to any
+# endpoint outside it.
 set group_cells [dict create]
 foreach pattern $::loop_capture_patterns {
     foreach cell [get_cells $pattern] { dict set group_cells [get_full_name $cell] 1 }
@@ -72,13 +74,17 @@ proc in_group {pin} {
     dict exists $::group_cells [get_full_name [get_property $pin instance]]
 }
 
+set outside_starts [all_inputs]
+foreach pin [all_registers -clock_pins] {
+    if {![in_group $pin]} { lappend outside_starts $pin }
+}
+
 proc worst_crossing {side args} {
-    set paths [sta::find_timing_paths {*}$args -group_path_count 100000 -endpoint_path_count 20 \
-        -unique_paths_to_endpoint]
+    if {$side eq "in"} { lappend args -from $::outside_starts }
+    set paths [sta::find_timing_paths {*}$args -group_path_count 100000 -endpoint_path_count 1]
     set best ""
     foreach path $paths {
-        set far [get_property $path [expr {$side eq "in" ? "startpoint" : "endpoint"}]]
-        if {[in_group $far]} continue
+        if {$side eq "out" && [in_group [get_property $path endpoint]]} continue
         if {$best eq "" || [get_property $path slack] < [get_property $best slack]} { set best $path }
     }
     if {$best eq ""} { return [list "" "none"] }
