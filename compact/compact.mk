@@ -25,7 +25,7 @@ $(1)_RUN = signoff run $$($(1)_CONFIG) -j $$(SIGNOFF_CORES)
 $(1)_RUN_DIR := $$($(1)_DIR)/signoff/$$(DESIGN)
 $(1)_CI_CHECKS ?= lock,design,bench
 
-.PHONY: $(1)-sources $(1)-bench $(1)-regress $(1)-early $(1)-floorplan-check $(1)-power-feed $(1)-signoff \
+.PHONY: $(1)-sources $(1)-bench $(1)-regress $(1)-regress-ci $(1)-early $(1)-floorplan-check $(1)-power-feed $(1)-signoff \
 	$(1)-checks $(1)-handoff $(1)-extra-rules $(1)-picture $(1)-not-judged $(1)-excerpt
 
 # PATCHED COPY
@@ -58,9 +58,12 @@ $(1)-floorplan-check: $$($(1)_DESIGN)
 	$$($(1)_MAKE) floorplan-check
 
 # SEED REGRESSION
-# The copy's bench over the committed seeds, at the level's period.
+# The copy's bench over the committed seeds, at the level's period, and its CI subset.
 $(1)-regress: $$($(1)_DESIGN)
 	$$($(1)_MAKE) regress
+
+$(1)-regress-ci: $$($(1)_DESIGN)
+	$$($(1)_MAKE) regress REGRESS_SET=ci
 
 # WHOLE RUN
 # The command writes its report where the copy's own checks look for the

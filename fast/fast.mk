@@ -15,12 +15,6 @@ fast_DIR := $(BUILD)/fast
 fast_LAYOUT_FILES = $(fast_SETTINGS) $(fast_MACROS)
 $(eval $(call level_rules,fast))
 
-# The CI subset of the seed regression on the grade's copy, whose bench has
-# its own register read and parity port checks.
-.PHONY: fast-regress-ci
-fast-regress-ci: $(fast_DESIGN)
-	$(fast_MAKE) regress REGRESS_SET=ci
-
 # TIMING STUDY
 # Path classes of a layout at the grade's period: release 2.0's routed layout
 # on its sign-off parasitics and its placement (make fast-study-2.0, after
