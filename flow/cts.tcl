@@ -440,6 +440,11 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 repair_timing -setup
 
+# POWER RECOVERY
+if {$recover_power_percent > 0} {
+    repair_timing -recover_power $recover_power_percent -setup_margin $recover_power_margin
+}
+
 # Hold is repaired with 0.1 ns in hand, which the paths into the SRAM inputs
 # need at the fast corner.
 repair_timing -hold -hold_margin 0.1

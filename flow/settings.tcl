@@ -139,6 +139,11 @@ set loop_capture_patterns {
     u_slot_control.pin_count_q* u_slot_control.victim_q*
 }
 
+# A level may give setup slack above this margin (ns) back as smaller cells
+# once the tree is built, on this share of the paths (percent, 0 for none).
+set recover_power_percent 0
+set recover_power_margin 0.4
+
 # The SRAM clock spines of release 1.1 stand where their straight lines put
 # them. A derivative whose spines cross a macro moves each repeater off it.
 set spine_clear_of_macros 0
