@@ -25,6 +25,7 @@ include tools/tools.mk
 -include compact/compact.mk
 -include fast/fast.mk
 -include respin/respin.mk
+-include lowpower/lowpower.mk
 -include lowpower/power_study.mk
 -include tests/proof.mk
 

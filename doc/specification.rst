@@ -2195,6 +2195,74 @@ still holds at both corners. Hold into the group keeps +0.109 ns at fast (``pass
 input of ``victim_q``) and out of it +0.223 ns, and setup into it +0.963 ns (the sums from the parity macros), with
 153 hold buffers on the group's data pins against 276 on release 1.1.
 
+Power recovery (release 1.5)
+----------------------------
+
+Release 1.5 is release 1.4 with less power on the bench's workload: at most 49.5 mW in the sign-off's power check,
+10% below release 1.4's 55.06 mW, at 8.47 ns, with the same cycles at every port and the outline, pins and pin
+order of release 1.4 (and so of release 1.2). The flow builds it in a copy under ``build/lowpower``: the respin's
+copy with ``lowpower/rtl.patch``, and ``respin/settings.tcl`` and ``lowpower/settings.tcl`` read after the block's
+settings. The bench, the model and the workload are those of release 1.4's copy.
+
+Power of release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+Of release 1.4's 55.06 mW the SRAM macros draw 30.6 (the four parity macros 23.3), the registers 13.7, the clock
+tree 6.7 and the other logic 4.1. Internal power is 46.6 mW of it. The full split is in the run record Power study of
+release 1.4. Two findings set the plan:
+
+* The parity macros read every word given to the engine. A direct word without a snapshot (the first switching
+  member after a core reset) overwrites P and Q, and its read data is discarded. On the workload that is 512 of the
+  7,167 reads of each parity macro. Every other access of every macro is one that the function needs.
+* About 1,100 register bits load only at rare events but share a clock with the stream's data path or run on the
+  free clock: the in-flight state vectors, the skid buffer, the end stage's two places and each slot's write data.
+  Their clock pins and leaf buffers draw about 3 mW.
+
+Sizing offers little: the cells above the smallest size draw 0.31 mW in all.
+
+Changes
+~~~~~~~
+
+The RTL changes below keep every register that the ports or the APB registers show, in every cycle. Where a
+register's contents change, it is one that nothing reads without its valid flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Item
+     - Change
+     - Why no cycle moves
+   * - P1
+     - The parity macros' port A reads only when the word read is used: ``stage1_read`` is ``stage1_valid_q`` without
+       a direct word that takes no snapshot.
+     - Port B writes ``direct_p_q`` and ``direct_q_q`` for a direct word, and ``p_sum_q`` and ``q_sum_q`` are
+       written only for an accumulated word. A macro's output holds its last read.
+   * - G1
+     - ``u_inflight.u_state_gate`` clocks ``valid_q`` and ``retry_q``, open on an allocation, a release, a close or a
+       clear.
+     - Neither vector changes in another cycle.
+   * - G2
+     - ``u_ingress.u_skid_gate`` clocks the skid registers, open on a push or a pop.
+     - They load only then.
+   * - G3
+     - ``u_slot_bank.g_port[s].u_data_gate`` clocks the slot's write data, open on a write to the slot. The
+       address keeps the port's gate.
+     - The data register loads only on a write.
+   * - G4
+     - ``u_ingress.u_end_data_gate`` clocks the end stage's two places, open when an update arrives or the second
+       place moves up.
+     - A place that is left empty is no longer loaded with the next update's fields. Its valid flag is clear, and
+       every reader of the head qualifies it with that flag.
+   * - G5
+     - ``u_ingress.u_copy_gate`` clocks ``write_data_q`` and ``beat_data_q``, open while the decision register holds
+       a beat.
+     - The decision register loads only ahead of such a cycle, so both copies already hold its value without it.
+
+Every new gate is the design's ``clock_gate`` with scan_en on its test enable, so scan shifts through it as through
+the others. The flow adds power recovery after the tree's timing repair (``recover_power_percent`` 100, setup slack
+above 0.4 ns given back as smaller cells), a switch of the block's flow that is off for every earlier level.
+
 Sizing
 ------
 

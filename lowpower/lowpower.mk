@@ -1,0 +1,52 @@
+# RELEASE 1.5
+# The block of release 1.4 with its power recovered: the respin's copy with a
+# patch of its own, taken through the whole flow on the respin's floorplan,
+# pins and spares. LOWPOWER_STUDY names a file of lowpower/study whose
+# settings follow, for an attempt in a folder of its own.
+LOWPOWER_STUDY ?=
+lowpower_CONFIG := signoff/$(DESIGN)_lowpower.toml
+lowpower_PATCHES = $(respin_PATCHES) lowpower/rtl.patch $(wildcard lowpower/bench.patch)
+lowpower_SETTINGS := respin/settings.tcl lowpower/settings.tcl \
+	$(if $(LOWPOWER_STUDY),lowpower/study/$(LOWPOWER_STUDY).tcl)
+lowpower_MACROS := flow/macros.tcl
+lowpower_FEED := signoff/power_feed_lowpower.toml
+lowpower_UTILIZATION := 0.53
+lowpower_PERIOD :=
+lowpower_DIR := $(BUILD)/lowpower$(if $(LOWPOWER_STUDY),_$(LOWPOWER_STUDY))
+lowpower_LAYOUT_FILES = $(lowpower_SETTINGS) $(lowpower_MACROS) respin/pins.tcl
+lowpower_SIGNOFF_CHECKS := lowpower-spare-spread lowpower-spare-spread-selftest
+lowpower_HANDOFF_CHECKS := lowpower-abstract-check
+$(eval $(call level_rules,lowpower))
+
+# The frozen check of the whole run compares the pins with release 1.4's layout.
+lowpower-signoff: respin-gds
+
+LOWPOWER_CHECKS_DIR := $(lowpower_DIR)/checks
+
+.PHONY: lowpower-spare-spread lowpower-spare-spread-selftest lowpower-abstract-check
+
+# DROP-IN FOR RELEASE 1.2
+# The hand-off view's outline and pins against release 1.2's, as for release
+# 1.4. The DEF pins are compared with release 1.4's by the frozen check.
+lowpower-abstract-check: eco-handoff
+	@mkdir -p $(LOWPOWER_CHECKS_DIR)
+	$(RESPIN_ABSTRACT) --reference $(ECO_DIR)/handoff/$(DESIGN).lef --candidate $(lowpower_DIR)/handoff/$(DESIGN).lef \
+		--out $(LOWPOWER_CHECKS_DIR)/abstract_comparison.txt
+
+# SPARE CELLS AGAINST RELEASE 1.1
+lowpower-spare-spread: gds
+	@mkdir -p $(LOWPOWER_CHECKS_DIR)
+	@$(RESPIN_SPREAD) --candidate $(lowpower_DIR)/final/$(DESIGN).def > $(LOWPOWER_CHECKS_DIR)/spare_spread.txt; \
+		status=$$?; cat $(LOWPOWER_CHECKS_DIR)/spare_spread.txt; exit $$status
+
+lowpower-spare-spread-selftest: gds
+	@mkdir -p $(LOWPOWER_CHECKS_DIR)
+	$(PYTHON) tests/cases/spares_thinned.py --def $(lowpower_DIR)/final/$(DESIGN).def \
+		--out $(LOWPOWER_CHECKS_DIR)/spares_thinned.def
+	@if $(RESPIN_SPREAD) --candidate $(LOWPOWER_CHECKS_DIR)/spares_thinned.def > $(LOWPOWER_CHECKS_DIR)/spares_thinned.log 2>&1; \
+		then echo "spare spread passed a layout with half the clusters"; exit 1; fi
+	@grep -q "^FAIL clusters:" $(LOWPOWER_CHECKS_DIR)/spares_thinned.log \
+		&& grep -q "^FAIL p90:" $(LOWPOWER_CHECKS_DIR)/spares_thinned.log \
+		|| { echo "spare spread missed the thinned clusters, see $(LOWPOWER_CHECKS_DIR)/spares_thinned.log"; exit 1; }
+	@echo "spare spread rejected a layout with half the clusters"
+
