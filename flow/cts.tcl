@@ -54,7 +54,11 @@ insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports sc
 # the schedule trim moved.
 set_dont_touch [get_cells {u_clock_reset.u_core_clock_mux.u_cell u_clock_reset.u_apb_clock_mux.u_cell}]
 set_cts_config -sink_clustering_size 8
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_options {}
+if {$cts_leaf_buffer ne ""} {
+    set leaf_options [list -sink_clustering_buffer $cts_leaf_buffer -sink_clustering_max_diameter $cts_leaf_span]
+}
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {*}$leaf_options
 estimate_parasitics -placement
 report_cts -out_file $out/cts.txt
 report_clock_latency -scenes slow > $out/latency_balanced.txt

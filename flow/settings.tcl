@@ -139,6 +139,11 @@ set loop_capture_patterns {
     u_slot_control.pin_count_q* u_slot_control.victim_q*
 }
 
+# A level may drive the sink clusters with a smaller buffer than the tree's,
+# each cluster within this span (um).
+set cts_leaf_buffer ""
+set cts_leaf_span 60.0
+
 # A level may give setup slack above this margin (ns) back as smaller cells
 # once the tree is built, on this share of the paths (percent, 0 for none).
 set recover_power_percent 0
