@@ -1,18 +1,18 @@
 # RELEASE 1.5
 # The block of release 1.4 with its power recovered: the respin's copy with a
 # patch of its own, taken through the whole flow on the respin's floorplan,
-# pins and spares. LOWPOWER_STUDY names a file of lowpower/study whose
+# pins and spares. LOWPOWER_ATTEMPT names a file of lowpower/attempts whose
 # settings follow, for an attempt in a folder of its own.
-LOWPOWER_STUDY ?=
+LOWPOWER_ATTEMPT ?=
 lowpower_CONFIG := signoff/$(DESIGN)_lowpower.toml
 lowpower_PATCHES = $(respin_PATCHES) lowpower/rtl.patch $(wildcard lowpower/bench.patch)
 lowpower_SETTINGS := respin/settings.tcl lowpower/settings.tcl \
-	$(if $(LOWPOWER_STUDY),lowpower/study/$(LOWPOWER_STUDY).tcl)
+	$(if $(LOWPOWER_ATTEMPT),lowpower/attempts/$(LOWPOWER_ATTEMPT).tcl)
 lowpower_MACROS := flow/macros.tcl
 lowpower_FEED := signoff/power_feed_lowpower.toml
 lowpower_UTILIZATION := 0.53
 lowpower_PERIOD :=
-lowpower_DIR := $(BUILD)/lowpower$(if $(LOWPOWER_STUDY),_$(LOWPOWER_STUDY))
+lowpower_DIR := $(BUILD)/lowpower$(if $(LOWPOWER_ATTEMPT),_$(LOWPOWER_ATTEMPT))
 lowpower_LAYOUT_FILES = $(lowpower_SETTINGS) $(lowpower_MACROS) respin/pins.tcl
 lowpower_SIGNOFF_CHECKS := lowpower-spare-spread lowpower-spare-spread-selftest
 lowpower_HANDOFF_CHECKS := lowpower-abstract-check
