@@ -27,6 +27,7 @@ include tools/tools.mk
 -include respin/respin.mk
 -include lowpower/lowpower.mk
 -include lowpower/power_study.mk
+-include lowpower/study.mk
 -include tests/proof.mk
 
 clean:

@@ -6,8 +6,8 @@ the final netlist with extracted parasitics, typical corner, bench workload of 9
 must reach 49.5 mW or less with the same function, cycles, pins and outline, so we need 5.56 mW. This record splits
 the 55.06 mW, counts what the workload does, and estimates each idea before any layout run. The full tables are
 generated from that run's own files: ``runs/power_study_1_4_tables.rst`` (``make power-study``) and
-``runs/power_study_1_4_sizing.rst`` (``make sizing-study``). The access counts come from the workload's RTL
-simulation (``make lowpower-study-accesses``, tables below).
+``runs/power_study_1_4_sizing.rst`` (``make sizing-study``). The access and load counts come from the workload's RTL
+simulation with a probe bound into the copy (``make lowpower-study-accesses``, excerpts below).
 
 Where the power goes
 --------------------
@@ -36,14 +36,20 @@ their energy for a parity macro and 40 to 50% for a slot macro. Both figures are
 counts in both, but the tool's figure falls faster than the count, because a parity macro's read enable drives
 both A_MEN and A_REN.
 
-============  =====  ======  ==============  =====================================================
-Macro         Reads  Writes  Needed          Difference
-============  =====  ======  ==============  =====================================================
-each parity   7,167  7,167   6,655 / 7,167   512 reads of words whose read data is discarded
-each slot     by workload events             equal to the need (one write per stream or snapshot
-                                             word, one read per word sent)
-directory     10     281     equal           none
-============  =====  ======  ==============  =====================================================
+============  ======  ======  ==========================================================================
+Macro         Reads   Writes  Kind of access (reads / writes)
+============  ======  ======  ==========================================================================
+each parity   7,168   7,168   accumulated member words 5,632; direct words with a snapshot 1,024; direct
+                              words without a snapshot 512, whose reads are not needed
+slot 0 and 1  2,048   2,560   stream words 2,048 and snapshot words 512 written; 1,024 hit and 1,024
+                              format reads
+slot 2 and 3  1,536   2,048   stream words 1,536 and snapshot words 512 written; 1,536 reads
+directory     10      281     initialisation sweep 256, ingress updates 14, 11 writes in reset;
+                              lookups 7 and rewrites 3 read
+============  ======  ======  ==========================================================================
+
+Every access that the specification's rules ask for is made once. The only accesses beyond them are the 512 parity
+reads of each macro and the 11 directory writes while the core is held in reset (before the workload).
 
 The workload has 14 member sectors of 512 words, three band switches and no flush or cancel. The first switch
 after the core reset has no old band, so its 512 words are written directly and no snapshot is taken; port A still
@@ -65,15 +71,29 @@ in-flight state vectors 0.83 (valid_q, retry_q).
 Inside gates that stream data open, some register groups load only at rare events, yet their clock runs with the
 gate. These are the clock power that the function does not need:
 
-=================================  =====  ======  ========  ===============  ============================
-Registers                          Flops  mW      Clock on  Loaded           Load condition
-=================================  =====  ======  ========  ===============  ============================
-u_inflight valid_q, retry_q        164    0.830   1.00      see counts       allocate, release, close,
-                                                                             clear_all
-u_ingress skid_data/tag/status     166    0.690   0.78      see counts       skid_push, skid_pop
-u_ingress end_head_q, end_next_q   126    0.502   0.78      see counts       an update arrives or moves up
-u_slot_bank g_port data_q          256    1.008   0.39-0.50 0.22-0.28        a write to the slot
-=================================  =====  ======  ========  ===============  ============================
+=================================  =====  ======  =========  ===========  ====================================
+Registers                          Flops  mW      Clock on   Loaded       Load condition
+=================================  =====  ======  =========  ===========  ====================================
+u_inflight valid_q, retry_q        164    0.830   1.00       0.0017       allocate, release, close, clear_all
+u_ingress skid_data/tag/status     166    0.690   0.78       0            skid_push, skid_pop
+u_ingress end_head_q               63     0.251   0.78       0.78 (14     end_head_free (only 14 loads carry
+                                                             useful)      a transfer end)
+u_ingress end_next_q               63     0.251   0.78       0            the second place fills or moves up
+u_slot_bank g_port data_q          256    1.008   0.39-0.50  0.22-0.28    a write to the slot
+u_ingress write/beat data copies   128    1.053   1.00       0.78         the decision register holds a beat
+=================================  =====  ======  =========  ===========  ====================================
+
+Loads are fractions of the 9,155 cycles of the run, counted by the access probe. The probe also finds:
+
+* The lookup request gates (40 flops) open in 97% of cycles and load in 0.1%. Their enable follows ready_q on
+  purpose, so that the lkp_req_valid port reaches no gate's enable.
+* The first word gate of each egress FIFO (65 flops each) opens on every pushed word, while every word of the
+  workload takes the bypass into the output register. The store decision follows the output ready port, which the
+  gate's enable leaves out on purpose. A registered superset (``stored_q`` not empty or ``out_valid_q`` set) is
+  true through every transfer, so it saves nothing.
+* Behind the ingress context gate (0.78), 39 flops of the sector's context load in 0.15% of cycles, and behind the
+  ingress cancel gate (0.78) 18 flops load as rarely: about 0.2 mW together.
+* The directory is written 11 times while the core is held in reset, before the workload.
 
 The clock tree has 1,081 cells. The 703 leaf buffers (554 buf_4, 137 buf_8, 12 buf_16) drive 4,708 sinks at
 most eight each, the kit's fanout limit. The 180 trunk buffers are mostly buf_8 (138) and draw 2.04 mW although
@@ -105,6 +125,8 @@ G2     a gate for the skid registers on a push or a pop             0.75       a
 G3     a gate for each slot's write data on a write only            0.6        four gates
 G4     a gate for the end stage's places on a load only             0.65       a gate; contents of an empty place
                                                                                are no longer rewritten
+G5     a gate for the two copies of the decision register (write  0.25       a gate; no register changes value
+       and parity data), open while it holds a beat
 S1     power recovery after the tree, setup slack above 0.4 ns      up to      0.5 ns of setup margin
                                                                     0.15
 C1     smaller buffers at the leaves and in the trunk of the tree   0.5 to     insertion and skew move, clock plan
@@ -121,5 +143,5 @@ Not taken:
 * Gating the input register by dec_valid (about 0.1 mW): the port would reach a gate's enable.
 * Known-zero accumulator reads and discarded slot reads: none on the workload.
 
-P1 to G4 and S1 together give about 4.3 to 4.8 mW, 50.2 to 50.8 mW, which falls short of 49.5 mW by up to 1 mW. C1
+P1 to G5 and S1 together give about 4.5 to 5.0 mW, 50.1 to 50.6 mW, which falls short of 49.5 mW by up to 1 mW. C1
 is therefore weighed as a second attempt beside the first, in a folder of its own.
