@@ -518,6 +518,9 @@ Notes on the registers:
 * A rewrite waits for a place in the format queue that no pass has reserved, and then enters the lookup pipeline in a
   cycle without a lookup request. It is done when it has hit (queued and pinned) or missed. A flush is done when its
   pass has ended and P and Q wait for the formatter.
+* A waiting rewrite counts the cycles in which such a place is free. After the sixteenth, ``lkp_req_ready`` is low
+  from the next cycle until the rewrite has entered. A cycle without a free place is not counted, and the count goes
+  on from where it stood, so it does not start again when the format queue fills during the wait.
 * A rewrite hits under the rules of a lookup hit, with two differences. It does not consult the in-flight table, so it
   sends the copy that is VALID at its decision, and anything that is not a hit is a miss.
 * CONTROL.hit_disable stops hits for diagnostic reads that must come from the media, without moving the window. A

@@ -382,6 +382,17 @@ which the format queue had a free place, ``lkp_req_ready`` is held low until the
 in every cycle would otherwise keep it out for good. This normally takes one cycle, and longer only if the format
 queue fills meanwhile.
 
+The wait counts only cycles in which the format queue has a place that is free and not reserved. In a cycle without
+one the count holds its value and goes on from there once a place is free again, so a full queue in the middle of a
+wait does not restart it. The count returns to 0 only when the rewrite enters, and ``lkp_req_ready`` is low from the
+cycle after the sixteenth counted cycle. With t the first counted cycle, a wait that counts six cycles, finds no
+place for four and then counts ten more has ``lkp_req_ready`` low in t+20.
+
+Such a wait cannot be made at the ports, as far as a reading of the RTL shows (no proof was run). While a rewrite is
+pending, a pass starts only when at most one place is taken, because the rewrite counts as a taken place in
+``format_two_places``, so a place stays free for the rewrite. The bench's check of the rule (``rewrite_wait_resume``
+in the registers run) therefore holds the place signal ``format_rewrite_place`` low for four cycles by a force.
+
 There is no bypass. A write presented in cycle t is seen by a read presented in cycle t+1 because the macro updates
 its array at the clock edge. An ingress update displaced by APB goes one cycle later, and its release and slot
 change go with it.

@@ -26,29 +26,75 @@ RESPIN_CHECKS_DIR := $(respin_DIR)/checks
 
 # SAME SOURCES AS RELEASE 1.3
 # The copy's RTL, bench and model, file by file and by hash, against those of
-# another source folder. While they equal release 1.3's copy, one bench run
-# serves both. Arguments: the folder, the report.
+# another source folder, copied to a scratch folder under the respin's build
+# folder with the given bench patches applied. While the RTL and model equal
+# release 1.3's copy and the bench differs only by the respin's bench patch,
+# the respin's bench run covers release 1.3's as well. Arguments: the folder,
+# the report, the scratch folder's name, the patches.
 SOURCE_FOLDERS := rtl tb model
-source_hash_compare = (cd $1 && sha256sum $(addsuffix /*,$(SOURCE_FOLDERS))) > $(abspath $2).other \
+RESPIN_BENCH_PATCH := $(wildcard respin/bench.patch)
+source_hash_compare = rm -rf $(respin_DIR)/expected_$3 && mkdir -p $(respin_DIR)/expected_$3 \
+	&& cp -r $(addprefix $1/,$(SOURCE_FOLDERS)) $(respin_DIR)/expected_$3/ \
+	&& rm -f $(abspath $2).patch && for patch in $4; do \
+		if patch -s -p1 -F 0 --dry-run -d $(respin_DIR)/expected_$3 < $$patch > /dev/null 2>&1; \
+		then patch -s -p1 -F 0 --no-backup-if-mismatch -d $(respin_DIR)/expected_$3 < $$patch || exit 1; \
+		else echo "$$patch does not apply to the bench of $1" >> $(abspath $2).patch; fi; done \
+	&& (cd $(respin_DIR)/expected_$3 && sha256sum $(addsuffix /*,$(SOURCE_FOLDERS))) > $(abspath $2).other \
 	&& (cd $(respin_SOURCES) && sha256sum $(addsuffix /*,$(SOURCE_FOLDERS))) > $(abspath $2).respin \
-	&& if diff $(abspath $2).other $(abspath $2).respin > $2; \
-	then echo "respin sources: $$(wc -l < $(abspath $2).respin) files of $(SOURCE_FOLDERS), same hashes as $1"; \
-	else cat $2; echo "respin sources differ from $1"; exit 1; fi
+	&& if diff $(abspath $2).other $(abspath $2).respin > $2 && [ ! -f $(abspath $2).patch ]; \
+	then echo "respin sources: $$(wc -l < $(abspath $2).respin) files of $(SOURCE_FOLDERS), same hashes as $1$(if $4, with $4 on its bench)"; \
+	else cat $2; cat $(abspath $2).patch 2>/dev/null; echo "respin sources differ from $1$(if $4, with $4 on its bench)"; exit 1; fi
 
 respin-source-check: $(respin_DESIGN) $(REFERENCE_DESIGN)
 	@mkdir -p $(RESPIN_CHECKS_DIR)
-	@$(call source_hash_compare,$(REFERENCE_SOURCES),$(RESPIN_CHECKS_DIR)/source_hash.txt)
+	@$(call source_hash_compare,$(REFERENCE_SOURCES),$(RESPIN_CHECKS_DIR)/source_hash.txt,reference,$(RESPIN_BENCH_PATCH))
 
 # The comparison must fail against the block's own sources, which lack the CONTROL register and release 1.3's
-# bench.
-respin-source-selftest: $(respin_DESIGN)
+# bench, and against release 1.3's copy without the bench patch, where the bench alone differs.
+respin-source-selftest: $(respin_DESIGN) $(REFERENCE_DESIGN)
 	@mkdir -p $(RESPIN_CHECKS_DIR)
-	@if ( $(call source_hash_compare,$(CURDIR),$(RESPIN_CHECKS_DIR)/source_selftest.txt) ) \
+	@if ( $(call source_hash_compare,$(CURDIR),$(RESPIN_CHECKS_DIR)/source_selftest.txt,block,$(RESPIN_BENCH_PATCH)) ) \
 		> $(RESPIN_CHECKS_DIR)/source_selftest.log 2>&1; \
 		then echo "respin-source-selftest: the block's sources were taken as equal"; exit 1; fi
 	@grep -q "^respin sources differ from" $(RESPIN_CHECKS_DIR)/source_selftest.log \
 		|| { cat $(RESPIN_CHECKS_DIR)/source_selftest.log; echo "respin-source-selftest: the comparison did not run"; exit 1; }
 	@echo "respin-source-selftest: $$(grep -c '^[<>]' $(RESPIN_CHECKS_DIR)/source_selftest.txt) lines of hashes differ from the block's sources"
+	@if ( $(call source_hash_compare,$(REFERENCE_SOURCES),$(RESPIN_CHECKS_DIR)/source_unpatched.txt,unpatched,) ) \
+		> $(RESPIN_CHECKS_DIR)/source_unpatched.log 2>&1; \
+		then echo "respin-source-selftest: release 1.3's bench without the bench patch was taken as equal"; exit 1; fi
+	@grep -q "^respin sources differ from" $(RESPIN_CHECKS_DIR)/source_unpatched.log \
+		|| { cat $(RESPIN_CHECKS_DIR)/source_unpatched.log; echo "respin-source-selftest: the comparison did not run"; exit 1; }
+	@! grep -v -q '^[<>] [0-9a-f]*  tb/\|^---$$\|^[0-9,]*[acd][0-9,]*$$' $(RESPIN_CHECKS_DIR)/source_unpatched.txt \
+		|| { cat $(RESPIN_CHECKS_DIR)/source_unpatched.txt; echo "respin-source-selftest: more than the bench differs from release 1.3's copy"; exit 1; }
+	@echo "respin-source-selftest: $$(grep -c '^[<>]' $(RESPIN_CHECKS_DIR)/source_unpatched.txt) lines of bench hashes differ from release 1.3's copy without the bench patch"
+
+# REWRITE WAIT AGAINST A RESTARTING COUNT
+# The registers run of a copy of the respin's sources whose lookup unit
+# starts the rewrite wait again after a cycle without a free place. It must
+# pass rewrite_wait_limit, where no such cycle falls inside the wait, and
+# fail rewrite_wait_resume with that check's own message.
+RESPIN_RESTART_LOG = $(respin_DIR)/rewrite_wait_restart/tb/registers.log
+RESPIN_RESTART_FAIL := ^BENCH FAIL cycle [0-9]+: rewrite_wait_resume: lkp_req_ready low in
+
+.PHONY: respin-rewrite-wait-selftest
+
+respin-rewrite-wait-selftest: $(respin_DESIGN)
+	rm -rf $(respin_DIR)/rewrite_wait_restart
+	mkdir -p $(respin_DIR)/rewrite_wait_restart
+	cp -r $(respin_SOURCES) $(respin_DIR)/rewrite_wait_restart/src
+	patch -s -p1 -F 0 -d $(respin_DIR)/rewrite_wait_restart/src < tests/cases/rewrite_wait_restart.patch
+	@if $(respin_PERIOD_ENV) $(MAKE) --no-print-directory -C $(respin_DIR)/rewrite_wait_restart/src \
+		BUILD=$(abspath $(respin_DIR)/rewrite_wait_restart) THREADS=$(THREADS) bench-registers \
+		> $(respin_DIR)/rewrite_wait_restart/bench.log 2>&1; then \
+		echo "respin-rewrite-wait-selftest: the registers run passed with a restarting count"; exit 1; fi
+	@test -s $(RESPIN_RESTART_LOG) || { tail -n 20 $(respin_DIR)/rewrite_wait_restart/bench.log; \
+		echo "respin-rewrite-wait-selftest: the registers run did not run"; exit 1; }
+	@grep -qx 'CHECK rewrite_wait_limit ok' $(RESPIN_RESTART_LOG) || { grep -m 8 'BENCH FAIL' $(RESPIN_RESTART_LOG); \
+		echo "respin-rewrite-wait-selftest: the run failed before rewrite_wait_resume, see $(RESPIN_RESTART_LOG)"; exit 1; }
+	@grep -qE '$(RESPIN_RESTART_FAIL)' $(RESPIN_RESTART_LOG) || { grep -m 8 'BENCH FAIL' $(RESPIN_RESTART_LOG); \
+		echo "respin-rewrite-wait-selftest: rewrite_wait_resume missed the restarted count, see $(RESPIN_RESTART_LOG)"; exit 1; }
+	@grep -hE '$(RESPIN_RESTART_FAIL)' $(RESPIN_RESTART_LOG)
+	@echo "respin-rewrite-wait-selftest: rewrite_wait_resume failed on a count that restarts"
 
 # DROP-IN FOR RELEASE 1.2
 # The outline and pins of the respin's hand-off view against those of release

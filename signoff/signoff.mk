@@ -55,29 +55,33 @@ floorplan-selftest:
 		settings_utilization settings_layers settings_chains)
 
 # LANDING CHECKS
-# The steps run in four lanes side by side, one for the block and one for each group of copies that share
+# The steps run in five lanes side by side, one for the block and one for each group of copies that share
 # a build folder, so that no two lanes build the same copy. Within a lane a step whose layout could not be
 # placed counts as failed, and so do the steps that need it, without running. Where two copies have the
-# same RTL and bench byte for byte, one bench run serves both: the respin's copy stands for release 1.3's,
-# which its source check compares file by file, and the derivative's copy for release 1.2's. The proof
-# that the block line's surviving mutant changes no output runs beside them. The copies of releases 1.4
-# and 2.2 run the CI subset of their seed regression. The mutants of the copies are judged in the whole
+# same RTL byte for byte and benches that differ only by added checks, one bench run serves both: the
+# respin's copy stands for release 1.3's, which its source check compares file by file (the bench with the
+# respin's bench patch applied), and the derivative's copy for release 1.2's. The proof
+# that the block line's surviving mutant changes no output runs beside them. The copies of releases 1.4,
+# 1.5 and 2.2 run the CI subset of their seed regression. The mutants of the copies are judged in the whole
 # runs.
-CI_LANES := block copies compact grade
+CI_LANES := block copies compact grade lowpower
 CI_LANE_block := signoff-bench place equiv early floorplan-check floorplan-selftest checks-selftest feed-selftest
-CI_LANE_copies := respin-source-check respin-source-selftest respin-bench respin-regress-ci skid-status-proof \
-	skid-status-proof-selftest respin-place respin-early respin-floorplan-check
+CI_LANE_copies := respin-source-check respin-source-selftest respin-bench respin-regress-ci \
+	respin-rewrite-wait-selftest skid-status-proof skid-status-proof-selftest respin-place respin-early \
+	respin-floorplan-check
 CI_LANE_compact := compact-bench compact-place compact-early compact-floorplan-check compact-floorplan-selftest
 CI_LANE_grade := fast-bench fast-regress-ci fast-place fast-early
+CI_LANE_lowpower := lowpower-bench lowpower-regress-ci lowpower-place lowpower-early lowpower-floorplan-check
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
-CI_PLACE_STEPS := place compact-place fast-place respin-place
+CI_PLACE_STEPS := place compact-place fast-place respin-place lowpower-place
 CI_NEEDS_place := equiv early floorplan-check
 CI_NEEDS_compact-place := compact-early compact-floorplan-check compact-floorplan-selftest
 CI_NEEDS_fast-place := fast-early
 CI_NEEDS_respin-place := respin-early respin-floorplan-check
+CI_NEEDS_lowpower-place := lowpower-early lowpower-floorplan-check
 # Each place step with the steps that need it, as STEP:NEED,NEED
 CI_SKIP_RULES := $(foreach place,$(CI_PLACE_STEPS),$(place):$(subst $(space),$(comma),$(strip $(CI_NEEDS_$(place)))))
-CI_THREADS ?= $(shell n=$$(( $$(nproc) / 4 )); echo $$(( n > 0 ? n : 1 )))
+CI_THREADS ?= $(shell n=$$(( $$(nproc) / 5 )); echo $$(( n > 0 ? n : 1 )))
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-lane
