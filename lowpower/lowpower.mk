@@ -50,3 +50,11 @@ lowpower-spare-spread-selftest: gds
 		|| { echo "spare spread missed the thinned clusters, see $(LOWPOWER_CHECKS_DIR)/spares_thinned.log"; exit 1; }
 	@echo "spare spread rejected a layout with half the clusters"
 
+
+# POWER OF AN ATTEMPT
+# The sign-off's power check alone, on the routed layout of the folder that
+# LOWPOWER_ATTEMPT names.
+.PHONY: lowpower-attempt-power
+
+lowpower-attempt-power: lowpower-gds
+	$(lowpower_RUN) -D level=$(notdir $(lowpower_DIR)) --only power --out $(SIGNOFF_OUT)/$(notdir $(lowpower_DIR))_power

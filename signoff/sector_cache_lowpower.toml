@@ -3,12 +3,16 @@
 name = "sector_cache_lowpower"
 include = ["signoff/sector_cache_lowpower.limits.toml", "signoff/sector_cache_modes.toml",
     "signoff/sector_cache_rules.toml", "signoff/power_feed_lowpower.toml"]
-design = "build/lowpower/design.json"
+design = "build/$level/design.json"
+
+# An attempt in a folder of its own is judged with -D level=lowpower_NAME.
+[vars]
+level = "lowpower"
 
 [files]
-synth = "build/lowpower/synth/sector_cache.v"
-def = "build/lowpower/final/sector_cache.def"
-gds = "build/lowpower/final/sector_cache.gds"
+synth = "build/$level/synth/sector_cache.v"
+def = "build/$level/final/sector_cache.def"
+gds = "build/$level/final/sector_cache.gds"
 
 # The kit's extra rules run in a run of their own (sector_cache_lowpower_extra_rules.toml).
 [decks]
