@@ -68,3 +68,12 @@ SIM_BENCH_BUILD = $(SIM_VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fa
 SIM_BENCH_PLUSARGS = +verilator+seed+$(SIM_SEED)
 SIM_BENCH_FOUR_STATE = $(SIM_FOUR_STATE) --timescale 1ns/1ps -DFUNCTIONAL --threads $(SIM_THREADS) \
 	$(if $(SIM_BUILD_THREADS),--build-threads $(SIM_BUILD_THREADS)) --seed $(SIM_SEED) --top $(SIM_TOP)
+
+# POWER ACTIVITY
+# A VCD of the whole design, unpacked arrays included, so that registers such
+# as u_ingress.skid_data_q[1][63] appear bit by bit. The file is the argument.
+sim_dump = -vcd $1 +vcd_arrays
+
+# The power estimate takes its hooks from a folder of its own, so that the
+# layout stages, whose stamps hash every file of hooks/, do not run again.
+POWER_HOOKS := $(CURDIR)/tools/power
