@@ -28,6 +28,7 @@ include tools/tools.mk
 -include lowpower/lowpower.mk
 -include lowpower/power_study.mk
 -include lowpower/study.mk
+-include lowpower/estimate.mk
 -include tests/proof.mk
 
 clean:

@@ -222,6 +222,7 @@ commit e101d8d with an empty HOME, on a machine with nothing else running, `.ci/
 | `make respin-source-check`, `respin-spare-spread`, `respin-abstract-check` | the respin's sources against release 1.3's copy, its spare cells against release 1.1's, its hand-off LEF against release 1.2's, each with a self-test |
 | `make skid-status-proof` | the proof that mutant 90 of the block line changes no output, and its self-test |
 | `make NAME-study-schedule`, `NAME-study-schedule-routed`, `NAME-congestion-map` | for a level NAME (`fast`, `respin`), the paths across the loop_capture group on the placed or routed layout, and the congestion map of the global route |
+| `make NAME-power-estimate ESTIMATE_STAGE=stage`, `make power-estimate ESTIMATE_LEVEL=build/NAME` | power at the typical corner of a level's place, cts, route or final database on its bench's workload, reported in `build/NAME/power`. `ESTIMATE_DB` and `ESTIMATE_SPEF` name other inputs, and `ESTIMATE_SPAN=run` takes the sign-off's span (record "Power estimate of the layout stages") |
 
 Stages run again only when the content of their inputs changes. `build/` may be a link to a scratch folder.
 
@@ -248,3 +249,4 @@ KLayout merges the GDS, and the protocol models need Debian's `rumur` package.
 | `compact/` | the derivative of release 2.0: its settings, macro arrangement, study settings and make include |
 | `fast/` | the speed grade: the RTL patch of release 2.1, the patch of release 2.2, settings and make include |
 | `respin/` | the respin of release 1.4: its settings, the pin table of release 1.2 and make include |
+| `lowpower/` | the power estimate of a level's layout: make include, the bench's dump run and the dump's cut to the DUT |
