@@ -709,3 +709,66 @@ sram_clock 50 and 51 ps, on that extraction. Three serious and three minor fault
        farther away is buffered at its pin. The integration notes give the respin's pin loads, insertion delay and
        chains against release 1.2, and the pending row is settled by the respin's whole run.
      - Liberty view of the respin's hand-off; integration notes, section Respin (release 1.4)
+
+Review of release 1.5
+---------------------
+
+Release 1.5 recovers power on the block line (specification, section Power recovery (release 1.5)). The power study
+of release 1.4 and the plan of commit 7ca5b1a were read against the requirements and the specification by a reviewer
+who wrote neither, before the level's first layout run. The reviewer ran the copy's CI bench subset (190 of 190),
+the four-state RTL check, synthesis, placement and the floorplan check of the level (49 of 49, placed setup slack
++0.440 ns), timed the new gate enables on the placed design (2.49 ns of slack or more, against 1.98 ns for the
+worst gate of release 1.4), ran the placed clock plan study, and compared the RTL of ingress, the in-flight table and
+the parity engine of releases 1.4 and 1.5 in lock-step under random inputs (8, 2 and 1.5 million cycles, no
+mismatch; a broken end stage enable failed in cycle 746). The RTL changes held in every case worked through. Two
+serious and four minor faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The goal needs 5.56 mW. Recomputed from release 1.4's tables at their upper bounds, P1, G1 to G5 and S1 give
+       at most 4.92 mW (P1 1.44, G1 1.02, G2 0.93, G3 0.47 rather than 0.6, G4 0.70, G5 0.22, S1 0.15), about
+       50.1 mW.
+     - serious
+     - The smaller leaf buffers of C1 run as a second attempt beside the first, each in a folder of its own and
+       judged by the sign-off's power check on its routed layout. The clock plan is measured again on the attempt
+       that is kept, and derived again if its margins fall under the guard. A miss after three attempts is a
+       pending row with the best figure.
+     - ``make lowpower-attempt-power`` on each attempt; the clock schedule check of the whole run
+       (runs/release_1_5_layout.rst)
+   * - L2
+     - No CI lane ran the level, so a change that stopped ``lowpower/rtl.patch`` from applying would land unseen.
+     - serious
+     - A fifth lane runs the level's bench, its seed regression's CI subset, placement, early sign-off and
+       floorplan check (commit 208af6c).
+     - ``.ci/run``
+   * - L3
+     - The cycle claim rested on the 190 runs of the CI subset.
+     - minor
+     - The full seed list runs on the level's copy before its release.
+     - ``make lowpower-regress`` (2,000 runs)
+   * - L4
+     - P1 saves only the reads of the first switch after a core reset: 0.95 mW by count on the workload, 1.43 mW in
+       the sign-off's method, which multiplies the duties of A_MEN and A_REN though one net drives both.
+     - minor
+     - Both figures are given in the study and the release notes.
+     - none beyond the power check
+   * - L5
+     - The study cited ``make lowpower-study-accesses``, which had no rule at 7ca5b1a.
+     - minor
+     - The probe and its target were committed (e99e580); the target gives 7,168 reads of each parity macro, of
+       which 512 are of direct words without a snapshot.
+     - ``make lowpower-study-accesses`` and its self-test
+   * - L6
+     - P1 changes ``p_sum_q`` and ``q_sum_q`` in a direct word's cycle, and under free inputs ``captured_p_q`` after an
+       unread word, which the specification's table did not name.
+     - minor
+     - The table names them and why nothing reads them.
+     - the reviewer's parity engine comparison; the seed regression

@@ -2248,7 +2248,11 @@ register's contents change, it is one that nothing reads without its valid flag.
      - The parity macros' port A reads only when the word read is used: ``stage1_read`` is ``stage1_valid_q`` without
        a direct word that takes no snapshot.
      - Port B writes ``direct_p_q`` and ``direct_q_q`` for a direct word, and ``p_sum_q`` and ``q_sum_q`` are
-       written only for an accumulated word. A macro's output holds its last read.
+       written only for an accumulated word. A macro's output holds its last read, so ``p_sum_q`` and ``q_sum_q``
+       take other values in a direct word's cycle, which ``stage3_direct_q`` passes over. ``captured_p_q`` and
+       ``captured_q_q`` could differ only for a snapshot word right behind an unread word, which no legal order
+       gives, since a pass without a snapshot comes only before the first band and a switch waits for the
+       running pass; even then they reach ``snapshot_write_p`` only in cycles without ``snapshot_write_valid``.
    * - G1
      - ``u_inflight.u_state_gate`` clocks ``valid_q`` and ``retry_q``, open on an allocation, a release, a close or a
        clear.
