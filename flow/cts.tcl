@@ -56,7 +56,10 @@ set_dont_touch [get_cells {u_clock_reset.u_core_clock_mux.u_cell u_clock_reset.u
 set_cts_config -sink_clustering_size 8
 set leaf_options {}
 if {$cts_leaf_buffer ne ""} {
-    set leaf_options [list -sink_clustering_buffer $cts_leaf_buffer -sink_clustering_max_diameter $cts_leaf_span]
+    lappend leaf_options -sink_clustering_buffer $cts_leaf_buffer
+}
+if {$cts_leaf_span > 0} {
+    lappend leaf_options -sink_clustering_max_diameter $cts_leaf_span
 }
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {*}$leaf_options
 estimate_parasitics -placement

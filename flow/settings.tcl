@@ -140,9 +140,9 @@ set loop_capture_patterns {
 }
 
 # A level may drive the sink clusters with a smaller buffer than the tree's,
-# each cluster within this span (um).
+# and bound each cluster's span (um, 0 for the tree builder's own).
 set cts_leaf_buffer ""
-set cts_leaf_span 60.0
+set cts_leaf_span 0
 
 # A level may give setup slack above this margin (ns) back as smaller cells
 # once the tree is built, on this share of the paths (percent, 0 for none).

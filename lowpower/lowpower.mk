@@ -1,11 +1,13 @@
 # RELEASE 1.5
 # The block of release 1.4 with its power recovered: the respin's copy with a
 # patch of its own, taken through the whole flow on the respin's floorplan,
-# pins and spares. LOWPOWER_ATTEMPT names a file of lowpower/attempts whose
-# settings follow, for an attempt in a folder of its own.
+# pins and spares. LOWPOWER_ATTEMPT names the settings of lowpower/attempts
+# that follow, and a patch of the same name if there is one, for an attempt
+# in a folder of its own.
 LOWPOWER_ATTEMPT ?=
 lowpower_CONFIG := signoff/$(DESIGN)_lowpower.toml
-lowpower_PATCHES = $(respin_PATCHES) lowpower/rtl.patch $(wildcard lowpower/bench.patch)
+lowpower_PATCHES = $(respin_PATCHES) lowpower/rtl.patch $(wildcard lowpower/bench.patch) \
+	$(if $(LOWPOWER_ATTEMPT),$(wildcard lowpower/attempts/$(LOWPOWER_ATTEMPT).patch))
 lowpower_SETTINGS := respin/settings.tcl lowpower/settings.tcl \
 	$(if $(LOWPOWER_ATTEMPT),lowpower/attempts/$(LOWPOWER_ATTEMPT).tcl)
 lowpower_MACROS := flow/macros.tcl
