@@ -2273,10 +2273,51 @@ register's contents change, it is one that nothing reads without its valid flag.
      - ``u_ingress.u_copy_gate`` clocks ``write_data_q`` and ``beat_data_q``, open while the decision register holds
        a beat.
      - The decision register loads only ahead of such a cycle, so both copies already hold its value without it.
+   * - G6
+     - ``u_lookup.u_skid_gate`` opens on an accepted request and ``u_lookup.u_stage1_gate`` on an accepted or held
+       request or a waiting rewrite, in place of the ready register.
+     - Both load only under these conditions. The request valid port now reaches the two gates' enables, which
+       the placed and routed layouts time with over 2 ns to spare.
+   * - G7
+     - Each word of the egress FIFOs opens its clock only when a pushed word is stored there, not when it takes the
+       bypass.
+     - The word loads only on a store. The output ready port now reaches the word gates' enables through the
+       bypass decision.
+   * - G8
+     - ``u_ingress.u_sector_gate`` clocks the sector's own fields (tag, status, slot, entry, coefficient and flags),
+       open at the sector's first beat (``d_fire`` with ``first`` and no notice).
+     - They load only then.
+   * - G9
+     - ``u_ingress.u_cancel_gate`` opens only on its loads: the end of a member's data or the completion of a
+       cancelled member.
+     - The cancel registers load only then.
 
 Every new gate is the design's ``clock_gate`` with scan_en on its test enable, so scan shifts through it as through
-the others. The flow adds power recovery after the tree's timing repair (``recover_power_percent`` 100, setup slack
-above 0.4 ns given back as smaller cells), a switch of the block's flow that is off for every earlier level.
+the others. The flow settings of the level are switches of the block's flow that are off for every earlier level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Setting
+     - Release 1.4
+     - Release 1.5
+     - Reason
+   * - ``cts_leaf_buffer``
+     - none (buf_4 and larger)
+     - sg13g2_buf_2
+     - the leaf buffers' internal power; the tree builder's own cluster span is kept
+   * - ``recover_power_percent``, ``recover_power_margin``
+     - 0
+     - 100, 0.4 ns
+     - setup slack above 0.4 ns after the tree's timing repair is given back as smaller cells and fewer buffers
+   * - ``finish_repair_setup``
+     - 0
+     - 1
+     - setup is repaired on the extracted wires, since one path missed by 0.028 ns with the buf_2 leaves
+
+G6 to G9 and the buf_2 leaves were added after the first layout attempt fell 1.25 mW short of the goal (record Release
+1.5 layout); the design review has a second review of them.
 
 Sizing
 ------
