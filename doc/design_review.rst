@@ -772,3 +772,48 @@ serious and four minor faults were found.
      - minor
      - The table names them and why nothing reads them.
      - the reviewer's parity engine comparison; the seed regression
+
+After the first attempt fell 1.25 mW short of the goal, the gates G6 to G9 and the buf_2 leaves of the third attempt
+(commit 3369056, ``LOWPOWER_ATTEMPT=more_gates``) were read by a second reviewer before they went into the level.
+The reviewer checked every new enable against every load condition of its registers (reset, scan shift, the rewrite
+path, a lookup held in the skid, a FIFO push with bypass, full and pop in one cycle, a cancel with a completion in
+the same cycle), ran the copy's CI bench subset (190 of 190), compared the workload's register activity of the plan
+and of the attempt bit by bit, and timed the attempt's routed layout. One serious and three minor faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - The attempt's routed layout missed setup by 0.028 ns at slow, from ``u_ingress.d_tag_q[5]`` to
+       ``u_ingress.found_entry_q[1]``: ``_30802_`` (nand4_1) stood 372 um from its load and drove 96 fF with a
+       1.72 ns slew. The logic is unchanged, and the same pair had +1.805 ns on the first attempt's layout.
+     - serious
+     - Setup is repaired on the extracted wires in the finish stage (``finish_repair_setup``, lowpower/settings.tcl).
+     - slack check of the level's whole run
+   * - M2
+     - The request valid port and the egress ready ports now reach clock gate enables, against the study's first
+       plan, and the specification's table did not list the new gates. On the routed attempt these enables keep
+       +2.741 ns (lkp_req_valid to ``u_skid_gate``), +2.349 ns (to ``u_stage1_gate``), +1.204 ns (fmt_ready to a
+       word gate) and at least +1.418 ns (hit egress), with hold at fast at least +0.266 ns.
+     - minor
+     - The specification lists G6 to G9 with the ports that reach them, and the RTL comment gives no layout figure.
+     - slack check of the level's whole run
+   * - M3
+     - The buf_2 leaves cost hold buffers: 1,423 against 991, and fast hold before the ECO fell from 0.071 to
+       0.028 ns, about 0.15 mW back.
+     - minor
+     - Kept; skew 0.233 and 0.149 ns, insertion 2.244 ns, both clock groups at least 40 ps inside their windows,
+       clock slew at the registers at most 0.110 ns at typical against 0.15 ns.
+     - clock schedule, hold share and insertion checks of the whole run
+   * - M4
+     - The attempt's patch and settings applied only with ``LOWPOWER_ATTEMPT``, so CI and the level's sign-off
+       built without them.
+     - minor
+     - Folded into ``lowpower/rtl.patch`` and ``lowpower/settings.tcl`` (commit ee7e382).
+     - the CI lane of the level
