@@ -16,7 +16,7 @@ lowpower_UTILIZATION := 0.53
 lowpower_PERIOD :=
 lowpower_DIR := $(BUILD)/lowpower$(if $(LOWPOWER_ATTEMPT),_$(LOWPOWER_ATTEMPT))
 lowpower_LAYOUT_FILES = $(lowpower_SETTINGS) $(lowpower_MACROS) respin/pins.tcl
-lowpower_SIGNOFF_CHECKS := lowpower-spare-spread lowpower-spare-spread-selftest
+lowpower_SIGNOFF_CHECKS := lowpower-spare-spread lowpower-spare-spread-selftest lowpower-skid-status-proof
 lowpower_HANDOFF_CHECKS := lowpower-abstract-check
 $(eval $(call level_rules,lowpower))
 
@@ -60,3 +60,12 @@ lowpower-spare-spread-selftest: gds
 
 lowpower-attempt-power: lowpower-gds
 	$(lowpower_RUN) -D level=$(notdir $(lowpower_DIR)) --only power --out $(SIGNOFF_OUT)/$(notdir $(lowpower_DIR))_power
+
+# SURVIVING MUTANT
+# Control mutant 90 of the block line survives on this level too. The proof
+# runs on the level's ingress, whose skid registers sit behind a gate of their
+# own.
+.PHONY: lowpower-skid-status-proof
+
+lowpower-skid-status-proof: $(lowpower_DESIGN)
+	$(MAKE) --no-print-directory skid-status-proof PROOF_DIR=$(BUILD)/proof_lowpower PROOF_RTL=$(lowpower_SOURCES)/rtl
