@@ -384,6 +384,35 @@ What changes for the chip is in the views and the masks:
 For firmware nothing changes: the registers, their fields and the cycles are those of release 1.3 (interface
 specification), with ``CONTROL.hit_disable`` as in release 1.2.
 
+Power recovery (release 1.5)
+----------------------------
+
+Release 1.5 replaces release 1.4 (and so 1.2 and 1.3) in place with every mask new. The outline, the pins by name,
+layer, position and size, their order along each edge and the ports are release 1.4's: the sign-off's frozen check
+found 0 changes against release 1.4's DEF, and the hand-off's LEF is compared with release 1.2's as for release 1.4
+(``make lowpower-abstract-check``; runs/signoff_release_1_5.rst). ``make lowpower-handoff`` writes the hand-off into
+``build/lowpower/handoff``, with the same files as release 1.4's.
+
+What changes for the chip:
+
+* Every mask, so the chip's GDS merge and its own DRC and LVS take the new GDS.
+* Power on the bench workload is 48.674 mW (release 1.4: 55.06 mW), of which the SRAM macros draw 29.19, the
+  registers 10.71, the clock tree 4.76 and the other logic 4.02. With the chip's TopMetal2 straps as assumed above,
+  the static drop is 0.057% on VDD and 0.061% on VSS.
+* New timing views at every corner, a new netlist and new parasitics. Both clock groups keep their plans (sram_clock
+  -0.25 ns, loop_capture +0.19 ns). The mean arrival at the block's clk_core registers is 1.938 ns at slow and 0.828
+  ns at fast, 0.17 and 0.05 ns later than on release 1.4, and the latest sink sees the clock at 2.233 ns at slow.
+* Setup keeps +0.216 ns at slow (release 1.4: +0.960 ns) and hold +0.110 ns at fast in func mode and +0.105 ns in
+  shift mode.
+* The request valid port ``lkp_req_valid`` and the egress ready ports now reach clock gate enables inside the block.
+  Their input budgets are unchanged and met.
+* The scan chains keep their ports and length of 672 or 673 flops, in a new order; patterns must be generated for
+  the new netlist. The nine new clock gates open in shift mode by scan_en, as every other gate does.
+
+For firmware nothing changes: the registers, their fields and the cycles are those of release 1.4. The rewrite wait
+rule is now stated in the interface specification: a waiting rewrite's count of cycles with a free format queue
+place holds through cycles without one and goes on, and does not restart.
+
 Deviations
 ----------
 

@@ -4,12 +4,139 @@ sector_cache release notes
 sector_cache is released in two lines, each release named by its commit. The block is one flat level in IHP
 SG13G2 with clk_core at 8.47 ns (118 MHz). Release 1.2 is a metal-only change of the layout of release 1.1, and
 release 1.3 keeps that changed layout and corrects the bench's reference model. Release 1.4 takes the block of
-release 1.3 through the whole flow again on the outline and pins of release 1.2. Release 2.0 is the compact
+release 1.3 through the whole flow again on the outline and pins of release 1.2, and release 1.5 recovers its power
+with the same function, pins and outline. Release 2.0 is the compact
 derivative on a smaller outline, release 2.1 is its speed grade with clk_core at 7.50 ns, and release 2.2 replaces
 release 2.1 under the corrected bench.
 
 Each release is set against the one before it in its line. Every figure names the run that gave it. The verdicts
 and the rebuild commands of all releases are in the README, section Releases.
+
+Release 1.5
+-----------
+
+Release 1.5 is the block line with its power recovered: the function, cycles, pins and outline of release 1.4, at
+8.47 ns, with 48.674 mW on the bench workload in the sign-off's power check against 55.058 mW, 11.6% less and under
+the goal of 49.5 mW. It is built in the copy under ``build/lowpower`` (``make lowpower-signoff``) from release
+1.4's copy with ``lowpower/rtl.patch`` and ``lowpower/settings.tcl``, and every mask is new. The bench, model and
+workload are release 1.4's; ``respin/bench.patch``, which both copies apply, adds the rewrite wait check below.
+
+Changes by cause
+~~~~~~~~~~~~~~~~
+
+The power study of release 1.4 (``runs/power_study_1_4.rst``) found two causes of power that the function does not
+need, and the layout attempts a third (``runs/release_1_5_layout.rst``):
+
+* **Parity reads whose data is discarded.** A direct word without a snapshot, the first switching member after a
+  core reset, made port A read all four parity macros. Port A now reads only a word whose data is used (P1): 6,655
+  reads of each parity macro on the workload in place of 7,167.
+* **Clocks that run for registers that rarely load.** The in-flight state vectors, the skid buffer, the end stage's
+  places, each slot's write data, the two copies of the decision register, the lookup request registers, the egress
+  FIFO words, the sector context and the cancel registers of ingress each open their clock only to load (G1 to G9).
+  The share of flops behind a gate rose from 83.8% to 89.2%. The lookup request valid and the egress ready ports now
+  reach gate enables, with over 1.2 ns to spare on the routed layout (design review, M2).
+* **Clock tree.** The sink clusters are driven by buf_2 in place of buf_4 and larger, and setup slack above 0.4 ns
+  after the tree's repair is given back as smaller cells. Setup is repaired on the extracted wires in the finish
+  stage as well, since one path had missed by 0.028 ns.
+
+Each setting is a switch of the block's flow that is off for the earlier levels, and those rebuild byte for byte
+(below). The specification states the rewrite wait rule that the released RTL follows: the count holds through
+cycles without a free place and goes on, it does not restart (sections Tag directory and Power recovery (release
+1.5)); it holds for every release of the block line, whose RTL it describes.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.4's figures are from ``make respin-signoff SIGNOFF_FLAGS=--record THREADS=8`` at 020eae5 and its power
+study; release 1.5's from ``make lowpower-signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_CORES=8`` at ddef2cf and
+``make power-study`` on that run (``runs/power_study_1_5_tables.rst``). Power is in mW at the typical corner on the
+workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Power (goal at most 49.5)
+     - 55.058
+     - **48.674**
+   * - Internal, switching, leakage
+     - 46.630, 8.417, 0.011
+     - 41.214, 7.449, 0.011
+   * - Macro, sequential, clock, combinational
+     - 30.617, 13.671, 6.690, 4.080
+     - 29.185, 10.707, 4.761, 4.021
+   * - u_parity, u_slot_bank, u_ingress (with attributed logic)
+     - 28.99, 10.28, 6.10
+     - 27.33, 9.89, 4.30
+   * - u_format_egress, u_inflight, u_hit_egress, u_lookup
+     - 1.71, 1.51, 1.01, 0.69
+     - 1.42, 0.57, 0.74, 0.37
+   * - Reads and writes of each parity macro
+     - 7,167 and 7,167
+     - 6,655 and 7,167
+   * - Reads and writes of slots 0 and 1, 2 and 3; directory
+     - 2,048 and 2,560, 1,536 and 2,048; 10 and 281
+     - the same
+   * - Clock tree: leaf, trunk, root cells (power)
+     - 703, 180, 139 (3.72, 2.04, 0.33)
+     - 1,133, 210, 145 (2.57, 1.28, 0.29)
+   * - Flops behind a gate (their power); free flops (power)
+     - 4,509 (8.50); 874 (5.18)
+     - 4,800 (7.44); 583 (3.27)
+   * - Setup at slow, hold at fast (func, shift)
+     - +0.960 ns; +0.102, +0.096 ns
+     - +0.216 ns; +0.110, +0.105 ns
+   * - sram_clock offset, slow and fast (plan -0.25 ns); margin
+     - -0.315, -0.159 ns; 73, 44 ps
+     - -0.325, -0.162 ns; 58, 39 ps
+   * - loop_capture offset, slow and fast (plan +0.19 ns); margin
+     - +0.242, +0.102 ns; 45, 40 ps
+     - +0.263, +0.101 ns; 46, 39 ps
+   * - Insertion, skew of the unscheduled flops (slow)
+     - 2.059 ns, 0.358 ns
+     - 2.233 ns, 0.230 ns
+   * - Hold buffers
+     - 1,057, 1.71%
+     - 1,423, 2.29%
+   * - Static IR drop, VDD and VSS
+     - 0.061%, 0.058%
+     - 0.057%, 0.061%
+   * - Cells in synthesis, registers
+     - 28,559, 5,381
+     - 28,264, 5,381
+   * - Seed regression on the level's copy
+     - 2,000 of 2,000 (020eae5)
+     - 2,000 of 2,000 (``make lowpower-regress THREADS=4``, copy of ee7e382, 10 min 39 s)
+   * - Coverage, lines and branches
+     - 99.64%, 98.66%
+     - 99.64%, 98.53%
+   * - Mutants, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+
+The parity reads save 1.43 mW in the sign-off's method, which takes the read energy from the product of the duties
+of A_MEN and A_REN though one net drives both; counted as accesses times their energy, the saving is 0.95 mW
+(design review, L4). The setup margin fell from +0.960 to +0.216 ns, since power recovery gave slack above 0.4 ns
+back and the buf_2 leaves spread the tree; the hold buffers grew for the same leaves.
+
+Regression, bench and mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The seed regression on the level's copy passed 2,000 of 2,000 runs, and its CI subset 190 of 190 in CI.
+* ``rewrite_wait_resume`` in the registers run (``respin/bench.patch``) checks the rewrite wait rule: with six counted
+  cycles, four without a free place and ten more, ``lkp_req_ready`` goes low in F+20. The format queue cannot fill
+  during a wait at the ports, so the check holds the place signal low by a force. On a copy whose count restarts it
+  fails with F+26 (``make respin-rewrite-wait-selftest``).
+* Control mutant 90 survives as on release 1.4. ``make lowpower-skid-status-proof`` proves on the level's ingress,
+  whose skid registers sit behind their own gate, that it changes no output (k-induction and PDR).
+* Branch coverage fell from 98.66% to 98.53%: the end stage's places fall through when neither loads, and their gate
+  never opens the clock for that arm in functional mode, so no run reaches it.
+
+Sign-off
+~~~~~~~~
 
 Release 1.4
 -----------

@@ -19,16 +19,20 @@ schedule closed at both corners. Release 1.3 keeps the RTL and layout of release
 reference model and the specification, after a seed regression of the bench found every release's random run
 failing on some seeds and each failure was traced to the model, not the design. Release 1.4 takes the block of
 release 1.3 through the whole flow again on every layer, as a drop-in for release 1.2 with its outline and pins,
-with the clock schedule closed at both corners and the CONTROL flop on a scan chain.
+with the clock schedule closed at both corners and the CONTROL flop on a scan chain. Release 1.5 recovers 11.6% of
+release 1.4's power on the bench workload with the same function, cycles, pins and outline: parity reads whose
+data is discarded are no longer made, registers that rarely load open their clocks only to load, and the clock tree's
+leaves are smaller.
 
-![Routed layout of release 1.4](doc/images/sector_cache_respin.png)
+![Routed layout of release 1.5](doc/images/sector_cache_lowpower.png)
 
-The picture shows the routed layout of release 1.4 (die 2,179.68 by 1,564.92 um, as releases 1.1 to 1.3): the slot
+The picture shows the routed layout of release 1.5 (die 2,179.68 by 1,564.92 um, as releases 1.1 to 1.4): the slot
 macros in two rows in the north half, the parity macros in two rows against the south edge, each row as a west and
 an east macro with the column gap between them, the directory at the east end of the middle band, and the logic in
 the channels, the bands and the column gap. The horizontal wiring crosses the macros on Metal5; the spare cells are
-the yellow marks. `make respin-picture` draws it again. The layouts of releases 1.1 and 1.2 are shown in the release
-notes (section Release 1.2), that of 2.0 in `doc/images/sector_cache_compact.png` and that of 2.2 in
+the yellow marks. `make lowpower-picture` draws it again; release 1.4's, on the same floorplan, is
+`doc/images/sector_cache_respin.png`. The layouts of releases 1.1 and 1.2 are shown in the release notes (section
+Release 1.2), that of 2.0 in `doc/images/sector_cache_compact.png` and that of 2.2 in
 `doc/images/sector_cache_fast.png`.
 
 ## Targets and results
@@ -36,31 +40,36 @@ notes (section Release 1.2), that of 2.0 in `doc/images/sector_cache_compact.png
 The newest release of each line against the project's targets: release 1.4 for the block at 8.47 ns and release 2.2
 for the derivative's speed grade at 7.50 ns.
 
-| Target | Limit | Release 1.4 | Release 2.2 |
-|---|---|---|---|
-| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks |
-| clk_core setup at slow (1.08 V, 125 C), 5% derate, 0.25 ns uncertainty | >= 0 | +0.960 ns | +0.072 ns, parity `A_DOUT` to `q_read_q[54]` |
-| Hold at fast (1.32 V, -40 C) | >= 0 | +0.102 ns in func, +0.096 ns in shift | +0.106 ns in func, +0.110 ns in shift |
-| Insertion delay, scheduled sinks included | <= 2.7 ns | 2.059 ns at slow | 2.394 ns at slow |
-| Skew among unscheduled flops | <= 0.6 ns | 0.358 ns at slow | 0.211 ns at slow |
-| sram_clock offset (plan -0.25 ns), slow and fast (mean) | within 150 ps of plan at both corners | -0.315, -0.159 ns | -0.304, -0.182 ns |
-| sram_clock margin, slow and fast | every sink 25 ps inside its window | 73, 44 ps | 67, 60 ps |
-| loop_capture offset (plan +0.19 ns for 1.4, +0.20 ns for 2.2), slow and fast (mean) | within 150 ps of plan at both corners | +0.242, +0.102 ns | +0.276, +0.119 ns |
-| loop_capture margin, slow and fast | every sink 25 ps inside its window | 45, 40 ps | 49, 55 ps |
-| Hold buffers | < 8% of cell area | 1,057, 1.71% | 1,331, 2.31% |
-| Static IR drop per rail, VDD and VSS | <= 3% | 0.061%, 0.058% at 55.06 mW | 0.178%, 0.072% at 65.25 mW |
-| Die area, width over height (locked goals) | 3,390,000 to 3,420,000 um² for the block, <= 2,800,000 um² for the derivative; 1.38 to 1.42 | 3,411,025 um², 1.393 | 2,797,124 um², 1.392 |
-| Pins and outline against release 1.2 | drop-in | 0 changes of pins, pin order, ports and outline | new hard macro |
-| Throughput, first hit word (locked goals) | 512.5 cycles per sector on each stream, 8 cycles | 512, 7 | 512, 7 |
-| DRC with the kit's extra rules | clean | 0 markers from 862 rules | 0 markers from 862 rules |
-| Equivalence | proved | layout's netlist EQUIVALENT to the respin's RTL | placed netlist EQUIVALENT to the release's patched RTL |
-| Liberty views against flat timing | within 20 ps, or listed | 72 of 72 | 72 of 72 |
-| Coverage, lines and branches | 90% | 99.64%, 98.66% | 99.66%, 98.67% |
-| Mutants, all and control | 26 of 30, control 14 of 20 | 30 of 30, 19 of 20 (survivor proved to change no output) | 30 of 30, 19 of 20; 20 of 20 with the bench check of `fast/bench.patch` (mutant check alone) |
-| Size | about 30,000 cells | 28,559 cells in synthesis, 5,381 registers | 28,432 cells in synthesis, 5,421 registers |
-| Scan | eight chains, full scan | shift passes on all eight, CONTROL flop included | shift passes on all eight |
-| Seed regression (2,000 runs, 2,044 on 2.2) | every run passes | 2,000 of 2,000 | 2,044 of 2,044 |
+| Target | Limit | Release 1.5 | Release 1.4 | Release 2.2 |
+|---|---|---|---|---|
+| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks |
+| Power on the bench workload, typical corner | <= 49.5 mW for release 1.5 (locked goal) | **48.674 mW** | 55.058 mW | 65.25 mW |
+| clk_core setup at slow (1.08 V, 125 C), 5% derate, 0.25 ns uncertainty | >= 0 | +0.216 ns | +0.960 ns | +0.072 ns, parity `A_DOUT` to `q_read_q[54]` |
+| Hold at fast (1.32 V, -40 C) | >= 0 | +0.110 ns in func, +0.105 ns in shift | +0.102 ns in func, +0.096 ns in shift | +0.106 ns in func, +0.110 ns in shift |
+| Insertion delay, scheduled sinks included | <= 2.7 ns | 2.233 ns at slow | 2.059 ns at slow | 2.394 ns at slow |
+| Skew among unscheduled flops | <= 0.6 ns | 0.230 ns at slow | 0.358 ns at slow | 0.211 ns at slow |
+| sram_clock offset (plan -0.25 ns), slow and fast (mean) | within 150 ps of plan at both corners | -0.325, -0.162 ns | -0.315, -0.159 ns | -0.304, -0.182 ns |
+| sram_clock margin, slow and fast | every sink 25 ps inside its window | 58, 39 ps | 73, 44 ps | 67, 60 ps |
+| loop_capture offset (plan +0.19 ns for 1.4 and 1.5, +0.20 ns for 2.2), slow and fast (mean) | within 150 ps of plan at both corners | +0.263, +0.101 ns | +0.242, +0.102 ns | +0.276, +0.119 ns |
+| loop_capture margin, slow and fast | every sink 25 ps inside its window | 46, 39 ps | 45, 40 ps | 49, 55 ps |
+| Hold buffers | < 8% of cell area | 1,423, 2.29% | 1,057, 1.71% | 1,331, 2.31% |
+| Static IR drop per rail, VDD and VSS | <= 3% | 0.057%, 0.061% | 0.061%, 0.058% | 0.178%, 0.072% |
+| Die area, width over height (locked goals) | 3,390,000 to 3,420,000 um² for the block, <= 2,800,000 um² for the derivative; 1.38 to 1.42 | 3,411,025 um², 1.393 | 3,411,025 um², 1.393 | 2,797,124 um², 1.392 |
+| Pins and outline against releases 1.4 and 1.2 | drop-in | 0 changes of pins, pin order, ports and outline against 1.4 | 0 changes against 1.2 | new hard macro |
+| Throughput, first hit word (locked goals) | 512.5 cycles per sector on each stream, 8 cycles | 512, 7 | 512, 7 | 512, 7 |
+| DRC with the kit's extra rules | clean | EXTRA_RULES_15 | 0 markers from 862 rules | 0 markers from 862 rules |
+| Equivalence | proved | layout's netlist EQUIVALENT to the level's RTL | layout's netlist EQUIVALENT to the respin's RTL | placed netlist EQUIVALENT to the release's patched RTL |
+| Liberty views against flat timing | within 20 ps, or listed | 72 of 72 | 72 of 72 | 72 of 72 |
+| Coverage, lines and branches | 90% | 99.64%, 98.53% | 99.64%, 98.66% | 99.66%, 98.67% |
+| Mutants, all and control | 26 of 30, control 14 of 20 | 30 of 30, 19 of 20 (survivor proved to change no output) | 30 of 30, 19 of 20 (survivor proved to change no output) | 30 of 30, 19 of 20; 20 of 20 with the bench check of `fast/bench.patch` (mutant check alone) |
+| Size | about 30,000 cells | 28,264 cells in synthesis, 5,381 registers | 28,559 cells in synthesis, 5,381 registers | 28,432 cells in synthesis, 5,421 registers |
+| Scan | eight chains, full scan | shift passes on all eight, CONTROL flop included | shift passes on all eight, CONTROL flop included | shift passes on all eight |
+| Seed regression (2,000 runs, 2,044 on 2.2) | every run passes | 2,000 of 2,000 | 2,000 of 2,000 | 2,044 of 2,044 |
 
+Release 1.5 figures are from `make lowpower-signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_CORES=8` in the
+project's home at commit ddef2cf, whose flow inputs are those of the release (`runs/signoff_release_1_5.rst`), its
+regression from `make lowpower-regress` on the copy of ee7e382, and its extra rules from a run of
+`signoff/sector_cache_lowpower_extra_rules.toml` on the same GDS.
 Release 1.4 figures are from `make respin-signoff SIGNOFF_FLAGS=--record THREADS=8` in the project's home at commit
 020eae5, whose flow inputs are those of the release (`runs/signoff_release_1_4.rst`); its extra rules ran with
 `make respin-extra-rules` on the same DEF. Release 2.2 figures are from `make fast-signoff SIGNOFF_FLAGS=--record
@@ -175,7 +184,7 @@ The full lists of closed and open items are in the release notes, in the Status 
 
 ## Building and testing
 
-The test command is `make ci` (`.ci/run` calls it). It runs four lanes side by side, each at a quarter of the
+The test command is `make ci` (`.ci/run` calls it). It runs five lanes side by side, each at a fifth of the
 machine's cores, so that no two lanes build the same copy:
 
 - the block: the bench on the RTL with its coverage and mutants, the flow through placement, the equivalence proof
@@ -183,15 +192,18 @@ machine's cores, so that no two lanes build the same copy:
   project's checks;
 - the copies of the block line: the respin's sources against release 1.3's copy and its self-test, the lock, design
   and bench of the respin's copy (`--only lock,design,bench`), the CI subset of its seed regression (50 random seeds,
-  10 of lookups and 3 of every other run), the proof of mutant 90 with its self-test, and the respin's flow through
-  placement, early sign-off and floorplan check;
+  10 of lookups and 3 of every other run), the self-test of the rewrite wait check, the proof of mutant 90 with its
+  self-test, and the respin's flow through placement, early sign-off and floorplan check;
 - the derivative of release 2.0: lock, design and bench, flow through placement, early sign-off, floorplan check and
   its self-test;
 - the grade of release 2.2: lock, design and bench, the CI subset of its seed regression, flow through placement and
-  early sign-off.
+  early sign-off;
+- release 1.5: lock, design and bench, the CI subset of its seed regression, flow through placement, early sign-off
+  and floorplan check.
 
-Where two copies have the same RTL and bench byte for byte, one bench run serves both: the respin's copy stands for
-release 1.3's, which `make respin-source-check` compares file by file with it in every CI run, and the derivative's
+Where two copies have the same RTL byte for byte and benches that differ only by added checks, one bench run serves
+both: the respin's copy stands for release 1.3's, which `make respin-source-check` compares file by file with it
+(the bench with `respin/bench.patch` on release 1.3's) in every CI run, and the derivative's
 copy for release 1.2's, which has the same patches. The mutants of the copies are judged in the whole runs. In a fresh clone of
 commit e101d8d with an empty HOME, on a machine with nothing else running, `.ci/run` passed 26 of 26 in 12 min 58 s
 (longest lane, the block, about 13 minutes; at dc89fd9 the grade's bench check of the time took 40 minutes alone).
@@ -220,6 +232,10 @@ commit e101d8d with an empty HOME, on a machine with nothing else running, `.ci/
 | `make fast-<stage>`, `fast-signoff`, `fast-handoff`, `fast-extra-rules`, `fast-picture`, `fast-excerpt` | the same for the speed grade (release 2.2) in its copy under `build/fast` |
 | `make respin-<stage>`, `respin-signoff`, `respin-handoff`, `respin-regress`, `respin-extra-rules`, `respin-picture`, `respin-excerpt` | the same for the respin of release 1.4 in its copy under `build/respin` |
 | `make respin-source-check`, `respin-spare-spread`, `respin-abstract-check` | the respin's sources against release 1.3's copy, its spare cells against release 1.1's, its hand-off LEF against release 1.2's, each with a self-test |
+| `make lowpower-<stage>`, `lowpower-signoff`, `lowpower-handoff`, `lowpower-regress`, `lowpower-extra-rules`, `lowpower-picture`, `lowpower-excerpt` | the same for release 1.5 in its copy under `build/lowpower`; `LOWPOWER_ATTEMPT=name` adds the settings (and patch) of `lowpower/attempts/name` in a folder of its own, and `make lowpower-attempt-power` runs the sign-off's power check alone on it |
+| `make lowpower-spare-spread`, `lowpower-abstract-check`, `lowpower-skid-status-proof` | release 1.5's spare cells against release 1.1's, its hand-off LEF against release 1.2's, and the proof of mutant 90 on its ingress |
+| `make power-study`, `sizing-study`, `lowpower-study-accesses` | the power of a sign-off run by class, unit, clock tree, gate, register group and SRAM, its upsized cells, and the workload's SRAM accesses, gate enables and register loads counted by a probe in the respin's copy, each with a self-test |
+| `make respin-rewrite-wait-selftest` | the rewrite wait check of `respin/bench.patch` must fail on a copy whose count restarts |
 | `make skid-status-proof` | the proof that mutant 90 of the block line changes no output, and its self-test |
 | `make NAME-study-schedule`, `NAME-study-schedule-routed`, `NAME-congestion-map` | for a level NAME (`fast`, `respin`), the paths across the loop_capture group on the placed or routed layout, and the congestion map of the global route |
 | `make NAME-power-estimate ESTIMATE_STAGE=stage`, `make power-estimate ESTIMATE_LEVEL=build/NAME` | power at the typical corner of a level's place, cts, route or final database on its bench's workload, reported in `build/NAME/power`. `ESTIMATE_DB` and `ESTIMATE_SPEF` name other inputs, and `ESTIMATE_SPAN=run` takes the sign-off's span (record "Power estimate of the layout stages") |
@@ -248,5 +264,5 @@ KLayout merges the GDS, and the protocol models need Debian's `rumur` package.
 | `eco/` | the metal-only change of version 1.2: RTL and bench patches, change script, make include; release 1.3's bench patch, make include and layout hash |
 | `compact/` | the derivative of release 2.0: its settings, macro arrangement, study settings and make include |
 | `fast/` | the speed grade: the RTL patch of release 2.1, the patch of release 2.2, settings and make include |
-| `respin/` | the respin of release 1.4: its settings, the pin table of release 1.2 and make include |
-| `lowpower/` | the power estimate of a level's layout: make include, the bench's dump run and the dump's cut to the DUT |
+| `respin/` | the respin of release 1.4: its settings, the pin table of release 1.2, its bench patch and make include |
+| `lowpower/` | release 1.5: its RTL patch, settings and attempts, make include; the power study's access probe and the power estimate of a level's layout |
