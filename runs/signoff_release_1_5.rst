@@ -9,7 +9,8 @@ Home run
 
 ``make lowpower-signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_CORES=8`` in the project's home at ddef2cf (the
 flow inputs of the release) ended **SIGNOFF PASS** with 30 checks (rebuilt, levels, faults and record not
-applicable), and the project's checks that the target runs after it all passed. Release 1.4's layout was built
+applicable). Of the project's checks that the target runs after it, all passed but one item of the spare spread
+against release 1.1 (below), so the target ended with an error. Release 1.4's layout was built
 again on the way, since the flow's scripts had gained the level's switches, and its routed DEF came out the same
 file (sha256 4b5c2bb1...). Lines of the report:
 
@@ -42,9 +43,27 @@ Mutants                                       30 of 30; control 19 of 20, surviv
 Coverage                                      lines 99.64%, branches 98.53% (release 1.4: 98.66%)
 Project checks                                scan shift 8 of 8, four-state 12 and 12, Liberty 72 of 72,
                                               floorplan 49 of 49, outline 5 of 5, hold buffers 12 of 12,
-                                              hold share 2 of 2, clock schedule, spare spread against
-                                              release 1.1
+                                              hold share 2 of 2, clock schedule all passed
+Spare spread against release 1.1              10 of 11: 740 cells in 74 clusters against 710 in 71, each
+                                              kind at least as many, mean distance 69.7 um against
+                                              72.1 um; **90th percentile 112.4 um against 111.7 um, FAIL**
 ============================================  ==========================================================
 
 Branch coverage fell by 0.13 points: the end stage's new always block has a fall-through arm (neither place loads)
 that its gate never opens the clock for in functional mode, so no run can reach it. It stays as a listed miss.
+
+The spare spread check failed on one item. The layout has more clusters than release 1.1 and a nearer mean, but the
+90th percentile of the distance from a unit cell to its nearest cluster is 0.7 um farther (the farthest cell 170.8
+against 167.7 um), since the gates moved logic between the area rule's bins. The release keeps this layout, because
+its extra rules run (two hours on one core) had already started on it, and the miss stays open. A layout with a
+cluster at each unit cell farther than 120 um is tried as ``LOWPOWER_ATTEMPT=spare_reach``
+(``lowpower/attempts/spare_reach.tcl``).
+
+Rebuilds
+--------
+
+From ddef2cf, whose flow inputs are those of the release, in a fresh clone with an empty build folder (``make
+eco-gds compact-gds fast-gds THREADS=4``, 43 min 28 s): release 1.1's routed DEF sha256 30db0b1f..., release 1.2's
+80008239... (the layout that release 1.3's copy keeps, as ``eco/reference_layout.sha256`` gives), release 2.0's
+fdec57b1... and release 2.2's b0d9a100..., each the same file as at its release. In the home run above, release
+1.4's layout was built again from the same commit with DEF sha256 4b5c2bb1..., and release 1.1's with 30db0b1f....

@@ -90,6 +90,7 @@ Release 1.3, on the layout of release 1.2, missed the loop_capture guard at fast
 | 1.3 | a1a74a6 | release 1.2's layout with the corrected bench: SIGNOFF PASS in a clean checkout, 30 checks; release run SIGNOFF PASS, 31 checks; loop_capture margin of 1.2 open | `runs/signoff_release_1_3.rst` |
 | 2.2 | 0ac04a2 | speed grade, replaces 2.1: SIGNOFF PASS in a clean checkout, 29 checks; release run SIGNOFF PASS, 30 checks; every project check passes | `runs/signoff_release_2_2.rst` |
 | 1.4 | dc89fd9 | block respin, drop-in for 1.2: SIGNOFF PASS in a clean checkout, 30 checks; release run SIGNOFF PASS, 31 checks; every project check passes | `runs/signoff_release_1_4.rst` |
+| 1.5 | 49cb1b2 | power recovery, drop-in for 1.4: 48.674 mW against the goal of 49.5 mW; SIGNOFF PASS in the home, 30 checks; spare spread's 90th percentile open; clean checkout and release run in the sign-off record | `runs/signoff_release_1_5.rst` |
 
 The notes of each release against the one before it, with its figures, closed and open items and the regression
 counts on every copy, are in the release notes.
@@ -134,12 +135,23 @@ its commit and run `make signoff` (or `make gds` for the layout alone) with an e
   `make respin-handoff` writes its hand-off and compares its LEF with release 1.2's hand-off. Releases 1.1, 1.2,
   1.3, 2.0 and 2.2 rebuild byte for byte from this commit (`runs/signoff_release_1_4.rst`, section Rebuilds).
 
+- Release 1.5: at commit 49cb1b2, `make lowpower-signoff` builds release 1.4's layout (the frozen check's start)
+  and the level's copy under `build/lowpower` with `lowpower/rtl.patch` after release 1.4's patches and
+  `lowpower/settings.tcl` after the respin's settings, and runs the sign-off command on
+  `signoff/sector_cache_lowpower.toml`, the equivalence proof, the project's checks and the level's own (spare
+  spread against release 1.1, the proof of mutant 90 on its ingress). `make lowpower-regress` runs its seed
+  regression, and `make lowpower-handoff` writes its hand-off and compares its LEF with release 1.2's hand-off.
+
 Release 1.0 was rebuilt so with the installed tools in a fresh clone of 22a7058 (`make gds THREADS=4`): its routed
 DEF is the same file, byte for byte, as the one of its hand-off, and its GDS holds the same geometry.
 
 ## Status
 
 Closed:
+- Release 1.5: the block line's power on the bench workload from 55.06 to 48.674 mW against a goal of 49.5 mW, with
+  the same function, cycles, pins and outline as release 1.4 and every mission target met (`runs/power_study_1_4.rst`,
+  `runs/release_1_5_layout.rst`, `runs/signoff_release_1_5.rst`); the rewrite wait rule stated and checked; findings
+  L1 to L6 and M1 to M4 of the two reviews.
 - Release 1.4: the block line respun on every layer as a drop-in for release 1.2, with the loop_capture guard at both
   corners on a plan of +0.19 ns, the CONTROL flop on a scan chain, the pins of release 1.2 kept by comparison and
   the spare cells at least as many and as close to the logic as on release 1.1 (`runs/release_1_4_layout.rst`);
@@ -160,6 +172,14 @@ Closed:
   (`runs/eco_hit_disable.rst`, `runs/signoff_release_1_2.rst`).
 
 Open:
+- **Release 1.5's spare spread.** Its 74 spare clusters (release 1.1: 71) leave the 90th percentile distance from a
+  unit cell to its nearest cluster at 112.4 um against release 1.1's 111.7 um, so `make lowpower-spare-spread`
+  fails on that one item, and `make lowpower-signoff` ends with an error after its SIGNOFF PASS. A layout with
+  closer clusters (`LOWPOWER_ATTEMPT=spare_reach`) is not yet the release (`runs/signoff_release_1_5.rst`).
+- Release 1.5: branch coverage 98.53% against release 1.4's 98.66%, since one arm of the end stage's gated places
+  cannot be reached in functional mode; the rewrite wait rule cannot be shown at the ports, so its check forces an
+  internal signal; the first attempt's sram_clock miss showed that the spine builder has no room when the tree's
+  mean moves late (not mended, as the release's tree met the guard).
 - **loop_capture margin of the layouts of releases 1.1 to 1.3.** The sinks nearest the window's edge lie 23 ps
   inside at fast on release 1.1 and 22 ps on the layout of 1.2 and 1.3, against 25 ps (`signoff/pending`,
   `runs/schedule_spines.rst`). Those layouts stay as released; release 1.4 replaces them with the guard met.
