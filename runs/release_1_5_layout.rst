@@ -76,3 +76,17 @@ SIGNOFF_FLAGS=--record THREADS=8`` at ddef2cf) ended SIGNOFF PASS with 48.674 mW
 
 Not done: the clock plan was not derived again, since both groups kept their guard on the attempt that went into the
 level; the first attempt's sram_clock miss was left as recorded above, with no change to the spine builder.
+
+Attempt on the spare spread
+---------------------------
+
+The release's layout failed one item of the spare spread against release 1.1 (the 90th percentile distance from a
+unit cell to its nearest cluster, 112.4 um against 111.7 um; ``runs/signoff_release_1_5.rst``). Attempt
+``spare_reach`` (``lowpower/attempts/spare_reach.tcl``, commit ea557f5) adds a cluster at each unit cell farther than
+150 um (at 120 um the rule's limit of ten added clusters was not enough). It has 83 clusters, mean 64.4 um and 90th
+percentile 103.3 um against release 1.1 (11 of 11), and 49.216 mW in the sign-off's power check, with setup +0.201
+ns after the finish stage. But the changed placement moved the tree, and the sram_clock sinks of slots 0 and 2 ended
+at -0.071 ns at fast, outside the window (-0.40 to -0.10 ns), on the flow's extraction. Together with attempt A's
+miss at slow, this shows that the SRAM spines, built once at the tree and only resized by the finish stage's trim,
+have little room when the tree's mean moves. The attempt is not the release; a spine builder that can add or drop a
+stage after the tree's repair is the next step.

@@ -59,6 +59,25 @@ its extra rules run (two hours on one core) had already started on it, and the m
 cluster at each unit cell farther than 120 um is tried as ``LOWPOWER_ATTEMPT=spare_reach``
 (``lowpower/attempts/spare_reach.tcl``).
 
+Clean checkout and release run
+------------------------------
+
+A fresh clone of cf28dac (the commit that carries the home run's record row, with the same flow inputs) with an
+empty build folder ended ``make lowpower-signoff THREADS=6 SIGNOFF_CORES=6`` with **SIGNOFF PASS**, 30 checks (lock
+not applicable outside the home), 48.674 mW, on the same routed DEF as the home (sha256 0b92517a...), after building
+release 1.4's layout byte for byte (4b5c2bb1...). Its project checks end as the home's, with the spare spread's
+90th percentile failing.
+
+The release run in the home at 49cb1b2, ``signoff run signoff/sector_cache_lowpower.toml --release -j 4``, ended
+**SIGNOFF PASS** with 31 checks, lock and record included, in 36 min:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2152 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS sector_cache_lowpower: 31 passed; not applicable: rebuilt, levels, faults
+
 Rebuilds
 --------
 
