@@ -138,6 +138,36 @@ Regression, bench and mutants
 Sign-off
 ~~~~~~~~
 
+Release 1.5 is commit 49cb1b2. In the home, ``make lowpower-signoff SIGNOFF_FLAGS=--record`` at ddef2cf ended
+**SIGNOFF PASS** with 30 checks, and a fresh clone of cf28dac with an empty build folder ended SIGNOFF PASS, 30
+checks, on the same routed DEF (sha256 0b92517a...). The release run at 49cb1b2 ended **SIGNOFF PASS** with 31
+checks, and the kit's extra DRC rules gave 0 markers from 862 rules. The frozen check found 0 changes of ports, pins,
+pin order and outline against release 1.4's DEF, and the hand-off's LEF equals release 1.2's in size, class, pins,
+edge order and obstruction layers (42 pins with a larger antenna ratio or less diffusion listed). Releases 1.1, 1.2,
+1.3, 1.4, 2.0 and 2.2 rebuilt byte for byte (``runs/signoff_release_1_5.rst``). Every project check passed on both
+runs but one: the spare spread against release 1.1 (below).
+
+Status
+~~~~~~
+
+Closed: the power goal (48.674 mW against 49.5 mW), every mission timing target and both clock groups inside their
+guard, the drop-in by the frozen check and the LEF comparison, the rewrite wait rule stated and checked, the seed
+regression on the level's copy, findings L1 to L6 and M1 to M4 of the two reviews.
+
+Open:
+
+* **Spare spread.** 74 clusters against release 1.1's 71 and a nearer mean, but the 90th percentile distance from a
+  unit cell to its nearest cluster is 112.4 um against 111.7 um, so ``make lowpower-spare-spread`` fails on that
+  item. The attempt ``spare_reach`` meets it (103.3 um) at 49.216 mW, but its tree left sram_clock outside its window
+  at fast, so it is not the release (``runs/release_1_5_layout.rst``).
+* The SRAM clock spines, built once at the tree and only resized after routing, have little room when the tree's
+  mean moves; two layouts of this release missed sram_clock for that reason.
+* Branch coverage 98.53% against 98.66%: one arm of the end stage's gated places is unreachable in functional mode.
+* The rewrite wait rule's check forces an internal signal, since the case cannot be made at the ports (argued from
+  the RTL, not proved). The specification's older sentence that the port stays low "longer only if the format queue
+  fills meanwhile" describes a case that does not arise, and was left as it was.
+* Mutant 90 still counts as a survivor in the sign-off's draw; no ATPG; the stand-ins of the integration notes.
+
 Release 1.4
 -----------
 

@@ -78,6 +78,25 @@ The release run in the home at 49cb1b2, ``signoff run signoff/sector_cache_lowpo
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF PASS sector_cache_lowpower: 31 passed; not applicable: rebuilt, levels, faults
 
+Kit's extra DRC rules
+---------------------
+
+``signoff run signoff/sector_cache_lowpower_extra_rules.toml -j 1 --only drc`` in the home on the release's GDS (the
+DEF of the home run, sha256 0b92517a...): 0 markers from 862 rules, 0 shapes missing and 0 cells differing between
+the GDS and the database, in 125 min on one core.
+
+Hand-off
+--------
+
+``make lowpower-handoff THREADS=6`` in the home at 311c3a1 with a clean tree wrote 16 files with the manifest and
+SHA256SUMS ("Commit 311c3a1... (clean)"; judged run PASS, 30 checks; project checks clock-schedule, hold-buffers and
+liberty-check passed). Release 1.2's hand-off was written in the home first (``make eco-handoff``; its own clock
+schedule check fails at fast by the loop_capture margin of releases 1.1 to 1.3, which stays pending). The LEF
+comparison with release 1.2's hand-off (``make lowpower-abstract-check``): size, class, foreign, 394 pins by name,
+direction, use, layer and shape, pin order along each edge (east 117, north 105, south 85, west 85) and obstruction
+layers equal, 7 of 7; the antenna figures of 247 pins differ, 42 of them with a larger area ratio or less diffusion,
+which the chip's antenna run should take.
+
 Rebuilds
 --------
 

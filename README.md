@@ -57,7 +57,7 @@ for the derivative's speed grade at 7.50 ns.
 | Die area, width over height (locked goals) | 3,390,000 to 3,420,000 um² for the block, <= 2,800,000 um² for the derivative; 1.38 to 1.42 | 3,411,025 um², 1.393 | 3,411,025 um², 1.393 | 2,797,124 um², 1.392 |
 | Pins and outline against releases 1.4 and 1.2 | drop-in | 0 changes of pins, pin order, ports and outline against 1.4 | 0 changes against 1.2 | new hard macro |
 | Throughput, first hit word (locked goals) | 512.5 cycles per sector on each stream, 8 cycles | 512, 7 | 512, 7 | 512, 7 |
-| DRC with the kit's extra rules | clean | run on the release GDS, in the sign-off record | 0 markers from 862 rules | 0 markers from 862 rules |
+| DRC with the kit's extra rules | clean | 0 markers from 862 rules | 0 markers from 862 rules | 0 markers from 862 rules |
 | Equivalence | proved | layout's netlist EQUIVALENT to the level's RTL | layout's netlist EQUIVALENT to the respin's RTL | placed netlist EQUIVALENT to the release's patched RTL |
 | Liberty views against flat timing | within 20 ps, or listed | 72 of 72 | 72 of 72 | 72 of 72 |
 | Coverage, lines and branches | 90% | 99.64%, 98.53% | 99.64%, 98.66% | 99.66%, 98.67% |
