@@ -225,8 +225,10 @@ Where two copies have the same RTL byte for byte and benches that differ only by
 both: the respin's copy stands for release 1.3's, which `make respin-source-check` compares file by file with it
 (the bench with `respin/bench.patch` on release 1.3's) in every CI run, and the derivative's
 copy for release 1.2's, which has the same patches. The mutants of the copies are judged in the whole runs. In a fresh clone of
-commit e101d8d with an empty HOME, on a machine with nothing else running, `.ci/run` passed 26 of 26 in 12 min 58 s
-(longest lane, the block, about 13 minutes; at dc89fd9 the grade's bench check of the time took 40 minutes alone).
+commit 311c3a1 with an empty HOME, `.ci/run` passed 32 of 32 in 14 min 50 s, beside a hand-off run on the same
+machine. A first run of the same commit, beside four other jobs, failed one step, the block's bench, with an error
+inside the sign-off command (a file of its simulator build folder that it removes was already gone); the step
+passed in the run after it, and the error was not seen again. At e101d8d CI passed 26 of 26 in 12 min 58 s.
 
 | Target | What it does |
 |---|---|
