@@ -37,21 +37,10 @@ lowpower-abstract-check: eco-handoff
 
 # SPARE CELLS AGAINST RELEASE 1.1
 lowpower-spare-spread: gds
-	@mkdir -p $(LOWPOWER_CHECKS_DIR)
-	@$(RESPIN_SPREAD) --candidate $(lowpower_DIR)/final/$(DESIGN).def > $(LOWPOWER_CHECKS_DIR)/spare_spread.txt; \
-		status=$$?; cat $(LOWPOWER_CHECKS_DIR)/spare_spread.txt; exit $$status
+	$(call spare_spread_check,lowpower)
 
 lowpower-spare-spread-selftest: gds
-	@mkdir -p $(LOWPOWER_CHECKS_DIR)
-	$(PYTHON) tests/cases/spares_thinned.py --def $(lowpower_DIR)/final/$(DESIGN).def \
-		--out $(LOWPOWER_CHECKS_DIR)/spares_thinned.def
-	@if $(RESPIN_SPREAD) --candidate $(LOWPOWER_CHECKS_DIR)/spares_thinned.def > $(LOWPOWER_CHECKS_DIR)/spares_thinned.log 2>&1; \
-		then echo "spare spread passed a layout with half the clusters"; exit 1; fi
-	@grep -q "^FAIL clusters:" $(LOWPOWER_CHECKS_DIR)/spares_thinned.log \
-		&& grep -q "^FAIL p90:" $(LOWPOWER_CHECKS_DIR)/spares_thinned.log \
-		|| { echo "spare spread missed the thinned clusters, see $(LOWPOWER_CHECKS_DIR)/spares_thinned.log"; exit 1; }
-	@echo "spare spread rejected a layout with half the clusters"
-
+	$(call spare_spread_selftest,lowpower)
 
 # POWER OF AN ATTEMPT
 # The sign-off's power check alone, on the routed layout of the folder that

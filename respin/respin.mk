@@ -123,17 +123,26 @@ respin-abstract-selftest:
 # Each kind at least as many, as many clusters, and the logic no farther from them.
 RESPIN_SPREAD = $(PYTHON) scripts/spare_spread.py --reference $(FINAL_DIR)/$(DESIGN).def
 
-respin-spare-spread: gds
-	@mkdir -p $(RESPIN_CHECKS_DIR)
-	@$(RESPIN_SPREAD) --candidate $(respin_DIR)/final/$(DESIGN).def > $(RESPIN_CHECKS_DIR)/spare_spread.txt; \
-		status=$$?; cat $(RESPIN_CHECKS_DIR)/spare_spread.txt; exit $$status
+# Arguments: the level. Its layout, and a copy of it with every other cluster
+# taken out, which must fail.
+define spare_spread_check
+	@mkdir -p $($1_DIR)/checks
+	@$(RESPIN_SPREAD) --candidate $($1_DIR)/final/$(DESIGN).def > $($1_DIR)/checks/spare_spread.txt; \
+		status=$$?; cat $($1_DIR)/checks/spare_spread.txt; exit $$status
+endef
 
-# The respin's layout with every other cluster taken out must fail.
-respin-spare-spread-selftest: gds
-	@mkdir -p $(RESPIN_CHECKS_DIR)
-	$(PYTHON) tests/cases/spares_thinned.py --def $(respin_DIR)/final/$(DESIGN).def --out $(RESPIN_CHECKS_DIR)/spares_thinned.def
-	@if $(RESPIN_SPREAD) --candidate $(RESPIN_CHECKS_DIR)/spares_thinned.def > $(RESPIN_CHECKS_DIR)/spares_thinned.log 2>&1; \
+define spare_spread_selftest
+	@mkdir -p $($1_DIR)/checks
+	$(PYTHON) tests/cases/spares_thinned.py --def $($1_DIR)/final/$(DESIGN).def --out $($1_DIR)/checks/spares_thinned.def
+	@if $(RESPIN_SPREAD) --candidate $($1_DIR)/checks/spares_thinned.def > $($1_DIR)/checks/spares_thinned.log 2>&1; \
 		then echo "spare spread passed a layout with half the clusters"; exit 1; fi
-	@grep -q "^FAIL clusters:" $(RESPIN_CHECKS_DIR)/spares_thinned.log && grep -q "^FAIL p90:" $(RESPIN_CHECKS_DIR)/spares_thinned.log \
-		|| { echo "spare spread missed the thinned clusters, see $(RESPIN_CHECKS_DIR)/spares_thinned.log"; exit 1; }
+	@grep -q "^FAIL clusters:" $($1_DIR)/checks/spares_thinned.log && grep -q "^FAIL p90:" $($1_DIR)/checks/spares_thinned.log \
+		|| { echo "spare spread missed the thinned clusters, see $($1_DIR)/checks/spares_thinned.log"; exit 1; }
 	@echo "spare spread rejected a layout with half the clusters"
+endef
+
+respin-spare-spread: gds
+	$(call spare_spread_check,respin)
+
+respin-spare-spread-selftest: gds
+	$(call spare_spread_selftest,respin)
