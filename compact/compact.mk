@@ -52,7 +52,7 @@ $$($(1)_DESIGN): $$($(1)_DIR)/sources.sha
 	rm -rf $$($(1)_SOURCES)
 	mkdir -p $$($(1)_SOURCES)
 	cp --parents $$(ECO_COPIED) $$($(1)_SOURCES)
-	for patch in $$($(1)_PATCHES); do patch -s -p1 -d $$($(1)_SOURCES) < $$$$patch || exit 1; done
+	for patch in $$($(1)_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $$($(1)_SOURCES) < $$$$patch || exit 1; done
 	cat flow/settings.tcl $$($(1)_SETTINGS) > $$($(1)_SOURCES)/flow/settings.tcl
 	cp $$($(1)_MACROS) $$($(1)_SOURCES)/flow/macros.tcl
 	$$(PYTHON) eco/design_json.py $$($(1)_SOURCES)/design.json $$($(1)_SOURCES) $$($(1)_PERIOD) > $$@
@@ -183,3 +183,18 @@ compact-floorplan-selftest: $(compact_DESIGN)
 		slot_column parity_orientation directory_place parity_channel,\
 		settings_utilization utilization macro_count parity_column parity_edges slot_edges slot_orientation \
 		slot_channel directory_orientation logic_column keepout macro_spacing pin_sides clock_pins)
+
+# RELEASE 2.0 AS RELEASED
+# The derivative's layout before the function fixes of release 2.3, built from the same
+# inputs as release 2.0 in a folder of its own. Release 2.3 keeps its pins and
+# outline, which the frozen check of its whole run compares with this layout.
+compact20_CONFIG := $(compact_CONFIG)
+compact20_PATCHES = $(ECO_PATCHES)
+compact20_SETTINGS := compact/settings.tcl
+compact20_MACROS := compact/macros.tcl
+compact20_FEED := $(compact_FEED)
+compact20_UTILIZATION := $(compact_UTILIZATION)
+compact20_PERIOD :=
+compact20_DIR := $(BUILD)/compact20
+compact20_LAYOUT_FILES = $(compact20_SETTINGS) $(compact20_MACROS)
+$(eval $(call level_rules,compact20))

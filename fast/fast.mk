@@ -49,3 +49,18 @@ fast-study-2.0: $(compact_DESIGN)
 fast-study-place: fast-place
 	$(call study_run,$(fast_SOURCES)/flow/settings.tcl,$(fast_DIR)/place/$(DESIGN).def,,\
 		$(SDC_FUNC),slow,max,ideal,$(FAST_STUDY_DIR)/place_setup.txt)
+
+# RELEASE 2.2 AS RELEASED
+# The grade's layout before the function fixes of release 2.4, built from the same
+# inputs as release 2.2 in a folder of its own. Release 2.4 keeps its pins and
+# outline, which the frozen check of its whole run compares with this layout.
+fast22_CONFIG := $(fast_CONFIG)
+fast22_PATCHES = $(ECO_PATCHES) eco/reference.patch fast/rtl.patch fast/release_2_2.patch fast/bench.patch
+fast22_SETTINGS := compact/settings.tcl fast/settings.tcl
+fast22_MACROS := $(fast_MACROS)
+fast22_FEED := $(fast_FEED)
+fast22_UTILIZATION := $(fast_UTILIZATION)
+fast22_PERIOD := $(fast_PERIOD)
+fast22_DIR := $(BUILD)/fast22
+fast22_LAYOUT_FILES = $(fast22_SETTINGS) $(fast22_MACROS)
+$(eval $(call level_rules,fast22))
