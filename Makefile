@@ -22,6 +22,7 @@ include tools/tools.mk
 -include signoff/handoff.mk
 -include eco/eco.mk
 -include eco/reference.mk
+-include fixes/fixes.mk
 -include compact/compact.mk
 -include fast/fast.mk
 -include respin/respin.mk

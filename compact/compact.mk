@@ -160,15 +160,18 @@ endef
 # follow, for a floorplan study in a folder of its own.
 COMPACT_STUDY ?=
 compact_CONFIG := signoff/$(DESIGN)_compact.toml
-compact_PATCHES = $(ECO_PATCHES)
-compact_SETTINGS := compact/settings.tcl $(if $(COMPACT_STUDY),compact/study/$(COMPACT_STUDY).tcl)
+compact_PATCHES = $(ECO_PATCHES) eco/reference.patch $(FIXES_PATCHES)
+compact_SETTINGS := compact/settings.tcl compact/fixes.tcl $(if $(COMPACT_STUDY),compact/study/$(COMPACT_STUDY).tcl)
 compact_MACROS := compact/macros.tcl
 compact_FEED := signoff/power_feed_compact.toml
 compact_UTILIZATION := 0.65
 compact_PERIOD :=
 compact_DIR := $(BUILD)/compact$(if $(COMPACT_STUDY),_$(COMPACT_STUDY))
-compact_LAYOUT_FILES = $(compact_SETTINGS) $(compact_MACROS)
+compact_LAYOUT_FILES = $(compact_SETTINGS) $(compact_MACROS) compact/pins.tcl
 $(eval $(call level_rules,compact))
+
+# The frozen check of the whole run compares the pins with release 2.0's layout.
+compact-signoff: compact20-gds
 
 .PHONY: compact-floorplan-selftest
 

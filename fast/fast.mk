@@ -6,15 +6,18 @@
 # after it. The bench patch after that adds a check of the rewrite wait and
 # changes no RTL, so the grade's layout stays as released.
 fast_CONFIG := signoff/$(DESIGN)_fast.toml
-fast_PATCHES = $(ECO_PATCHES) eco/reference.patch fast/rtl.patch fast/release_2_2.patch fast/bench.patch
-fast_SETTINGS := compact/settings.tcl fast/settings.tcl
+fast_PATCHES = $(ECO_PATCHES) eco/reference.patch fast/rtl.patch fast/release_2_2.patch fast/bench.patch $(FIXES_GRADE_PATCHES)
+fast_SETTINGS := compact/settings.tcl fast/settings.tcl fast/fixes.tcl
 fast_MACROS := compact/macros.tcl
 fast_FEED := signoff/power_feed_fast.toml
 fast_UTILIZATION := 0.65
 fast_PERIOD := 7.5
 fast_DIR := $(BUILD)/fast
-fast_LAYOUT_FILES = $(fast_SETTINGS) $(fast_MACROS)
+fast_LAYOUT_FILES = $(fast_SETTINGS) $(fast_MACROS) fast/pins.tcl
 $(eval $(call level_rules,fast))
+
+# The frozen check of the whole run compares the pins with release 2.2's layout.
+fast-signoff: fast22-gds
 
 # TIMING STUDY
 # Path classes of a layout at the grade's period: release 2.0's routed layout

@@ -6,7 +6,7 @@
 # in a folder of its own.
 LOWPOWER_ATTEMPT ?=
 lowpower_CONFIG := signoff/$(DESIGN)_lowpower.toml
-lowpower_PATCHES = $(respin_PATCHES) lowpower/rtl.patch $(wildcard lowpower/bench.patch) \
+lowpower_PATCHES = $(respin_PATCHES) lowpower/rtl.patch $(wildcard lowpower/bench.patch) $(FIXES_PATCHES) \
 	$(if $(LOWPOWER_ATTEMPT),$(wildcard lowpower/attempts/$(LOWPOWER_ATTEMPT).patch))
 lowpower_SETTINGS := respin/settings.tcl lowpower/settings.tcl \
 	$(if $(LOWPOWER_ATTEMPT),lowpower/attempts/$(LOWPOWER_ATTEMPT).tcl)

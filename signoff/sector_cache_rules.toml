@@ -45,7 +45,7 @@ reason = "APB handshake levels, each through a two-flop synchronizer of the rece
 scheme = "qualified"
 from = ["u_apb_bridge.held_write_q", "u_apb_bridge.held_address_q", "u_apb_bridge.held_write_data_q"]
 modes = ["func"]
-reason = "held in pclk registers while the request is up; the core loads them only on the synchronized request"
+reason = "held in pclk registers from the request's rise until the core side has seen it fall, since from releases 1.6, 2.3 and 2.4 on no pclk reset clears them; the core loads them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -57,7 +57,7 @@ reason = "held in clk_core registers while the acknowledge is up; pclk loads the
 scheme = "reset"
 from = ["rst_core_n", "presetn"]
 modes = ["func"]
-reason = "each reset is asserted at any time and released through the two-flop synchronizer of its own domain"
+reason = "each reset is asserted at any time and released through a two-flop synchronizer in each domain that it reaches"
 
 [[crossing]]
 scheme = "other"
