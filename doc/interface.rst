@@ -327,10 +327,11 @@ be unique. The status means:
 The exact rule, with the cycles around an update, is in the section Where requests meet.
 
 ``lkp_req_ready`` is low during reset and the sweep, whenever the response buffer (four places) or the hit queue (four
-places) could not take the requests already accepted, and while a rewrite that has waited 16 cycles enters. That
-normally takes one cycle, and lasts while the format queue is full. No accepted request is ever dropped.
-``lkp_rsp_ready`` and ``bm_tready`` may fall in any cycle and are independent of each other, so a hit's words can
-start before its response has been taken.
+places) could not take the requests already accepted, while the place in front of cycle 1 holds a request (because the
+directory read of cycle 1 was held), and while a rewrite that has waited 16 cycles enters. That normally takes one
+cycle, and lasts while the format queue is full. No accepted request is ever dropped. ``lkp_rsp_ready`` and
+``bm_tready`` may fall in any cycle and are independent of each other, so a hit's words can start before its response
+has been taken.
 
 An uncontended hit has its response valid in cycle 3 and its first word on ``bm_tdata`` in cycle 7 after the request
 transfer. Uncontended means an empty response buffer and hit queue, no hold of the directory read, no other reader on
@@ -383,8 +384,9 @@ writes to read-only registers. Unused bits read 0. All registers live in the cor
      - STATUS
      - RO
      - 0
-     - 0 init_done, 1 window_move_pending, 2 band_next_valid, 3 band_cur_valid, 4 snapshot_busy (pending or
-       running), 5 cancel_busy, 6 command_busy, 7 ingress_busy (a sector open)
+     - 0 init_done, 1 window_move_pending, 2 band_next_valid, 3 band_cur_valid, 4 snapshot_busy (a flush pending,
+       or the pass of a band switch or flush running, the first switch after a core reset included), 5 cancel_busy,
+       6 command_busy, 7 ingress_busy (1 from a+3 to L+2 of a data sector of any track)
    * - 0x008
      - WINDOW
      - RW
@@ -411,7 +413,8 @@ writes to read-only registers. Unused bits read 0. All registers live in the cor
      - COMMAND_RESULT
      - RO
      - 0
-     - 0 done, 1 rewrite miss, 2 rewrite queued. Cleared when a command is accepted.
+     - bit 0 done, bit 1 rewrite miss, bit 2 rewrite queued, so a finished rewrite reads 3 (miss) or 5 (queued) and
+       a finished flush 1. Cleared when a command is accepted.
    * - 0x01C
      - CONTROL (new in 1.2)
      - RW
@@ -507,17 +510,22 @@ Notes on the registers:
   rises and about ten cycles before the transfer completes (specification, section APB bridge). A read returns the
   register's value in that cycle, and a write takes effect from it. An event in that cycle or later, while the
   transfer is still open, leaves its IRQ_PENDING bit set against a write of 1, and a read that crosses a change (a
-  band switch, for example) may return the old value. format_done is set at the last word of every formatter
-  transfer and init_done at the end of the sweep.
+  band switch, for example) may return the old value. format_done is set by every formatter transfer and init_done
+  at the end of the sweep.
+* A counter and its IRQ_PENDING bit take an event at the end of the cycle after the one that decides it. That is a+3
+  for an other-track transfer, a band switch and a deferral, L+3 for a sector's result and a failed notice, r+2 of a
+  lookup (cycle 3 when no cycle is held) for COUNT_LOOKUPS and COUNT_HITS, and the cycle after the transfer of word
+  511 for format_done, with a, L and r as in section Where requests meet. A start that waits moves them on.
 * On the speed grade (releases 2.1 and 2.2) a read returns the register's value in the cycle after the access
   cycle, so a change made at the end of the access cycle shows in the read. An IRQ_PENDING bit that an event in the
   access cycle sets is therefore returned by the read. Writes, and so the clearing of IRQ_PENDING bits, keep the
   access cycle, and ``apb_pready`` comes at the same pclk edge as on the block.
 * A WINDOW write while a move is pending replaces the pending track. The move takes effect once ingress is idle, as
   the specification states under Bands and the window, and window_move_pending clears then.
-* A rewrite waits for a place in the format queue that no pass has reserved, and then enters the lookup pipeline in a
-  cycle without a lookup request. It is done when it has hit (queued and pinned) or missed. A flush is done when its
-  pass has ended and P and Q wait for the formatter.
+* A waiting rewrite enters the lookup pipeline in the first cycle in which cycle 1 of the lookup pipeline is free, no
+  request is accepted or waits in front of it, and a format place is free and not reserved. A format place is free
+  again from the cycle after the transfer of its word 511. A rewrite is done when it has hit (queued and pinned) or
+  missed. A flush is done when its pass has ended and P and Q wait for the formatter.
 * A waiting rewrite counts the cycles in which such a place is free. After the sixteenth, ``lkp_req_ready`` is low
   from the next cycle until the rewrite has entered. A cycle without a free place is not counted, and the count goes
   on from where it stood, so it does not start again when the format queue fills during the wait.
@@ -771,8 +779,10 @@ Deferred new-band members
 
 While a member of the current band has a retry outstanding, the switch is deferred. A next-band sector that starts
 meanwhile is stored and recorded with band_member 0, is not accumulated, counts in COUNT_DEFERRED and sets
-member_deferred. It answers lookups normally. The switch happens at the first next-band sector that starts after the
-last such retry has completed, and firmware then reads the deferred sectors again so that they are accumulated.
+member_deferred. It answers lookups normally. The switch happens at the first next-band sector that starts once no
+such retry is left, and firmware then reads the deferred sectors again so that they are accumulated. A retry stops
+deferring the switch when its data sector starts or its failed notice is decided (a+2 of that transfer), so a
+next-band sector right behind either switches the band.
 
 Snapshot against a busy formatter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1164,8 +1164,6 @@ Open with release 1.3:
 - In sign-off's build, which cannot see the core's access cycle, the first APB transfer after a pclk or core reset
   is matched over the cycles up to its completion, not the two candidate cycles (tb/README.rst, Register access
   cycle). The project's build is exact there.
-- The model takes the cycle in which four interrupt sources reach IRQ_PENDING from the design; the specification
-  gives only that they take effect at the end of their deciding cycle.
 - Mutant 90 survives as in release 1.2, and the bench's mutants took 23 minutes with the new runs, so CI runs the
   release copy's bench without them and the whole runs judge them.
 - Carried from release 1.2: the loop_capture margin (``signoff/pending``), the CONTROL flop on no scan chain, no ATPG,

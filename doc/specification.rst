@@ -293,10 +293,10 @@ L+3 (which is a+3) and releases the tag's retry entry at the end of that cycle, 
 The end stage has two places. An update that APB displaces from the directory port waits one cycle with its release
 and slot change, and the next transfer still ends behind it without lowering ``dec_ready``.
 
-Back-to-back sectors run without a bubble. In a+2 of a sector that follows another directly, the previous sector is
-in its L+3, and an allocation may take the entry released in the same cycle. A sector of the same index starting in
-that cycle sees the accumulated bit that is being set through a forward, so a member read twice back to back is
-accumulated once.
+Back-to-back sectors run without a bubble, except right behind a one-beat data sector (section Slot control). In a+2
+of a sector that follows another directly, the previous sector is in its L+3, and an allocation may take the entry
+released in the same cycle. A sector of the same index starting in that cycle sees the accumulated bit that is being
+set through a forward, so a member read twice back to back is accumulated once.
 
 Beats past the 512th are dropped, neither written nor accumulated, and the sector ends with a length error. A
 transfer whose track differs from the window's is accepted at full rate and dropped. It takes no entry and no slot,
@@ -348,7 +348,10 @@ count and a fill age.
 The victim of a sector start is the lowest-numbered FREE slot, or else the VALID slot with a pin count of 0 that was
 filled longest ago. Slot control registers the candidates in a+1 from the slot states at the start of that cycle, and
 the claim in a+2 checks them again. If a pin was taken on the victim at the end of a+1, or may be taken in a+2, the
-pin wins. The sector start then waits exactly one cycle, and the fresh candidate leaves out those slots.
+pin wins and the sector start waits exactly one cycle. The start also waits exactly one cycle if the victim was
+claimed at the end of a+1 (by a flush or by the start of a one-beat data sector just ahead). In every cycle in which a
+start's claim fails, the next candidates leave out the slots that the deciding lookup of that cycle may pin. A
+switching member takes the first candidate, and its P and Q the second and third.
 
 Whether the deciding lookup pins in a+2 follows from the directory output, which cannot reach ingress in the same
 cycle. The claim check therefore uses the lookup's registered stage-2 fields instead: window flag set, no in-flight
@@ -376,11 +379,12 @@ The single port serves, in falling priority:
 #. the read of lookup cycle 1, for a lookup or a rewrite,
 #. APB in any other cycle.
 
-APB therefore gets the port within 16 cycles of asking, once the sweep has ended. A rewrite command enters the lookup
-pipeline in a cycle in which no request is accepted, so it ranks below lookups. Once a rewrite has waited 16 cycles in
-which the format queue had a free place, ``lkp_req_ready`` is held low until the rewrite has entered, because lookups
-in every cycle would otherwise keep it out for good. This normally takes one cycle, and longer only if the format
-queue fills meanwhile.
+APB therefore gets the port within 16 cycles of asking, once the sweep has ended. A waiting rewrite enters the lookup
+pipeline in the first cycle in which cycle 1 is free, no request is accepted or waits in front of it, and a format
+place is free and not reserved. It therefore ranks below lookups. A format place is free again from the cycle after
+the transfer of its word 511. Once a rewrite has waited 16 cycles in which the format queue had a free place,
+``lkp_req_ready`` is held low until the rewrite has entered, because lookups in every cycle would otherwise keep it
+out for good. This normally takes one cycle, and longer only if the format queue fills meanwhile.
 
 The wait counts only cycles in which the format queue has a place that is free and not reserved. In a cycle without
 one the count holds its value and goes on from there once a place is free again, so a full queue in the middle of a
@@ -444,10 +448,11 @@ VALID at its decision, and anything that is not a hit is a miss.
 
 The lookup port holds a request buffer of two places (stage 1 and the buffer in front of it), a response buffer of
 four and a hit queue of four. ``lkp_req_ready`` is a register computed from the occupancy of the next cycle. Every
-accepted request holds a response place until its response has been taken, and a hit queue place until it is decided
-a miss or its hit has been unpinned. A decision therefore always finds its places, and a held cycle 1 never drops a
-request. Because the pin is taken once, at the decision, ``lkp_rsp_ready`` can fall in any cycle without a pin being
-counted twice.
+accepted request holds a response place until its response has been taken, and a hit queue place until the end of
+cycle 3 for a miss, or until its hit has been unpinned, so ``lkp_req_ready`` can rise in cycle 4 after a miss. A
+pending or failed answer frees its place like a miss. A decision therefore always finds its places, and a held cycle 1
+never drops a request. Because the pin is taken once, at the decision, ``lkp_rsp_ready`` can fall in any cycle without
+a pin being counted twice.
 
 Parity engine
 ~~~~~~~~~~~~~
@@ -566,19 +571,19 @@ cases. Otherwise it accepts a beat in every cycle.
 * During a core reset and the sweep after it.
 * At a sector start with no slot FREE or evictable.
 * At a transfer that needs an in-flight entry when none may be taken.
-* At a member start while a cancel pass is pending or running, or a flush is pending.
+* At a member start while a cancel pass is pending or running, or a flush is pending or its pass has not ended.
 * At a plain member start while a pass still generates words of its own. These are the zero words after a short
-  switching member, and every word of a flush. Once a switching member has supplied word 511, the next member starts
-  without a bubble.
+  switching member. Once a switching member has supplied word 511, the next member starts without a bubble.
 * At a band switch while the previous pass is still running, and until three slots can be taken (one when the old
   band is empty) and, for a snapshot, the format queue has two free places that are not reserved.
-* For one cycle when a pin takes the chosen victim, as described under Slot control.
+* For one cycle when a pin, a flush or the start of a one-beat data sector just ahead takes the chosen victim first,
+  as described under Slot control.
 * At a last beat while both places of the end stage are taken.
 
-The lookup port stalls when the response buffer or the hit queue has no place for a request in flight, and while a
-rewrite that has waited 16 cycles enters. Cycle 1 is held when the directory port goes to an ingress update or to APB
-after its wait. The egress units stall on their
-stream's ready and, for one slot, on another reader's lock.
+The lookup port stalls when the response buffer or the hit queue has no place for a request in flight, while the place
+in front of cycle 1 holds a request, and while a rewrite that has waited 16 cycles enters. Cycle 1 is held when the
+directory port goes to an ingress update or to APB after its wait. The egress units stall on their stream's ready and,
+for one slot, on another reader's lock.
 
 The parity engine needs no stall of its own. A member never revisits a word, the snapshot pass reads word w before the
 new value of w is written, member beats and the words that a pass generates never meet, and the cancel pass starts
@@ -619,9 +624,10 @@ P and Q.
 
 A flush waits until no sector is open, the accumulate pipeline and any pass are empty, two slots can be taken and the
 format queue has two free places that are not reserved. Members stall while it is pending, but other sectors do not,
-so under steady traffic of non-members it waits for a gap between sectors. It copies P and Q into the two slots,
-writes zeros behind and clears the accumulated vector, and the current band stays as it is. A flush with no current
-band is refused.
+so under steady traffic of non-members it waits for a gap between sectors. A flush starts only in a cycle in which no
+sector starts. It takes the first two candidates registered in the cycle before, checked against pins as a sector
+start's claim, P in the first and Q in the second. It copies P and Q into the two slots, writes zeros behind and
+clears the accumulated vector, and the current band stays as it is. A flush with no current band is refused.
 
 Clocks, modes and resets
 ------------------------
