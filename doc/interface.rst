@@ -316,9 +316,9 @@ be unique. The status means:
    * - 0 hit
      - A good copy is held. Its 512 words follow on the hit stream.
    * - 1 miss
-     - Nothing usable is held. This covers a sector not recorded since the last window move, another track, a copy
-       that was evicted, an entry without a slot, and a slot that another sector has just taken. While
-       CONTROL.hit_disable is set, a lookup that would hit also answers miss.
+     - Nothing usable is held. This covers a tag whose track is not the window's, a sector not recorded since the last
+       window move, an entry of another track, a copy that was evicted, an entry without a slot, and a slot that
+       another sector has just taken. While CONTROL.hit_disable is set, a lookup that would hit also answers miss.
    * - 2 pending
      - The sector has a retry outstanding or is being received.
    * - 3 failed
@@ -350,10 +350,11 @@ Formatter stream
 ----------------
 
 Transfers leave one at a time, 512 words each with ``fmt_last`` on word 511, in the order they were queued. A rewrite
-is queued when its command hits. The P and Q of a band are queued together, P first, when its snapshot or flush ends.
-Rewrite data are the stored words unchanged. For P and Q, the upper 32 bits of word 511 are replaced by the CRC-32 of
-the sector's own bytes 0 to 4091, as in the specification's worked example. Back-to-back transfers run at one word per
-cycle.
+is queued when its command hits, in the cycle after its decision. The P and Q of a band are queued once its snapshot
+or flush pass has ended, P first and Q in the next cycle, so no transfer comes between them. The specification gives
+the cycle in which each is queued (section Parity engine). Rewrite data are the stored words unchanged. For P and Q,
+the upper 32 bits of word 511 are replaced by the CRC-32 of the sector's own bytes 0 to 4091, as in the
+specification's worked example. Back-to-back transfers run at one word per cycle.
 
 Register port
 -------------
@@ -362,9 +363,9 @@ The port follows APB3 without strobes or protection. Every transfer has wait sta
 clk_core and back. A register access completes within 16 pclk cycles of its access phase. A directory access
 (DIR_ACCESS) completes within 24 pclk cycles once ``init_done`` is set, and waits for the end of the sweep before
 that. ``apb_pslverr`` is 1, and the write has no effect, for a BAND_NEXT or COMMAND value the table below rejects and
-for any transfer while the core is in reset. Unused addresses read 0 and ignore writes without error, and so do
-writes to read-only registers. Unused bits read 0. All registers live in the core domain and reset with
-``rst_core_n``.
+for a transfer that meets a core reset (section Resets at the ports). Unused addresses read 0 and ignore writes
+without error, and so do writes to read-only registers. Unused bits read 0. All registers live in the core domain and
+reset with ``rst_core_n``.
 
 .. list-table::
    :header-rows: 1
@@ -561,7 +562,8 @@ Resets at the ports
      - 0
      - unaffected
    * - ``apb_pready``, ``apb_pslverr``
-     - in the reset every transfer ends with ``apb_pslverr`` and none is carried out, in the sweep they are served
+     - a transfer whose setup phase ends while ``rst_core_n`` is low, or that waits for its answer when it falls,
+       ends with ``apb_pslverr`` and is not carried out. Later transfers are served, in the sweep too.
      - 0 while in reset, the transfer in progress is abandoned
    * - ``apb_prdata``
      - 0 with the error
@@ -569,13 +571,18 @@ Resets at the ports
 
 After a core reset, ``init_done`` is set in the first cycle after the sweep, and ``dec_ready`` and ``lkp_req_ready``
 rise in the next cycle, at most 264 clk_core cycles after ``rst_core_n`` rises. A beat or a lookup in that cycle is
-served normally. Every lookup then misses until sectors arrive, and the window, bands, interrupt enables and CONTROL must be
-written again. From the sixth pclk cycle after ``rst_core_n`` rises, APB transfers are served normally. Earlier ones
-may still end with the error, and the order is free.
+served normally. Every lookup then misses until sectors arrive, and the window, bands, interrupt enables and CONTROL
+must be written again.
+
+A transfer whose setup phase ends while ``rst_core_n`` is low (low at the pclk edge that ends the setup phase) is
+refused in its second access cycle, so ``apb_pready`` rises in its third access cycle with ``apb_pslverr`` 1 and
+``apb_prdata`` 0. A transfer whose setup phase ends after ``rst_core_n`` rises waits until the core side has seen the
+request line low and is then served. From the sixth pclk cycle after ``rst_core_n`` rises, transfers are served
+without that wait.
 
 After a pclk reset, a transfer that starts in the first pclk cycle after ``presetn`` rises is served normally, with a
-longer wait while the core finishes any access it had started. A write that was abandoned by the reset may or may not
-have been carried out.
+longer wait while the core finishes any access it had started. A write that was abandoned by the reset is carried out
+as written or not at all.
 
 Reset release and synchronizer registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -630,6 +637,10 @@ reset.
      - pclk
      - 0 while ``presetn`` is low, 1 from edge 1
      - 0 while ``presetn`` is low, 1 from edge 2
+   * - ``u_clock_reset.u_core_reset_apb_sync.u_sync``
+     - pclk
+     - 0 while ``rst_core_n`` is low, 1 from edge 1
+     - 0 while ``rst_core_n`` is low, 1 from edge 2
    * - ``u_apb_bridge.u_request_sync``
      - clk_core
      - 1
@@ -643,7 +654,9 @@ reset.
      - 1
      - 1
 
-Register names are given from the ``sector_cache`` instance down.
+``u_core_reset_apb_sync`` is the APB bridge's view of the core reset. It is cleared by ``rst_core_n`` alone, its edges
+are pclk edges counted from the rise of ``rst_core_n``, and a pclk reset leaves it as it is. In test mode it is
+bypassed like the other reset synchronizers. Register names are given from the ``sector_cache`` instance down.
 
 Where requests meet
 -------------------

@@ -417,9 +417,10 @@ Lookup unit
    * - 0
      - Request transfer. The request enters stage 1, or the one-place request buffer while stage 1 is held.
    * - 1
-     - The directory read is presented, the in-flight table is searched, the tag is compared with the four slot owners
-       and the window flag is read, all into registers and so at the same instant. When the port goes to an ingress
-       update or to an APB access that has waited 15 cycles, cycle 1 is held and repeated in the next cycle.
+     - The directory read is presented, the in-flight table is searched, the tag is compared with the four slot
+       owners, its track is compared with the window's and the window flag is read, all into registers and so at the
+       same instant. When the port goes to an ingress update or to an APB access that has waited 15 cycles, cycle 1 is
+       held and repeated in the next cycle.
    * - 2
      - The decision is taken from the directory output. The entry's slot number selects one registered owner match,
        so only a 2-bit select and a short compare follow the macro. A hit takes its pin at the end of this cycle, and
@@ -434,10 +435,15 @@ Lookup unit
 The decision takes the first rule that applies:
 
 #. an in-flight match answers pending,
-#. a clear window flag, an invalid entry or another track answers miss,
+#. a clear window flag, a tag whose track is not the window's, an invalid entry or an entry of another track
+   answers miss,
 #. status failed or CRC error answers failed,
 #. a good status with slot_valid, the owner match of the entry's slot and that slot VALID answers hit,
 #. anything else answers miss, a FILLING slot included.
+
+The rule on the tag's track takes the compare registered in cycle 1. Slot control's claim check predicts a pin from
+the same register (section Slot control), so the decision and the prediction agree in every term that the prediction
+uses.
 
 Pending comes only from the in-flight table. A FILLING slot with a matching owner in cycle 1 may have been given to
 another tag at the edge that ends cycle 1, and the table entry of a sector being received is written at that same
@@ -482,11 +488,17 @@ snapshot is taken.
 
 A beat given to the engine in cycle s is read on port A in s+1, summed at the end of s+2 and written on port B in
 s+3, and its snapshot word is written to the slot in s+4. The pass ends one cycle after the snapshot write of word
-511. Its two slots then turn QUEUED, and P and Q are pushed to the format queue, P first.
+511, and its two slots then turn QUEUED.
 
 A pass with a snapshot reserves two places of the format queue when it starts and uses them for its P and Q. A
 rewrite takes only a place that is free and not reserved, otherwise it waits. So the P and Q of a pass always find
 their places, even when ``fmt_ready`` is held low for the whole pass.
+
+When a snapshot or flush pass ends, its P and Q wait as a set, and two sets can wait, in pass order. A rewrite enters
+the format queue in the cycle after its decision (lookup cycle 3). A set's P enters in the first cycle, from the cycle
+after its pass ends and after the Q of any set ahead of it, in which no rewrite enters the queue and no rewrite is in
+its decision cycle (lookup cycle 2). Its Q enters in the next cycle, so nothing enters the queue between a band's P
+and Q.
 
 A cancel pass follows an accumulated member that ended with a CRC or length error. The member records
 band_member 0. Once the accumulate pipeline is empty and any pass has ended, with or without a snapshot, the cancel
@@ -530,17 +542,30 @@ The core side takes a request two or three clk_core cycles after ``request_q`` r
 registers as a one-cycle pulse, with address and data copied into core registers at that edge. The pclk side reads
 the held read data and error directly, since they are stable from before ``ack_q`` rises.
 
-The pclk side also synchronizes a core-ready indication (``core_ready_q``). While it sees the core in reset, it ends a
-waiting transfer with ``apb_pslverr``, answers new ones the same way and raises no request. After a core reset the core
-side takes a request only once it has seen the request line low, which is three clk_core cycles after its reset ends
-because the request synchronizer resets to one. After a pclk reset the pclk side raises a new request only once it
-sees the acknowledge low. If the request falls while the core is carrying out an access, the core finishes it and does
-not acknowledge it, so a later request is never answered with the old data. Without these rules a request could be
-taken twice, or wait for an acknowledge that never comes.
+The pclk side sees the core reset through a two-flop reset synchronizer of ``rst_core_n`` clocked by pclk
+(``u_clock_reset.u_core_reset_apb_sync``), which is asserted at once and released at the second pclk edge after
+``rst_core_n`` rises. A transfer whose setup phase ends while the core is in reset, that is with ``rst_core_n`` low at
+the pclk edge that ends the setup phase, is refused in its second access cycle. ``apb_pready`` then rises in its third
+access cycle with ``apb_pslverr`` 1 and ``apb_prdata`` 0. The transfer raises no request and is never carried out. A
+transfer that is still waiting to raise its request when the core reset comes is refused in the same way. The refusal
+waits for the second access cycle because the pclk view of a release trails it by two edges, so in the first access
+cycle a transfer whose setup phase came just after the release would still see the reset.
 
-``held_read_data_q`` and ``held_error_q`` have no reset. A core reset right after the acknowledge must not change the
-response that the pclk side is taking, and with a reset a zeroed read was returned as OKAY. Every other flop of the
-block is reset.
+The pclk side also synchronizes a core-ready indication (``core_ready_q``). The core side holds it low in its reset
+and until it has seen the request line low, which is three clk_core cycles after its reset ends because the request
+synchronizer resets to one. A transfer already requested when the core reset comes ends with the error once the
+indication falls. A transfer whose setup phase ends after the release raises its request only once the indication is
+high again, so it waits until the core side has seen the request line low and is then served, also during the sweep.
+After a pclk reset the pclk side raises a new request only once it sees the acknowledge low. If the request falls
+while the core is carrying out an access, the core finishes it and does not acknowledge it, so a later request is
+never answered with the old data. Without these rules a request could be taken twice, or wait for an acknowledge that
+never comes.
+
+The held registers of the bridge have no reset, on either side. ``held_read_data_q`` and ``held_error_q`` keep the
+response, because a core reset right after the acknowledge must not change the response that the pclk side is taking,
+and with a reset a zeroed read would be returned as OKAY. ``held_write_q``, ``held_address_q`` and
+``held_write_data_q`` keep the request, because the core side can still take it after a pclk reset (section Reset of
+the pclk domain alone). Every other flop of the block is reset.
 
 Ordering rules
 --------------
@@ -687,10 +712,12 @@ flags clear, in-flight table empty, every slot FREE, queues empty, counters and 
 ones. The SRAM contents are not cleared. The directory is rewritten by the sweep, and the parity memories need no
 clearing because the first band after reset writes P and Q directly.
 
-While the core is in reset and during the sweep, ``dec_ready`` and ``lkp_req_ready`` are low and every valid output
-of the core is low, so partial hit and format transfers are abandoned. The pclk side ends any transfer to the core
-with ``apb_pslverr``. After its reset the core side takes a request only once it has seen the request line low, so a
-transfer that was answered with an error is never carried out late.
+While the core is in reset and during the sweep, ``dec_ready`` and ``lkp_req_ready`` are low and every valid output of
+the core is low, so partial hit and format transfers are abandoned. An APB transfer whose setup phase ends while
+``rst_core_n`` is low, or that waits for its answer when it falls, ends with ``apb_pslverr``, and one whose setup
+phase ends after the release is served, also during the sweep (section APB bridge). After its reset the core side
+takes a request only once it has seen the request line low, so a transfer that was answered with an error is never
+carried out late.
 
 The sweep starts when the synchronized reset is released and writes zero to the 256 entries in 256 cycles. In the
 first cycle after it ``init_done`` is set, and ``dec_ready`` and ``lkp_req_ready`` rise one cycle later, since both are
@@ -701,12 +728,14 @@ waits for its end.
 Reset of the pclk domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``presetn`` clears the pclk side of the bridge and is released through its own synchronizer. The transfer in
-progress is abandoned, and ``apb_pready`` stays low until the pclk side leaves reset. The core keeps running with its
-configuration, streams and interrupt unchanged. If the request had already reached the core, the core finishes that
-access and then waits for the request line, which it sees low because the pclk side was reset. An abandoned write may
-therefore have been carried out or not. A transfer that starts in the first pclk cycle after the reset ends is served
-normally.
+``presetn`` clears the pclk side of the bridge, except the held request registers, and is released through its own
+synchronizer. The transfer in progress is abandoned, and ``apb_pready`` stays low until the pclk side leaves reset.
+The core keeps running with its configuration, streams and interrupt unchanged. A pclk reset drops the request line,
+and the core side can still take the request during the two clk_core edges in which it has not yet seen the line low.
+Such a take loads the transfer as it was written, since the held request registers keep it. If the request had already
+reached the core, the core finishes that access and then waits for the request line, which it sees low because the
+pclk side was reset. An abandoned write is therefore carried out as written or not at all. A transfer that starts in
+the first pclk cycle after the reset ends is served normally.
 
 Timing budgets
 --------------
