@@ -6,3 +6,14 @@
 # The pins stand where release 2.0 has them, so that release 2.3 drops into
 # the chip in its place. The pin placer would move them along their edges.
 set pin_table compact/pins.tcl
+
+# CLOCK TREE
+# loop_capture keeps the parity sums alone, at +0.20 ns, because the slot
+# control leaves of this tree lie late at slow and those beside the parity bank
+# early, so no delay cell held the whole group inside the window at both
+# corners. The slot control registers keep 0.70 ns and more on their paths in
+# without the late clock.
+set schedule_plan {sram_clock -0.25 loop_capture 0.20}
+set loop_capture_patterns {
+    u_parity.p_sum_q* u_parity.q_sum_q*
+}
