@@ -99,11 +99,15 @@ if {$arrangement eq "columns"} {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-lassign $pin_spans west_low west_high east_low east_high south_low south_high apb_low apb_high clock_low clock_high
-set_io_pin_constraint -pin_names [ports_like dec_*] -region left:$west_low-$west_high
-set_io_pin_constraint -pin_names [ports_like {bm_* lkp_*}] -region right:$east_low-$east_high
-set_io_pin_constraint -pin_names [ports_like fmt_*] -region bottom:$south_low-$south_high
-set_io_pin_constraint -pin_names [ports_like apb_*] -region top:$apb_low-$apb_high
-set_io_pin_constraint -pin_names [ports_like {clk_core pclk scan_clk rst_core_n presetn test_mode scan_*}] \
-    -region top:$clock_low-$clock_high
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$pin_table ne ""} {
+    source [file join [file dirname $::env(FLOW_DIR)] $pin_table]
+} else {
+    lassign $pin_spans west_low west_high east_low east_high south_low south_high apb_low apb_high clock_low clock_high
+    set_io_pin_constraint -pin_names [ports_like dec_*] -region left:$west_low-$west_high
+    set_io_pin_constraint -pin_names [ports_like {bm_* lkp_*}] -region right:$east_low-$east_high
+    set_io_pin_constraint -pin_names [ports_like fmt_*] -region bottom:$south_low-$south_high
+    set_io_pin_constraint -pin_names [ports_like apb_*] -region top:$apb_low-$apb_high
+    set_io_pin_constraint -pin_names [ports_like {clk_core pclk scan_clk rst_core_n presetn test_mode scan_*}] \
+        -region top:$clock_low-$clock_high
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
