@@ -144,7 +144,7 @@ Test
 ----
 
 * ``test_mode`` changes only while clk_core, pclk and scan_clk are stopped, and stays constant for a test session.
-  With it at 1 both of the block's clock trees run on scan_clk, and both reset synchronizers are bypassed, so the
+  With it at 1 both of the block's clock trees run on scan_clk, and every reset synchronizer is bypassed, so the
   tester drives ``rst_core_n`` and ``presetn`` in step with scan_clk.
 * There are eight balanced chains of 672 or 673 flops, from ``scan_in[n]`` to ``scan_out[n]``, with a lockup latch
   where a chain passes between the two trees. ``scan_en`` also drives the test enable of every clock gate.

@@ -677,7 +677,8 @@ Clocks, modes and resets
      - test controller
      - shift
 
-The only crossing is the APB bridge, in both directions through two-flop synchronizers. Its paths are bounded with
+The only data crossing is the APB bridge, in both directions through two-flop synchronizers, and from releases 1.6,
+2.3 and 2.4 on ``rst_core_n`` also has a reset synchronizer on pclk for the bridge. The bridge's paths are bounded with
 ``set_max_delay -ignore_clock_latency`` of 8.0 ns and ``set_false_path -hold``, and no clock groups are declared.
 ``apb_irq`` is a core-domain register that the firmware processor synchronizes.
 
@@ -700,7 +701,8 @@ stands right before its own second stage in its chain, so it feeds no other flop
 
 As built from the 28,084-cell netlist, chains 0 to 3 hold 673 flops and chains 4 to 7 hold 672 each. Chain 0 also
 carries the 84 pclk flops between two lockup latches (``scan_lockup_0`` and ``scan_lockup_1``), and every chain
-starts and ends on a clk_core flop.
+starts and ends on a clk_core flop. The fixes of releases 1.6, 2.3 and 2.4 add three pclk flops (the bridge's
+``waiting_q`` and the two stages of ``u_core_reset_apb_sync``).
 
 Reset of the clk_core domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

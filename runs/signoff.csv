@@ -95,20 +95,20 @@ sector_cache_lowpower,bench_ingress_cycles_per_sector,512
 sector_cache_lowpower,bench_lookup_first_word_cycles,7
 sector_cache_lowpower,bench_workload_end_ns,76611
 sector_cache_lowpower,bench_workload_start_ns,2786
-sector_cache_lowpower,cell_area_um2,652736
+sector_cache_lowpower,cell_area_um2,646179
 sector_cache_lowpower,core_area_um2,3.3305e+06
 sector_cache_lowpower,die_area_um2,3.41102e+06
 sector_cache_lowpower,die_aspect_ratio,1.39284
-sector_cache_lowpower,excepted_endpoints,176
+sector_cache_lowpower,excepted_endpoints,182
 sector_cache_lowpower,exceptions,16
-sector_cache_lowpower,hold_slack_ns,0.105269
+sector_cache_lowpower,hold_slack_ns,0.09988
 sector_cache_lowpower,max_delays_ns,8
 sector_cache_lowpower,period_ns,8.47
-sector_cache_lowpower,power_mw,48.674
-sector_cache_lowpower,setup_slack_ns,0.215598
-sector_cache_lowpower,synth_cells,28264
-sector_cache_lowpower,timed_endpoints,39745
-sector_cache_lowpower,wire_length_um,3.50758e+06
+sector_cache_lowpower,power_mw,48.5498
+sector_cache_lowpower,setup_slack_ns,0.125003
+sector_cache_lowpower,synth_cells,28334
+sector_cache_lowpower,timed_endpoints,39679
+sector_cache_lowpower,wire_length_um,3.47822e+06
 sector_cache_reference,bench_core_reset_ready_cycles,259
 sector_cache_reference,bench_cycles,9155
 sector_cache_reference,bench_format_cycles_per_sector,512
