@@ -69,9 +69,11 @@ CI_LANE_block := signoff-bench place equiv early floorplan-check floorplan-selft
 CI_LANE_copies := respin-source-check respin-source-selftest respin-bench respin-regress-ci \
 	respin-rewrite-wait-selftest skid-status-proof skid-status-proof-selftest respin-place respin-early \
 	respin-floorplan-check
-CI_LANE_compact := compact-bench compact-place compact-early compact-floorplan-check compact-floorplan-selftest
-CI_LANE_grade := fast-bench fast-regress-ci fast-place fast-early
-CI_LANE_lowpower := lowpower-bench lowpower-regress-ci lowpower-place lowpower-early lowpower-floorplan-check
+CI_LANE_compact := compact-bench compact-regress-ci fixes-bench-selftest-compact compact-place compact-early \
+	compact-floorplan-check compact-floorplan-selftest
+CI_LANE_grade := fast-bench fast-regress-ci fixes-bench-selftest-fast fast-place fast-early
+CI_LANE_lowpower := lowpower-bench lowpower-regress-ci fixes-bench-selftest-lowpower lowpower-place lowpower-early \
+	lowpower-floorplan-check
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_PLACE_STEPS := place compact-place fast-place respin-place lowpower-place
 CI_NEEDS_place := equiv early floorplan-check
