@@ -60,9 +60,9 @@ floorplan-selftest:
 # placed counts as failed, and so do the steps that need it, without running. Where two copies have the
 # same RTL byte for byte and benches that differ only by added checks, one bench run serves both: the
 # respin's copy stands for release 1.3's, which its source check compares file by file (the bench with the
-# respin's bench patch applied), and the derivative's copy for release 1.2's. The proof
-# that the block line's surviving mutant changes no output runs beside them. The copies of releases 1.4,
-# 1.5 and 2.2 run the CI subset of their seed regression. The mutants of the copies are judged in the whole
+# respin's bench patch applied). The proof that the block line's surviving mutant changes no output runs
+# beside them. The copies of releases 1.4, 1.6, 2.3 and 2.4 run the CI subset of their seed regression, and
+# the last three also the fix runs on their released RTL. The mutants of the copies are judged in the whole
 # runs.
 CI_LANES := block copies compact grade lowpower
 CI_LANE_block := signoff-bench place equiv early floorplan-check floorplan-selftest checks-selftest feed-selftest
