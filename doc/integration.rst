@@ -413,6 +413,32 @@ For firmware nothing changes: the registers, their fields and the cycles are tho
 rule is now stated in the interface specification: a waiting rewrite's count of cycles with a free format queue
 place holds through cycles without one and goes on, and does not restart.
 
+Function fixes (releases 1.6, 2.3 and 2.4)
+------------------------------------------
+
+Releases 1.6, 2.3 and 2.4 replace releases 1.5, 2.0 and 2.2 in place. Each keeps the outline, the pins by name,
+layer, position and size, their order along each edge and the ports of the release it replaces: the sign-off's frozen
+check compares them with release 1.4's DEF for release 1.6 (whose pins are release 1.5's) and with the DEFs of
+releases 2.0 and 2.2 for the derivative and the grade, rebuilt from their own inputs (``make compact20-gds``,
+``make fast22-gds``). Every mask is new, with new timing views, netlist, parasitics and scan order.
+
+Releases 1.1 to 1.5, 2.0, 2.1 and 2.2 carry four function faults that these releases fix (runs/function_fixes.rst):
+
+* A lookup of a tag whose track is not the window's could hit a slot that a sector start claimed in the same
+  cycle and return 512 zero words. It now answers miss, as a rewrite of such a tag does.
+* An APB transfer that began during a core reset waited for the whole reset and was then carried out. One whose
+  setup phase ends while ``rst_core_n`` is low now ends with ``apb_pslverr`` and ``apb_prdata`` 0 in its third
+  access cycle and is never carried out. One whose setup phase ends after the release waits and is served, as
+  before.
+* A ``presetn`` reset that abandoned a write could, with the reset tree's skew, turn it into a write of other data
+  or to another register. An abandoned write is now carried out as written or not at all.
+* A rewrite could enter the format queue between a band's P and Q. The P and Q of a band now leave next to each
+  other.
+
+For firmware: a transfer issued while the core is held in reset ends with an error at once instead of hanging,
+and must be issued again after ``init_done``; a lookup or rewrite of a tag outside the window's track always
+misses; a formatter may take P and Q as one pair.
+
 Deviations
 ----------
 
