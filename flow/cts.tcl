@@ -155,20 +155,25 @@ proc remove_spine {spine} {
     }
 }
 
-# A repeater whose place falls on a macro or its halo moves to the nearest
-# side of the halo inside the core, so that the spine is sized where the
-# legal placement will leave it.
-proc outside_macros {x y} {
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
+# Macros widened by their halo and 2 um, as boxes in um.
+proc macro_boxes {} {
     set boxes {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
         lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] sign {-1 -1 1 1} {
             expr {$value / double($::dbu) + $sign * ($::macro_halo + 2.0)}
         }]
     }
+    return $boxes
+}
+
+# A repeater whose place falls on a macro or its halo moves to the nearest
+# side of the halo inside the core, so that the spine is sized where the
+# legal placement will leave it.
+proc outside_macros {x y} {
+    set core [[ord::get_db_block] getCoreArea]
+    set boxes [macro_boxes]
     set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / double($::dbu)} }]
     for {set pass 0} {$pass < [llength $boxes]} {incr pass} {
         set inside [lsearch -inline -all -index 0 -not [lmap box $boxes {
@@ -189,19 +194,90 @@ proc outside_macros {x y} {
     list $x $y
 }
 
+# Whether a path of points passes through the inside of a macro box. A box
+# that holds either end of the path is not counted, because a root stands in
+# the halo of the macro that it clocks.
+proc crosses_macros {path} {
+    lassign [lindex $path 0] start_x start_y
+    lassign [lindex $path end] end_x end_y
+    foreach box [macro_boxes] {
+        lassign $box left bottom right top
+        if {$start_x > $left && $start_x < $right && $start_y > $bottom && $start_y < $top} continue
+        if {$end_x > $left && $end_x < $right && $end_y > $bottom && $end_y < $top} continue
+        foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+            lassign $from x0 y0
+            lassign $to x1 y1
+            set low 0.0
+            set high 1.0
+            set inside 1
+            foreach p [list [expr {$x0 - $x1}] [expr {$x1 - $x0}] [expr {$y0 - $y1}] [expr {$y1 - $y0}]] \
+                    q [list [expr {$x0 - $left}] [expr {$right - $x0}] [expr {$y0 - $bottom}] [expr {$top - $y0}]] {
+                if {$p == 0} {
+                    if {$q <= 0} { set inside 0 }
+                    continue
+                }
+                set t [expr {double($q) / $p}]
+                if {$p < 0} { set low [expr {max($low, $t)}] } else { set high [expr {min($high, $t)}] }
+            }
+            if {$inside && $low < $high} { return 1 }
+        }
+    }
+    return 0
+}
+
+# Points of a spine from a node's driver to a root. Vertical wires cannot
+# cross an SRAM, so a straight line across a macro is routed around it, far
+# longer than the placement estimate. A level that turns such spines lays them
+# on the first one-turn path, vertical leg first, that crosses no macro.
+proc spine_path {from_x from_y to_x to_y} {
+    set straight [list [list $from_x $from_y] [list $to_x $to_y]]
+    if {$::spine_macro_crossing ne "turn" || ![crosses_macros $straight]} { return $straight }
+    foreach corner [list [list $from_x $to_y] [list $to_x $from_y]] {
+        set path [list [list $from_x $from_y] $corner [list $to_x $to_y]]
+        if {![crosses_macros $path]} { return $path }
+    }
+    return $straight
+}
+
+# Point at a share of a path's length from its start.
+proc path_point {path share} {
+    set legs {}
+    set total 0.0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        lappend legs [list $from $to $length]
+        set total [expr {$total + $length}]
+    }
+    set distance [expr {$share * $total}]
+    foreach leg $legs {
+        lassign $leg from to length
+        if {$distance <= $length || $leg eq [lindex $legs end]} break
+        set distance [expr {$distance - $length}]
+    }
+    set part [expr {$length > 0 ? $distance / $length : 0.0}]
+    lassign $from x0 y0
+    lassign $to x1 y1
+    list [expr {$x0 + ($x1 - $x0) * $part}] [expr {$y0 + ($y1 - $y0) * $part}]
+}
+
 # Builds a spine of the given number of stages, the root included, from a
 # node's driver to the root's input, with its repeaters evenly spaced on the
-# straight line between them. Returns the repeaters from the node down.
+# path between them. Returns the repeaters from the node down.
 proc build_spine {root net stages cell} {
     set input [input_of $root]
     move_input $input $net
     lassign [iterm_xy [$net getFirstOutput]] from_x from_y
     lassign [iterm_xy $input] to_x to_y
+    set path [spine_path $from_x $from_y $to_x $to_y]
     set spine {}
     set load [get_pins [$root getName]/[[$input getMTerm] getName]]
     for {set step [expr {$stages - 1}]} {$step >= 1} {incr step -1} {
         set share [expr {double($step) / $stages}]
-        set location [list [expr {$from_x + ($to_x - $from_x) * $share}] [expr {$from_y + ($to_y - $from_y) * $share}]]
+        if {[llength $path] == 2} {
+            set location [list [expr {$from_x + ($to_x - $from_x) * $share}] [expr {$from_y + ($to_y - $from_y) * $share}]]
+        } else {
+            set location [path_point $path $share]
+        }
         if {$::spine_clear_of_macros} { set location [outside_macros {*}$location] }
         set inst [odb_inst [insert_buffer -buffer_cell $cell -load_pins $load \
             -buffer_name sram_clock_spine -net_name sram_clock_spine -location $location]]
@@ -292,6 +368,10 @@ foreach cluster [pin_clusters $sram_iterms $cluster_span] {
     set ranked {}
     dict for {net offset} $offsets {
         if {![has_room $net]} continue
+        if {$spine_macro_crossing eq "avoid"} {
+            set driver [iterm_xy [$net getFirstOutput]]
+            if {[crosses_macros [list $driver [list $centre_x $centre_y]]]} continue
+        }
         set fewest [spine_stages $net $centre_x $centre_y]
         lassign $offset node_slow node_fast
         dict for {cell delays} $stage_delays {

@@ -152,6 +152,10 @@ set recover_power_margin 0.4
 # The SRAM clock spines of release 1.1 stand where their straight lines put
 # them. A derivative whose spines cross a macro moves each repeater off it.
 set spine_clear_of_macros 0
+# A spine whose straight line crosses a macro is laid on that line (straight).
+# A level may instead turn it once onto a path clear of the macros (turn), or
+# leave out the nodes whose line to the root crosses one (avoid).
+set spine_macro_crossing straight
 
 # FINISH
 # Release 1.1 repairs only hold after the schedule trim.
