@@ -17,3 +17,9 @@ set schedule_plan {sram_clock -0.25 loop_capture 0.20}
 set loop_capture_patterns {
     u_parity.p_sum_q* u_parity.q_sum_q*
 }
+
+# A spine whose straight line crosses a macro is turned once onto a path clear
+# of the macros. The first layout's spine to u_slot3 stepped across u_slot1,
+# and the router took that 296 um stage around the macro in 1,377 um, which
+# left the pin 0.18 ns from plan at fast.
+set spine_macro_crossing turn
