@@ -29,20 +29,20 @@ sector_cache_compact,bench_ingress_cycles_per_sector,512
 sector_cache_compact,bench_lookup_first_word_cycles,7
 sector_cache_compact,bench_workload_end_ns,76611
 sector_cache_compact,bench_workload_start_ns,2786
-sector_cache_compact,cell_area_um2,661229
+sector_cache_compact,cell_area_um2,657602
 sector_cache_compact,core_area_um2,2.72425e+06
 sector_cache_compact,die_area_um2,2.79712e+06
 sector_cache_compact,die_aspect_ratio,1.39208
-sector_cache_compact,excepted_endpoints,176
+sector_cache_compact,excepted_endpoints,182
 sector_cache_compact,exceptions,16
-sector_cache_compact,hold_slack_ns,0.079561
+sector_cache_compact,hold_slack_ns,0.09868
 sector_cache_compact,max_delays_ns,8
 sector_cache_compact,period_ns,8.47
-sector_cache_compact,power_mw,56.703
-sector_cache_compact,setup_slack_ns,0.382034
-sector_cache_compact,synth_cells,28559
-sector_cache_compact,timed_endpoints,39718
-sector_cache_compact,wire_length_um,3.43039e+06
+sector_cache_compact,power_mw,56.2143
+sector_cache_compact,setup_slack_ns,0.423166
+sector_cache_compact,synth_cells,28054
+sector_cache_compact,timed_endpoints,39652
+sector_cache_compact,wire_length_um,3.36522e+06
 sector_cache_fast,bench_core_reset_ready_cycles,259
 sector_cache_fast,bench_cycles,9163
 sector_cache_fast,bench_format_cycles_per_sector,512
@@ -51,20 +51,20 @@ sector_cache_fast,bench_ingress_cycles_per_sector,512
 sector_cache_fast,bench_lookup_first_word_cycles,7
 sector_cache_fast,bench_workload_end_ns,67897
 sector_cache_fast,bench_workload_start_ns,2527
-sector_cache_fast,cell_area_um2,663700
+sector_cache_fast,cell_area_um2,665252
 sector_cache_fast,core_area_um2,2.72425e+06
 sector_cache_fast,die_area_um2,2.79712e+06
 sector_cache_fast,die_aspect_ratio,1.39208
-sector_cache_fast,excepted_endpoints,176
+sector_cache_fast,excepted_endpoints,182
 sector_cache_fast,exceptions,16
-sector_cache_fast,hold_slack_ns,0.106233
+sector_cache_fast,hold_slack_ns,0.087545
 sector_cache_fast,max_delays_ns,15
 sector_cache_fast,period_ns,7.5
-sector_cache_fast,power_mw,65.2545
-sector_cache_fast,setup_slack_ns,0.072463
-sector_cache_fast,synth_cells,28432
-sector_cache_fast,timed_endpoints,39995
-sector_cache_fast,wire_length_um,3.19922e+06
+sector_cache_fast,power_mw,65.9035
+sector_cache_fast,setup_slack_ns,0.052394
+sector_cache_fast,synth_cells,28939
+sector_cache_fast,timed_endpoints,39936
+sector_cache_fast,wire_length_um,3.34425e+06
 sector_cache_hit_disable,bench_core_reset_ready_cycles,259
 sector_cache_hit_disable,bench_cycles,9155
 sector_cache_hit_disable,bench_format_cycles_per_sector,512
