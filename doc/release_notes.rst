@@ -7,10 +7,85 @@ release 1.3 keeps that changed layout and corrects the bench's reference model. 
 release 1.3 through the whole flow again on the outline and pins of release 1.2, and release 1.5 recovers its power
 with the same function, pins and outline. Release 2.0 is the compact
 derivative on a smaller outline, release 2.1 is its speed grade with clk_core at 7.50 ns, and release 2.2 replaces
-release 2.1 under the corrected bench.
+release 2.1 under the corrected bench. Releases 1.6, 2.3 and 2.4 replace releases 1.5, 2.0 and 2.2 with four
+function faults fixed.
 
 Each release is set against the one before it in its line. Every figure names the run that gave it. The verdicts
 and the rebuild commands of all releases are in the README, section Releases.
+
+Releases 1.6, 2.3 and 2.4
+-------------------------
+
+Releases 1.6, 2.3 and 2.4 fix four function faults of every earlier release in the block line (after release 1.5),
+the compact derivative (release 2.0) and its speed grade (release 2.2), and replace those releases in place with the
+same outline, pins and pin order. Every other cycle at the ports is unchanged. Each is its line's copy with the fix
+patches after its own (``fixes/``), taken through the whole flow again (``make lowpower-signoff``,
+``compact-signoff``, ``fast-signoff``). The faults, fixes and directed runs are in ``runs/function_fixes.rst``, the
+layouts and sign-off in ``runs/signoff_fixes.rst``.
+
+Faults fixed
+~~~~~~~~~~~~
+
+Releases 1.1 to 1.5 and 2.0 to 2.2 carry all four.
+
+* A lookup (or rewrite) of a tag outside the window's track could hit a VALID slot that a sector start claimed in
+  the same cycle, and send 512 zero words: the decision now answers miss for such a tag, in the term that the claim
+  check already used.
+* An APB transfer begun during a core reset waited for the whole reset and was then carried out: one whose setup
+  phase ends in the reset now ends with ``apb_pslverr`` in its third access cycle and is never carried out, through a
+  pclk synchronizer of ``rst_core_n``; one begun after the release is served, as before.
+* A pclk reset could, with its skew, turn an abandoned write into a write of other data or to another register: the
+  held request registers have no reset, so a late take loads the transfer as written.
+* A rewrite could enter the format queue between a band's P and Q: a P now waits while a rewrite decides.
+
+Bench
+~~~~~
+
+``fixes/bench.patch`` adds the runs ``outside_window``, ``core_reset_apb``, ``held_request`` and ``format_pair`` to
+every line's bench, a check in every run that a band's Q follows its P directly, and the window term in the model's
+decision. Each run fails on the line's released RTL with its own message (``make fixes-bench-selftest``, now in CI)
+and passes on the fixed RTL. The sign-off's bench holds at most twelve runs, so its control entry became
+``control_fixes``. The derivative's copy now also takes the corrected bench of release 1.3 (``eco/reference.patch``).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Each pair is the released figure and the new one, from the whole runs named in the README and
+``runs/signoff_fixes.rst``.
+
+==========================================  =====================  =====================  =====================
+Item                                        1.5 → 1.6              2.0 → 2.3              2.2 → 2.4
+==========================================  =====================  =====================  =====================
+Sign-off                                    PASS → PASS, 30        PASS → PASS, 30        PASS → PASS, 30
+Power on the bench workload (mW)            48.674 → 48.55         56.70 → 56.21          65.25 → 65.90
+Setup at slow (ns)                          +0.216 → +0.125        +0.382 → +0.423        +0.072 → +0.052
+Hold at fast (ns)                           +0.105 → +0.100        +0.080 → +0.099        +0.106 → +0.088
+Synthesized cells                           28,264 → 28,334        28,559 → 28,054        28,432 → 28,939
+Registers                                   5,381 → 5,384          5,381 → 5,384          5,421 → 5,425
+loop_capture plan                           +0.19 → +0.19 ns       +0.25 → +0.20 ns,      +0.20 → +0.20 ns
+                                                                   parity sums only
+Spare spread against release 1.1 (p90)      112.4 → 110.6 um       n/a                    n/a
+Coverage, branches                          98.53% → 98.52%        not recorded → 98.66%  98.67% → 98.66%
+Seed regression                             2,000 → 2,220 runs     none → 2,220 runs      2,044 → 2,264 runs
+==========================================  =====================  =====================  =====================
+
+Status
+~~~~~~
+
+Closed: the four faults on all three lines, each with a directed run seen to fail on the released RTL; release 1.5's
+spare spread (the new layout passes 11 of 11); the SRAM clock spine across a macro on the derivative (turned clear
+of it); the drop-in of each release by the frozen check (and, for 1.6, the hand-off's LEF against release 1.2's, 7 of
+7).
+
+Open:
+
+* Release 2.3's Liberty check: at ``scan_in[1]`` its own Liberty view's setup differs from flat timing by 33 ps at
+  slow and 27 ps at fast, over the 20 ps allowed; not explained.
+* No clean-checkout run and no release run of the three levels; the whole runs are home runs.
+* The held request fault is shown only in the project's own builds, whose bench emulates the reset's skew by a force.
+* Release 1.6's branch coverage keeps the unreachable arm of release 1.5; mutant 90 still counts as a survivor in the
+  sign-off's draw; the rewrite wait check still forces an internal signal; no ATPG; the stand-ins of the integration
+  notes.
 
 Release 1.5
 -----------

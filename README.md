@@ -22,61 +22,62 @@ release 1.3 through the whole flow again on every layer, as a drop-in for releas
 with the clock schedule closed at both corners and the CONTROL flop on a scan chain. Release 1.5 recovers 11.6% of
 release 1.4's power on the bench workload with the same function, cycles, pins and outline: parity reads whose
 data is discarded are no longer made, registers that rarely load open their clocks only to load, and the clock tree's
-leaves are smaller.
+leaves are smaller. Releases 1.6, 2.3 and 2.4 replace releases 1.5, 2.0 and 2.2 in place with the same outline and
+pins, each with four function faults fixed that every earlier release carries: a lookup outside the window's track
+that could hit a slot being filled, an APB transfer that hung through a core reset and was then carried out, a pclk
+reset that could turn an abandoned write into another, and a rewrite queued between a band's P and Q
+(`runs/function_fixes.rst`).
 
-![Routed layout of release 1.5](doc/images/sector_cache_lowpower.png)
+![Routed layout of release 1.6](doc/images/sector_cache_lowpower.png)
 
-The picture shows the routed layout of release 1.5 (die 2,179.68 by 1,564.92 um, as releases 1.1 to 1.4): the slot
+The picture shows the routed layout of release 1.6 (die 2,179.68 by 1,564.92 um, as releases 1.1 to 1.5): the slot
 macros in two rows in the north half, the parity macros in two rows against the south edge, each row as a west and
 an east macro with the column gap between them, the directory at the east end of the middle band, and the logic in
 the channels, the bands and the column gap. The horizontal wiring crosses the macros on Metal5; the spare cells are
 the yellow marks. `make lowpower-picture` draws it again; release 1.4's, on the same floorplan, is
 `doc/images/sector_cache_respin.png`. The layouts of releases 1.1 and 1.2 are shown in the release notes (section
-Release 1.2), that of 2.0 in `doc/images/sector_cache_compact.png` and that of 2.2 in
+Release 1.2), that of 2.3 in `doc/images/sector_cache_compact.png` and that of 2.4 in
 `doc/images/sector_cache_fast.png`.
 
 ## Targets and results
 
-The newest release of each line against the project's targets: release 1.4 for the block at 8.47 ns and release 2.2
-for the derivative's speed grade at 7.50 ns.
+The newest release of each line against the project's targets: release 1.6 for the block at 8.47 ns, release 2.3
+for the derivative at 8.47 ns and release 2.4 for its speed grade at 7.50 ns, with release 1.5 for comparison.
 
-| Target | Limit | Release 1.5 | Release 1.4 | Release 2.2 |
-|---|---|---|---|---|
-| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks |
-| Power on the bench workload, typical corner | <= 49.5 mW for release 1.5 (locked goal) | **48.674 mW** | 55.058 mW | 65.25 mW |
-| clk_core setup at slow (1.08 V, 125 C), 5% derate, 0.25 ns uncertainty | >= 0 | +0.216 ns | +0.960 ns | +0.072 ns, parity `A_DOUT` to `q_read_q[54]` |
-| Hold at fast (1.32 V, -40 C) | >= 0 | +0.110 ns in func, +0.105 ns in shift | +0.102 ns in func, +0.096 ns in shift | +0.106 ns in func, +0.110 ns in shift |
-| Insertion delay, scheduled sinks included | <= 2.7 ns | 2.233 ns at slow | 2.059 ns at slow | 2.394 ns at slow |
-| Skew among unscheduled flops | <= 0.6 ns | 0.230 ns at slow | 0.358 ns at slow | 0.211 ns at slow |
-| sram_clock offset (plan -0.25 ns), slow and fast (mean) | within 150 ps of plan at both corners | -0.325, -0.162 ns | -0.315, -0.159 ns | -0.304, -0.182 ns |
-| sram_clock margin, slow and fast | every sink 25 ps inside its window | 58, 39 ps | 73, 44 ps | 67, 60 ps |
-| loop_capture offset (plan +0.19 ns for 1.4 and 1.5, +0.20 ns for 2.2), slow and fast (mean) | within 150 ps of plan at both corners | +0.263, +0.101 ns | +0.242, +0.102 ns | +0.276, +0.119 ns |
-| loop_capture margin, slow and fast | every sink 25 ps inside its window | 46, 39 ps | 45, 40 ps | 49, 55 ps |
-| Hold buffers | < 8% of cell area | 1,423, 2.29% | 1,057, 1.71% | 1,331, 2.31% |
-| Static IR drop per rail, VDD and VSS | <= 3% | 0.057%, 0.061% | 0.061%, 0.058% | 0.178%, 0.072% |
-| Die area, width over height (locked goals) | 3,390,000 to 3,420,000 um² for the block, <= 2,800,000 um² for the derivative; 1.38 to 1.42 | 3,411,025 um², 1.393 | 3,411,025 um², 1.393 | 2,797,124 um², 1.392 |
-| Pins and outline against releases 1.4 and 1.2 | drop-in | 0 changes of pins, pin order, ports and outline against 1.4 | 0 changes against 1.2 | new hard macro |
-| Throughput, first hit word (locked goals) | 512.5 cycles per sector on each stream, 8 cycles | 512, 7 | 512, 7 | 512, 7 |
-| DRC with the kit's extra rules | clean | 0 markers from 862 rules | 0 markers from 862 rules | 0 markers from 862 rules |
-| Equivalence | proved | layout's netlist EQUIVALENT to the level's RTL | layout's netlist EQUIVALENT to the respin's RTL | placed netlist EQUIVALENT to the release's patched RTL |
-| Liberty views against flat timing | within 20 ps, or listed | 72 of 72 | 72 of 72 | 72 of 72 |
-| Coverage, lines and branches | 90% | 99.64%, 98.53% | 99.64%, 98.66% | 99.66%, 98.67% |
-| Mutants, all and control | 26 of 30, control 14 of 20 | 30 of 30, 19 of 20 (survivor proved to change no output) | 30 of 30, 19 of 20 (survivor proved to change no output) | 30 of 30, 19 of 20; 20 of 20 with the bench check of `fast/bench.patch` (mutant check alone) |
-| Size | about 30,000 cells | 28,264 cells in synthesis, 5,381 registers | 28,559 cells in synthesis, 5,381 registers | 28,432 cells in synthesis, 5,421 registers |
-| Scan | eight chains, full scan | shift passes on all eight, CONTROL flop included | shift passes on all eight, CONTROL flop included | shift passes on all eight |
-| Seed regression (2,000 runs, 2,044 on 2.2) | every run passes | 2,000 of 2,000 | 2,000 of 2,000 | 2,044 of 2,044 |
+| Target | Limit | Release 1.6 | Release 2.3 | Release 2.4 | Release 1.5 |
+|---|---|---|---|---|---|
+| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| Function faults of the earlier releases | fixed | fixed, each fix run fails on the released RTL | fixed | fixed | carries all four |
+| Power on the bench workload, typical corner | <= 49.5 mW for the block line (locked goal) | **48.55 mW** | 56.21 mW | 65.90 mW | 48.674 mW |
+| clk_core setup at slow (1.08 V, 125 C), 5% derate, 0.25 ns uncertainty | >= 0 | +0.125 ns | +0.423 ns | +0.052 ns | +0.216 ns |
+| Hold at fast (1.32 V, -40 C) | >= 0 | +0.100 ns in func, +0.108 ns in shift | +0.099 ns, +0.106 ns | +0.088 ns, +0.106 ns | +0.110 ns, +0.105 ns |
+| Insertion delay, scheduled sinks included | <= 2.7 ns | 2.240 ns at slow | 2.337 ns | 2.514 ns | 2.233 ns |
+| Skew among unscheduled flops | <= 0.6 ns | 0.244 ns at slow | 0.229 ns | 0.356 ns | 0.230 ns |
+| sram_clock offset (plan -0.25 ns), slow and fast (mean) | within 150 ps of plan at both corners | -0.341, -0.174 ns | -0.336, -0.180 ns | -0.328, -0.177 ns | -0.325, -0.162 ns |
+| sram_clock margin, slow and fast | every sink 25 ps inside its window | 45, 38 ps | 53, 57 ps | 42, 54 ps | 58, 39 ps |
+| loop_capture offset (plan +0.19 ns for 1.5 and 1.6, +0.20 ns for 2.3 and 2.4), slow and fast (mean) | within 150 ps of plan at both corners | +0.240, +0.101 ns | +0.277, +0.125 ns | +0.260, +0.104 ns | +0.263, +0.101 ns |
+| loop_capture margin, slow and fast | every sink 25 ps inside its window | 51, 40 ps | 44, 42 ps | 78, 42 ps | 46, 39 ps |
+| Hold buffers | < 8% of cell area | 955, 1.63% | 1,237, 2.06% | 1,392, 2.26% | 1,423, 2.29% |
+| Static IR drop per rail, VDD and VSS | <= 3% | 0.061%, 0.081% | 0.100%, 0.065% | 0.156%, 0.058% | 0.057%, 0.061% |
+| Die area, width over height (locked goals) | 3,390,000 to 3,420,000 um² for the block, <= 2,800,000 um² for the derivative; 1.38 to 1.42 | 3,411,025 um², 1.393 | 2,797,124 um², 1.392 | 2,797,124 um², 1.392 | 3,411,025 um², 1.393 |
+| Pins and outline against the release replaced | drop-in | 0 changes against 1.4 (and so 1.5); LEF 7 of 7 against 1.2 | 0 changes against 2.0 | 0 changes against 2.2 | 0 changes against 1.4 |
+| Throughput, first hit word (locked goals) | 512.5 cycles per sector on each stream, 8 cycles | 512, 7 | 512, 7 | 512, 7 | 512, 7 |
+| DRC with the kit's extra rules | clean | 0 markers from 862 rules | 0 markers from 862 rules | 0 markers from 862 rules | 0 markers from 862 rules |
+| Equivalence | proved | layout's netlist EQUIVALENT to the fixed RTL | EQUIVALENT | EQUIVALENT | EQUIVALENT |
+| Liberty views against flat timing | within 20 ps, or listed | 72 of 72 | **70 of 72** (`scan_in[1]` setup, 33 and 27 ps) | 72 of 72 | 72 of 72 |
+| Coverage, lines and branches | 90% | 99.64%, 98.52% | 99.64%, 98.66% | 99.66%, 98.66% | 99.64%, 98.53% |
+| Mutants, all and control | 26 of 30, control 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Size | about 30,000 cells | 28,334 cells in synthesis, 5,384 registers | 28,054, 5,384 | 28,939, 5,425 | 28,264, 5,381 |
+| Scan | eight chains, full scan | shift passes on all eight | all eight | all eight | all eight |
+| Spare spread against release 1.1 | each kind, mean and 90th percentile no worse | 11 of 11 (110.6 um) | not judged | not judged | 10 of 11 (112.4 um) |
+| Seed regression | every run passes | 2,220 of 2,220 | 2,220 of 2,220 | 2,264 of 2,264 | 2,000 of 2,000 |
 
-Release 1.5 figures are from `make lowpower-signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_CORES=8` in the
-project's home at commit ddef2cf, whose flow inputs are those of the release (`runs/signoff_release_1_5.rst`), its
-regression from `make lowpower-regress` on the copy of ee7e382, and its extra rules from a run of
-`signoff/sector_cache_lowpower_extra_rules.toml` on the same GDS.
-Release 1.4 figures are from `make respin-signoff SIGNOFF_FLAGS=--record THREADS=8` in the project's home at commit
-020eae5, whose flow inputs are those of the release (`runs/signoff_release_1_4.rst`); its extra rules ran with
-`make respin-extra-rules` on the same DEF. Release 2.2 figures are from `make fast-signoff SIGNOFF_FLAGS=--record
-THREADS=8` in the home at a59ff83, the layout of the release commit, and its extra rules from `make
-fast-extra-rules` (`runs/signoff_release_2_2.rst`). The schedule and hold rows are measured on each run's own
-parasitics. The regression counts are from `make respin-regress` at 020eae5 and `make fast-regress` at a59ff83.
-Release 1.3, on the layout of release 1.2, missed the loop_capture guard at fast by 3 ps (`runs/signoff_release_1_3.rst`).
+Figures of releases 1.6, 2.3 and 2.4 are from `make lowpower-signoff`, `make compact-signoff` and `make fast-signoff`,
+each with `SIGNOFF_FLAGS=--record`, in the project's home on this machine: release 1.6's started at commit 966befa,
+the other two at 6753520, whose flow inputs are those of the releases (`runs/signoff_fixes.rst`). Their regressions
+are from `make lowpower-regress`, `compact-regress` and `fast-regress` on the same copies, and their extra rules from
+runs of the levels' `_extra_rules.toml` configurations on the same GDS. Release 1.5's figures are from its own
+record (`runs/signoff_release_1_5.rst`). The schedule and hold rows are measured on each run's own parasitics.
 
 ## Releases
 
@@ -91,6 +92,9 @@ Release 1.3, on the layout of release 1.2, missed the loop_capture guard at fast
 | 2.2 | 0ac04a2 | speed grade, replaces 2.1: SIGNOFF PASS in a clean checkout, 29 checks; release run SIGNOFF PASS, 30 checks; every project check passes | `runs/signoff_release_2_2.rst` |
 | 1.4 | dc89fd9 | block respin, drop-in for 1.2: SIGNOFF PASS in a clean checkout, 30 checks; release run SIGNOFF PASS, 31 checks; every project check passes | `runs/signoff_release_1_4.rst` |
 | 1.5 | 49cb1b2 | power recovery, drop-in for 1.4: 48.674 mW against the goal of 49.5 mW; SIGNOFF PASS in the home, 30 checks; spare spread's 90th percentile open; clean checkout and release run in the sign-off record | `runs/signoff_release_1_5.rst` |
+| 1.6 | @REL@ | function fixes on the block line, replaces 1.5: SIGNOFF PASS in the home, 30 checks; every project check passes | `runs/signoff_fixes.rst` |
+| 2.3 | @REL@ | function fixes on the derivative, replaces 2.0: SIGNOFF PASS in the home, 30 checks; Liberty check 70 of 72 | `runs/signoff_fixes.rst` |
+| 2.4 | @REL@ | function fixes on the speed grade, replaces 2.2: SIGNOFF PASS in the home, 30 checks; every project check passes | `runs/signoff_fixes.rst` |
 
 The notes of each release against the one before it, with its figures, closed and open items and the regression
 counts on every copy, are in the release notes.
@@ -142,12 +146,25 @@ its commit and run `make signoff` (or `make gds` for the layout alone) with an e
   spread against release 1.1, the proof of mutant 90 on its ingress). `make lowpower-regress` runs its seed
   regression, and `make lowpower-handoff` writes its hand-off and compares its LEF with release 1.2's hand-off.
 
+- Releases 1.6, 2.3 and 2.4: at commit @REL@, `make lowpower-signoff`, `make compact-signoff` and `make
+  fast-signoff` build release 1.4's layout and the layouts of releases 2.0 and 2.2 as released (the frozen checks'
+  starts), then each line's copy with the fix patches after its own, and run the sign-off command, the equivalence
+  proof, the project's checks and the level's own. `make lowpower-regress`, `compact-regress` and `fast-regress` run
+  the seed regressions, `make fixes-bench-selftest` the fix runs on the released RTL, and `make lowpower-handoff`,
+  `compact-handoff` and `fast-handoff` write the hand-offs. Releases 1.5, 2.0 and 2.2 are rebuilt from their own
+  commits; releases 1.1, 1.2, 1.4, 2.0 and 2.2 also rebuild byte for byte from this one (`runs/signoff_fixes.rst`).
+
 Release 1.0 was rebuilt so with the installed tools in a fresh clone of 22a7058 (`make gds THREADS=4`): its routed
 DEF is the same file, byte for byte, as the one of its hand-off, and its GDS holds the same geometry.
 
 ## Status
 
 Closed:
+- Releases 1.6, 2.3 and 2.4: the four function faults of every earlier release fixed on the block line, the
+  derivative and its speed grade, each with a directed run that fails on the released RTL and passes on the fixed
+  one (`make fixes-bench-selftest`, in CI); each release a drop-in for the one it replaces (frozen check 0 changes);
+  the spare spread of the block line (11 of 11 on release 1.6); the derivative's SRAM clock spines that crossed a
+  macro, now turned clear of it (`runs/function_fixes.rst`, `runs/signoff_fixes.rst`).
 - Release 1.5: the block line's power on the bench workload from 55.06 to 48.674 mW against a goal of 49.5 mW, with
   the same function, cycles, pins and outline as release 1.4 and every mission target met (`runs/power_study_1_4.rst`,
   `runs/release_1_5_layout.rst`, `runs/signoff_release_1_5.rst`); the rewrite wait rule stated and checked; findings
@@ -172,14 +189,18 @@ Closed:
   (`runs/eco_hit_disable.rst`, `runs/signoff_release_1_2.rst`).
 
 Open:
-- **Release 1.5's spare spread.** Its 74 spare clusters (release 1.1: 71) leave the 90th percentile distance from a
-  unit cell to its nearest cluster at 112.4 um against release 1.1's 111.7 um, so `make lowpower-spare-spread`
-  fails on that one item, and `make lowpower-signoff` ends with an error after its SIGNOFF PASS. A layout with
-  closer clusters (`LOWPOWER_ATTEMPT=spare_reach`) is not yet the release (`runs/signoff_release_1_5.rst`).
-- Release 1.5: branch coverage 98.53% against release 1.4's 98.66%, since one arm of the end stage's gated places
+- **Releases 1.1 to 1.5, 2.0, 2.1 and 2.2 carry the four function faults** (integration notes, section Function
+  fixes); they stay as released, and releases 1.6, 2.3 and 2.4 replace them.
+- **Release 2.3's Liberty check:** at `scan_in[1]` its own Liberty view's setup differs from flat timing by 33 ps at
+  slow and 27 ps at fast, over the 20 ps allowed, and the cause was not found; its hand-off names the check as failed.
+- Releases 1.6, 2.3 and 2.4 were signed off in the home only: no clean-checkout run and no release run
+  (`--release`) were made.
+- The held request fault is shown only in the project's own builds, whose bench emulates the reset's skew by a force;
+  the sign-off's bench runs the same run without it.
+- Release 1.6: branch coverage 98.52% against release 1.4's 98.66%, since one arm of the end stage's gated places
   cannot be reached in functional mode; the rewrite wait rule cannot be shown at the ports, so its check forces an
-  internal signal; the first attempt's sram_clock miss showed that the spine builder has no room when the tree's
-  mean moves late (not mended, as the release's tree met the guard).
+  internal signal. The schedule trim still may only resize an SRAM root; the spines of the derivative are now laid
+  clear of the macros, those of the block line on their straight lines, which met.
 - **loop_capture margin of the layouts of releases 1.1 to 1.3.** The sinks nearest the window's edge lie 23 ps
   inside at fast on release 1.1 and 22 ps on the layout of 1.2 and 1.3, against 25 ps (`signoff/pending`,
   `runs/schedule_spines.rst`). Those layouts stay as released; release 1.4 replaces them with the guard met.
@@ -214,17 +235,17 @@ machine's cores, so that no two lanes build the same copy:
   and bench of the respin's copy (`--only lock,design,bench`), the CI subset of its seed regression (50 random seeds,
   10 of lookups and 3 of every other run), the self-test of the rewrite wait check, the proof of mutant 90 with its
   self-test, and the respin's flow through placement, early sign-off and floorplan check;
-- the derivative of release 2.0: lock, design and bench, flow through placement, early sign-off, floorplan check and
-  its self-test;
-- the grade of release 2.2: lock, design and bench, the CI subset of its seed regression, flow through placement and
-  early sign-off;
-- release 1.5: lock, design and bench, the CI subset of its seed regression, flow through placement, early sign-off
-  and floorplan check.
+- the derivative of release 2.3: lock, design and bench, the CI subset of its seed regression, the fix runs on its
+  released RTL (`make fixes-bench-selftest-compact`), flow through placement, early sign-off, floorplan check and its
+  self-test;
+- the grade of release 2.4: lock, design and bench, the CI subset of its seed regression, the fix runs on its
+  released RTL, flow through placement and early sign-off;
+- release 1.6: lock, design and bench, the CI subset of its seed regression, the fix runs on its released RTL, flow
+  through placement, early sign-off and floorplan check.
 
 Where two copies have the same RTL byte for byte and benches that differ only by added checks, one bench run serves
 both: the respin's copy stands for release 1.3's, which `make respin-source-check` compares file by file with it
-(the bench with `respin/bench.patch` on release 1.3's) in every CI run, and the derivative's
-copy for release 1.2's, which has the same patches. The mutants of the copies are judged in the whole runs. In a fresh clone of
+(the bench with `respin/bench.patch` on release 1.3's) in every CI run. The mutants of the copies are judged in the whole runs. In a fresh clone of
 commit 311c3a1 with an empty HOME, `.ci/run` passed 32 of 32 in 14 min 50 s, beside a hand-off run on the same
 machine. A first run of the same commit, beside four other jobs, failed one step, the block's bench, with an error
 inside the sign-off command (a file of its simulator build folder that it removes was already gone); the step
@@ -246,16 +267,18 @@ passed in the run after it, and the error was not seen again. At e101d8d CI pass
 | `make equiv`, `make eco-equiv` | equivalence of the placed netlist with the RTL, and of the changed netlist with the patched RTL |
 | `make signoff-extra-rules`, `make eco-extra-rules` | the kit's extra DRC rules alone on either routed layout, in a run of their own (19 to 51 minutes seen) |
 | `make feed-sensitivity FEED_PITCH=um` | static drop with the chip's TopMetal2 straps at another pitch |
-| `make compact-<stage>` | any stage of the flow above for the derivative of release 2.0, in its copy under `build/compact` (`compact-synth`, `compact-place`, `compact-gds`, `compact-equiv` and so on) |
+| `make compact-<stage>` | any stage of the flow above for the derivative (release 2.3), in its copy under `build/compact` (`compact-synth`, `compact-place`, `compact-gds`, `compact-equiv` and so on) |
 | `make compact-signoff`, `compact-handoff` | the derivative's whole run and project checks (about 20 minutes from an empty build), and its hand-off |
 | `make compact-bench`, `compact-early`, `compact-floorplan-check`, `compact-floorplan-selftest` | the derivative's landing checks |
 | `make compact-extra-rules`, `compact-picture`, `compact-excerpt` | the kit's extra DRC rules on the derivative, its layout picture, and the report excerpt in `runs/` |
 | `make compact-place COMPACT_STUDY=name` | a placement with the settings of `compact/study/name.tcl` added, in a folder of its own, as in the floorplan study |
-| `make fast-<stage>`, `fast-signoff`, `fast-handoff`, `fast-extra-rules`, `fast-picture`, `fast-excerpt` | the same for the speed grade (release 2.2) in its copy under `build/fast` |
+| `make fast-<stage>`, `fast-signoff`, `fast-handoff`, `fast-extra-rules`, `fast-picture`, `fast-excerpt` | the same for the speed grade (release 2.4) in its copy under `build/fast` |
+| `make compact20-gds`, `fast22-gds` | the layouts of releases 2.0 and 2.2 as released, under `build/compact20` and `build/fast22`, from which releases 2.3 and 2.4 keep their pins |
+| `make fixes-bench-selftest` (`-lowpower`, `-compact`, `-fast`) | the four fix runs on a copy of each line with its RTL fixes taken out again: each must fail with its own message |
 | `make respin-<stage>`, `respin-signoff`, `respin-handoff`, `respin-regress`, `respin-extra-rules`, `respin-picture`, `respin-excerpt` | the same for the respin of release 1.4 in its copy under `build/respin` |
 | `make respin-source-check`, `respin-spare-spread`, `respin-abstract-check` | the respin's sources against release 1.3's copy, its spare cells against release 1.1's, its hand-off LEF against release 1.2's, each with a self-test |
-| `make lowpower-<stage>`, `lowpower-signoff`, `lowpower-handoff`, `lowpower-regress`, `lowpower-extra-rules`, `lowpower-picture`, `lowpower-excerpt` | the same for release 1.5 in its copy under `build/lowpower`; `LOWPOWER_ATTEMPT=name` adds the settings (and patch) of `lowpower/attempts/name` in a folder of its own, and `make lowpower-attempt-power` runs the sign-off's power check alone on it |
-| `make lowpower-spare-spread`, `lowpower-abstract-check`, `lowpower-skid-status-proof` | release 1.5's spare cells against release 1.1's, its hand-off LEF against release 1.2's, and the proof of mutant 90 on its ingress |
+| `make lowpower-<stage>`, `lowpower-signoff`, `lowpower-handoff`, `lowpower-regress`, `lowpower-extra-rules`, `lowpower-picture`, `lowpower-excerpt` | the same for the block line's release 1.6 in its copy under `build/lowpower`; `LOWPOWER_ATTEMPT=name` adds the settings (and patch) of `lowpower/attempts/name` in a folder of its own, and `make lowpower-attempt-power` runs the sign-off's power check alone on it |
+| `make lowpower-spare-spread`, `lowpower-abstract-check`, `lowpower-skid-status-proof` | release 1.6's spare cells against release 1.1's, its hand-off LEF against release 1.2's, and the proof of mutant 90 on its ingress |
 | `make power-study`, `sizing-study`, `lowpower-study-accesses` | the power of a sign-off run by class, unit, clock tree, gate, register group and SRAM, its upsized cells, and the workload's SRAM accesses, gate enables and register loads counted by a probe in the respin's copy, each with a self-test |
 | `make respin-rewrite-wait-selftest` | the rewrite wait check of `respin/bench.patch` must fail on a copy whose count restarts |
 | `make skid-status-proof` | the proof that mutant 90 of the block line changes no output, and its self-test |
@@ -284,7 +307,8 @@ KLayout merges the GDS, and the protocol models need Debian's `rumur` package.
 | `runs/` | table of runs and the records of runs that decided something |
 | `tests/cases/` | bad inputs that the project's own checks must reject, and their generators |
 | `eco/` | the metal-only change of version 1.2: RTL and bench patches, change script, make include; release 1.3's bench patch, make include and layout hash |
-| `compact/` | the derivative of release 2.0: its settings, macro arrangement, study settings and make include |
-| `fast/` | the speed grade: the RTL patch of release 2.1, the patch of release 2.2, settings and make include |
+| `compact/` | the derivative: its settings, macro arrangement, study settings, release 2.3's settings and pin table, and make include |
+| `fast/` | the speed grade: the RTL patch of release 2.1, the patch of release 2.2, settings, release 2.4's settings and pin table, and make include |
 | `respin/` | the respin of release 1.4: its settings, the pin table of release 1.2, its bench patch and make include |
 | `lowpower/` | release 1.5: its RTL patch, settings and attempts, make include; the power study's access probe and the power estimate of a level's layout |
+| `fixes/` | the function fixes of releases 1.6, 2.3 and 2.4: RTL patches (the grade's decision apart), bench patch with the fix runs, make include with their self-test |
