@@ -98,6 +98,13 @@ edge 13 tracks (``make fast-congestion-map``, ``doc/images/sector_cache_fast_con
 on release 2.2. The detailed route ended with 0 router markers on all three layouts (flow summaries), and the
 sign-off's DRC and routing checks passed.
 
+Release commits
+---------------
+
+Release 1.6 is commit 2f02815, at which its hand-off was written; releases 2.3 and 2.4 are commit e3cb6ef, at which
+theirs were. The flow inputs of all three are the same at e3cb6ef, where release 1.6's layout rebuilt byte for byte
+with the flow setting above.
+
 Hand-offs
 ---------
 

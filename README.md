@@ -92,9 +92,9 @@ record (`runs/signoff_release_1_5.rst`). The schedule and hold rows are measured
 | 2.2 | 0ac04a2 | speed grade, replaces 2.1: SIGNOFF PASS in a clean checkout, 29 checks; release run SIGNOFF PASS, 30 checks; every project check passes | `runs/signoff_release_2_2.rst` |
 | 1.4 | dc89fd9 | block respin, drop-in for 1.2: SIGNOFF PASS in a clean checkout, 30 checks; release run SIGNOFF PASS, 31 checks; every project check passes | `runs/signoff_release_1_4.rst` |
 | 1.5 | 49cb1b2 | power recovery, drop-in for 1.4: 48.674 mW against the goal of 49.5 mW; SIGNOFF PASS in the home, 30 checks; spare spread's 90th percentile open; clean checkout and release run in the sign-off record | `runs/signoff_release_1_5.rst` |
-| 1.6 | @REL@ | function fixes on the block line, replaces 1.5: SIGNOFF PASS in the home, 30 checks; every project check passes | `runs/signoff_fixes.rst` |
-| 2.3 | @REL@ | function fixes on the derivative, replaces 2.0: SIGNOFF PASS in the home, 30 checks; Liberty check 70 of 72 | `runs/signoff_fixes.rst` |
-| 2.4 | @REL@ | function fixes on the speed grade, replaces 2.2: SIGNOFF PASS in the home, 30 checks; every project check passes | `runs/signoff_fixes.rst` |
+| 1.6 | 2f02815 | function fixes on the block line, replaces 1.5: SIGNOFF PASS in the home, 30 checks; every project check passes | `runs/signoff_fixes.rst` |
+| 2.3 | e3cb6ef | function fixes on the derivative, replaces 2.0: SIGNOFF PASS in the home, 30 checks; Liberty check 70 of 72 | `runs/signoff_fixes.rst` |
+| 2.4 | e3cb6ef | function fixes on the speed grade, replaces 2.2: SIGNOFF PASS in the home, 30 checks; every project check passes | `runs/signoff_fixes.rst` |
 
 The notes of each release against the one before it, with its figures, closed and open items and the regression
 counts on every copy, are in the release notes.
@@ -146,8 +146,8 @@ its commit and run `make signoff` (or `make gds` for the layout alone) with an e
   spread against release 1.1, the proof of mutant 90 on its ingress). `make lowpower-regress` runs its seed
   regression, and `make lowpower-handoff` writes its hand-off and compares its LEF with release 1.2's hand-off.
 
-- Releases 1.6, 2.3 and 2.4: at commit @REL@, `make lowpower-signoff`, `make compact-signoff` and `make
-  fast-signoff` build release 1.4's layout and the layouts of releases 2.0 and 2.2 as released (the frozen checks'
+- Releases 1.6, 2.3 and 2.4: at commit e3cb6ef, or any later commit that leaves their inputs as they are,
+  `make lowpower-signoff`, `make compact-signoff` and `make fast-signoff` build release 1.4's layout and the layouts of releases 2.0 and 2.2 as released (the frozen checks'
   starts), then each line's copy with the fix patches after its own, and run the sign-off command, the equivalence
   proof, the project's checks and the level's own. `make lowpower-regress`, `compact-regress` and `fast-regress` run
   the seed regressions, `make fixes-bench-selftest` the fix runs on the released RTL, and `make lowpower-handoff`,
