@@ -79,8 +79,9 @@ of it); the drop-in of each release by the frozen check (and, for 1.6, the hand-
 
 Open:
 
-* Release 2.3's Liberty check: at ``scan_in[1]`` its own Liberty view's setup differs from flat timing by 33 ps at
-  slow and 27 ps at fast, over the 20 ps allowed; not explained.
+* Release 2.3's Liberty check: at ``scan_in[1]`` its own Liberty view's setup slack is 33 ps at slow and 27 ps at
+  fast below flat timing, over the 20 ps allowed. The port drives a buffer that the placement's setup repair left
+  831 um inside, whose wire the view lumps into the pin; not mended (``runs/signoff_fixes.rst``).
 * No clean-checkout run and no release run of the three levels; the whole runs are home runs.
 * The held request fault is shown only in the project's own builds, whose bench emulates the reset's skew by a force.
 * Release 1.6's branch coverage keeps the unreachable arm of release 1.5; mutant 90 still counts as a survivor in the

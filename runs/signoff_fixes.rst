@@ -86,9 +86,13 @@ Release 1.6's level checks passed too: spare spread 11 of 11 against release 1.1
 of mutant 90 on its ingress (k-induction and PDR). Its branch coverage stays 0.13 points under release 1.4's, the arm
 of the end stage listed for release 1.5.
 
-Release 2.3's Liberty check fails two items: at ``scan_in[1]`` the block's own Liberty view gives a setup 33 ps
-(slow) and 27 ps (fast) less than flat timing, against 20 ps allowed. The cause was not found in this work; the hand-off
-names the check as failed.
+Release 2.3's Liberty check fails two items: at ``scan_in[1]`` the block's own Liberty view gives a setup slack 33 ps
+(slow) and 27 ps (fast) less than flat timing, against 20 ps allowed, so the view is pessimistic there. The port
+drives ``rebuffer9085``, a buf_1 that the placement's setup repair left 831 um inside, beside the first flop of
+chain 1 in the parity channel, and the view lumps that wire into the pin. The respin's remedy, a buffer at the pin
+of such an input (``port_buffer_reach 100``), was tried in the level's settings and left the layout byte for byte
+the same (DEF 9aa83e69...), because that step runs before the setup repair; it was taken out again. Not mended; the
+hand-off names the check as failed.
 
 The extra rules took 3,630 s (1.6), 2,689 s (2.3) and 2,672 s (2.4) on one core each. They ran on the first layouts
 of 2.3 and 2.4 as well (0 markers each), which the later layouts replace.

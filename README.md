@@ -191,8 +191,10 @@ Closed:
 Open:
 - **Releases 1.1 to 1.5, 2.0, 2.1 and 2.2 carry the four function faults** (integration notes, section Function
   fixes); they stay as released, and releases 1.6, 2.3 and 2.4 replace them.
-- **Release 2.3's Liberty check:** at `scan_in[1]` its own Liberty view's setup differs from flat timing by 33 ps at
-  slow and 27 ps at fast, over the 20 ps allowed, and the cause was not found; its hand-off names the check as failed.
+- **Release 2.3's Liberty check:** at `scan_in[1]` its own Liberty view's setup slack is 33 ps at slow and 27 ps at
+  fast below flat timing, over the 20 ps allowed (pessimistic): the port drives a buffer that the placement's setup
+  repair left 831 um inside, and the view lumps that wire. The respin's port buffer setting did not change the layout
+  (`runs/signoff_fixes.rst`); its hand-off names the check as failed.
 - Releases 1.6, 2.3 and 2.4 were signed off in the home only: no clean-checkout run and no release run
   (`--release`) were made.
 - The held request fault is shown only in the project's own builds, whose bench emulates the reset's skew by a force;
