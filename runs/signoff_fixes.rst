@@ -124,5 +124,11 @@ failed, 2.4's passes all three.
 Not done
 --------
 
-* No clean-checkout run and no release run (``--release``) of the three levels were made in this work; the whole runs
-  above are home runs.
+* The whole runs above are home runs; the clean checkout's release runs are recorded below where they ended.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of daaab87 with an empty HOME passed 36 of 36 steps in 7 min 39 s in five lanes at three
+threads each, beside one layout run; the new steps are the fix runs' self-test on each line and the derivative's
+regression subset.
