@@ -82,7 +82,8 @@ Open:
 * Release 2.3's Liberty check: at ``scan_in[1]`` its own Liberty view's setup slack is 33 ps at slow and 27 ps at
   fast below flat timing, over the 20 ps allowed. The port drives a buffer that the placement's setup repair left
   831 um inside, whose wire the view lumps into the pin; not mended (``runs/signoff_fixes.rst``).
-* No clean-checkout run and no release run of the three levels; the whole runs are home runs.
+* The extra rules and hand-offs ran in the home only; the release runs in a clean checkout of 749d3fc ended SIGNOFF
+  PASS, 30 checks each, on the home's DEFs.
 * The held request fault is shown only in the project's own builds, whose bench emulates the reset's skew by a force.
 * Release 1.6's branch coverage keeps the unreachable arm of release 1.5; mutant 90 still counts as a survivor in the
   sign-off's draw; the rewrite wait check still forces an internal signal; no ATPG; the stand-ins of the integration

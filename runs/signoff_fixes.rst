@@ -124,7 +124,7 @@ failed, 2.4's passes all three.
 Not done
 --------
 
-* The whole runs above are home runs; the clean checkout's release runs are recorded below where they ended.
+* The extra DRC rules and the hand-offs ran in the home only, not in the clean checkout.
 
 CI
 --
@@ -132,3 +132,14 @@ CI
 ``.ci/run`` in a fresh clone of daaab87 with an empty HOME passed 36 of 36 steps in 7 min 39 s in five lanes at three
 threads each, beside one layout run; the new steps are the fix runs' self-test on each line and the derivative's
 regression subset.
+
+Clean checkout
+--------------
+
+A fresh clone of 749d3fc with an empty build folder rebuilt, with ``make lowpower-signoff``, ``compact-signoff`` and
+``fast-signoff`` at five threads each side by side, every routed DEF of the home byte for byte: 1.6 bb5a868a..., 2.3
+9aa83e69..., 2.4 e07d26e7..., and the frozen checks' starts 1.4 4b5c2bb1..., 2.0 fdec57b1... and 2.2 b0d9a100....
+Each whole run there was a release run (``SIGNOFF_FLAGS=--release``), and each ended **SIGNOFF PASS** with 30
+checks, its record check passing against the committed rows (lock not applicable in a clone without the locked
+sources beside it). The equivalence proofs and the project's checks gave the home's results: every check of 1.6 and
+2.4 passed, with 1.6's spare spread 11 of 11 and the proof of mutant 90; 2.3 failed the same two Liberty check items.
