@@ -365,7 +365,19 @@ if {$port_buffer_reach > 0} {
         set load [[lindex $loads 0] getInst]
         set pin [$port getBBox]
         set distance [expr {abs([lindex [$load getLocation] 0] - [$pin xMin]) + abs([lindex [$load getLocation] 1] - [$pin yMin])}]
-        if {[string match input* [$load getName]] || $distance <= $reach} continue
+        if {[string match input* [$load getName]]} continue
+        if {$distance <= $reach} {
+            # A level may also keep there a buffer of the placement's own that
+            # already stands within the reach: the setup repair is free to move
+            # it, and took one of release 2.3 831 um inside.
+            set cell [get_cells [$load getName]]
+            if {$port_buffer_keep && [[get_lib_cells -of_objects $cell] is_buffer]} {
+                lappend port_buffers $cell
+                puts [format "input %s keeps its buffer %s %.0f um from its pin" [$port getName] [$load getName] \
+                    [expr {$distance / [$block getDbUnitsPerMicron]}]]
+            }
+            continue
+        }
         set buffer [insert_buffer -net [get_nets [[$port getNet] getName]] -buffer_cell $port_buffer_cell \
             -buffer_name port_input$index -net_name port_input${index}_net]
         set inst [$block findInst [get_full_name $buffer]]

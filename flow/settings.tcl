@@ -102,6 +102,9 @@ set capture_near_ports {}
 # A level may buffer at its pin an input whose one load stands farther than
 # this (um, 0 for none).
 set port_buffer_reach 0
+# With a reach, a buffer that the placement left on such an input within the
+# reach is kept in place like the port buffers (0 or 1).
+set port_buffer_keep 0
 set port_buffer_cell sg13g2_buf_2
 
 # Spare cells, for metal-only changes. A cluster holds each kind by count,
