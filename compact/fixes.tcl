@@ -7,6 +7,15 @@
 # the chip in its place. The pin placer would move them along their edges.
 set pin_table compact/pins.tcl
 
+# PLACEMENT
+# The timing-driven placement left a buffer of its own on scan_in[1], 28 um
+# from the pin, and the setup repair then took it 831 um inside, beside the
+# first flop of chain 1 in the parity channel. The Liberty view lumped that
+# wire into the pin and read the port's setup 33 ps below flat timing. Such
+# buffers now stay where the port buffers stay.
+set port_buffer_reach 100.0
+set port_buffer_keep 1
+
 # CLOCK TREE
 # loop_capture keeps the parity sums alone, at +0.20 ns, because the slot
 # control leaves of this tree lie late at slow and those beside the parity bank
