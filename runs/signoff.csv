@@ -29,20 +29,20 @@ sector_cache_compact,bench_ingress_cycles_per_sector,512
 sector_cache_compact,bench_lookup_first_word_cycles,7
 sector_cache_compact,bench_workload_end_ns,76611
 sector_cache_compact,bench_workload_start_ns,2786
-sector_cache_compact,cell_area_um2,657602
+sector_cache_compact,cell_area_um2,655940
 sector_cache_compact,core_area_um2,2.72425e+06
 sector_cache_compact,die_area_um2,2.79712e+06
 sector_cache_compact,die_aspect_ratio,1.39208
 sector_cache_compact,excepted_endpoints,182
 sector_cache_compact,exceptions,16
-sector_cache_compact,hold_slack_ns,0.09868
+sector_cache_compact,hold_slack_ns,0.099374
 sector_cache_compact,max_delays_ns,8
 sector_cache_compact,period_ns,8.47
-sector_cache_compact,power_mw,56.2143
-sector_cache_compact,setup_slack_ns,0.423166
+sector_cache_compact,power_mw,55.8942
+sector_cache_compact,setup_slack_ns,0.455803
 sector_cache_compact,synth_cells,28054
 sector_cache_compact,timed_endpoints,39652
-sector_cache_compact,wire_length_um,3.36522e+06
+sector_cache_compact,wire_length_um,3.37765e+06
 sector_cache_fast,bench_core_reset_ready_cycles,259
 sector_cache_fast,bench_cycles,9163
 sector_cache_fast,bench_format_cycles_per_sector,512
