@@ -2385,6 +2385,11 @@ Layout
   and ``victim_q`` keep +1.0, +0.70 and +2.3 ns of setup on their paths in on the balanced clock, where the rule of
   the derivative's clock plan (less than 0.6 ns at placement) would have kept ``pin_count_q`` (0.55 ns) in the
   group.
+* Release 2.3 keeps at its pin a buffer of the timing-driven placement that stands on an input within the port
+  buffer reach (``port_buffer_reach`` 100 um and ``port_buffer_keep``; the other levels keep their settings). The
+  placement left such a buffer on ``scan_in[1]``, 28 um from the pin, and on the first delivered layout the setup
+  repair took it 831 um inside, beside the first flop of chain 1. The block's Liberty view then lumped that wire into
+  the pin, and read the port's setup 33 ps below flat timing at slow, over the 20 ps that the view may differ.
 
 Sizing
 ------
