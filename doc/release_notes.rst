@@ -57,8 +57,8 @@ Each pair is the released figure and the new one, from the whole runs named in t
 Item                                        1.5 → 1.6              2.0 → 2.3              2.2 → 2.4
 ==========================================  =====================  =====================  =====================
 Sign-off                                    PASS → PASS, 30        PASS → PASS, 30        PASS → PASS, 30
-Power on the bench workload (mW)            48.674 → 48.55         56.70 → 56.21          65.25 → 65.90
-Setup at slow (ns)                          +0.216 → +0.125        +0.382 → +0.423        +0.072 → +0.052
+Power on the bench workload (mW)            48.674 → 48.55         56.70 → 55.89          65.25 → 65.90
+Setup at slow (ns)                          +0.216 → +0.125        +0.382 → +0.456        +0.072 → +0.052
 Hold at fast (ns)                           +0.105 → +0.100        +0.080 → +0.099        +0.106 → +0.088
 Synthesized cells                           28,264 → 28,334        28,559 → 28,054        28,432 → 28,939
 Registers                                   5,381 → 5,384          5,381 → 5,384          5,421 → 5,425
@@ -75,15 +75,14 @@ Status
 Closed: the four faults on all three lines, each with a directed run seen to fail on the released RTL; release 1.5's
 spare spread (the new layout passes 11 of 11); the SRAM clock spine across a macro on the derivative (turned clear
 of it); the drop-in of each release by the frozen check (and, for 1.6, the hand-off's LEF against release 1.2's, 7 of
-7).
+7); release 2.3's Liberty check, 72 of 72 on its third layout, which keeps the placement's buffer of ``scan_in[1]``
+at the pin (``port_buffer_keep``); its second layout, handed off at e3cb6ef, had the buffer 831 um inside, and its
+view read the port's setup 33 ps (slow) and 27 ps (fast) below flat timing.
 
 Open:
 
-* Release 2.3's Liberty check: at ``scan_in[1]`` its own Liberty view's setup slack is 33 ps at slow and 27 ps at
-  fast below flat timing, over the 20 ps allowed. The port drives a buffer that the placement's setup repair left
-  831 um inside, whose wire the view lumps into the pin; not mended (``runs/signoff_fixes.rst``).
-* The extra rules and hand-offs ran in the home only; the release runs in a clean checkout of 749d3fc ended SIGNOFF
-  PASS, 30 checks each, on the home's DEFs.
+* The extra rules and hand-offs ran in the home only; the release runs in clean checkouts (749d3fc for 1.6 and 2.4,
+  51a8967 for 2.3) ended SIGNOFF PASS, 30 checks each, on the home's DEFs.
 * The held request fault is shown only in the project's own builds, whose bench emulates the reset's skew by a force.
 * Release 1.6's branch coverage keeps the unreachable arm of release 1.5; mutant 90 still counts as a survivor in the
   sign-off's draw; the rewrite wait check still forces an internal signal; no ATPG; the stand-ins of the integration

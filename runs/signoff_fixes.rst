@@ -48,6 +48,31 @@ length. A second study, leaving out the nodes whose line crosses a macro, was st
 The new flow setting changed the flow's inputs of every level, so every layout ran again: releases 1.1, 1.2, 1.4,
 1.6, 2.0 and 2.2 came out byte for byte as before (1.6: bb5a868a...).
 
+Third layout of release 2.3
+---------------------------
+
+The second layout of release 2.3 (DEF 9aa83e69..., hand-off at e3cb6ef) passed the whole run but failed two items of
+its Liberty check: at ``scan_in[1]`` the block's own Liberty view gave a setup slack 33 ps (slow) and 27 ps (fast)
+less than flat timing, against 20 ps allowed. The port drove ``rebuffer9085``, a buf_1 831 um inside, beside the
+first flop of chain 1 in the parity channel, and the view lumped that wire into the pin. The respin's remedy, a
+buffer at the pin of an input whose one load stands more than ``port_buffer_reach`` away, was tried and left the
+layout byte for byte the same. A placement with a line printing each scan input's load at that step showed why:
+there, the buffer stood 28 um from its pin, and the setup repair that follows took it 831 um inside, since only the
+port buffers were kept in place.
+
+The flow setting ``port_buffer_keep`` (off by default) now keeps such a buffer, one of the timing-driven
+placement's own within the reach of its input's pin, in place with the port buffers; release 2.3 sets it with
+``port_buffer_reach 100``. Its placement printed ``input scan_in[1] keeps its buffer rebuffer9085 28 um from its
+pin`` and kept it there, with setup WNS +0.448 ns against +0.335 ns and 1,501 tracks of global-route overflow
+against 1,680. The new setting changed the flow's inputs of every level, so every layout ran again: releases 1.1,
+1.2, 1.4, 1.6, 2.0, 2.2 and 2.4 came out byte for byte as before (``make gds``, ``eco-gds``, ``respin-gds``,
+``lowpower-gds``, ``fast-gds``, ``fast22-gds`` and ``compact20-gds``).
+
+The third layout's whole run passed, and its Liberty check passed 72 of 72 items, with ``scan_in`` setup at 2.423 ns
+flat and in the view at slow and 3.952 ns at fast. The table below gives its figures; those of the second layout
+were: setup +0.423 ns, hold +0.099 and +0.106 ns, 56.21 mW, sram_clock margins 53 and 57 ps, loop_capture 44 and
+42 ps, 1,237 hold buffers (2.06%), static drop 0.100% and 0.065%.
+
 Sign-off
 --------
 
@@ -59,18 +84,19 @@ run of their own with ``--only drc``.
 Item                                       1.6 (``lowpower``)     2.3 (``compact``)      2.4 (``fast``)
 =========================================  =====================  =====================  =====================
 Whole run                                  SIGNOFF PASS, 30       SIGNOFF PASS, 30       SIGNOFF PASS, 30
-Started at commit                          966befa                6753520                6753520
-Routed DEF (sha256)                        bb5a868a...            9aa83e69...            e07d26e7...
-Setup at slow                              +0.125 ns              +0.423 ns              +0.052 ns
-Hold at fast, func and shift               +0.100, +0.108 ns      +0.099, +0.106 ns      +0.088, +0.106 ns
-Power, bench workload, typical             48.55 mW               56.21 mW               65.90 mW
-sram_clock mean slow, fast; margin         -0.341, -0.174; 45,    -0.336, -0.180; 53,    -0.328, -0.177; 42,
-                                           38 ps                  57 ps                  54 ps
-loop_capture mean slow, fast; margin       +0.240, +0.101; 51,    +0.277, +0.125; 44,    +0.260, +0.104; 78,
-                                           40 ps                  42 ps                  42 ps
-Insertion, skew at slow                    2.240, 0.244 ns        2.337, 0.229 ns        2.514, 0.356 ns
-Hold buffers                               955, 1.63%             1,237, 2.06%           1,392, 2.26%
-Static IR drop, VDD and VSS                0.061%, 0.081%         0.100%, 0.065%         0.156%, 0.058%
+Started at commit                          966befa                ad3eb6b (third         6753520
+                                                                  layout)
+Routed DEF (sha256)                        bb5a868a...            bd7b94ce...            e07d26e7...
+Setup at slow                              +0.125 ns              +0.456 ns              +0.052 ns
+Hold at fast, func and shift               +0.100, +0.108 ns      +0.099, +0.109 ns      +0.088, +0.106 ns
+Power, bench workload, typical             48.55 mW               55.89 mW               65.90 mW
+sram_clock mean slow, fast; margin         -0.341, -0.174; 45,    -0.274, -0.173; 104,   -0.328, -0.177; 42,
+                                           38 ps                  64 ps                  54 ps
+loop_capture mean slow, fast; margin       +0.240, +0.101; 51,    +0.227, +0.115; 70,    +0.260, +0.104; 78,
+                                           40 ps                  41 ps                  42 ps
+Insertion, skew at slow                    2.240, 0.244 ns        2.268, 0.252 ns        2.514, 0.356 ns
+Hold buffers                               955, 1.63%             1,003, 1.69%           1,392, 2.26%
+Static IR drop, VDD and VSS                0.061%, 0.081%         0.090%, 0.056%         0.156%, 0.058%
 Frozen check, ports to outline             0 changes vs 1.4       0 changes vs 2.0       0 changes vs 2.2
 Equivalence                                EQUIVALENT             EQUIVALENT             EQUIVALENT
 Coverage, lines and branches               99.64%, 98.52%         99.64%, 98.66%         99.66%, 98.66%
@@ -78,24 +104,20 @@ Mutants, all and control                   30/30, 19/20           30/30, 19/20  
 Scan flops, chains                         5,384, 8 of 8          5,384, 8 of 8          5,425, 8 of 8
 Extra DRC rules                            0 of 862               0 of 862               0 of 862
 Seed regression                            2,220 of 2,220         2,220 of 2,220         2,264 of 2,264
-Project checks                             every one passed       Liberty check 70 of    every one passed
-                                                                  72 (below)
+Project checks                             every one passed       every one passed       every one passed
+                                                                  (Liberty 72 of 72)
 =========================================  =====================  =====================  =====================
 
 Release 1.6's level checks passed too: spare spread 11 of 11 against release 1.1 with its self-test, and the proof
 of mutant 90 on its ingress (k-induction and PDR). Its branch coverage stays 0.13 points under release 1.4's, the arm
 of the end stage listed for release 1.5.
 
-Release 2.3's Liberty check fails two items: at ``scan_in[1]`` the block's own Liberty view gives a setup slack 33 ps
-(slow) and 27 ps (fast) less than flat timing, against 20 ps allowed, so the view is pessimistic there. The port
-drives ``rebuffer9085``, a buf_1 that the placement's setup repair left 831 um inside, beside the first flop of
-chain 1 in the parity channel, and the view lumps that wire into the pin. The respin's remedy, a buffer at the pin
-of such an input (``port_buffer_reach 100``), was tried in the level's settings and left the layout byte for byte
-the same (DEF 9aa83e69...), because that step runs before the setup repair; it was taken out again. Not mended; the
-hand-off names the check as failed.
+Release 2.3's column is its third layout (section above). Its regression ran again on that copy (``make
+compact-regress``, 2,220 of 2,220); the copy's RTL, bench and model are those of the second layout, whose regression
+also passed 2,220 of 2,220.
 
-The extra rules took 3,630 s (1.6), 2,689 s (2.3) and 2,672 s (2.4) on one core each. They ran on the first layouts
-of 2.3 and 2.4 as well (0 markers each), which the later layouts replace.
+The extra rules took 3,630 s (1.6), 3,017 s (2.3, third layout) and 2,672 s (2.4) on one core each. They ran on the
+earlier layouts of 2.3 and the first of 2.4 as well (0 markers each), which the later layouts replace.
 
 The global route of release 2.4 left 3,804 tracks over the router's adjusted capacity on 1,586 gcell edges, worst
 edge 13 tracks (``make fast-congestion-map``, ``doc/images/sector_cache_fast_congestion.png``), against 2,525 tracks
@@ -105,9 +127,10 @@ sign-off's DRC and routing checks passed.
 Release commits
 ---------------
 
-Release 1.6 is commit 2f02815, at which its hand-off was written; releases 2.3 and 2.4 are commit e3cb6ef, at which
-theirs were. The flow inputs of all three are the same at e3cb6ef, where release 1.6's layout rebuilt byte for byte
-with the flow setting above.
+Release 1.6 is commit 2f02815, at which its hand-off was written, and release 2.4 is commit e3cb6ef, at which its
+was. Release 2.3 is commit 51a8967, at which the hand-off of its third layout was written; its second layout's
+hand-off, at e3cb6ef, is replaced. The flow inputs of releases 1.6 and 2.4 are the same at 51a8967 as at their
+commits: their layouts rebuilt byte for byte there (section Third layout of release 2.3).
 
 Hand-offs
 ---------
@@ -118,8 +141,10 @@ SHA256SUMS, judged run PASS, clock schedule, hold buffers and Liberty checks pas
 loop_capture margin of the 1.1 to 1.3 layouts). Its LEF equals release 1.2's in 7 of 7 items (size, class, foreign,
 394 pins by name, direction, use, layer and shape, edge order, obstruction layers); the antenna figures of 304 pins
 differ, 39 with a larger area ratio or less diffusion. ``make compact-handoff`` and ``make fast-handoff`` wrote
-those of 2.3 and 2.4 at commit e3cb6ef with a clean tree (16 files each); 2.3's manifest names its Liberty check as
-failed, 2.4's passes all three.
+those of 2.3 (second layout) and 2.4 at commit e3cb6ef with a clean tree (16 files each); 2.3's manifest named its
+Liberty check as failed, 2.4's passes all three. ``make compact-handoff`` wrote the hand-off of 2.3's third layout at
+commit 51a8967 with a clean tree (16 files, judged run PASS with 30 checks, clock schedule, hold buffers and Liberty
+checks passed).
 
 Not done
 --------
@@ -143,3 +168,9 @@ Each whole run there was a release run (``SIGNOFF_FLAGS=--release``), and each e
 checks, its record check passing against the committed rows (lock not applicable in a clone without the locked
 sources beside it). The equivalence proofs and the project's checks gave the home's results: every check of 1.6 and
 2.4 passed, with 1.6's spare spread 11 of 11 and the proof of mutant 90; 2.3 failed the same two Liberty check items.
+
+A fresh clone of 51a8967 with an empty build folder then rebuilt release 2.3's third layout with ``make
+compact-signoff SIGNOFF_FLAGS=--release THREADS=8``: the routed DEF is the home's byte for byte (bd7b94ce...), as is
+the frozen check's start, release 2.0 (fdec57b1...). The release run ended **SIGNOFF PASS** with 30 checks, its record
+check passing 24 of 24 items against the committed rows (lock not applicable). The equivalence proof (EQUIVALENT) and
+every project check passed, the Liberty check 72 of 72 with ``scan_in`` setup equal in flat timing and in the view.

@@ -48,23 +48,23 @@ for the derivative at 8.47 ns and release 2.4 for its speed grade at 7.50 ns, wi
 |---|---|---|---|---|---|
 | Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
 | Function faults of the earlier releases | fixed | fixed, each fix run fails on the released RTL | fixed | fixed | carries all four |
-| Power on the bench workload, typical corner | <= 49.5 mW for the block line (locked goal) | **48.55 mW** | 56.21 mW | 65.90 mW | 48.674 mW |
-| clk_core setup at slow (1.08 V, 125 C), 5% derate, 0.25 ns uncertainty | >= 0 | +0.125 ns | +0.423 ns | +0.052 ns | +0.216 ns |
-| Hold at fast (1.32 V, -40 C) | >= 0 | +0.100 ns in func, +0.108 ns in shift | +0.099 ns, +0.106 ns | +0.088 ns, +0.106 ns | +0.110 ns, +0.105 ns |
-| Insertion delay, scheduled sinks included | <= 2.7 ns | 2.240 ns at slow | 2.337 ns | 2.514 ns | 2.233 ns |
-| Skew among unscheduled flops | <= 0.6 ns | 0.244 ns at slow | 0.229 ns | 0.356 ns | 0.230 ns |
-| sram_clock offset (plan -0.25 ns), slow and fast (mean) | within 150 ps of plan at both corners | -0.341, -0.174 ns | -0.336, -0.180 ns | -0.328, -0.177 ns | -0.325, -0.162 ns |
-| sram_clock margin, slow and fast | every sink 25 ps inside its window | 45, 38 ps | 53, 57 ps | 42, 54 ps | 58, 39 ps |
-| loop_capture offset (plan +0.19 ns for 1.5 and 1.6, +0.20 ns for 2.3 and 2.4), slow and fast (mean) | within 150 ps of plan at both corners | +0.240, +0.101 ns | +0.277, +0.125 ns | +0.260, +0.104 ns | +0.263, +0.101 ns |
-| loop_capture margin, slow and fast | every sink 25 ps inside its window | 51, 40 ps | 44, 42 ps | 78, 42 ps | 46, 39 ps |
-| Hold buffers | < 8% of cell area | 955, 1.63% | 1,237, 2.06% | 1,392, 2.26% | 1,423, 2.29% |
-| Static IR drop per rail, VDD and VSS | <= 3% | 0.061%, 0.081% | 0.100%, 0.065% | 0.156%, 0.058% | 0.057%, 0.061% |
+| Power on the bench workload, typical corner | <= 49.5 mW for the block line (locked goal) | **48.55 mW** | 55.89 mW | 65.90 mW | 48.674 mW |
+| clk_core setup at slow (1.08 V, 125 C), 5% derate, 0.25 ns uncertainty | >= 0 | +0.125 ns | +0.456 ns | +0.052 ns | +0.216 ns |
+| Hold at fast (1.32 V, -40 C) | >= 0 | +0.100 ns in func, +0.108 ns in shift | +0.099 ns, +0.109 ns | +0.088 ns, +0.106 ns | +0.110 ns, +0.105 ns |
+| Insertion delay, scheduled sinks included | <= 2.7 ns | 2.240 ns at slow | 2.268 ns | 2.514 ns | 2.233 ns |
+| Skew among unscheduled flops | <= 0.6 ns | 0.244 ns at slow | 0.252 ns | 0.356 ns | 0.230 ns |
+| sram_clock offset (plan -0.25 ns), slow and fast (mean) | within 150 ps of plan at both corners | -0.341, -0.174 ns | -0.274, -0.173 ns | -0.328, -0.177 ns | -0.325, -0.162 ns |
+| sram_clock margin, slow and fast | every sink 25 ps inside its window | 45, 38 ps | 104, 64 ps | 42, 54 ps | 58, 39 ps |
+| loop_capture offset (plan +0.19 ns for 1.5 and 1.6, +0.20 ns for 2.3 and 2.4), slow and fast (mean) | within 150 ps of plan at both corners | +0.240, +0.101 ns | +0.227, +0.115 ns | +0.260, +0.104 ns | +0.263, +0.101 ns |
+| loop_capture margin, slow and fast | every sink 25 ps inside its window | 51, 40 ps | 70, 41 ps | 78, 42 ps | 46, 39 ps |
+| Hold buffers | < 8% of cell area | 955, 1.63% | 1,003, 1.69% | 1,392, 2.26% | 1,423, 2.29% |
+| Static IR drop per rail, VDD and VSS | <= 3% | 0.061%, 0.081% | 0.090%, 0.056% | 0.156%, 0.058% | 0.057%, 0.061% |
 | Die area, width over height (locked goals) | 3,390,000 to 3,420,000 um² for the block, <= 2,800,000 um² for the derivative; 1.38 to 1.42 | 3,411,025 um², 1.393 | 2,797,124 um², 1.392 | 2,797,124 um², 1.392 | 3,411,025 um², 1.393 |
 | Pins and outline against the release replaced | drop-in | 0 changes against 1.4 (and so 1.5); LEF 7 of 7 against 1.2 | 0 changes against 2.0 | 0 changes against 2.2 | 0 changes against 1.4 |
 | Throughput, first hit word (locked goals) | 512.5 cycles per sector on each stream, 8 cycles | 512, 7 | 512, 7 | 512, 7 | 512, 7 |
 | DRC with the kit's extra rules | clean | 0 markers from 862 rules | 0 markers from 862 rules | 0 markers from 862 rules | 0 markers from 862 rules |
 | Equivalence | proved | layout's netlist EQUIVALENT to the fixed RTL | EQUIVALENT | EQUIVALENT | EQUIVALENT |
-| Liberty views against flat timing | within 20 ps, or listed | 72 of 72 | **70 of 72** (`scan_in[1]` setup, 33 and 27 ps) | 72 of 72 | 72 of 72 |
+| Liberty views against flat timing | within 20 ps, or listed | 72 of 72 | 72 of 72 | 72 of 72 | 72 of 72 |
 | Coverage, lines and branches | 90% | 99.64%, 98.52% | 99.64%, 98.66% | 99.66%, 98.66% | 99.64%, 98.53% |
 | Mutants, all and control | 26 of 30, control 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | Size | about 30,000 cells | 28,334 cells in synthesis, 5,384 registers | 28,054, 5,384 | 28,939, 5,425 | 28,264, 5,381 |
@@ -74,7 +74,8 @@ for the derivative at 8.47 ns and release 2.4 for its speed grade at 7.50 ns, wi
 
 Figures of releases 1.6, 2.3 and 2.4 are from `make lowpower-signoff`, `make compact-signoff` and `make fast-signoff`,
 each with `SIGNOFF_FLAGS=--record`, in the project's home on this machine: release 1.6's started at commit 966befa,
-the other two at 6753520, whose flow inputs are those of the releases (`runs/signoff_fixes.rst`). Their regressions
+release 2.4's at 6753520 and release 2.3's (its third layout) at ad3eb6b, whose flow inputs are those of the releases
+(`runs/signoff_fixes.rst`). Their regressions
 are from `make lowpower-regress`, `compact-regress` and `fast-regress` on the same copies, and their extra rules from
 runs of the levels' `_extra_rules.toml` configurations on the same GDS. Release 1.5's figures are from its own
 record (`runs/signoff_release_1_5.rst`). The schedule and hold rows are measured on each run's own parasitics.
@@ -93,7 +94,7 @@ record (`runs/signoff_release_1_5.rst`). The schedule and hold rows are measured
 | 1.4 | dc89fd9 | block respin, drop-in for 1.2: SIGNOFF PASS in a clean checkout, 30 checks; release run SIGNOFF PASS, 31 checks; every project check passes | `runs/signoff_release_1_4.rst` |
 | 1.5 | 49cb1b2 | power recovery, drop-in for 1.4: 48.674 mW against the goal of 49.5 mW; SIGNOFF PASS in the home, 30 checks; spare spread's 90th percentile open; clean checkout and release run in the sign-off record | `runs/signoff_release_1_5.rst` |
 | 1.6 | 2f02815 | function fixes on the block line, replaces 1.5: SIGNOFF PASS in the home and in the release run of a clean checkout, 30 checks; every project check passes | `runs/signoff_fixes.rst` |
-| 2.3 | e3cb6ef | function fixes on the derivative, replaces 2.0: SIGNOFF PASS in the home and in the release run of a clean checkout, 30 checks; Liberty check 70 of 72 | `runs/signoff_fixes.rst` |
+| 2.3 | 51a8967 | function fixes on the derivative, replaces 2.0: third layout, SIGNOFF PASS in the home and in the release run of a clean checkout, 30 checks; every project check passes (the second layout, handed off at e3cb6ef, failed 2 of 72 Liberty check items) | `runs/signoff_fixes.rst` |
 | 2.4 | e3cb6ef | function fixes on the speed grade, replaces 2.2: SIGNOFF PASS in the home and in the release run of a clean checkout, 30 checks; every project check passes | `runs/signoff_fixes.rst` |
 
 The notes of each release against the one before it, with its figures, closed and open items and the regression
@@ -146,13 +147,15 @@ its commit and run `make signoff` (or `make gds` for the layout alone) with an e
   spread against release 1.1, the proof of mutant 90 on its ingress). `make lowpower-regress` runs its seed
   regression, and `make lowpower-handoff` writes its hand-off and compares its LEF with release 1.2's hand-off.
 
-- Releases 1.6, 2.3 and 2.4: at commit e3cb6ef, or any later commit that leaves their inputs as they are,
+- Releases 1.6, 2.3 and 2.4: at commit 51a8967 (release 2.3's; 1.6 and 2.4 were handed off at 2f02815 and
+  e3cb6ef with the same layout inputs), or any later commit that leaves their inputs as they are,
   `make lowpower-signoff`, `make compact-signoff` and `make fast-signoff` build release 1.4's layout and the layouts of releases 2.0 and 2.2 as released (the frozen checks'
   starts), then each line's copy with the fix patches after its own, and run the sign-off command, the equivalence
   proof, the project's checks and the level's own. `make lowpower-regress`, `compact-regress` and `fast-regress` run
   the seed regressions, `make fixes-bench-selftest` the fix runs on the released RTL, and `make lowpower-handoff`,
   `compact-handoff` and `fast-handoff` write the hand-offs. Releases 1.5, 2.0 and 2.2 are rebuilt from their own
-  commits; releases 1.1, 1.2, 1.4, 2.0 and 2.2 also rebuild byte for byte from this one (`runs/signoff_fixes.rst`).
+  commits; releases 1.1, 1.2, 1.4, 1.6, 2.0, 2.2 and 2.4 also rebuild byte for byte from this one
+  (`runs/signoff_fixes.rst`).
 
 Release 1.0 was rebuilt so with the installed tools in a fresh clone of 22a7058 (`make gds THREADS=4`): its routed
 DEF is the same file, byte for byte, as the one of its hand-off, and its GDS holds the same geometry.
@@ -164,7 +167,8 @@ Closed:
   derivative and its speed grade, each with a directed run that fails on the released RTL and passes on the fixed
   one (`make fixes-bench-selftest`, in CI); each release a drop-in for the one it replaces (frozen check 0 changes);
   the spare spread of the block line (11 of 11 on release 1.6); the derivative's SRAM clock spines that crossed a
-  macro, now turned clear of it (`runs/function_fixes.rst`, `runs/signoff_fixes.rst`).
+  macro, now turned clear of it; release 2.3's Liberty check, 72 of 72 on its third layout, which keeps the
+  placement's buffer of `scan_in[1]` at the pin (`runs/function_fixes.rst`, `runs/signoff_fixes.rst`).
 - Release 1.5: the block line's power on the bench workload from 55.06 to 48.674 mW against a goal of 49.5 mW, with
   the same function, cycles, pins and outline as release 1.4 and every mission target met (`runs/power_study_1_4.rst`,
   `runs/release_1_5_layout.rst`, `runs/signoff_release_1_5.rst`); the rewrite wait rule stated and checked; findings
@@ -191,12 +195,9 @@ Closed:
 Open:
 - **Releases 1.1 to 1.5, 2.0, 2.1 and 2.2 carry the four function faults** (integration notes, section Function
   fixes); they stay as released, and releases 1.6, 2.3 and 2.4 replace them.
-- **Release 2.3's Liberty check:** at `scan_in[1]` its own Liberty view's setup slack is 33 ps at slow and 27 ps at
-  fast below flat timing, over the 20 ps allowed (pessimistic): the port drives a buffer that the placement's setup
-  repair left 831 um inside, and the view lumps that wire. The respin's port buffer setting did not change the layout
-  (`runs/signoff_fixes.rst`); its hand-off names the check as failed.
 - The extra DRC rules and the hand-offs of releases 1.6, 2.3 and 2.4 ran in the home only; their release runs
-  (`--release`) in a clean checkout of 749d3fc ended SIGNOFF PASS with the home's DEFs (`runs/signoff_fixes.rst`).
+  (`--release`) in clean checkouts (749d3fc for 1.6 and 2.4, 51a8967 for 2.3) ended SIGNOFF PASS with the home's
+  DEFs (`runs/signoff_fixes.rst`).
 - The held request fault is shown only in the project's own builds, whose bench emulates the reset's skew by a force;
   the sign-off's bench runs the same run without it.
 - Release 1.6: branch coverage 98.52% against release 1.4's 98.66%, since one arm of the end stage's gated places
