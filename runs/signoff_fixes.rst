@@ -156,7 +156,8 @@ CI
 
 ``.ci/run`` in a fresh clone of daaab87 with an empty HOME passed 36 of 36 steps in 7 min 39 s in five lanes at three
 threads each, beside one layout run; the new steps are the fix runs' self-test on each line and the derivative's
-regression subset.
+regression subset. In a fresh clone of c874333 (release 2.3's third layout and its records) with an empty HOME it
+passed 36 of 36 in 9 min 43 s, with nothing else running.
 
 Clean checkout
 --------------

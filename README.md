@@ -249,8 +249,8 @@ machine's cores, so that no two lanes build the same copy:
 Where two copies have the same RTL byte for byte and benches that differ only by added checks, one bench run serves
 both: the respin's copy stands for release 1.3's, which `make respin-source-check` compares file by file with it
 (the bench with `respin/bench.patch` on release 1.3's) in every CI run. The mutants of the copies are judged in the
-whole runs. In a fresh clone of commit daaab87 with an empty HOME, `.ci/run` passed 36 of 36 in 7 min 39 s, beside
-one layout run. At 311c3a1
+whole runs. In a fresh clone of commit c874333 with an empty HOME, `.ci/run` passed 36 of 36 in 9 min 43 s, with
+nothing else running; at daaab87 it passed 36 of 36 in 7 min 39 s, beside one layout run. At 311c3a1
 it passed 32 of 32 in 14 min 50 s; a first run of that commit, beside four other jobs, failed one step, the block's
 bench, with an error inside the sign-off command (a file of its simulator build folder that it removes was already
 gone), not seen again.
