@@ -370,11 +370,13 @@ if {$port_buffer_reach > 0} {
             # A level may also keep there a buffer of the placement's own that
             # already stands within the reach: the setup repair is free to move
             # it, and took one of release 2.3 831 um inside.
-            set cell [get_cells [$load getName]]
-            if {$port_buffer_keep && [[get_lib_cells -of_objects $cell] is_buffer]} {
-                lappend port_buffers $cell
-                puts [format "input %s keeps its buffer %s %.0f um from its pin" [$port getName] [$load getName] \
-                    [expr {$distance / [$block getDbUnitsPerMicron]}]]
+            if {$port_buffer_keep} {
+                set cell [get_cells [$load getName]]
+                if {[[get_lib_cells -of_objects $cell] is_buffer]} {
+                    lappend port_buffers $cell
+                    puts [format "input %s keeps its buffer %s %.0f um from its pin" [$port getName] \
+                        [$load getName] [expr {$distance / [$block getDbUnitsPerMicron]}]]
+                }
             }
             continue
         }
