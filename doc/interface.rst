@@ -387,7 +387,8 @@ reset with ``rst_core_n``.
      - 0
      - 0 init_done, 1 window_move_pending, 2 band_next_valid, 3 band_cur_valid, 4 snapshot_busy (a flush pending,
        or the pass of a band switch or flush running, the first switch after a core reset included), 5 cancel_busy,
-       6 command_busy, 7 ingress_busy (1 from a+3 to L+2 of a data sector of any track)
+       6 command_busy, 7 ingress_busy (1 from a+3 to L+2 of a data sector of any track; a start that waits moves
+       them on)
    * - 0x008
      - WINDOW
      - RW
